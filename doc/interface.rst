@@ -169,8 +169,10 @@ occupancy trim for render. An instant with newest index ``n`` starts once
 input ``n`` has been written and the output queue has room for its beats.
 The occupancy of a path is ``O = W - 1 - n``, where ``W`` is the number of
 complete input instants written since the path started. An input instant is
-accepted only while ``W <= n + 128``, so that no sample of a running instant
-is overwritten; otherwise ``tready`` is low.
+written to the history only while ``W <= n + 128``, with ``n`` the newest
+index of the instant in flight, so that no sample of a running instant is
+overwritten. Accepted beats wait in a buffer of four beats, and ``tready``
+falls when it is full.
 
 Occupancy guard and trim
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,7 +181,9 @@ When an instant is about to start, after ``n`` is known and input ``n`` is
 present, the guard compares ``O`` with ``OCC_LIMIT``. If ``OCC_LIMIT.high``
 is not zero and ``O > high``, ``n`` increases by one (a sample is dropped).
 Otherwise, if ``OCC_LIMIT.low`` is not zero and ``O < low``, ``n``
-decreases by one (a sample is repeated). Either slip sets the path's
+decreases by one (a sample is repeated). ``OCC_LIMIT.low`` must be at most
+128, because a repeat at a larger occupancy would reach a word that has
+been overwritten. Either slip sets the path's
 ``ERROR`` flag and happens at most once per instant. Both limits are zero
 after reset, which turns the guard off.
 
@@ -204,9 +208,14 @@ as written. Otherwise the tracker computes both from the timestamps:
 
 ``P`` and ``SYS_PERIOD`` are unsigned Q16.16 numbers of ``clk`` cycles (the
 codec period and the system sample period), ``K`` is ``TS_FILTER.shift``, and
-both results are saturated to signed 32 bits. Until ``P`` exists both
+both results are saturated to signed 32 bits (a zero divisor gives
+0x7FFFFFFF). Until ``P`` exists both
 values are zero. A new pair is used from the next phase update after the
-sequential division ends, which takes at most 80 cycles.
+sequential division ends, which takes at most 80 cycles. A timestamp that
+comes while a division runs updates ``P`` and restarts the division.
+Timestamps must be at least 3 cycles apart, and deltas below 65,536
+cycles, because ``P`` holds 16 integer bits. ``CAP_INC`` and ``REN_INC``
+show the tracker's pair also while both paths are disabled.
 
 Drift estimator
 ---------------
@@ -219,12 +228,16 @@ the reference queue, the window and, unless ``CTRL.target_manual`` is set,
 
 1. The reference is render input channel ``DRIFT_CTRL.ref_channel`` of every
    complete render input instant. The capture signal is output channel
-   ``DRIFT_CTRL.cap_channel`` of every capture output instant.
+   ``DRIFT_CTRL.cap_channel`` of every capture output instant (channels 24
+   to 31 read as 0).
 2. Each is decimated by 16: the sum of 16 consecutive samples, shifted
    right arithmetically by 4, gives a 24-bit decimated sample.
 3. Decimated reference samples enter a queue of 8. Capture samples are
    counted, from the estimator's start, only once the queue holds 3 (one
-   frame lead); earlier capture samples are ignored.
+   frame lead); earlier capture samples are ignored. Once counting has
+   begun it stays on until the next restart. In one cycle a reference
+   sample is taken before a capture sample, and a reference that finds the
+   queue full overflows even if a capture sample leaves it in that cycle.
 4. When a decimated capture sample ``x`` is formed, the oldest queued
    reference sample becomes the newest entry ``ref[0]`` of the 512-entry
    delay line, and for every lag ``l`` (0 to 511) ``acc[l] = x * ref[l]``
@@ -233,15 +246,16 @@ the reference queue, the window and, unless ``CTRL.target_manual`` is set,
    or a reference sample that finds it full, sets
    ``ERROR.drift_sync_lost`` and restarts the estimator.
 5. A window is 2^W decimated capture samples, ``W = DRIFT_CTRL.window``
-   (1 to 15). At its end the peak lag ``L`` is the lag of the largest
+   (0 to 15). At its end the peak lag ``L`` is the lag of the largest
    ``|acc[l]|`` (the lowest such lag on a tie), with ``M = |acc[L]|`` and
    ``S`` the sum of all 512 magnitudes. The window is valid when
    ``M >= DRIFT_THRESH * 2^16`` and ``64 M >= S``.
 6. The lag is refined to 1/256 of a lag. With ``s`` the sign of ``acc[L]``,
    ``a = s acc[L-1]``, ``b = M`` and ``c = s acc[L+1]``, the fraction is
    ``q = floor(128 |c - a| / (2b - a - c))`` with the sign of ``c - a``, and
-   zero when ``L`` is 0 or 511 or the divisor is 0. The measured lag is
-   ``lag = 256 L + q``.
+   zero when ``L`` is 0 or 511 or the divisor is 0 (``s`` is positive when
+   ``acc[L]`` is 0). The measured lag is ``lag = 256 L + q``. The lag, the
+   valid bit and ``M`` are reported for every window.
 7. On a valid window: if ``DRIFT_TARGET.valid`` is clear, ``lag`` becomes the
    target and nothing else changes. Otherwise ``e = lag - target`` and
 
@@ -252,12 +266,14 @@ the reference queue, the window and, unless ``CTRL.target_manual`` is set,
 
    with ``Ki`` and ``Kp`` from ``DRIFT_CTRL``. An invalid window changes
    nothing.
-8. If a capture slip happened during the window, the window updates
+8. If a capture slip happened during the window (a slip belongs to the
+   window whose last capture sample comes in the same cycle or later), the window updates
    nothing, and ``DRIFT_TARGET.valid`` is cleared (also when
    ``CTRL.target_manual`` is set), so that the next valid peak becomes the
    target. This lets the loop accept a new echo delay.
-9. A new ``d`` is used by the capture phase update of output instant
-   ``m + 32`` and later, where ``m`` is the index (since the capture path
+9. A new ``d`` is used from the phase update that gives the position of
+   capture output instant ``m + 32`` (computed after instant ``m + 31``),
+   where ``m`` is the index (since the capture path
    started) of the last capture instant of the window.
 
 Registers
