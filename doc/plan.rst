@@ -338,3 +338,486 @@ on the west edge on M4. The wrappers' simulation models overwrite on a write
 and power up unknown. The macro's only view is typical (clock to output
 218 ps, derated by 10% to 240 ps at sign-off), so every read is registered
 straight after the macro, and figures that rest on this view are estimates.
+
+Partitions
+----------
+
+The design is hardened in two levels. ``asrc_lane`` is placed and routed
+once, and ``chasm_asrc`` places eight copies of its views in a row beside
+the top's logic and six macros. The estimates below are the ones that size
+the floorplan and the scan chains. The counts of the first synthesis are
+in the README's results table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - contents
+     - cells
+     - flops
+     - macros
+     - signal layers
+     - supply pins
+   * - ``asrc_lane``
+     - one lane
+     - 4,000
+     - 650
+     - 1 x 256x128
+     - M2 to M6
+     - M6
+   * - ``chasm_asrc``
+     - ports, tracker, sequencers, interpolator, drift estimator, bridge,
+       registers
+     - 20,000
+     - 5,400
+     - 5 x 256x128, 1 x 256x64
+     - M1 to M7, M7 only over the lanes
+     - M9
+   * - whole design
+     - eight lanes and the top
+     - 52,000
+     - 10,600
+     - 14
+     -
+     -
+
+Most of the top's flops sit at its edges. The output queues hold 1,536,
+the pin registers 557, the skid buffers 520, the registers behind the six
+macros 704 and the drivers of the lane pins about 340. The remaining 1,700
+or so are the tracker, the sequencers, the estimator, the bridge and the
+register file.
+
+Every lane input and output is registered inside the lane, and the top
+drives and samples them from registers of its own. A path across the boundary
+is therefore one register, a wire and a register, and we split it at the
+pin. Each side gets half the period, 471.5 ps, which the lane's
+constraints apply as input and output delays from the mean clock arrival.
+Inside a 38 um lane that is plenty. On the top side it has to carry the
+coefficient broadcast (up to about 160 um) and the history writes from the
+south band.
+
+The lane routes its signals on M2 to M6 and ends its grid with M6 straps,
+which are its supply pins. The top routes over the lanes on M7 only, and
+its M7 straps land on the lane's M6 pins. Over a lane, no top wire uses a
+layer that the lane routes on.
+
+A boundary path has its launch and capture clocks split before the lane's
+clock pin, so the two do not share the lane's insertion delay and the
+top's last branch, about 300 ps in all. The 5% derate on that unshared
+clock costs another 15 ps (finding R9 of the design review), and we
+budget boundary paths at 775 ps instead of the 790 ps of an ordinary
+path. The lane's Liberty views give its clock latency, so that the top's
+tree can balance to it.
+
+Floorplan
+---------
+
+The area estimate starts from the cell counts above. Each flop is costed
+as the scan flop that replaces it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+     - each (um²)
+     - area (um²)
+   * - scan flops
+     - 10,600
+     - 0.4
+     - 4,240
+   * - other cells
+     - 41,400
+     - 0.1
+     - 4,140
+   * - clock tree and repair
+     - +15%
+     -
+     - 1,257
+   * - standard cells
+     -
+     -
+     - 9,637
+   * - 256x128 macros (16.72 x 84 um)
+     - 13
+     - 1,404.5
+     - 18,258
+   * - 256x64 macro (16.72 x 42 um)
+     - 1
+     - 702.2
+     - 702
+   * - total
+     -
+     -
+     - 28,597
+
+At 46% starting utilization the core is 28,597 / 0.46 = 62,170 um², which
+at 1.6 to 1 is about 315 x 197 um. The utilization counts the lanes' cells
+and macros as well as the top's, so the top's bands end up sparsely
+filled (about 15% of their free area). That is intended, because the block
+is bound by its wires and its 557 south pins, not by its gates.
+
+The bands set a minimum height. A lane block is 38 x 87 um (the 84 um
+macro with 1.5 um above and below). The north band is 84 um of macro plus
+a 4 um channel for the lanes' north-edge nets, and the south band needs at
+least 16 um for the port registers. That gives 87 + 84 + 4 + 16 = 191 um.
+At 1.6 to 1 a 191 um core holds 58,370 um², and at 46% that needs at
+least 7,890 um² of standard cells next to the macros. The estimate is
+about 1,750 um² (18%) above that, and at the estimated size the spare
+6 um of height goes to the south band, which comes to about 22 um. The
+row of eight lanes is 304 um wide against 315 um of core.
+
+The lane block is sized the same way. At its estimate the lane's logic is
+about 680 um² at scan size with growth. Beside the macro and its 1 um pin
+halo a 38 um block leaves 20.3 x 87 um, so the logic fills about 39% of
+it, and the difference to 46% is the room kept for the rounding change and
+hold repair.
+
+The floorplan script computes the outline from the synthesized netlist,
+with each flop at its scan size, and stops when the core comes out below
+the height that the bands need. If the first synthesis comes in below
+that, the macro arrangement is revised before the outline is fixed. The
+outline is recomputed from the first synthesis and fixed at RTL freeze.
+Its measured size and utilization are in the README's results table.
+
+.. code-block:: text
+
+                west                                                           east
+               +------------+--+--+--+----------+--+--+--+--------------+--+----+---+
+  ahb_*        | bridge     |C0|  |C1|  interp  |C2|  |C3|  drift       |DL|    |LG |
+  hclk         | registers  |  |  |  |  olator  |  |  |  |  estimator   +--+    |   |
+  hresetn      |            |  |  |  |          |  |  |  |                      |   |
+               | tracker    |  |  |  |  sequen- |  |  |  |                      |   |
+               |            +--+  +--+  cers    +--+  +--+                      +---|
+               |   . . . . . . . . . .  4 um channel  . . . . . . . . . . . . . . . |
+  clk          |  +-------+-------+-------+-------+-------+-------+-------+-------+ |
+  rst_n        |  | lane0 | lane1 | lane2 | lane3 | lane4 | lane5 | lane6 | lane7 | |
+  scan_en      |  |  cap  |  cap  |  cap  |  cap  |  cap  |  cap  |  ren  |  ren  | |
+  scan_in      |  |     H |     H |     H |     H |     H |     H |     H |     H | |
+  scan_out     |  +-------+-------+-------+-------+-------+-------+-------+-------+ |
+               |   port registers, skid buffers, output queues                      |
+               +--------------------------------------------------------------------+
+                   cap_in_    cap_out_    ren_in_    ren_out_    ts_
+
+``C0`` to ``C3`` are the coefficient banks, ``DL`` the reference delay
+line, ``LG`` the lag accumulators and ``H`` each lane's history bank. The
+drawing is roughly to scale across and not to scale in height.
+
+The data flow decides the bands:
+
+- The streams enter and leave on the south edge, so the pin registers,
+  skid buffers and output queues form a band along it.
+- The eight lanes stand in a row above it, capture lanes 0 to 5 from the
+  west and render lanes 6 and 7 in the east. Each lane has its history
+  macro on its east side with the pins facing west into its logic. A lane
+  takes tap commands and coefficients on its north edge and history
+  writes and results on its south edge.
+- The north band holds the four coefficient banks in two mirrored pairs
+  around the interpolator and the sequencers. The interpolator is centred
+  above the middle of lanes 0 to 5, where the capture broadcast starts
+  (finding R12), so the broadcast runs at most about 160 um.
+- The drift estimator and its two macros sit in the north-east corner,
+  next to the render lanes whose input it taps. The bridge, the register
+  file and the tracker sit in the north-west, beside the AHB pins.
+
+Macros are placed in R0 or MY only, flush with the north edge (and the lag
+bank also with the east edge), so that no standard cell row is cut into a
+narrow strip. Banks 0 and 1 are turned MY and banks 2 and 3 stay R0, so
+that all four face the interpolator. Rows stop 1 um short of a macro's
+pin edge, and a 2 um strip in front of the pins is kept free during global
+placement and opened for legalization, because each SRAM input needs
+about five hold buffers (50 ps of hold) right at its pin.
+
+The two late changes need free sites next to the logic they touch. We keep
+the placement density low around ``asrc_lane_round`` at the lane's south
+edge and around the drift loop filter (``asrc_drift_filter``) in the
+north-east band, so that an ECO can legalize its cells within a few
+micrometres of their fan-in.
+
+The south edge carries 4 x 131 + 33 = 557 pins over about 313 um of core
+width, a pitch of about 0.56 um, which is one pin every twelfth M5 track.
+From west to east the groups are ``cap_in_``, ``cap_out_``, ``ren_in_``,
+``ren_out_`` and ``ts_``. Within a stream the data bits run in ascending
+order, followed by ``tvalid``, ``tready`` and ``tlast`` after bit 127, and
+the timestamp group is ``ts_value`` from bit 0 followed by ``ts_valid``.
+This is the DSP cluster's pin order, which chip integration uses. The west
+edge carries the AHB-Lite port with ``hclk`` and ``hresetn`` alongside the
+north band, next to the bridge, and ``clk``, ``rst_n`` and the scan ports
+below it.
+
+Timing budget
+-------------
+
+Setup is closed at SS (0.63 V, 100 C) with 5% OCV, and an ordinary
+register-to-register path at 1.06 GHz has this much left for logic and
+wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 943
+   * - setup uncertainty
+     - -30
+   * - 5% derate on a full path
+     - about -40
+   * - clock to output and setup of the flops
+     - about -80
+   * - logic and wire, ordinary path
+     - about 790
+   * - derate on 300 ps of unshared clock (R9)
+     - -15
+   * - logic and wire, across the lane boundary
+     - about 775
+
+Each port budget is what the outside uses of the cycle, counted from the
+mean clock arrival at the block's port registers (``at_mean_arrival`` in
+the constraints). The insertion delay then drops out, and only the skew
+among the port registers counts, which is why they hang on one early,
+ungated branch of the tree. The budgets per interface are listed in
+Chasm-ASRC integration notes, section Port budgets. What remains inside
+is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside
+     - inside, after 30 ps of uncertainty
+   * - DSP cluster streams
+     - 380 ps
+     - 533 ps
+   * - audio port streams and timestamps
+     - 470 ps
+     - 443 ps
+   * - AHB-Lite (hclk, 2.5 ns)
+     - 1,000 ps
+     - 1,470 ps
+
+With the derate and the register's setup, a 470 ps input leaves about
+400 ps for the buffer and the wire to its register. All port inputs and
+outputs are registered, so we place each port register within about 60 um
+of its pin, which leaves most of that for repair.
+
+The phase update ``phase + inc + corr`` is a 32-bit three-input add with
+wrap that feeds back every output instant, so it closes in one cycle. A
+carry-save stage reduces the three operands to two, and a 32-bit prefix
+adder gives the sum and its wrap, about 350 ps of the 790 ps.
+
+A coefficient reaches the lanes 5 cycles after its bank read, against
+the limit of 6 (see Coefficient pipeline above). The broadcast stage is a
+boundary path, so the top's half of 471.5 ps carries the run of up to
+about 160 um from the broadcast register to the farthest lane's
+``coef`` pins.
+
+The SRAMs have only a typical view. Its clock to output of 218 ps is
+derated by 10% to 240 ps, which leaves about 630 ps to a register, so each
+read is registered in the channel in front of the macro's pins. Timing
+that rests on this view is an estimate.
+
+Hold is checked at FF with 8 ps of uncertainty. The paths that need the
+most repair are the SRAM inputs (50 ps of hold at every corner) and the
+shift paths, which the flow times in function as well so that they get
+hold buffers.
+
+Clock tree
+----------
+
+Each clock gets one tree. The clk tree drives about 5,300 of the top's
+flops, the six SRAMs and the eight lane clock pins, and we plan for about
+300 ps of insertion delay, routed on M5 and above. The hclk tree drives
+only the bridge and its synchronizers.
+
+- The port registers hang on one early, ungated branch, so that their
+  skew stays small against the port budgets.
+- The SRAM clock pins are disconnected before the tree is built and
+  hung on the register tree afterwards. Left to the tree builder they get
+  a macro tree of their own and are clocked well before the flops, which
+  costs hold buffers at the SRAM inputs.
+- A lane's clock pin is a sink with the latency that the lane's views
+  give, and the top balances its registers against it. The top's
+  final tree is built on the routed lane's views, because an earlier
+  abstract carries a different latency.
+- Clock gates are ASAP7 ICG cells behind ``asrc_clock_gate``, with SE
+  driven by ``scan_en`` so that shift clocks all flops. Synthesis
+  infers one per register enable.
+- Two coarse gates cut the clock of blocks that are idle most of the
+  time. Each lane's datapath clock is off while no tap is in flight, and
+  the drift estimator's clock is off between its sweeps, which take about
+  1,040 of every 8,192 cycles.
+
+The tree's measured latency, skew and slew are in the README's results
+table.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - where
+   * - M1, M2
+     - rails along the cell rows
+     - both levels
+   * - M5, M6
+     - straps over the standard cells and across the SRAMs, whose M4
+       rails they meet
+     - both levels, M6 is the lane's supply pin layer
+   * - M7
+     - sparse straps that cross everything and land on the lanes' M6
+     - top
+   * - M8, M9
+     - mesh that takes the bumps
+     - top
+
+The grid is fed at an assumed bump array over the block, which Chasm-ASRC
+integration notes state. Static drop is limited to 3% of the supply, and
+because the drops of the two levels add, it is shared as 2% for the top,
+measured from the bumps to the cell and macro pins including the lanes'
+M6 pins, and 1% inside a lane, measured from its M6 pins. At the typical
+0.7 V that is 14 mV and 7 mV. The SRAMs' views carry no power, so the
+analysis adds 3 mW for each 256x128 and 2 mW for each 256x64. The
+measured drop of each level is in the README's results table.
+
+Test
+----
+
+The design is fully scanned. Chains stay within one clock domain, so no
+lockup latch is needed, and no chain ends on a synchronizer's first stage,
+so that no ``scan_out`` follows a flop that samples an asynchronous
+signal. Scan flops replace the functional flops after synthesis, and the
+chains are stitched after global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock
+     - flops each
+   * - 0 to 7, one per lane
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - clk
+     - about 650
+   * - 8 to 15, the top
+     - ``scan_in[15:8]``, ``scan_out[15:8]``
+     - clk
+     - about 660
+   * - 16, the bridge
+     - ``scan_in[16]``, ``scan_out[16]``
+     - hclk
+     - about 100
+
+No chain may hold more than 700 flops. The eight clk chains of the top
+share its 5,400 flops less the hclk ones, which gives about 660 each
+(finding R8). In the shift mode both clocks run at 100 MHz with
+``scan_en`` held at 1, so a load of the longest chain takes about 7 us.
+
+Late changes
+------------
+
+Both changes come after netlist freeze, as ECO scripts on the routed
+databases. Macros, pins, the clock tree and the grid stay as they are,
+each change adds or moves at most 300 cells, and new flops join existing
+clock leaves and scan chains. The revisions are ``base`` and ``eco``.
+
+Rounding. The lane output changes from round half up to round half to
+even before saturation. In ``asrc_lane_round`` the constant 2^16 becomes
+2^16 - 1 with ``acc[17]`` as carry in, so a sum exactly half way rounds to
+the even result. For example an ``acc`` of 0x30000 (1.5 in units of 2^17)
+gives 2 in both revisions, and 0x10000 (0.5) gives 1 before and 0 after.
+That is about 15 cells in each lane, under 300 for the eight.
+
+Drift clamp. The correction ``d`` is clamped to ±20 ppm, which is
+±85,899 in units of 2^-32, between the loop filter (``asrc_drift_filter``)
+and ``d_reg``. The integrator is not clamped. A clamp that acts sets a
+sticky flag in ``DRIFT_STATUS`` bit 31, which reads 0 in the base revision
+and is cleared by writing 1 in the eco revision. ``DRIFT_CORR`` shows the
+clamped value. Two comparisons against constants, a 32-bit select and the
+flag come to well under 300 cells.
+
+The lane change is made on the routed ``asrc_lane`` and the clamp on the
+routed ``chasm_asrc``, which then takes the changed lane's views. Each
+revision has its own sign-off configuration with the same limits, and the
+RTL change is a patch that the build applies to a copy, so that the base
+revision still rebuilds as it was.
+
+Verification
+------------
+
+The reference model (``model/asrc_model.py``) is bit-exact to the
+interface specification and carries a self-test against the
+unfolded table and the rounding rules. ``model/gen_cases.py`` writes the
+vector cases in ``tests/cases``, which the testbench loads. The
+self-checking top-level testbench (``tb/chasm_asrc_tb.sv``) was written
+from the specification and selects a run with ``+test=NAME``, and with
+``+case=NAME`` for another case where the run allows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``workload``
+     - sustained traffic on both paths against the model, the frame time
+       (at most 24,576 cycles for 48 instants), and the activity for power
+   * - ``fold``
+     - impulses with the phase in bins 0, 31, 62 and 63 (R1)
+   * - ``drift``
+     - the closed loop against the model's window records, a one-lag step
+       or a ratio error, then a silent window that must change nothing
+       (R3, R11, S1)
+   * - ``startup``
+     - output from an empty history, and a stop and re-enable in
+       mid-traffic (R4)
+   * - ``core_reset``
+     - a core reset in mid-traffic with AHB accesses in each phase of the
+       handshake, and an access in the first cycle after ready (R5)
+   * - ``ahb_reset``
+     - ``hresetn`` with a write in flight, then a write and a read in the
+       first address phase after release (R6)
+   * - ``resets``
+     - random resets at their minimum lengths, alone and together (S5)
+   * - ``streams``
+     - early and missing ``tlast`` and their error flags (S3)
+   * - ``coef``
+     - read-back of all 4,096 entries, the read-modify-write, illegal
+       transfers, unlisted addresses, and the lock against an enable
+   * - ``tracker``
+     - timestamps against ``CODEC_PERIOD``, ``CAP_INC`` and ``REN_INC``
+   * - ``enable``
+     - each path enabled and disabled alone, and render enabled late with
+       the estimator on (S2, S3, S4)
+
+Sign-off is the installed ``signoff`` command, configured for
+``asrc_lane`` and for ``chasm_asrc``. It runs the lane first and then the
+top. Continuous integration runs its lock, design and bench checks and
+the early checks of both levels, and the full run, from a clean checkout
+to GDS with the late changes, runs outside it.
+
+Short scripts of ours cover what the command does not measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - passes when
+   * - four-state simulation (Icarus)
+     - no control output is unknown after reset
+   * - scan shift simulation
+     - a pattern shifts through each of the 17 chains on the final
+       netlist
+   * - flat timing
+     - setup and hold meet at SS and FF with both levels' netlists and
+       parasitics read together
+   * - floorplan and scan check
+     - the placed design keeps the utilization, keep-outs, pin sides,
+       macro orientations, chain lengths and routing layers stated here
+
+Which of these ran, and their figures, are in the README's results table.
+Misses that remain stand in the pending list of the sign-off
+configuration with their figures.

@@ -1,0 +1,10 @@
+Chasm-ASRC
+==========
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   design_review
+   integration
