@@ -64,7 +64,18 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=fold",
+   "+test=drift +case=drift_step",
+   "+test=drift +case=drift_ratio",
+   "+test=startup",
+   "+test=core_reset",
+   "+test=ahb_reset",
+   "+test=resets +seed=3",
+   "+test=streams +seed=5",
+   "+test=coef +case=fold_swap",
+   "+test=tracker",
+   "+test=enable"
   ]
  },
  "spec": "doc/interface.rst",

@@ -53,7 +53,18 @@
   "timescale": "1ns/1ps",
   "instance": "dut.lane_gen[0].u_lane",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=fold",
+   "+test=drift +case=drift_step",
+   "+test=drift +case=drift_ratio",
+   "+test=startup",
+   "+test=core_reset",
+   "+test=ahb_reset",
+   "+test=resets +seed=3",
+   "+test=streams +seed=5",
+   "+test=coef +case=fold_swap",
+   "+test=tracker",
+   "+test=enable"
   ]
  },
  "spec": "doc/plan.rst",
