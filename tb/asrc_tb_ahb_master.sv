@@ -195,16 +195,20 @@ module asrc_tb_ahb_master #(
 
   // Protocol monitor, on the rising edge with the slave outputs taken at
   // the falling edge before it
-  logic previous_resetn;
-  logic data_active;
-  logic previous_ready;
-  logic previous_resp;
+  logic        previous_resetn;
+  logic        data_active;
+  logic        data_write;
+  logic        previous_ready;
+  logic        previous_resp;
+  logic [31:0] previous_rdata;
 
   initial begin
     previous_resetn = 1'b0;
     data_active = 1'b0;
+    data_write = 1'b0;
     previous_ready = 1'b1;
     previous_resp = 1'b0;
+    previous_rdata = 32'h0;
   end
 
   always @(negedge hclk) begin
@@ -225,6 +229,11 @@ module asrc_tb_ahb_master #(
         report("ERROR response without its first cycle");
       if (!resp_ahead && previous_resp && !previous_ready)
         report("ERROR response cut after its first cycle");
+      // The read data is a register that is loaded only as a read ends, so
+      // it must hold through wait states, writes and idle cycles.
+      if (rdata_ahead !== previous_rdata && !(data_active && !data_write && ready_ahead && !resp_ahead))
+        report($sformatf("hrdata moved from 0x%08h to 0x%08h in a cycle that ends no read",
+                         previous_rdata, rdata_ahead));
     end
 
     // During reset the bridge must answer OKAY and ready.
@@ -235,12 +244,15 @@ module asrc_tb_ahb_master #(
 
     if (!hresetn)
       data_active = 1'b0;
-    else if (ready_ahead)
+    else if (ready_ahead) begin
       data_active = hsel && htrans[1];
+      data_write = hwrite;
+    end
 
     previous_resetn = hresetn;
     previous_ready = ready_ahead;
     previous_resp = resp_ahead;
+    previous_rdata = rdata_ahead;
   end
 
 endmodule

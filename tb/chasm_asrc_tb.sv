@@ -1246,6 +1246,7 @@ module chasm_asrc_tb;
     logic [31:0] new_filter;
     logic [31:0] status;
     logic [31:0] running;
+    logic [31:0] data;
     int delay;
     bit first_write;
 
@@ -1322,6 +1323,34 @@ module chasm_asrc_tb;
         fail($sformatf("ahb_reset %0d: STATUS 0x%08h, the core must keep running", iteration, status));
       wait_clk($urandom_range(300));
     end
+
+    // A COEF_DATA access moves COEF_ADDR, so one that is cut by hresetn
+    // shows whether it was performed once or dropped. The paths run, so the
+    // access is refused but still counts.
+    for (int iteration = 0; iteration < 12; iteration++) begin
+      write_reg(ADDR_COEF_ADDR, 32'd200);
+      ahb.set(0, iteration[0], ADDR_COEF_DATA, 32'h0, 0);
+      @(negedge hclk);
+      fork
+        ahb.run(1);
+      join_none
+      repeat (iteration / 2) @(negedge hclk);
+      hresetn = 1'b0;
+      repeat (hresetn_cycles()) @(negedge hclk);
+      wait (!ahb.busy);
+      hresetn = 1'b1;
+      ahb.set(0, 1'b0, ADDR_COEF_ADDR, 32'h0, 0);
+      ahb.run(1);
+      if (ahb.list_resp[0] != RESP_OKAY || ((ahb.list_rdata[0] & 32'hFFF) != 32'd200 && (ahb.list_rdata[0] & 32'hFFF) != 32'd201))
+        fail($sformatf("ahb_reset coef %0d: COEF_ADDR 0x%08h (response %0d) after a cut COEF_DATA access, expected 200 or 201",
+                       iteration, ahb.list_rdata[0], ahb.list_resp[0]));
+      ahb_read(ADDR_COEF_ADDR, data);
+      if ((data & 32'hFFF) != (ahb.list_rdata[0] & 32'hFFF))
+        fail($sformatf("ahb_reset coef %0d: COEF_ADDR moved from 0x%03h to 0x%03h with no access",
+                       iteration, ahb.list_rdata[0] & 32'hFFF, data & 32'hFFF));
+      wait_clk($urandom_range(100));
+    end
+    write_reg(ADDR_ERROR, 32'h1 << ERROR_COEF_LOCKED);
 
     wait_outputs(case_timeout(), "ahb_reset");
     expect_no_errors(32'hFF, "ahb_reset");
@@ -1485,6 +1514,181 @@ module chasm_asrc_tb;
     return {missing, early};
   endfunction
 
+  // Occupancy guard and render trim
+  // Both outputs are held, so each path stops once its output queue is full
+  // and the rest of its input waits in the history. Letting out exactly one
+  // output instant then starts exactly one instant, whose occupancy follows
+  // from the first OCCUPANCY reading and the slips that the test asks for.
+  localparam int GUARD_INSTANTS = 24;
+  localparam int ERROR_CAP_SLIP = 4;
+  localparam int ERROR_REN_SLIP = 5;
+
+  task automatic release_instant(input bit capture, input string what);
+    int target;
+    longint start;
+
+    @(posedge clk);
+    start = clk_cycle;
+    if (capture) begin
+      target = cap_sink.position + 6;
+      cap_sink.ready_percent = 100;
+      wait (cap_sink.position == target || clk_cycle - start > 3000);
+      cap_sink.ready_percent = 0;
+      if (cap_sink.position != target)
+        fail($sformatf("%s: capture output gave %0d beats, expected 6", what, 6 - target + cap_sink.position));
+    end else begin
+      target = ren_sink.position + 2;
+      ren_sink.ready_percent = 100;
+      wait (ren_sink.position == target || clk_cycle - start > 3000);
+      ren_sink.ready_percent = 0;
+      if (ren_sink.position != target)
+        fail($sformatf("%s: render output gave %0d beats, expected 2", what, 2 - target + ren_sink.position));
+    end
+    wait_clk(700);
+  endtask
+
+  task automatic expect_occupancy(input bit capture, input int expected, input string what);
+    logic [31:0] value;
+    int occupancy;
+
+    ahb_read(ADDR_OCCUPANCY, value);
+    occupancy = capture ? int'($signed(value[7:0])) : int'($signed(value[23:16]));
+    if (occupancy != expected)
+      fail($sformatf("%s: %s occupancy %0d, expected %0d (OCCUPANCY 0x%08h)",
+                     what, capture ? "capture" : "render", occupancy, expected, value));
+  endtask
+
+  task automatic expect_slip(input int flag, input bit expected, input string what);
+    logic [31:0] value;
+
+    ahb_read(ADDR_ERROR, value);
+    if (value[flag] !== expected)
+      fail($sformatf("%s: ERROR.%s is %0b, expected %0b (ERROR 0x%08h)", what,
+                     (flag == ERROR_CAP_SLIP) ? "cap_slip" : "ren_slip", value[flag], expected, value));
+    if (value[flag])
+      write_reg(ADDR_ERROR, 32'h1 << flag);
+  endtask
+
+  task automatic test_guard_trim();
+    logic [31:0] value;
+    longint cap_base;
+    longint ren_base;
+    longint start;
+    int cap_first;
+    int ren_first;
+    logic [31:0] phase;
+
+    step("guard: occupancy limits and render trim");
+    write_reg(ADDR_CTRL, 32'h0);
+    wait_status(32'h1E, 32'h0, 20000, "guard: paths stop");
+    wait_drained(100);
+    streams_stop();
+    rewind_source(1);
+    rewind_source(0);
+    @(posedge clk);
+    for (int i = 0; i < 6 * GUARD_INSTANTS; i++)
+      cap_source.last[i] = ((i % 6) == 5);
+    for (int i = 0; i < 2 * GUARD_INSTANTS; i++)
+      ren_source.last[i] = ((i % 2) == 1);
+    cap_source.gap_percent = 0;
+    ren_source.gap_percent = 0;
+    cap_source.zero_fill = 1;
+    ren_source.zero_fill = 1;
+    cap_source.limit = 6 * GUARD_INSTANTS;
+    ren_source.limit = 2 * GUARD_INSTANTS;
+    cap_sink.compare = 0;
+    ren_sink.compare = 0;
+    cap_sink.ready_percent = 0;
+    ren_sink.ready_percent = 0;
+    write_reg(ADDR_CAP_INC_SET, 32'h0);
+    write_reg(ADDR_REN_INC_SET, 32'h0);
+    write_reg(ADDR_OCC_LIMIT, 32'h0);
+    write_reg(ADDR_REN_TRIM, 32'h0);
+    write_reg(ADDR_ERROR, 32'hFF);
+    cap_base = cap_sink.total_instants;
+    ren_base = ren_sink.total_instants;
+    @(posedge clk);
+    cap_source.run = 1;
+    ren_source.run = 1;
+    write_reg(ADDR_CTRL, 32'h7);
+
+    start = clk_cycle;
+    wait ((cap_source.position == 6 * GUARD_INSTANTS && ren_source.position == 2 * GUARD_INSTANTS)
+          || clk_cycle - start > 40000);
+    if (cap_source.position != 6 * GUARD_INSTANTS || ren_source.position != 2 * GUARD_INSTANTS)
+      fail($sformatf("guard: inputs took %0d capture and %0d render beats of %0d and %0d with the outputs held",
+                     cap_source.position, ren_source.position, 6 * GUARD_INSTANTS, 2 * GUARD_INSTANTS));
+    wait_clk(2000);
+    ahb_read(ADDR_OCCUPANCY, value);
+    cap_first = int'($signed(value[7:0]));
+    ren_first = int'($signed(value[23:16]));
+    $display("guard: occupancy with the outputs held, capture %0d, render %0d", cap_first, ren_first);
+    if (cap_first < 5 || cap_first > GUARD_INSTANTS - 2 || ren_first < 5 || ren_first > GUARD_INSTANTS - 2)
+      fail($sformatf("guard: held occupancy capture %0d, render %0d, expected 5 to %0d",
+                     cap_first, ren_first, GUARD_INSTANTS - 2));
+    ahb_expect(ADDR_CAP_PHASE, 32'h0, 32'hFFFF_FFFF, "guard: capture phase with inc 0");
+    ahb_expect(ADDR_REN_PHASE, 32'h0, 32'hFFFF_FFFF, "guard: render phase with inc 0");
+
+    // High limit, one below, at and above the occupancy
+    write_reg(ADDR_OCC_LIMIT, 32'(cap_first - 1));
+    release_instant(1, "guard high");
+    expect_occupancy(1, cap_first - 2, "guard: drop above the high limit");
+    expect_slip(ERROR_CAP_SLIP, 1, "guard: drop above the high limit");
+    release_instant(1, "guard high");
+    expect_occupancy(1, cap_first - 3, "guard: below the high limit");
+    expect_slip(ERROR_CAP_SLIP, 0, "guard: below the high limit");
+    write_reg(ADDR_OCC_LIMIT, 32'(cap_first - 3));
+    release_instant(1, "guard high");
+    expect_occupancy(1, cap_first - 4, "guard: occupancy equal to the high limit");
+    expect_slip(ERROR_CAP_SLIP, 0, "guard: occupancy equal to the high limit");
+
+    // Low limit, one above and at the occupancy
+    write_reg(ADDR_OCC_LIMIT, 32'(cap_first - 3) << 8);
+    release_instant(1, "guard low");
+    expect_occupancy(1, cap_first - 4, "guard: repeat below the low limit");
+    expect_slip(ERROR_CAP_SLIP, 1, "guard: repeat below the low limit");
+    write_reg(ADDR_OCC_LIMIT, 32'(cap_first - 4) << 8);
+    release_instant(1, "guard low");
+    expect_occupancy(1, cap_first - 5, "guard: occupancy equal to the low limit");
+    expect_slip(ERROR_CAP_SLIP, 0, "guard: occupancy equal to the low limit");
+    write_reg(ADDR_OCC_LIMIT, 32'h0);
+
+    // Render trim: corr = (O - setpoint) << shift
+    write_reg(ADDR_REN_TRIM, {19'h0, 5'd4, 8'(ren_first + 3)});
+    release_instant(0, "trim");
+    ahb_expect(ADDR_REN_PHASE, 32'hFFFF_FFD0, 32'hFFFF_FFFF, "trim: phase after a negative trim");
+    expect_occupancy(0, ren_first, "trim: n held by a negative trim");
+    release_instant(0, "trim");
+    ahb_expect(ADDR_REN_PHASE, 32'hFFFF_FFA0, 32'hFFFF_FFFF, "trim: phase after a second negative trim");
+    expect_occupancy(0, ren_first - 1, "trim: n after a second negative trim");
+    write_reg(ADDR_REN_TRIM, {19'h0, 5'd0, 8'd5});
+    release_instant(0, "trim");
+    ahb_expect(ADDR_REN_PHASE, 32'hFFFF_FFA0, 32'hFFFF_FFFF, "trim: phase with the trim shift at 0");
+    expect_occupancy(0, ren_first - 2, "trim: n with the trim shift at 0");
+    write_reg(ADDR_REN_TRIM, {19'h0, 5'd20, 8'(ren_first - 5)});
+    release_instant(0, "trim");
+    phase = 32'hFFFF_FFA0 + (32'd3 << 20);
+    ahb_expect(ADDR_REN_PHASE, phase, 32'hFFFF_FFFF, "trim: phase after a positive trim");
+    expect_occupancy(0, ren_first - 4, "trim: n skipped by a positive trim");
+    write_reg(ADDR_REN_TRIM, 32'h0);
+    expect_slip(ERROR_REN_SLIP, 0, "trim: no render slip");
+
+    // One drop and one repeat leave the capture count at the input count,
+    // and one held and one skipped sample do the same for render.
+    @(posedge clk);
+    cap_sink.ready_percent = 100;
+    ren_sink.ready_percent = 100;
+    wait_drained(1500);
+    if (cap_sink.total_instants - cap_base != GUARD_INSTANTS)
+      fail($sformatf("guard: %0d capture output instants, expected %0d",
+                     cap_sink.total_instants - cap_base, GUARD_INSTANTS));
+    if (ren_sink.total_instants - ren_base != GUARD_INSTANTS)
+      fail($sformatf("trim: %0d render output instants, expected %0d",
+                     ren_sink.total_instants - ren_base, GUARD_INSTANTS));
+    expect_occupancy(1, -1, "guard: drained");
+    expect_occupancy(0, -1, "trim: drained");
+  endtask
+
   task automatic test_streams();
     logic [1:0] cap_flags;
     logic [1:0] ren_flags;
@@ -1513,6 +1717,162 @@ module chasm_asrc_tb;
     ahb_expect(ADDR_ERROR, expected, 32'hFF, "streams: malformed flags");
     write_reg(ADDR_ERROR, expected);
     ahb_expect(ADDR_ERROR, 32'h0, 32'hFF, "streams: flags cleared by writing ones");
+
+    test_guard_trim();
+  endtask
+
+  // Sparse prototype at phase 0
+  // With inc = 0 every instant sits at phase 0, so tap k uses entry 64k
+  // (k < 64) or 64(127 - k) + 63 with its delta at full weight (k >= 64).
+  // Taps 0 to 8 carry -2^17, which makes an output the negated sum of the
+  // last nine inputs, and tap 127 carries -2^16 for a half-step rounding.
+  localparam int SPARSE_INSTANTS = 160;
+  localparam int SPARSE_WINDOW = 9;
+  localparam logic [17:0] SPARSE_WINDOW_COEF = 18'h20000;
+  localparam logic [17:0] SPARSE_TAIL_COEF = 18'h30000;
+
+  logic signed [23:0] sparse_x [SPARSE_INSTANTS][32];
+
+  function automatic logic signed [23:0] sparse_sample(input int m, input int channel);
+    int first;
+    int kind;
+    int offset;
+    logic signed [23:0] noise;
+
+    noise = 24'($urandom);
+    if (m < 28)
+      return noise >>> 3;
+    if (m >= 130)
+      return 24'sd0;
+
+    // Boundary events every 17 instants, their kind rotated per channel
+    first = 28 + 17 * ((m - 28) / 17);
+    offset = m - first;
+    kind = ((m - 28) / 17 + channel) % 6;
+    if (first > 113)
+      return 24'sd0;
+    case (kind)
+      0: return (offset == 0) ? -24'sh7FFFFF : 24'sd0;
+      1: return (offset == 0) ? 24'sh800000 : 24'sd0;
+      2: return (offset < 2) ? 24'sh400000 : 24'sd0;
+      3: return (offset == 0) ? 24'sh400000 : ((offset == 1) ? 24'sh400001 : 24'sd0);
+      4: return (offset < 9) ? 24'sh7FFFFF : 24'sd0;
+      default: return (offset < 8) ? 24'sh800000 : 24'sd0;
+    endcase
+  endfunction
+
+  function automatic logic [23:0] sparse_output(input int n, input int channel);
+    longint acc;
+    longint rounded;
+
+    acc = 0;
+    for (int k = 0; k < SPARSE_WINDOW; k++) begin
+      if (n - k >= 0)
+        acc += longint'(sparse_x[n - k][channel]) * -131072;
+    end
+    if (n >= 127)
+      acc += longint'(sparse_x[n - 127][channel]) * -65536;
+    rounded = (acc + 65536) >>> 17;
+    if (rounded > 8388607)
+      rounded = 8388607;
+    if (rounded < -8388608)
+      rounded = -8388608;
+    return rounded[23:0];
+  endfunction
+
+  task automatic test_sparse_prototype();
+    logic [31:0] entry;
+    logic [23:0] y;
+    int saturated;
+
+    step("sparse prototype: saturation and the last tap");
+    write_reg(ADDR_CTRL, 32'h0);
+    wait_status(32'h1E, 32'h0, 20000, "sparse: paths stop");
+    wait_drained(100);
+    streams_stop();
+    rewind_source(1);
+    rewind_source(0);
+
+    // Only entries 64i and 64i + 63 are read at phase 0
+    for (int i = 0; i < 64; i++) begin
+      entry = (i < SPARSE_WINDOW) ? {SPARSE_WINDOW_COEF, 14'h0} : 32'h0;
+      ahb.set(2 * i, 1'b1, ADDR_COEF_ADDR, 32'(64 * i), 0);
+      ahb.set(2 * i + 1, 1'b1, ADDR_COEF_DATA, entry, 0);
+      entry = (i == 0) ? {SPARSE_TAIL_COEF, 14'h0} : 32'h0;
+      ahb.set(128 + 2 * i, 1'b1, ADDR_COEF_ADDR, 32'(64 * i + 63), 0);
+      ahb.set(128 + 2 * i + 1, 1'b1, ADDR_COEF_DATA, entry, 0);
+    end
+    @(negedge hclk);
+    ahb.run(256);
+    for (int i = 0; i < 256; i++) begin
+      if (ahb.list_resp[i] != RESP_OKAY)
+        fail($sformatf("sparse: coefficient access %0d ended with %0d", i, ahb.list_resp[i]));
+    end
+    write_reg(ADDR_CAP_INC_SET, 32'h0);
+    write_reg(ADDR_REN_INC_SET, 32'h0);
+    write_reg(ADDR_OCC_LIMIT, 32'h0);
+    write_reg(ADDR_REN_TRIM, 32'h0);
+    write_reg(ADDR_ERROR, 32'hFF);
+
+    // Inputs with random bits 31:24, which the core must ignore
+    for (int m = 0; m < SPARSE_INSTANTS; m++)
+      for (int c = 0; c < 32; c++)
+        sparse_x[m][c] = sparse_sample(m, c);
+    for (int m = 0; m < SPARSE_INSTANTS; m++) begin
+      for (int b = 0; b < 6; b++) begin
+        for (int s = 0; s < 4; s++)
+          cap_source.beat[6 * m + b][32 * s +: 32] = {8'($urandom), sparse_x[m][4 * b + s]};
+        cap_source.last[6 * m + b] = (b == 5);
+      end
+      for (int b = 0; b < 2; b++) begin
+        for (int s = 0; s < 4; s++)
+          ren_source.beat[2 * m + b][32 * s +: 32] = {8'($urandom), sparse_x[m][24 + 4 * b + s]};
+        ren_source.last[2 * m + b] = (b == 1);
+      end
+    end
+
+    // Expected outputs, one instant per input instant
+    saturated = 0;
+    for (int n = 0; n < SPARSE_INSTANTS; n++) begin
+      for (int c = 0; c < 32; c++) begin
+        y = sparse_output(n, c);
+        if (y == 24'h7FFFFF || y == 24'h800000)
+          saturated++;
+        if (c < 24)
+          cap_sink.expected[6 * n + c / 4][32 * (c % 4) +: 32] = {{8{y[23]}}, y};
+        else
+          ren_sink.expected[2 * n + (c - 24) / 4][32 * (c % 4) +: 32] = {{8{y[23]}}, y};
+      end
+    end
+    $display("sparse prototype: %0d instants, %0d outputs at full scale", SPARSE_INSTANTS, saturated);
+
+    @(posedge clk);
+    cap_source.count = 6 * SPARSE_INSTANTS;
+    ren_source.count = 2 * SPARSE_INSTANTS;
+    cap_in_count = 6 * SPARSE_INSTANTS;
+    ren_in_count = 2 * SPARSE_INSTANTS;
+    cap_out_count = 6 * SPARSE_INSTANTS;
+    ren_out_count = 2 * SPARSE_INSTANTS;
+    cap_sink.count = cap_out_count;
+    ren_sink.count = ren_out_count;
+    cap_sink.restart();
+    ren_sink.restart();
+    cap_sink.compare = 1;
+    ren_sink.compare = 1;
+    cap_source.zero_fill = 0;
+    ren_source.zero_fill = 0;
+    cap_source.limit = cap_in_count;
+    ren_source.limit = ren_in_count;
+    cap_source.run = 1;
+    ren_source.run = 1;
+    set_quiet(0);
+    write_reg(ADDR_CTRL, 32'h7);
+    wait_outputs(case_timeout(), "sparse prototype");
+    wait_clk(1500);
+    if (cap_sink.position != cap_out_count || ren_sink.position != ren_out_count)
+      fail($sformatf("sparse: %0d capture and %0d render beats, expected %0d and %0d",
+                     cap_sink.position, ren_sink.position, cap_out_count, ren_out_count));
+    expect_no_errors(32'hFF, "sparse prototype");
   endtask
 
   task automatic test_coef();
@@ -1641,6 +2001,8 @@ module chasm_asrc_tb;
     write_reg(ADDR_CTRL, case_ctrl);
     wait_outputs(case_timeout(), {"coef ", name});
     expect_no_errors(32'hFF, {"coef ", name});
+
+    test_sparse_prototype();
   endtask
 
   task automatic test_tracker();
@@ -1688,6 +2050,83 @@ module chasm_asrc_tb;
     if (traffic) begin
       wait_outputs(case_timeout(), "tracker");
       expect_no_errors(32'hFF, "tracker");
+    end
+
+    tracker_after_reset();
+  endtask
+
+  // A timestamp pulse is placed at each cycle around the rst_n release. It
+  // is either dropped, because the core is still in reset, or taken as the
+  // first timestamp with the value that was driven. Nothing from before the
+  // reset may survive, so the next timestamp after ready only stores.
+  task automatic tracker_after_reset();
+    localparam logic [31:0] STAMP_EARLY = 32'h0000_9858;
+    localparam logic [31:0] STAMP_FIRST = 32'h0000_9C40;
+    localparam logic [31:0] STAMP_SECOND = 32'h0000_F283;
+    logic [31:0] first_period;
+    logic [31:0] second_period;
+    logic [31:0] filtered;
+    logic [31:0] update;
+    logic [31:0] cap_inc;
+    logic [31:0] ren_inc;
+
+    step("tracker: timestamps around a core reset");
+    update = (STAMP_SECOND - STAMP_FIRST) << 16;
+    for (int offset = -3; offset <= 5; offset++) begin
+      // Old stamps that a reset must forget
+      @(negedge clk);
+      ts_valid = 1'b1;
+      ts_value = 32'h1234_0000 + 32'(offset);
+      @(negedge clk);
+      ts_valid = 1'b0;
+      wait_clk(5);
+
+      @(negedge clk);
+      core_reset_assert();
+      repeat (24) @(negedge clk);
+      for (int t = -4; t <= 6; t++) begin
+        if (t == 0)
+          rst_n = 1'b1;
+        ts_valid = (t == offset);
+        ts_value = (t == offset) ? STAMP_EARLY : 32'($urandom);
+        @(negedge clk);
+      end
+      ts_valid = 1'b0;
+      wait_until_ready($sformatf("tracker reset, pulse at %0d", offset));
+
+      @(negedge clk);
+      ts_valid = 1'b1;
+      ts_value = STAMP_FIRST;
+      @(negedge clk);
+      ts_valid = 1'b0;
+      wait_clk(300);
+      ahb_read(ADDR_CODEC_PERIOD, first_period);
+      ahb_read(ADDR_CAP_INC, cap_inc);
+      ahb_read(ADDR_REN_INC, ren_inc);
+      @(negedge clk);
+      ts_valid = 1'b1;
+      ts_value = STAMP_SECOND;
+      @(negedge clk);
+      ts_valid = 1'b0;
+      wait_clk(300);
+      ahb_read(ADDR_CODEC_PERIOD, second_period);
+
+      if (first_period == 32'h0) begin
+        if (cap_inc != 32'h0 || ren_inc != 32'h0)
+          fail($sformatf("tracker, pulse at %0d: CAP_INC 0x%08h and REN_INC 0x%08h before P exists",
+                         offset, cap_inc, ren_inc));
+        if (second_period != update)
+          fail($sformatf("tracker, pulse at %0d: CODEC_PERIOD 0x%08h after the second timestamp, expected 0x%08h",
+                         offset, second_period, update));
+      end else begin
+        filtered = first_period + 32'($signed(update - first_period) >>> 6);
+        if (first_period != (STAMP_FIRST - STAMP_EARLY) << 16)
+          fail($sformatf("tracker, pulse at %0d: CODEC_PERIOD 0x%08h after the first timestamp, expected 0 or 0x%08h",
+                         offset, first_period, (STAMP_FIRST - STAMP_EARLY) << 16));
+        else if (second_period != filtered)
+          fail($sformatf("tracker, pulse at %0d: CODEC_PERIOD 0x%08h after the second timestamp, expected 0x%08h",
+                         offset, second_period, filtered));
+      end
     end
   endtask
 
@@ -1829,6 +2268,76 @@ module chasm_asrc_tb;
     wait (cap_sink.total_instants >= start + 128);
     ahb_expect(ADDR_ERROR, 32'h0, 32'h1 << ERROR_SYNC_LOST, "enable: no sync loss once the render lead holds");
     ahb_expect(ADDR_STATUS, 32'h27, 32'h3F, "enable: estimator still running");
+
+    restart_at_window_end(case_ctrl | 32'hB);
+  endtask
+
+  // Estimator restart while a window is being finished
+  // With a window of one decimated sample and capture instants back to back,
+  // window results come every 16 * 512 cycles. We time the restart (drift
+  // off, then on) into the few hundred cycles between the last capture
+  // sample of a window and its result. The window is still applied, and the
+  // target must then be cleared, because CTRL.target_manual is clear.
+  localparam int WINDOW_CYCLES = 16 * 512;
+
+  task automatic restart_at_window_end(input logic [31:0] ctrl);
+    logic [31:0] drift_ctrl;
+    logic [31:0] peak;
+    logic [31:0] seen;
+    logic [31:0] target;
+    longint result_at [2];
+    longint due;
+    longint start;
+    longint spacing;
+    int found;
+
+    step("enable: estimator restart at a window end");
+    @(posedge clk);
+    cap_source.wrap = 1;
+    ren_source.wrap = 1;
+    ahb_read(ADDR_DRIFT_CTRL, drift_ctrl);
+    write_reg(ADDR_DRIFT_CTRL, {drift_ctrl[31:16], 4'd0, drift_ctrl[11:0]});
+    write_reg(ADDR_DRIFT_TARGET, 32'h8000_0000);
+
+    // Two results in a row give the window timing
+    ahb_read(ADDR_DRIFT_PEAK, seen);
+    found = 0;
+    start = clk_cycle;
+    while (found < 2 && clk_cycle - start < 40 * WINDOW_CYCLES) begin
+      ahb_read(ADDR_DRIFT_PEAK, peak);
+      if (peak != seen) begin
+        result_at[found] = clk_cycle;
+        found++;
+        seen = peak;
+      end
+    end
+    if (found < 2) begin
+      fail("enable: no two window results to time a restart against");
+      return;
+    end
+    spacing = result_at[1] - result_at[0];
+    if (spacing % WINDOW_CYCLES > 64 && spacing % WINDOW_CYCLES < WINDOW_CYCLES - 64)
+      fail($sformatf("enable: window results %0d cycles apart, expected a multiple of %0d",
+                     spacing, WINDOW_CYCLES));
+    due = result_at[1] + WINDOW_CYCLES;
+    while (due - clk_cycle < 600)
+      due += WINDOW_CYCLES;
+    ahb_expect(ADDR_DRIFT_TARGET, 32'h8000_0000, 32'h8001_FFFF, "enable: software target before the restart");
+
+    wait (clk_cycle >= due - 300);
+    ahb.set(0, 1'b1, ADDR_CTRL, ctrl & ~32'h8, 0);
+    ahb.set(1, 1'b1, ADDR_CTRL, ctrl, 0);
+    ahb.set(2, 1'b0, ADDR_DRIFT_PEAK, 32'h0, 0);
+    @(negedge hclk);
+    ahb.run(3);
+    $display("enable: restart %0d cycles before the expected window result", due - clk_cycle);
+    if (ahb.list_rdata[2] != seen)
+      fail("enable: the window result came before the restart, so the restart missed the window end");
+    wait (clk_cycle >= due + 300);
+    ahb_read(ADDR_DRIFT_TARGET, target);
+    if (target[31])
+      fail($sformatf("enable: DRIFT_TARGET 0x%08h still valid after a restart at a window end", target));
+    ahb_expect(ADDR_STATUS, 32'h20, 32'h60, "enable: estimator running, target cleared");
   endtask
 
   // Main sequence
