@@ -51,10 +51,12 @@ module chasm_asrc (
   localparam int LANES     = 8;
   localparam int CAP_LANES = 6;
   localparam int REN_LANES = LANES - CAP_LANES;
+  localparam int UNITS     = LANES + 10;
 
   // core reset
   logic        reset_sync;
   logic        core_rst_n;
+  (* keep *) logic [UNITS-1:0] unit_rst_n;
   logic        core_busy;
 
   // bridge handshake
@@ -209,9 +211,15 @@ module chasm_asrc (
     core_rst_n <= reset_sync;
   end
 
+  // One reset register a unit, so that no single flop drives the whole die.
+  // They carry keep because synthesis would otherwise merge the copies.
+  always_ff @(posedge clk) begin
+    unit_rst_n <= {UNITS{core_rst_n}};
+  end
+
   // Busy covers only the clear after a core reset, which every sequencer starts from.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!unit_rst_n[13]) begin
       core_busy <= 1'b1;
     end else begin
       core_busy <= core_busy && (cap_clearing || ren_clearing);
@@ -244,7 +252,7 @@ module chasm_asrc (
   // registers
   asrc_regs u_regs (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (unit_rst_n[8]),
     .hresetn          (hresetn),
     .req              (bus_req),
     .addr             (bus_addr),
@@ -313,7 +321,7 @@ module chasm_asrc (
   // ratio tracker
   asrc_ratio_tracker u_ratio_tracker (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n[9]),
     .ts_valid     (ts_valid),
     .ts_value     (ts_value),
     .ratio_manual (ratio_manual),
@@ -329,7 +337,7 @@ module chasm_asrc (
   // coefficient interpolator
   asrc_coef_interp u_coef_interp (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (unit_rst_n[10]),
     .slot       (slot),
     .cap_req    (cap_req),
     .cap_tap    (cap_tap),
@@ -352,7 +360,7 @@ module chasm_asrc (
   // drift estimator
   asrc_drift_est u_drift_est (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (unit_rst_n[11]),
     .scan_en          (scan_en),
     .drift_enable     (drift_enable),
     .target_manual    (target_manual),
@@ -393,7 +401,7 @@ module chasm_asrc (
     .BEATS (CAP_LANES)
   ) u_cap_in (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n[12]),
     .tdata        (cap_in_tdata),
     .tvalid       (cap_in_tvalid),
     .tlast        (cap_in_tlast),
@@ -423,7 +431,7 @@ module chasm_asrc (
     .RENDER (1'b0)
   ) u_cap_sequencer (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (unit_rst_n[13]),
     .enable        (cap_enable),
     .clearing      (cap_clearing),
     .running       (cap_running),
@@ -465,7 +473,7 @@ module chasm_asrc (
     .BEATS (CAP_LANES)
   ) u_cap_out (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n[14]),
     .reserve      (cap_reserve),
     .slot_free    (cap_slot_free),
     .empty        (cap_out_empty),
@@ -484,7 +492,7 @@ module chasm_asrc (
     .BEATS (REN_LANES)
   ) u_ren_in (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n[15]),
     .tdata        (ren_in_tdata),
     .tvalid       (ren_in_tvalid),
     .tlast        (ren_in_tlast),
@@ -514,7 +522,7 @@ module chasm_asrc (
     .RENDER (1'b1)
   ) u_ren_sequencer (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (unit_rst_n[16]),
     .enable        (ren_enable),
     .clearing      (ren_clearing),
     .running       (ren_running),
@@ -556,7 +564,7 @@ module chasm_asrc (
     .BEATS (REN_LANES)
   ) u_ren_out (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n[17]),
     .reserve      (ren_reserve),
     .slot_free    (ren_slot_free),
     .empty        (ren_out_empty),
@@ -586,7 +594,7 @@ module chasm_asrc (
 
     asrc_lane u_lane (
       .clk       (clk),
-      .rst_n     (core_rst_n),
+      .rst_n     (unit_rst_n[k]),
       .scan_en   (scan_en),
       .scan_in   (scan_in[k]),
       .scan_out  (scan_out[k]),
