@@ -231,12 +231,13 @@ capture samples from the capture results as they enter the output queue.
 It decimates both by 16, queues up to 8 decimated reference samples, and on
 each decimated capture sample sweeps the 512 lags, two per step. The lag
 memory (256x128) holds two 64-bit accumulators per word and the delay line
-(256x64) two 32-bit reference samples per word. A sweep is 256 reads and
-256 writes of each single-port bank, about 1,040 cycles, against 8,192
-cycles between decimated samples. At the end of a window the estimator
-reads the lag memory once more for the peak, the mean and the neighbours,
-refines the lag with an 8-step restoring division, and runs the loop
-filter. The filter's output reaches the capture sequencer through one
+(256x64) two 32-bit reference samples per word. A sweep interleaves 256
+reads and 256 writes of each single-port bank in about 520 cycles, against
+8,192 cycles between decimated samples. The delay line is shifted by one
+entry as it is rewritten. The peak, the magnitude sum and the neighbours
+are gathered during the window's last sweep, after which the estimator
+refines the lag with an 8-step restoring division and runs the loop
+filter, about 610 cycles after the window's last capture sample. The filter's output reaches the capture sequencer through one
 register, ``d_reg``, so that the late clamp fits between them.
 
 Clocks, resets and crossings
@@ -274,11 +275,13 @@ Clocks, resets and crossings
      - 1
      - scan shift
 
-Every register has a synchronous reset, because ASAP7 has no scan flop with
-an asynchronous reset, except the bridge's address, write flag and write
-data registers, which are loaded only with a new request (see below).
-``rst_n`` passes a two-stage synchronizer into clk and then a register tree
-to the units and the lanes. ``hresetn`` is used by the bridge straight from
+Every control register has a synchronous reset, because ASAP7 has no scan
+flop with an asynchronous reset. Datapath registers that are always loaded
+before they are used (pin data, multiplier and accumulator pipelines) have
+none, and neither have the bridge's address, write flag and write data
+registers, which are loaded only with a new request (see below). ``rst_n``
+passes a two-stage synchronizer into clk, one register, and then one kept
+register for each unit and each lane. ``hresetn`` is used by the bridge straight from
 the pin, timed as an hclk input.
 
 The bridge and the core meet through a two-phase handshake:
@@ -646,7 +649,7 @@ only the bridge and its synchronizers.
 - Two coarse gates cut the clock of blocks that are idle most of the
   time. Each lane's datapath clock is off while no tap is in flight, and
   the drift estimator's clock is off between its sweeps, which take about
-  1,040 of every 8,192 cycles.
+  520 of every 8,192 cycles.
 
 The tree's measured latency, skew and slew are in the README's results
 table.

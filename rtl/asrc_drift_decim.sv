@@ -13,12 +13,15 @@ module asrc_drift_decim (
   logic        [3:0]  count;
   logic signed [27:0] sum_base;
   logic        [3:0]  count_base;
+  logic signed [27:0] sum_added;
   logic signed [27:0] sum_next;
 
-  // A clear in the same cycle as a sample drops the old sum and keeps the new sample.
+  // A clear in the same cycle as a sample drops the old sum and keeps the new
+  // sample. The clear selects after the adder because it arrives late.
   assign sum_base   = clear ? 28'sd0 : sum;
   assign count_base = clear ? 4'd0 : count;
-  assign sum_next   = sum_base + 28'(in_sample);
+  assign sum_added  = sum + 28'(in_sample);
+  assign sum_next   = clear ? 28'(in_sample) : sum_added;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -255,12 +255,14 @@ module asrc_drift_est (
 
   // window count and slip
   logic [14:0] window_count;
-  logic [15:0] window_count_next;
+  logic [14:0] window_mask;
   logic        window_end;
   logic        slip_seen;
 
-  assign window_count_next = {1'b0, window_count} + 16'd1;
-  assign window_end        = (window_count_next >> window) != 16'd0;
+  // The window ends once the count reaches 2^W - 1, also after W shrinks
+  // below a count already made.
+  assign window_mask = 15'((16'd1 << window) - 16'd1);
+  assign window_end  = ((window_count & ~window_mask) != 15'd0) || (&(window_count | ~window_mask));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -274,7 +276,7 @@ module asrc_drift_est (
       slip_seen    <= 1'b0;
     end else begin
       if (accept) begin
-        window_count <= window_count_next[14:0];
+        window_count <= window_count + 15'd1;
       end
       slip_seen <= slip_seen || slip_2;
     end
@@ -347,7 +349,7 @@ module asrc_drift_est (
         end
         SWEEP: begin
           t <= t + 10'd1;
-          if (t == 10'd517) begin
+          if (t == 10'd519) begin
             state <= IDLE;
           end
         end
@@ -375,9 +377,9 @@ module asrc_drift_est (
   assign line_write = (state == CLEAR) || (sweep && t[0] && (t >= 10'd3) && (t <= 10'd513));
   assign line_addr  = (state == CLEAR) ? t[7:0] : (t[0] ? step[7:0] - 8'd1 : step[7:0]);
   assign line_wdata = sweep ? sweep_line_wdata : 64'd0;
-  assign lag_read   = sweep && !t[0] && !x_first && (t >= 10'd2) && (t <= 10'd512);
-  assign lag_write  = sweep && t[0] && (t >= 10'd7);
-  assign lag_addr   = t[0] ? step[7:0] - 8'd3 : step[7:0] - 8'd1;
+  assign lag_read   = sweep && !t[0] && !x_first && (t >= 10'd4) && (t <= 10'd514);
+  assign lag_write  = sweep && t[0] && (t >= 10'd9);
+  assign lag_addr   = t[0] ? step[7:0] - 8'd4 : step[7:0] - 8'd2;
 
   asrc_sram_256x64 u_line (
     .clk   (clk),
@@ -435,8 +437,8 @@ module asrc_drift_est (
   logic [16:0] result_lag;
   logic        result_ok;
 
-  assign scan_valid = sweep && x_last && (t >= 10'd6);
-  assign scan_lag   = 9'(t - 10'd6);
+  assign scan_valid = sweep && x_last && (t >= 10'd8);
+  assign scan_lag   = 9'(t - 10'd8);
 
   asrc_drift_peak u_peak (
     .clk        (gclk),

@@ -1,8 +1,8 @@
 // Drift loop filter: target lag, integrator and correction d.
 // A valid window result sets the target if there is none, otherwise its error
-// against the target updates the integrator and then d, one shifter and one
-// adder taking three cycles. The bus write of the target is applied last, so it
-// wins over a hardware update in the same cycle.
+// against the target updates the integrator and then d through one shifter and
+// one adder, saturating a cycle after each add. The bus write of the target is
+// applied last, so it wins over a hardware update in the same cycle.
 module asrc_drift_filter (
   input  logic               clk,
   input  logic               rst_n,
@@ -24,7 +24,7 @@ module asrc_drift_filter (
 );
 
   logic signed [17:0] error;
-  logic [1:0]         step;
+  logic [2:0]         step;
   logic [4:0]         shift;
   logic signed [48:0] error_wide;
   logic signed [48:0] shifted_wide;
@@ -35,7 +35,7 @@ module asrc_drift_filter (
 
   // Clamping the shifted error to 34 bits leaves every saturated sum unchanged,
   // because the integrator is only 32 bits wide.
-  assign shift        = (step == 2'd1) ? ki : kp;
+  assign shift        = (step == 3'd1) ? ki : kp;
   assign error_wide   = 49'(error);
   assign shifted_wide = error_wide <<< shift;
 
@@ -49,7 +49,6 @@ module asrc_drift_filter (
     end
   end
 
-  assign total = 35'(integ) + 35'(term);
 
   always_comb begin
     if (total > 35'sd2147483647) begin
@@ -66,6 +65,7 @@ module asrc_drift_filter (
       error        <= '0;
       step         <= '0;
       term         <= '0;
+      total        <= '0;
       target       <= '0;
       target_valid <= 1'b0;
       integ        <= '0;
@@ -83,25 +83,33 @@ module asrc_drift_filter (
           target_valid <= 1'b1;
         end else if (result_ok) begin
           error <= $signed({1'b0, result_lag}) - $signed({1'b0, target});
-          step  <= 2'd1;
+          step  <= 3'd1;
         end
       end
 
       // integrator, then d
       case (step)
-        2'd1: begin
+        3'd1: begin
           term <= shifted_clamped;
-          step <= 2'd2;
+          step <= 3'd2;
         end
-        2'd2: begin
+        3'd2: begin
+          total <= 35'(integ) + 35'(term);
+          step  <= 3'd3;
+        end
+        3'd3: begin
           integ <= total_sat;
           term  <= shifted_clamped;
-          step  <= 2'd3;
+          step  <= 3'd4;
         end
-        2'd3: begin
+        3'd4: begin
+          total <= 35'(integ) + 35'(term);
+          step  <= 3'd5;
+        end
+        3'd5: begin
           d     <= total_sat;
           d_new <= 1'b1;
-          step  <= 2'd0;
+          step  <= 3'd0;
         end
         default: ;
       endcase
