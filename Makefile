@@ -1,0 +1,112 @@
+# Chasm-ASRC implementation flow
+
+export FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+OPENROAD ?= openroad
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+levels := asrc_lane chasm_asrc
+rtl := $(sort $(wildcard rtl/*.sv))
+lane_views := build/asrc_lane/asrc_lane.lef build/asrc_lane/asrc_lane_slow.lib build/asrc_lane/asrc_lane_fast.lib
+
+# Synthesis
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 is barred because it has no scan twin.
+dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/build/$(1)/orfs \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(dont_use)'
+
+build/%/1_synth.v: flow/%/config.mk flow/scripts/synth.tcl constraints/%.func.sdc $(rtl)
+	mkdir -p build/$*/logs
+	$(call orfs,$*) do-yosys-canonicalize do-yosys
+	cp build/$*/orfs/results/asap7/$*/base/1_2_yosys.v $@
+	cp build/$*/orfs/reports/asap7/$*/base/synth_stat.txt build/$*/synth_stat.txt
+
+# OpenROAD stages
+# Each stage starts from the database of the one before and writes its own,
+# build/LEVEL/STAGE.odb.
+stage = mkdir -p build/$(1)/logs && LEVEL=$(1) NUM_CORES=$(NUM_CORES) \
+  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/scripts/$(2).tcl 2>&1 | tee build/$(1)/logs/$(2).log
+setup := flow/scripts/setup.tcl constraints/%.sdc constraints/%.func.sdc
+
+build/%/2_1_floorplan.odb: build/%/1_synth.v flow/scripts/floorplan.tcl $(setup)
+	$(call stage,$*,floorplan)
+
+build/%/2_2_macros.odb: build/%/2_1_floorplan.odb flow/scripts/macros.tcl $(setup)
+	$(call stage,$*,macros)
+
+build/%/2_3_pins.odb: build/%/2_2_macros.odb flow/scripts/pins.tcl $(setup)
+	$(call stage,$*,pins)
+
+build/%/2_4_scan.odb: build/%/2_3_pins.odb flow/scripts/scan_swap.tcl $(setup)
+	$(call stage,$*,scan_swap)
+
+build/%/2_5_pdn.odb: build/%/2_4_scan.odb flow/scripts/pdn.tcl $(setup)
+	$(call stage,$*,pdn)
+
+build/%/3_1_gplace.odb: build/%/2_5_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_enable.tcl $(setup)
+	$(call stage,$*,global_place)
+
+build/%/3_2_place.odb: build/%/3_1_gplace.odb flow/scripts/detail_place.tcl $(setup)
+	$(call stage,$*,detail_place)
+
+# Timing is reported in one session for each corner.
+build/%/3_timing.txt: build/%/3_2_place.odb flow/scripts/report_timing.tcl $(setup)
+	for corner in slow fast; do \
+	  LEVEL=$* VIEW_CORNER=$$corner $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/scripts/report_timing.tcl \
+	    2>&1 | tee build/$*/logs/report_timing_$$corner.log || exit 1; \
+	done
+	cat build/$*/logs/report_timing_slow.log build/$*/logs/report_timing_fast.log > $@
+
+build/%/3_place.png: build/%/3_2_place.odb flow/scripts/images.tcl
+	LEVEL=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit flow/scripts/images.tcl
+
+# The top floorplan reads the lane's early abstract.
+build/chasm_asrc/2_1_floorplan.odb: $(lane_views)
+
+build/asrc_lane/4_cts.odb: build/asrc_lane/3_2_place.odb flow/scripts/cts.tcl $(subst %,asrc_lane,$(setup))
+	$(call stage,asrc_lane,cts)
+
+# One session for each view, since a session with both corners gives the
+# fast view the slow clock-to-output.
+build/asrc_lane/asrc_lane.lef: build/asrc_lane/4_cts.odb flow/scripts/abstract.tcl $(subst %,asrc_lane,$(setup))
+	$(call stage,asrc_lane,abstract)
+
+build/asrc_lane/asrc_lane_%.lib: build/asrc_lane/4_cts.odb flow/scripts/abstract.tcl $(subst %,asrc_lane,$(setup))
+	mkdir -p build/asrc_lane/logs && LEVEL=asrc_lane VIEW_CORNER=$* NUM_CORES=$(NUM_CORES) \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/scripts/abstract.tcl 2>&1 | tee build/asrc_lane/logs/abstract_$*.log
+
+# Checks
+# The floorplan and scan check holds each placed level to its targets. CI
+# runs the lane through global placement and checks its constraints,
+# macros, cells and supplies.
+check-floorplan: build/asrc_lane/3_2_place.odb build/chasm_asrc/3_2_place.odb scripts/check_floorplan.tcl
+	for level in $(levels); do \
+	  LEVEL=$$level $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl \
+	    2>&1 | tee build/$$level/logs/check_floorplan.log || exit 1; \
+	done
+
+ci-flow: build/asrc_lane/3_1_gplace.odb flow/scripts/ci_checks.tcl
+	$(call stage,asrc_lane,ci_checks)
+
+# Targets by level
+.PHONY: synth floorplan place timing images lane-views check-floorplan ci-flow
+synth: $(foreach level,$(levels),build/$(level)/1_synth.v)
+floorplan: $(foreach level,$(levels),build/$(level)/2_5_pdn.odb)
+place: $(foreach level,$(levels),build/$(level)/3_2_place.odb)
+timing: $(foreach level,$(levels),build/$(level)/3_timing.txt)
+images: $(foreach level,$(levels),build/$(level)/3_place.png)
+lane-views: $(lane_views)
+
+$(foreach level,$(levels),$(eval .PHONY: $(level)-synth $(level)-floorplan $(level)-place $(level)-timing))
+$(foreach level,$(levels),$(eval $(level)-synth: build/$(level)/1_synth.v))
+$(foreach level,$(levels),$(eval $(level)-floorplan: build/$(level)/2_5_pdn.odb))
+$(foreach level,$(levels),$(eval $(level)-place: build/$(level)/3_2_place.odb))
+$(foreach level,$(levels),$(eval $(level)-timing: build/$(level)/3_timing.txt))

@@ -1,0 +1,64 @@
+# Scan enable tree
+# scan_en reaches every flop and clock gate. The resizer buffers such a net
+# as a chain (25 buffers deep in the lane, far more at the top), which
+# would not settle within a shift cycle. The tree is built here by location
+# instead: a leaf buffer for each 12 um square of loads, a branch buffer for
+# each 60 um square of leaves, and one root buffer at the port. The net is
+# kept from the resizer until then.
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc buffer_loads {net loads size master prefix} {
+    set block [ord::get_db_block]
+    set groups {}
+    foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        if {!$found} {
+            set box [[$load getInst] getBBox]
+            set x [$box xCenter]
+            set y [$box yCenter]
+        }
+        dict lappend groups "[expr {$x / $size}],[expr {$y / $size}]" [list $load $x $y]
+    }
+    set buffers {}
+    set index 0
+    dict for {key members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            incr sum_x [lindex $member 1]
+            incr sum_y [lindex $member 2]
+        }
+        set count [llength $members]
+        set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
+        set output [odb::dbNet_create $block "${prefix}_$index"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        foreach member $members {
+            set load [lindex $member 0]
+            $load disconnect
+            $load connect $output
+        }
+        $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $buffer setPlacementStatus PLACED
+        lappend buffers [$buffer findITerm A]
+        incr index
+    }
+    return $buffers
+}
+
+unset_dont_touch [get_nets scan_en]
+set scan_net [$block findNet scan_en]
+set loads {}
+foreach iterm [$scan_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+    }
+}
+
+set leaves [buffer_loads $scan_net $loads 12000 [$db findMaster BUFx6f_ASAP7_75t_L] scan_enable_leaf]
+set branches [buffer_loads $scan_net $leaves 60000 [$db findMaster BUFx12f_ASAP7_75t_L] scan_enable_branch]
+set root [buffer_loads $scan_net $branches 100000000 [$db findMaster BUFx16f_ASAP7_75t_L] scan_enable_root]
+set port [[$block findBTerm scan_en] getBBox]
+[[lindex $root 0] getInst] setLocation [$port xMin] [$port yMin]
+puts "scan_en tree: [llength $loads] loads, [llength $leaves] leaves, [llength $branches] branches"

@@ -1,0 +1,156 @@
+# Scan chains by location
+# One chain per clock domain slice: the flops of a clock are cut into
+# slices from west to east, and each slice is walked in 10 um bands from
+# south to north, alternating direction. The first stage of every
+# synchronizer is followed straight by its second stage, so that it feeds
+# nothing else and no chain ends on it. SDFH has only QN, so each chain
+# inverts at every flop.
+set block [ord::get_db_block]
+set longest_chain 700
+set band 10000
+
+# The clock port that reaches a pin, through clock gates and buffers
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach term [$net getBTerms] {
+            if {[$term getIoType] eq "INPUT"} {
+                return [$term getName]
+            }
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set next "NULL"
+        foreach pin {CLK A} {
+            set input [$driver findITerm $pin]
+            if {$input ne "NULL"} {
+                set next [$input getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# Walk order of a slice: bands from south to north, alternating direction
+proc walk {flops} {
+    global band
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $band}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $key $inst]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# The net on a flop's pin or a port, made if there is none
+proc net_of {term name} {
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $term connect $net
+    }
+    return $net
+}
+
+proc stitch {flops first last} {
+    set block [ord::get_db_block]
+    set input [$block findBTerm $first]
+    set output [$block findBTerm $last]
+    set previous [net_of $input $first]
+    foreach inst $flops {
+        set shift_in [$inst findITerm SI]
+        $shift_in disconnect
+        $shift_in connect $previous
+        set previous [net_of [$inst findITerm QN] "[$inst getName]_scan_out"]
+    }
+    set old [$output getNet]
+    $output disconnect
+    $output connect $previous
+    if {$old ne "NULL" && [$old getITermCount] == 0 && [$old getBTermCount] == 0} {
+        odb::dbNet_destroy $old
+    }
+    puts [format "chain %-12s -> %-12s %4d flops" $first $last [llength $flops]]
+}
+
+# Flops by clock, and synchronizer pairs
+set domains {}
+set second_stages {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [clock_root [$inst findITerm CLK]]
+    if {$clock eq ""} {
+        error "[$inst getName] has no clock port behind it"
+    }
+    dict lappend domains $clock $inst
+    if {[regexp {^(.*)\.q\$} [$inst getName] -> prefix]} {
+        dict set second_stages $prefix $inst
+    }
+}
+
+# A slice's walk, with each second stage moved behind its first stage
+proc chain_order {flops} {
+    global second_stages
+    set paired [dict values $second_stages]
+    set order {}
+    foreach inst [walk $flops] {
+        if {$inst in $paired} continue
+        lappend order $inst
+        if {[regexp {^(.*)\.meta\$} [$inst getName] -> prefix]} {
+            if {![dict exists $second_stages $prefix]} {
+                error "[$inst getName] has no second stage"
+            }
+            lappend order [dict get $second_stages $prefix]
+        }
+    }
+    return $order
+}
+
+proc slices {flops count} {
+    set sorted [lsort -command {apply {{a b} {expr {[centre $a] - [centre $b]}}}} $flops]
+    set size [expr {int(ceil([llength $sorted] / double($count)))}]
+    set result {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend result [lrange $sorted [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
+    }
+    return $result
+}
+
+set chains {}
+if {$level eq "asrc_lane"} {
+    lappend chains [list [chain_order [dict get $domains clk]] scan_in scan_out]
+} else {
+    # Chains 8 to 15 on clk, 16 on hclk; 0 to 7 run through the lanes.
+    set index 8
+    foreach slice [slices [dict get $domains clk] 8] {
+        lappend chains [list [chain_order $slice] "scan_in\[$index\]" "scan_out\[$index\]"]
+        incr index
+    }
+    lappend chains [list [chain_order [dict get $domains hclk]] {scan_in[16]} {scan_out[16]}]
+}
+if {[dict size $domains] != ($level eq "asrc_lane" ? 1 : 2)} {
+    error "unexpected clock domains: [dict keys $domains]"
+}
+
+foreach chain $chains {
+    lassign $chain flops first last
+    stitch $flops $first $last
+    if {[llength $flops] > $longest_chain} {
+        puts "Warning: the chain from $first holds [llength $flops] flops, over the $longest_chain allowed"
+    }
+}

@@ -1,0 +1,56 @@
+# Yosys synthesis for both levels, run by ORFS as its SYNTH_SCRIPT. It is
+# ORFS's own sequence with clock gating added ahead of flop mapping, since
+# the flow infers no clock gates.
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# Coarse synthesis and hierarchy
+set synth_args [env_var_or_empty SYNTH_ARGS]
+synth -run :fine
+convert_liberty_areas
+# A black-boxed partition has no area of its own here.
+foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
+  rtlil::set_attr -mod -uint $module gate_cost_equivalent 0
+}
+keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
+synth -flatten -run coarse:fine {*}$synth_args
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+# Clock gates
+# Every group of at least four flops on one enable gets an ICG, whose SE pin
+# is tied low here and joined to scan_en at scan insertion. Smaller groups
+# keep their hold multiplexers, which cost less than the gate.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+
+# Flops and gates
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+log_cmd abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# slang hands a black box's generate variables to its instances as
+# parameters, which OpenSTA's Verilog reader refuses, so they are dropped.
+foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
+  set cells [tee -q -s result.string dump t:$module]
+  foreach {match name} [regexp -all -inline {parameter \\(\S+)} $cells] {
+    setparam -unset $name t:$module
+  }
+}
+
+# Reports and netlist
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
