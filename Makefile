@@ -9,9 +9,12 @@ SHELL := /usr/bin/env bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
+# Source dates follow content, not checkout time.
+$(shell scripts/sync_stamps.sh)
+
 levels := asrc_lane chasm_asrc
 rtl := $(sort $(wildcard rtl/*.sv))
-lane_views := build/asrc_lane/asrc_lane.lef build/asrc_lane/asrc_lane_slow.lib build/asrc_lane/asrc_lane_fast.lib
+lane_views := build/asrc_lane/asrc_lane.lef build/asrc_lane/asrc_lane_slow.lib build/asrc_lane/asrc_lane_fast.lib build/asrc_lane/asrc_lane_typical.lib
 
 # Synthesis
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
@@ -96,8 +99,18 @@ check-floorplan: build/asrc_lane/3_2_place.odb build/chasm_asrc/3_2_place.odb sc
 ci-flow: build/asrc_lane/3_1_gplace.odb flow/scripts/ci_checks.tcl
 	$(call stage,asrc_lane,ci_checks)
 
+check-floorplan-%: build/%/3_2_place.odb scripts/check_floorplan.tcl
+	LEVEL=$* $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl \
+	  2>&1 | tee build/$*/logs/check_floorplan.log
+
+# Continuous integration, the README's test command
+ci:
+	scripts/ci.sh
+
+include tests/xprop/xprop.mk
+
 # Targets by level
-.PHONY: synth floorplan place timing images lane-views check-floorplan ci-flow
+.PHONY: synth floorplan place timing images lane-views check-floorplan ci-flow ci
 synth: $(foreach level,$(levels),build/$(level)/1_synth.v)
 floorplan: $(foreach level,$(levels),build/$(level)/2_5_pdn.odb)
 place: $(foreach level,$(levels),build/$(level)/3_2_place.odb)

@@ -26,8 +26,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 set scan_hclk_ports {scan_in[16] scan_out[16]}
 
 # Drivers and loads
-# The clock ports get no driving cell, to keep it out of the top's timing
-# views.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk hclk}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 

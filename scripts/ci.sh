@@ -34,9 +34,10 @@ step xprop make xprop
 step lane_design signoff run signoff/asrc_lane.toml --only lock,design -j 2 --out build/ci/signoff_lane
 step lane_flow make ci-flow
 step lane_early signoff run signoff/asrc_lane.toml --early build/asrc_lane/3_1_gplace.odb -j 2 --out build/ci/early_lane
+step lane_views make lane-views
 step top_synth make build/chasm_asrc/1_synth.v
 step top_early signoff run signoff/chasm_asrc.toml --early build/chasm_asrc/1_synth.v -j 2 --out build/ci/early_top
-step floorplan_check make check-floorplan LEVEL=asrc_lane
+step floorplan_check make check-floorplan-asrc_lane
 
 echo "=== signoff_top"
 if wait "$top_pid"; then

@@ -28,7 +28,7 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "asrc_lane"
 lef = "build/asrc_lane/asrc_lane.lef"
 gds = "build/asrc_lane/6_final.gds"
-lib = { slow = "build/asrc_lane/asrc_lane_slow.lib", fast = "build/asrc_lane/asrc_lane_fast.lib" }
+lib = { slow = "build/asrc_lane/asrc_lane_slow.lib", typical = "build/asrc_lane/asrc_lane_typical.lib", fast = "build/asrc_lane/asrc_lane_fast.lib" }
 
 [[crossing]]
 scheme = "reset"
@@ -57,3 +57,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Drivers and loads at the block's ports, as the SoC gives them
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# The AHB reset is an hclk input with the AHB budget
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+# Scan ports in the functional mode, where scan_en holds them off, get a
+# quarter of the period outside
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2357]
+output_ns = [0.0, 0.2357]
+
+# In shift the port budgets stay those of the functional mode
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]

@@ -1,4 +1,5 @@
 # Early abstract of the lane: LEF and one Liberty view per corner
+set ::writing_views 1
 source flow/scripts/setup.tcl
 load_stage 4_cts
 set ::clock_tree_built 1

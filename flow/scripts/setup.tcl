@@ -26,7 +26,8 @@ if {$level eq "chasm_asrc"} {
 # since with both loaded the fast view takes the slow clock-to-output.
 set corners {slow SS fast FF}
 if {[info exists ::env(VIEW_CORNER)]} {
-    set corners [list $::env(VIEW_CORNER) [dict get $corners $::env(VIEW_CORNER)]]
+    set processes {slow SS fast FF typical TT}
+    set corners [list $::env(VIEW_CORNER) [dict get $processes $::env(VIEW_CORNER)]]
 }
 define_corners {*}[dict keys $corners]
 foreach {corner process} $corners {
