@@ -162,7 +162,9 @@ module asrc_drift_corr (
   end
 
   always_ff @(posedge clk) begin
-    reduced <= level_three;
+    for (int i = 0; i < 4; i++) begin
+      reduced[i] <= level_three[i];
+    end
   end
 
   always_comb begin
