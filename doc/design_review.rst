@@ -83,7 +83,7 @@ First review
        south band of at least 16 um, so a core of at least 191 um, checked
        by the floorplan script
      - the top's floorplan stage, which stops on a core under 191 um (seen
-       to stop once on a short outline)
+       to stop once on an outline of aspect 2.0, 187.92 um tall)
    * - R8
      - Counted item by item the top held about 5,400 flops, which made seven
        clk chains of 760 against a limit of 700
@@ -91,7 +91,8 @@ First review
      - 20,000 cells and 5,400 flops estimated, eight clk chains and one hclk
        chain
      - first synthesis cell count (runs table); chain lengths in the
-       floorplan and scan check
+       floorplan and scan check, which fails today because the top has
+       7,102 clk flops (chains of 886 to 888)
    * - R9
      - About 300 ps of unshared clock on paths across the lane boundary costs
        another 15 ps of derate
@@ -104,7 +105,9 @@ First review
        skew among them eats the budget
      - minor
      - port registers hang on one early, ungated branch
-     - sign-off ``clocks`` check (port register skew)
+     - sign-off ``clocks`` check (port register skew), not run yet; the
+       lane's first clock tree pads the ungated pin registers instead
+       (runs record "Lane clock tree"), so this finding is open
    * - R11
      - The render reference leads the capture by a frame, so the top lags
        would read reference samples not yet in the delay line
@@ -139,7 +142,8 @@ Second review
      - a window with a capture slip updates nothing and clears the target, so
        the next valid peak becomes the new target, also over a register-set
        target
-     - bench run ``drift`` (guard enabled, echo step beyond the occupancy)
+     - bench run ``drift`` (a forced capture slip inside a window with a
+       register-set target)
    * - S2
      - Enabling one path dropped the other path's ``tvalid`` before
        acceptance and made register accesses fail during the clear
@@ -168,4 +172,5 @@ Second review
      - serious
      - the bridge's address, write flag and data registers have no reset and
        load only with a new request
-     - bench run ``resets`` (``hresetn`` at each cycle of a crossing write)
+     - bench run ``ahb_reset`` (``hresetn`` at 0 to 10 hclk cycles into a
+       crossing write)

@@ -1061,6 +1061,7 @@ module chasm_asrc_tb;
     end
     ahb_expect(ADDR_STATUS, 32'h27, 32'h3F, {name, ": paths and estimator running after the silent window"});
     expect_no_errors(32'hFF, {name, " silent tail"});
+    slip_in_window(name, window_instants);
   endtask
 
   task automatic test_startup();
@@ -1687,6 +1688,100 @@ module chasm_asrc_tb;
                      ren_sink.total_instants - ren_base, GUARD_INSTANTS));
     expect_occupancy(1, -1, "guard: drained");
     expect_occupancy(0, -1, "trim: drained");
+  endtask
+
+  // Capture slip inside a drift window
+  // A zero threshold makes every silent window valid with lag 0, so against
+  // a software target of 1 each window moves DRIFT_INTEG, which gives the
+  // window ends. One slip forced just after a window end belongs to the next
+  // window. That window must update nothing and clear the target, also with
+  // CTRL.target_manual set. Its d would be in use one window after its end,
+  // so DRIFT_CORR is compared one window later.
+  task automatic slip_in_window(input string name, input int window_instants);
+    logic [31:0] ctrl;
+    logic [31:0] value;
+    logic [31:0] integ_seen;
+    logic [31:0] integ_before;
+    logic [31:0] corr_before;
+    logic [31:0] corr_after;
+    longint result_at [2];
+    longint start;
+    int found;
+    int occupancy;
+    logic [31:0] limit;
+
+    step($sformatf("%s: capture slip inside a window", name));
+    ahb_read(ADDR_CTRL, ctrl);
+    write_reg(ADDR_DRIFT_THRESH, 32'h0);
+    write_reg(ADDR_DRIFT_TARGET, 32'h8000_0001);
+    write_reg(ADDR_CTRL, ctrl | 32'h10);
+
+    // Two window ends in a row
+    ahb_read(ADDR_DRIFT_INTEG, integ_seen);
+    found = 0;
+    start = cap_sink.total_instants;
+    while (found < 2 && cap_sink.total_instants - start < 4 * window_instants) begin
+      ahb_read(ADDR_DRIFT_INTEG, value);
+      if (value != integ_seen) begin
+        result_at[found] = cap_sink.total_instants;
+        found++;
+        integ_seen = value;
+      end
+    end
+    if (found < 2) begin
+      fail($sformatf("%s: DRIFT_INTEG moved %0d times in %0d capture instants with a software target, expected 2",
+                     name, found, 4 * window_instants));
+      return;
+    end
+    if (result_at[1] - result_at[0] < window_instants - 2 || result_at[1] - result_at[0] > window_instants + 2)
+      fail($sformatf("%s: window ends %0d capture instants apart, expected %0d",
+                     name, result_at[1] - result_at[0], window_instants));
+    integ_before = integ_seen;
+    ahb_expect(ADDR_DRIFT_TARGET, 32'h8000_0001, 32'h8001_FFFF, {name, ": software target before the slip"});
+
+    // One slip, limit off again at the flag
+    ahb_read(ADDR_OCCUPANCY, value);
+    occupancy = int'($signed(value[7:0]));
+    limit = (occupancy >= 3) ? 32'(occupancy - 2) : 32'(occupancy + 2) << 8;
+    if (occupancy < 0) begin
+      fail($sformatf("%s: capture occupancy %0d before the slip", name, occupancy));
+      return;
+    end
+    ahb_write(ADDR_OCC_LIMIT, limit);
+    start = cap_sink.total_instants;
+    do
+      ahb_read(ADDR_ERROR, value);
+    while (!value[ERROR_CAP_SLIP] && cap_sink.total_instants - start < 4);
+    ahb_write(ADDR_OCC_LIMIT, 32'h0);
+    if (!value[ERROR_CAP_SLIP]) begin
+      fail($sformatf("%s: no capture slip at occupancy %0d with OCC_LIMIT 0x%04h (ERROR 0x%08h)",
+                     name, occupancy, limit[15:0], value));
+      return;
+    end
+    if (cap_sink.total_instants - result_at[1] > window_instants / 4)
+      fail($sformatf("%s: slip %0d capture instants after the window end, too late",
+                     name, cap_sink.total_instants - result_at[1]));
+    write_reg(ADDR_ERROR, 32'h1 << ERROR_CAP_SLIP);
+
+    // After the slip window
+    wait (cap_sink.total_instants >= result_at[1] + window_instants + window_instants / 2);
+    ahb_read(ADDR_DRIFT_TARGET, value);
+    if (value[31])
+      fail($sformatf("%s: DRIFT_TARGET 0x%08h still valid after a window with a capture slip (target_manual set)",
+                     name, value));
+    ahb_expect(ADDR_DRIFT_INTEG, integ_before, 32'hFFFF_FFFF, {name, ": DRIFT_INTEG after the slip window"});
+    ahb_read(ADDR_DRIFT_CORR, corr_before);
+
+    // The next valid window sets the target and nothing else
+    wait (cap_sink.total_instants >= result_at[1] + 2 * window_instants + window_instants / 2);
+    ahb_read(ADDR_DRIFT_CORR, corr_after);
+    if (corr_after != corr_before)
+      fail($sformatf("%s: DRIFT_CORR moved from 0x%08h to 0x%08h after the slip window",
+                     name, corr_before, corr_after));
+    ahb_expect(ADDR_DRIFT_INTEG, integ_before, 32'hFFFF_FFFF, {name, ": DRIFT_INTEG after the window that follows the slip"});
+    ahb_expect(ADDR_DRIFT_TARGET, 32'h8000_0000, 32'h8001_FFFF, {name, ": target from the first valid window after the slip"});
+    ahb_expect(ADDR_STATUS, 32'h27, 32'h3F, {name, ": paths and estimator running after the slip"});
+    expect_no_errors(32'hFF, {name, " slip window"});
   endtask
 
   task automatic test_streams();

@@ -6,7 +6,7 @@ read_db $build/3_2_place.odb
 
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [expr {[$die xMax] * 1e-3}] [expr {[$die yMax] * 1e-3}]]
-set width [expr {$level eq "asrc_lane" ? 500 : 1400}]
+set width [expr {$level eq "asrc_lane" ? 300 : 800}]
 
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
