@@ -824,3 +824,27 @@ Short scripts of ours cover what the command does not measure:
 Which of these ran, and their figures, are in the README's results table.
 Misses that remain stand in the pending list of the sign-off
 configuration with their figures.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+The last mutant run in CI passed both bars but left seven survivors, which
+still need better tests:
+
+- Two in the drift correlator's Booth rows (``asrc_drift_corr``, a partial
+  product digit stuck at 0 and one reduction bit stuck at 1) and one in the
+  estimator's window counter (bit 7 stuck at 1). The drift cases use short
+  windows and small products, so these bits never decide an output.
+- ``issue_last`` inverted in lanes 1 and 6 (``asrc_lane``).
+- ``cancelled`` and the ``req_seen`` clear on a synchronized ``hresetn`` in
+  ``asrc_regs``. They only matter when a core access outlasts the shortest
+  legal ``hresetn`` (4 hclk cycles), and by reading the RTL the longest core
+  access ends about 8 clk cycles after it starts, within the 10 clk cycles
+  that the core sees of that reset. This reasoning is not yet backed by a
+  proof.
+
+The top's eight clk scan chains hold 886 to 888 flops against the limit of
+700, because the top has more flops than the plan counted. The lane's first
+clock tree pads the ungated pin registers with delay buffers instead of
+hanging them on an early branch (review finding R10). Neither level is
+routed, so no figure here comes from extracted parasitics.

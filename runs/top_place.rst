@@ -86,4 +86,6 @@ capture sample for the estimator:
 It starts at ``u_regs`` (the ``cap_channel`` select) and runs 8 levels and
 5 buffers from the lane results in the south band to the estimator in the
 north-east. Registering the selected lane's 96 bits at the south band
-before the long haul removes it, and is the next RTL change.
+before the long haul removes it, and is the next RTL change. The ratio
+tracker's filter subtract follows at -20.4 ps (11 levels), because ABC maps
+its 33-bit subtract close to a ripple chain.
