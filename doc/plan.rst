@@ -828,12 +828,12 @@ configuration with their figures.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-The last mutant run in CI passed both bars but left seven survivors, which
+The last mutant run in CI passed both bars but left six survivors, which
 still need better tests:
 
-- Two in the drift correlator's Booth rows (``asrc_drift_corr``, a partial
-  product digit stuck at 0 and one reduction bit stuck at 1) and one in the
-  estimator's window counter (bit 7 stuck at 1). The drift cases use short
+- One in the drift correlator's Booth rows (``asrc_drift_corr``, a partial
+  product digit stuck at 0) and one in the estimator's window counter (bit
+  7 stuck at 1). The drift cases use short
   windows and small products, so these bits never decide an output.
 - ``issue_last`` inverted in lanes 1 and 6 (``asrc_lane``).
 - ``cancelled`` and the ``req_seen`` clear on a synchronized ``hresetn`` in

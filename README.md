@@ -31,7 +31,7 @@ ideal clocks at placement, so it is an estimate. Runs are described in
 | one frame of 48 instants in at most 24,576 cycles | 24,576 cycles (`FIGURE frame_cycles`) | bench `+test=workload`, 798cead | met |
 | bench, 12 runs, bit-exact to the model | 12 of 12 BENCH PASS | `signoff run --only bench` in CI, 798cead | met |
 | coverage 90% of lines and branches | 98.0% lines, 96.2% branches | `signoff run --only coverage`, af46b4b | met |
-| mutants 85% of 30, 70% of 20 in control | passed; 7 survivors listed in `doc/plan.rst` (Verification) | `signoff run --only mutants` in CI, 798cead | met, survivors open |
+| mutants 85% of 30, 70% of 20 in control | passed; 6 survivors listed in `doc/plan.rst` (Verification) | `signoff run --only mutants` in CI, 798cead | met, survivors open |
 | clk 0.943 ns at SS, 5% OCV, 30 ps uncertainty: lane | WNS +119.3 ps, TNS 0 at placement | lane-place-2, 3a311ac | placed; not routed |
 | the same: top | WNS -24.2 ps, TNS -51.1 ps at placement (within the -47 ps placement target) | top-place-3, 3d447dd with 798cead | placed; not routed |
 | hold at FF, 8 ps uncertainty | lane +4.9 ps after its clock tree; top -11.5 ps before any hold repair | lane-cts-1, 3a311ac; top-place-3 | open |
