@@ -17,13 +17,13 @@ set dsp_ports {cap_out_* ren_in_*}
 set audio_ports {cap_in_* ren_out_* ts_*}
 set ahb_ports {ahb_* hresetn}
 
-# Chains 0 to 15 shift on clk (lanes 0 to 7, then the top's eight) and
-# chain 16 on hclk.
+# Chains 0 to 18 shift on clk (lanes 0 to 7, then the top's eleven) and
+# chain 19 on hclk.
 set scan_clk_ports {scan_en}
-for {set chain 0} {$chain < 16} {incr chain} {
+for {set chain 0} {$chain < 19} {incr chain} {
     lappend scan_clk_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set scan_hclk_ports {scan_in[16] scan_out[16]}
+set scan_hclk_ports {scan_in[19] scan_out[19]}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk hclk}]

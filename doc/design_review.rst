@@ -174,3 +174,26 @@ Second review
        load only with a new request
      - bench run ``ahb_reset`` (``hresetn`` at 0 to 10 hclk cycles into a
        crossing write)
+
+Changes after synthesis
+-----------------------
+
+These were found by the project's own checks on the placed design, not by
+a review. The change to the plan is listed in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S6
+     - The top synthesized to 7,102 clk flops, so its eight clk chains held
+       886 to 888 flops against the limit of 700
+     - serious
+     - eleven clk chains at the top, ``scan_in`` and ``scan_out`` widened
+       from 17 to 20 bits, the hclk chain moved to bit 19
+     - floorplan and scan check; scan shift simulation

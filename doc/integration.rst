@@ -123,13 +123,13 @@ registers inside the block.
      - hclk
      - 1,000 ps, inputs and outputs
      - 0
-   * - scan, chains 0 to 15
-     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+   * - scan, chains 0 to 18
+     - ``scan_en``, ``scan_in[18:0]``, ``scan_out[18:0]``
      - clk, shift mode
      - 5 ns
      - 0
-   * - scan, chain 16
-     - ``scan_in[16]``, ``scan_out[16]``
+   * - scan, chain 19
+     - ``scan_in[19]``, ``scan_out[19]``
      - hclk, shift mode
      - 5 ns
      - 0

@@ -76,7 +76,7 @@ are synchronous to ``hclk``. Every output is driven by a register.
      - AHB-Lite slave outputs
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 17, 17
+     - 1, 20, 20
      - clk or hclk
      - scan shift; ``scan_out`` is tied low until scan insertion
 

@@ -706,19 +706,27 @@ chains are stitched after global placement.
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - clk
      - about 650
-   * - 8 to 15, the top
-     - ``scan_in[15:8]``, ``scan_out[15:8]``
+   * - 8 to 18, the top
+     - ``scan_in[18:8]``, ``scan_out[18:8]``
      - clk
-     - about 660
-   * - 16, the bridge
-     - ``scan_in[16]``, ``scan_out[16]``
+     - about 650
+   * - 19, the bridge
+     - ``scan_in[19]``, ``scan_out[19]``
      - hclk
-     - about 100
+     - about 90
 
-No chain may hold more than 700 flops. The eight clk chains of the top
-share its 5,400 flops less the hclk ones, which gives about 660 each
-(finding R8). In the shift mode both clocks run at 100 MHz with
-``scan_en`` held at 1, so a load of the longest chain takes about 7 us.
+No chain may hold more than 700 flops. The first plan gave the top eight
+clk chains for an estimated 5,400 flops (finding R8). Synthesis gave the
+top 7,102 clk flops, mostly in the drift estimator (2,408) and the
+capture output queue (1,262), so eight chains would hold 888 each. The
+top therefore has eleven clk chains of about 646 flops, and the scan
+ports grow from 17 to 20 (finding S6). In the shift mode both clocks run
+at 100 MHz with ``scan_en`` held at 1, so a load of the longest chain
+takes about 7 us.
+
+Within a chain, the flops behind one clock gate are stitched together.
+The gated branches of the tree arrive up to 330 ps after the free one in
+a lane, and a shift path between branches needs hold buffers.
 
 Late changes
 ------------
@@ -843,8 +851,8 @@ still need better tests:
   that the core sees of that reset. This reasoning is not yet backed by a
   proof.
 
-The top's eight clk scan chains hold 886 to 888 flops against the limit of
-700, because the top has more flops than the plan counted. The lane's first
-clock tree pads the ungated pin registers with delay buffers instead of
-hanging them on an early branch (review finding R10). Neither level is
-routed, so no figure here comes from extracted parasitics.
+The lane's result registers load once an instant behind their enable's
+clock gate, so they sit on a late branch of the lane's tree, about 330 ps
+after the pin registers on the free branch. The output budget absorbs it
+at the lane's clock tree stage, but it is not the one early branch for
+every port register that finding R10 asks for.

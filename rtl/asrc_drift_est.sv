@@ -139,6 +139,32 @@ module asrc_drift_est (
     endcase
   end
 
+  // capture pick
+  // The selected sample is registered once beside the lanes' result
+  // registers before it travels to the estimator, and its instant count and
+  // slip flag are delayed with it.
+  logic        pick_valid;
+  logic        pick_slip;
+  logic [23:0] pick_sample;
+  logic [15:0] pick_instant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      pick_slip  <= 1'b0;
+    end else begin
+      pick_valid <= cap_res_valid;
+      pick_slip  <= cap_slip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cap_res_valid) begin
+      pick_sample  <= cap_sample;
+      pick_instant <= instant_count;
+    end
+  end
+
   // input registers
   logic        ref_valid_1;
   logic [23:0] ref_sample_1;
@@ -159,15 +185,15 @@ module asrc_drift_est (
       slip_2       <= 1'b0;
     end else begin
       ref_valid_1 <= ren_instant_done && running_now;
-      cap_valid_1 <= cap_res_valid && running_now;
-      slip_1      <= cap_slip && running_now;
+      cap_valid_1 <= pick_valid && running_now;
+      slip_1      <= pick_slip && running_now;
       slip_2      <= slip_1;
       if (ren_instant_done) begin
         ref_sample_1 <= ref_sample;
       end
-      if (cap_res_valid) begin
-        cap_sample_1 <= cap_sample;
-        instant_1    <= instant_count;
+      if (pick_valid) begin
+        cap_sample_1 <= pick_sample;
+        instant_1    <= pick_instant;
       end
     end
   end

@@ -1,6 +1,6 @@
 // Ratio tracker. Timestamp deltas are filtered into the codec period P
 // (Q16.16 clk cycles), and after every update of P one shared divider
-// computes CAP_INC and then REN_INC. The pair is presented together 77
+// computes CAP_INC and then REN_INC. The pair is presented together 78
 // cycles after the timestamp, or the manual values when ratio_manual is set.
 // A timestamp that arrives while a division runs updates P as usual and
 // restarts the division, so the old pair stays in use until the new one is
@@ -37,38 +37,52 @@ module asrc_ratio_tracker (
 
   // timestamp delta
   // Only delta bits 15:0 survive the shift into the 32-bit Q16.16 period.
-  // The filter takes one delta every 3 cycles. A delta still waiting when
-  // the next timestamp comes is replaced by the new one, because the
-  // subtract, shift and add of one update cannot close in a single cycle.
-  logic [31:0] last_stamp;
+  // The delta is registered before it joins the filter, because the stamp
+  // registers sit at the pins on the south edge, far from the filter. The
+  // filter takes one delta every 3 cycles. A delta still waiting when the
+  // next one comes is replaced by the new one, because the subtract, shift
+  // and add of one update cannot close in a single cycle.
+  logic [15:0] last_stamp;
   logic        have_last;
   logic        have_period;
-  logic [31:0] delta;
+  logic        delta_valid;
+  logic        delta_first;
+  logic [15:0] delta;
   logic        sample_valid;
   logic        sample_first;
   logic [15:0] sample;
   logic        filter_take;
 
-  assign delta = stamp - last_stamp;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_stamp <= 16'd0;
+      have_last <= 1'b0;
+      have_period <= 1'b0;
+      delta_valid <= 1'b0;
+      delta_first <= 1'b0;
+      delta <= 16'd0;
+    end else begin
+      delta_valid <= stamp_valid & have_last;
+      if (stamp_valid) begin
+        last_stamp <= stamp[15:0];
+        have_last <= 1'b1;
+        have_period <= have_last;
+        delta_first <= ~have_period;
+        delta <= stamp[15:0] - last_stamp;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_stamp <= 32'd0;
-      have_last <= 1'b0;
-      have_period <= 1'b0;
       sample_valid <= 1'b0;
       sample_first <= 1'b0;
       sample <= 16'd0;
     end else begin
-      if (stamp_valid) begin
-        last_stamp <= stamp;
-        have_last <= 1'b1;
-        have_period <= have_last;
-      end
-      if (stamp_valid && have_last) begin
+      if (delta_valid) begin
         sample_valid <= 1'b1;
-        sample_first <= ~have_period | (sample_first & sample_valid & ~filter_take);
-        sample <= delta[15:0];
+        sample_first <= delta_first | (sample_first & sample_valid & ~filter_take);
+        sample <= delta;
       end else if (filter_take) begin
         sample_valid <= 1'b0;
       end

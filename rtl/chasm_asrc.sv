@@ -44,8 +44,8 @@ module chasm_asrc (
   output logic         ahb_hresp,
 
   input  logic         scan_en,
-  input  logic [16:0]  scan_in,
-  output logic [16:0]  scan_out
+  input  logic [19:0]  scan_in,
+  output logic [19:0]  scan_out
 );
 
   localparam int LANES     = 8;
@@ -612,7 +612,7 @@ module chasm_asrc (
   end
 
   // The top's own chains are inserted by the scan flow.
-  assign scan_out[16:LANES] = '0;
+  assign scan_out[19:LANES] = '0;
 
   // lane pin rules
   property cap_no_collision;

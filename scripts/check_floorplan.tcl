@@ -329,7 +329,8 @@ if {$level eq "asrc_lane"} {
     set chain_ports {{scan_in scan_out}}
 } else {
     set chain_ports {}
-    for {set chain 8} {$chain <= 16} {incr chain} {
+    set width [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {scan_in\[*}]]
+    for {set chain 8} {$chain < $width} {incr chain} {
         lappend chain_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
     }
 }

@@ -104,8 +104,8 @@ module chasm_asrc_tb;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
   logic         scan_en;
-  logic [16:0]  scan_in;
-  logic [16:0]  scan_out;
+  logic [19:0]  scan_in;
+  logic [19:0]  scan_out;
 
   chasm_asrc dut (
     .clk            (clk),
@@ -705,7 +705,7 @@ module chasm_asrc_tb;
     ts_valid = 1'b0;
     ts_value = 32'h0;
     scan_en = 1'b0;
-    scan_in = 17'h0;
+    scan_in = 20'h0;
     set_quiet(1);
     wait_hclk(hresetn_cycles() + 2);
     wait_clk(20);

@@ -103,12 +103,34 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A slice's walk, with each second stage moved behind its first stage
+# The clock gate in front of a flop, or "" for one on the free clock
+proc gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return [[$other getInst] getName]
+        }
+    }
+    return ""
+}
+
+# A slice's walk, with each second stage moved behind its first stage.
+# The flops behind one clock gate are walked together, because the gated
+# branches of the tree arrive up to 300 ps apart and every shift path that
+# crosses between them needs hold buffers.
 proc chain_order {flops} {
     global second_stages
     set paired [dict values $second_stages]
+    set groups {}
+    foreach inst $flops {
+        dict lappend groups [gate_of $inst] $inst
+    }
+    set walked {}
+    foreach gate [lsort [dict keys $groups]] {
+        lappend walked {*}[walk [dict get $groups $gate]]
+    }
     set order {}
-    foreach inst [walk $flops] {
+    foreach inst $walked {
         if {$inst in $paired} continue
         lappend order $inst
         if {[regexp {^(.*)\.meta\$} [$inst getName] -> prefix]} {
@@ -135,13 +157,16 @@ set chains {}
 if {$level eq "asrc_lane"} {
     lappend chains [list [chain_order [dict get $domains clk]] scan_in scan_out]
 } else {
-    # Chains 8 to 15 on clk, 16 on hclk; 0 to 7 run through the lanes.
+    # Chains 0 to 7 run through the lanes, the clk chains follow, and the
+    # last chain is the hclk one.
+    set width [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {scan_in\[*}]]
     set index 8
-    foreach slice [slices [dict get $domains clk] 8] {
+    foreach slice [slices [dict get $domains clk] [expr {$width - 9}]] {
         lappend chains [list [chain_order $slice] "scan_in\[$index\]" "scan_out\[$index\]"]
         incr index
     }
-    lappend chains [list [chain_order [dict get $domains hclk]] {scan_in[16]} {scan_out[16]}]
+    set last [expr {$width - 1}]
+    lappend chains [list [chain_order [dict get $domains hclk]] "scan_in\[$last\]" "scan_out\[$last\]"]
 }
 if {[dict size $domains] != ($level eq "asrc_lane" ? 1 : 2)} {
     error "unexpected clock domains: [dict keys $domains]"

@@ -81,8 +81,8 @@ module xprop_tb #(
   logic         ahb_hresp;
 
   logic         scan_en = 1'bx;
-  logic [16:0]  scan_in = 'x;
-  logic [16:0]  scan_out;
+  logic [19:0]  scan_in = 'x;
+  logic [19:0]  scan_out;
 
   // HREADY follows HREADYOUT once the bus is up, because the block is the only slave.
   logic bus_up = 1'b0;
@@ -135,7 +135,7 @@ module xprop_tb #(
       check_known("cap_out_tlast",  cap_out_tlast);
       check_known("ren_out_tvalid", ren_out_tvalid);
       check_known("ren_out_tlast",  ren_out_tlast);
-      check_known("scan_out",       scan_out, 17);
+      check_known("scan_out",       scan_out, 20);
     end
   end
 
