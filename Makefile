@@ -74,15 +74,31 @@ build/%/3_place.png: build/%/3_2_place.odb flow/scripts/images.tcl
 # The top floorplan reads the lane's early abstract.
 build/chasm_asrc/2_1_floorplan.odb: $(lane_views)
 
-build/asrc_lane/4_cts.odb: build/asrc_lane/3_2_place.odb flow/scripts/cts.tcl $(subst %,asrc_lane,$(setup))
-	$(call stage,asrc_lane,cts)
+build/%/4_cts.odb: build/%/3_2_place.odb flow/scripts/cts.tcl $(setup)
+	$(call stage,$*,cts)
 
-# One session for each view, since a session with both corners gives the
-# fast view the slow clock-to-output.
-build/asrc_lane/asrc_lane.lef: build/asrc_lane/4_cts.odb flow/scripts/abstract.tcl $(subst %,asrc_lane,$(setup))
+build/%/5_1_grt.odb: build/%/4_cts.odb flow/scripts/global_route.tcl $(setup)
+	$(call stage,$*,global_route)
+
+build/%/5_2_route.odb: build/%/5_1_grt.odb flow/scripts/detail_route.tcl $(setup)
+	$(call stage,$*,detail_route)
+
+# The final stage also writes 6_final.def, 6_final.v and 6_final.spef.
+build/%/6_final.odb: build/%/5_2_route.odb flow/scripts/final.tcl $(setup)
+	$(call stage,$*,final)
+
+build/%/6_final.gds: build/%/6_final.odb flow/scripts/gds.sh
+	flow/scripts/gds.sh $* $(if $(filter chasm_asrc,$*),build/asrc_lane/asrc_lane.lef) 2>&1 | tee build/$*/logs/gds.log
+
+build/chasm_asrc/6_final.gds: build/asrc_lane/6_final.gds
+
+# The lane's views come from its routed database, one session for each
+# view, since a session with both corners gives the fast view the slow
+# clock-to-output.
+build/asrc_lane/asrc_lane.lef: build/asrc_lane/6_final.odb flow/scripts/abstract.tcl $(subst %,asrc_lane,$(setup))
 	$(call stage,asrc_lane,abstract)
 
-build/asrc_lane/asrc_lane_%.lib: build/asrc_lane/4_cts.odb flow/scripts/abstract.tcl $(subst %,asrc_lane,$(setup))
+build/asrc_lane/asrc_lane_%.lib: build/asrc_lane/6_final.odb flow/scripts/abstract.tcl $(subst %,asrc_lane,$(setup))
 	mkdir -p build/asrc_lane/logs && LEVEL=asrc_lane VIEW_CORNER=$* NUM_CORES=$(NUM_CORES) \
 	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/scripts/abstract.tcl 2>&1 | tee build/asrc_lane/logs/abstract_$*.log
 
@@ -123,3 +139,7 @@ $(foreach level,$(levels),$(eval $(level)-synth: build/$(level)/1_synth.v))
 $(foreach level,$(levels),$(eval $(level)-floorplan: build/$(level)/2_5_pdn.odb))
 $(foreach level,$(levels),$(eval $(level)-place: build/$(level)/3_2_place.odb))
 $(foreach level,$(levels),$(eval $(level)-timing: build/$(level)/3_timing.txt))
+$(foreach level,$(levels),$(eval .PHONY: $(level)-cts $(level)-route $(level)-final))
+$(foreach level,$(levels),$(eval $(level)-cts: build/$(level)/4_cts.odb))
+$(foreach level,$(levels),$(eval $(level)-route: build/$(level)/5_2_route.odb))
+$(foreach level,$(levels),$(eval $(level)-final: build/$(level)/6_final.odb build/$(level)/6_final.gds))

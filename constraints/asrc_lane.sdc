@@ -12,15 +12,15 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_case_analysis $scan_enable [get_ports scan_en]
 
 # Drivers and loads
-# The clock port gets its driving cell everywhere but in the session that
-# writes the lane's timing views, because write_timing_model would add that
-# cell's delay to every arc.
-if {![info exists ::writing_views]} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
-}
+# The ports get their driving cells everywhere but in the session that
+# writes the lane's timing views, because write_timing_model would add
+# those cells' delay to every arc.
 set data_inputs [get_ports -filter "direction == input" {rst_n scan_* tap_* coef* wr_*}]
 set data_outputs [get_ports -filter "direction == output" {scan_* res_*}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+if {![info exists ::writing_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+}
 set_load 2 $data_outputs
 
 # Boundary budgets

@@ -633,19 +633,25 @@ flops, the six SRAMs and the eight lane clock pins, and we plan for about
 300 ps of insertion delay, routed on M5 and above. The hclk tree drives
 only the bridge and its synchronizers.
 
-- The port registers hang on one early, ungated branch, so that their
-  skew stays small against the port budgets.
+- The port budgets count from the mean arrival at all registers of the
+  clock, and sign-off holds every register on a port path within 30 ps
+  or 5% of the period of that mean. The tree builder therefore pads the
+  free branch to the latency of the gated ones, and every gated register
+  sits behind exactly one gate, so that the branches stay close.
 - The SRAM clock pins are disconnected before the tree is built and
-  hung on the register tree afterwards. Left to the tree builder they get
-  a macro tree of their own and are clocked well before the flops, which
-  costs hold buffers at the SRAM inputs.
+  hung on a trunk buffer of the free clock afterwards, about one stage
+  ahead of the flops that drive them. Left to the tree builder they get a
+  macro tree of their own, and the free branch is padded to it. Being
+  early, the SRAM needs fewer hold buffers for its 50 ps input hold.
 - A lane's clock pin is a sink with the latency that the lane's views
   give, and the top balances its registers against it. The top's
   final tree is built on the routed lane's views, because an earlier
   abstract carries a different latency.
 - Clock gates are ASAP7 ICG cells behind ``asrc_clock_gate``, with SE
   driven by ``scan_en`` so that shift clocks all flops. Synthesis
-  infers one per register enable.
+  infers one per register enable of four or more flops, except behind a
+  coarse gate, where the enables stay as multiplexers. The first lane
+  tree with nested gates spread its registers from 66 to 395 ps.
 - Two coarse gates cut the clock of blocks that are idle most of the
   time. Each lane's datapath clock is off while no tap is in flight, and
   the drift estimator's clock is off between its sweeps, which take about

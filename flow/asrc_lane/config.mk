@@ -34,4 +34,6 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(project)/flow/scripts/synth.tcl
 export SYNTH_HIERARCHICAL = 1
+# Flops behind the datapath gate: those on its clock, and the multiplier's
+export SYNTH_COARSE_GATED = w:datapath_clk %co1:+[CLK] asrc_mul24x18/* %u
 export SYNTH_MINIMUM_KEEP_SIZE = 0

@@ -29,4 +29,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(project)/flow/scripts/synth.tcl
 export SYNTH_BLACKBOXES = asrc_lane
 export SYNTH_HIERARCHICAL = 1
+# Flops behind the drift estimator's sweep gate: those on its clock, and
+# the correlator's and the peak search's
+export SYNTH_COARSE_GATED = w:gclk %co1:+[CLK] asrc_drift_corr/* %u asrc_drift_peak/* %u
 export SYNTH_MINIMUM_KEEP_SIZE = 1000

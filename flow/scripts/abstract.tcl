@@ -1,13 +1,15 @@
-# Early abstract of the lane: LEF and one Liberty view per corner
+# Views of the routed lane for the top: LEF, and Liberty for one corner a
+# session (VIEW_CORNER), since with several corners loaded the fast view
+# takes the slow clock-to-output.
 set ::writing_views 1
 source flow/scripts/setup.tcl
-load_stage 4_cts
+load_stage 6_final
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 if {[info exists ::env(VIEW_CORNER)]} {
+    read_spef $build/6_final.spef
     write_timing_model -library_name asrc_lane_$::env(VIEW_CORNER) -cell_name asrc_lane \
         $build/asrc_lane_$::env(VIEW_CORNER).lib
 } else {

@@ -25,8 +25,17 @@ opt -purge
 # Clock gates
 # Every group of at least four flops on one enable gets an ICG, whose SE pin
 # is tied low here and joined to scan_en at scan insertion. Smaller groups
-# keep their hold multiplexers, which cost less than the gate.
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+# keep their hold multiplexers, which cost less than the gate. Flops that
+# already sit behind a coarse gate of the RTL (SYNTH_COARSE_GATED, a Yosys
+# selection) get no second gate, because a nested gate puts its flops
+# hundreds of ps after the free branch, beyond the skew that the port
+# registers may have.
+set coarse_gated [env_var_or_empty SYNTH_COARSE_GATED]
+if {[llength $coarse_gated]} {
+  clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4 * {*}$coarse_gated %d
+} else {
+  clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+}
 
 # Flops and gates
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
