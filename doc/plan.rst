@@ -785,9 +785,10 @@ from the specification and selects a run with ``+test=NAME``, and with
    * - ``fold``
      - impulses with the phase in bins 0, 31, 62 and 63 (R1)
    * - ``drift``
-     - the closed loop against the model's window records, a one-lag step
-       or a ratio error, then a silent window that must change nothing
-       (R3, R11, S1)
+     - the closed loop against the model's window records with
+       ``DRIFT_PEAK``, a one-lag step or a ratio error, then silent
+       windows of four decimated samples that must change nothing and
+       end 64 capture instants apart (R3, R11, S1)
    * - ``startup``
      - output from an empty history, and a stop and re-enable in
        mid-traffic (R4)
@@ -839,23 +840,66 @@ Which of these ran, and their figures, are in the README's results table.
 Misses that remain stand in the pending list of the sign-off
 configuration with their figures.
 
-Known weaknesses
+Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The last mutant run in CI passed both bars but left six survivors, which
-still need better tests:
+The mutant run on 70965e6 left six survivors. The drift run now catches
+two of them, and the other four cannot change an output under legal
+inputs, which SBY proves in ``tests/formal`` (``make -C tests/formal``).
+The run on 81b4467 with this testbench leaves three, all among the proved
+ones, because the lane 1 copy of ``issue_last`` was not drawn again.
 
-- One in the drift correlator's Booth rows (``asrc_drift_corr``, a partial
-  product digit stuck at 0) and one in the estimator's window counter (bit
-  7 stuck at 1). The drift cases use short
-  windows and small products, so these bits never decide an output.
-- ``issue_last`` inverted in lanes 1 and 6 (``asrc_lane``).
-- ``cancelled`` and the ``req_seen`` clear on a synchronized ``hresetn`` in
-  ``asrc_regs``. They only matter when a core access outlasts the shortest
-  legal ``hresetn`` (4 hclk cycles), and by reading the RTL the longest core
-  access ends about 8 clk cycles after it starts, within the 10 clk cycles
-  that the core sees of that reset. This reasoning is not yet backed by a
-  proof.
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - answer
+   * - ``asrc_drift_corr``, the term ``digit_one[3] && operand[15]`` stuck
+       at 0
+     - caught by ``drift``. The term is worth 2^21 in a product, which
+       moves ``DRIFT_PEAK`` (M[47:16]) by 32 but seldom the lag, so every
+       window's ``DRIFT_PEAK`` is now compared with the model.
+   * - ``asrc_drift_est``, bit 7 of ``window_count + 1`` stuck at 1
+     - caught by ``drift``. Windows of one or two decimated samples still
+       end on time, so the silent tail now runs on windows of four, which
+       the mutant closes after two, 32 capture instants apart instead of
+       64.
+   * - ``issue_last`` inverted in lanes 1 and 6
+     - proved to change nothing, for any input after a reset
+   * - ``cancelled`` never set, and ``req_seen`` not cleared by the
+       synchronized ``hresetn``, in ``asrc_regs``
+     - proved to change nothing under the reset rules at the specified
+       clocks
+
+The ``issue_last`` mutant inverts the flop's output and so its hold path,
+which makes the stored bit toggle in every cycle between loads. Its only
+reader, the ``stage1_done`` term, takes it at slot 3, three cycles after
+the load, where the two inversions cancel.
+
+The register file proofs take ``hresetn`` and ``req`` as the core samples
+them. A reset of 4 hclk cycles (10 ns) holds 10 clk edges at 0.943 ns, and
+the proofs let one of them be lost in the synchronizer. The bridge clears
+``req`` within 6 samples of the fall and toggles it only after the
+release. The longest core access, a coefficient read-modify-write, reaches
+RESPOND 8 cycles after its start, and a cover shows such an access,
+overtaken by a 9-cycle reset, in RESPOND in the last cycle but one of
+that reset. With a reset of 8 cycles the ``req_seen`` mutant repeats the
+overtaken coefficient access, and with 7 the ``cancelled`` mutant toggles
+``ack`` after the bridge has stopped waiting for it. The 8-clk minimum of
+``hresetn`` therefore allows resets for which the ``req_seen`` clear
+matters, and so does a 4-hclk reset once clk runs below about 1 GHz. The
+testbench runs clk at 0.943 ns only, so no run reaches these cases, and
+the proofs stand in for a test.
+
+Every new check has been seen to fail on a bad input. The proofs fail on
+a lane that loads the inverted bit and on the two shorter resets
+(``make -C tests/formal bad``, which the default target runs after the
+proofs), and ``make -C tests/formal bench-bad`` builds the testbench on
+the two mutated drift sources in ``tests/cases/survivors`` and requires
+BENCH FAIL from ``drift_step``.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
 
 The lane's result registers load once an instant behind their enable's
 clock gate, so they sit on a late branch of the lane's tree, about 330 ps

@@ -103,6 +103,8 @@ class Case:
             for record in self.drift:
                 values += [record["valid"], record["target"], record["lag"], record["d"], record["integ"]]
             write_lines(os.path.join(folder, "drift.hex"), values, 8)
+            write_lines(os.path.join(folder, "peak.hex"),
+                        [(record["peak"] >> 16) & 0xFFFFFFFF for record in self.drift], 8)
         if self.ts is not None:
             write_lines(os.path.join(folder, "ts.hex"), self.ts, 8)
             write_lines(os.path.join(folder, "tsexp.hex"), [v for row in self.tsexp for v in row], 8)

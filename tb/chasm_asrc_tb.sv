@@ -210,6 +210,7 @@ module chasm_asrc_tb;
   logic [43:0]  reg_list [1024];
   logic [31:0]  coef_list [4096];
   logic [31:0]  drift_list [5 * 1024];
+  logic [31:0]  peak_list [1024];
   logic [31:0]  ts_list [4096];
   logic [31:0]  ts_expect [3 * 4096];
   logic [31:0]  case_ctrl;
@@ -465,8 +466,13 @@ module chasm_asrc_tb;
 
     if (drift_count > 1024)
       fail($sformatf("case %s has %0d drift records, the bench holds 1024", name, drift_count));
-    else if (drift_count > 0)
+    else if (drift_count > 0) begin
       $readmemh({case_dir, "/drift.hex"}, drift_list, 0, 5 * drift_count - 1);
+      if (!file_exists({case_dir, "/peak.hex"}))
+        fail($sformatf("case %s has drift records but no peak.hex", name));
+      else
+        $readmemh({case_dir, "/peak.hex"}, peak_list, 0, drift_count - 1);
+    end
 
     // Timestamps carry no count in meta.hex
     ts_count = 0;
@@ -865,7 +871,7 @@ module chasm_asrc_tb;
 
   // Drift records
   int          observed_count;
-  logic [67:0] observed [1024];
+  logic [99:0] observed [1024];
   int          observed_d_count;
   logic [31:0] observed_d [1024];
   bit          polling;
@@ -875,26 +881,30 @@ module chasm_asrc_tb;
   int          ren_occupancy_min;
   int          ren_occupancy_max;
 
-  function automatic logic [67:0] drift_tuple(input logic [31:0] status, input logic [31:0] target,
-                                              input logic [31:0] integ);
-    return {status[24], target[31], target[16:0], status[16:0], integ};
+  // DRIFT_PEAK goes with each record, because a product error of a few
+  // LSBs moves M but seldom the lag or the validity.
+  function automatic logic [99:0] drift_tuple(input logic [31:0] status, input logic [31:0] target,
+                                              input logic [31:0] integ, input logic [31:0] peak);
+    return {peak, status[24], target[31], target[16:0], status[16:0], integ};
   endfunction
 
-  task automatic read_drift(output logic [67:0] tuple, output logic [31:0] corr);
+  task automatic read_drift(output logic [99:0] tuple, output logic [31:0] corr);
     logic [31:0] status;
     logic [31:0] target;
     logic [31:0] integ;
+    logic [31:0] peak;
 
     ahb_read(ADDR_DRIFT_STATUS, status);
     ahb_read(ADDR_DRIFT_TARGET, target);
     ahb_read(ADDR_DRIFT_INTEG, integ);
+    ahb_read(ADDR_DRIFT_PEAK, peak);
     ahb_read(ADDR_DRIFT_CORR, corr);
-    tuple = drift_tuple(status, target, integ);
+    tuple = drift_tuple(status, target, integ, peak);
   endtask
 
   task automatic poll_drift();
-    logic [67:0] first;
-    logic [67:0] second;
+    logic [99:0] first;
+    logic [99:0] second;
     logic [31:0] corr_first;
     logic [31:0] corr_second;
     logic [31:0] occupancy;
@@ -932,18 +942,18 @@ module chasm_asrc_tb;
 
   // Expected records, with repeats merged as the poller merges them
   task automatic compare_drift(input string name);
-    logic [67:0] expected [1025];
+    logic [99:0] expected [1025];
     logic [31:0] expected_d [1025];
     int expected_count;
     int expected_d_count;
-    logic [67:0] tuple;
+    logic [99:0] tuple;
 
     expected_count = 1;
     expected[0] = observed[0];
     expected_d_count = 1;
     expected_d[0] = observed_d[0];
     for (int w = 0; w < drift_count; w++) begin
-      tuple = {drift_list[5 * w][0], drift_list[5 * w + 1][31], drift_list[5 * w + 1][16:0],
+      tuple = {peak_list[w], drift_list[5 * w][0], drift_list[5 * w + 1][31], drift_list[5 * w + 1][16:0],
                drift_list[5 * w + 2][16:0], drift_list[5 * w + 4]};
       if (tuple != expected[expected_count - 1]) begin
         expected[expected_count] = tuple;
@@ -961,9 +971,9 @@ module chasm_asrc_tb;
       fail($sformatf("%s: %0d distinct drift records seen, %0d expected", name, observed_count - 1, expected_count - 1));
     for (int i = 1; i < expected_count && i < observed_count; i++) begin
       if (observed[i] != expected[i])
-        fail($sformatf("%s: drift record %0d is valid %0b target %0b/0x%05h lag 0x%05h integ 0x%08h, expected valid %0b target %0b/0x%05h lag 0x%05h integ 0x%08h",
-                       name, i, observed[i][67], observed[i][66], observed[i][65:49], observed[i][48:32], observed[i][31:0],
-                       expected[i][67], expected[i][66], expected[i][65:49], expected[i][48:32], expected[i][31:0]));
+        fail($sformatf("%s: drift record %0d is valid %0b target %0b/0x%05h lag 0x%05h integ 0x%08h peak 0x%08h, expected valid %0b target %0b/0x%05h lag 0x%05h integ 0x%08h peak 0x%08h",
+                       name, i, observed[i][67], observed[i][66], observed[i][65:49], observed[i][48:32], observed[i][31:0], observed[i][99:68],
+                       expected[i][67], expected[i][66], expected[i][65:49], expected[i][48:32], expected[i][31:0], expected[i][99:68]));
     end
     if (observed_d_count < expected_d_count || observed_d_count > expected_d_count + 1)
       fail($sformatf("%s: %0d distinct DRIFT_CORR values seen, %0d expected", name, observed_d_count - 1, expected_d_count - 1));
@@ -977,7 +987,7 @@ module chasm_asrc_tb;
   endtask
 
   task automatic test_drift(input string name);
-    logic [67:0] tuple;
+    logic [99:0] tuple;
     logic [31:0] corr;
     logic [31:0] drift_ctrl;
     logic [31:0] earlier [5];
@@ -1014,11 +1024,11 @@ module chasm_asrc_tb;
     wait_outputs(case_timeout(), name);
 
     // Silent tail: zeros on both inputs, outputs fall to zero once the
-    // 128-tap history has passed.
+    // 128-tap history has passed. The tail runs on windows of four
+    // decimated samples whatever the case sets, so that a window that
+    // closes early shows in the window spacing.
     drift_ctrl = case_register(ADDR_DRIFT_CTRL, 32'h8000);
-    window = drift_ctrl[15:12];
-    if (window > 2)
-      window = 2;
+    window = 2;
     window_instants = 16 << window;
     @(posedge clk);
     cap_source.zero_fill = 1;

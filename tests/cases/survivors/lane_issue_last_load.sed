@@ -1,0 +1,1 @@
+s/issue_last <= read_last;/issue_last <= !read_last;/
