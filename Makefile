@@ -119,14 +119,20 @@ check-floorplan-%: build/%/3_2_place.odb scripts/check_floorplan.tcl
 	LEVEL=$* $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl \
 	  2>&1 | tee build/$*/logs/check_floorplan.log
 
+# Sign-off of every level from a clean checkout: both levels to GDS, the
+# signoff command at each, and the project's own scripts
+signoff: build/asrc_lane/6_final.gds build/chasm_asrc/6_final.gds $(lane_views)
+	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
+
 # Continuous integration, the README's test command
 ci:
 	scripts/ci.sh
 
 include tests/xprop/xprop.mk
+include scripts/checks.mk
 
 # Targets by level
-.PHONY: synth floorplan place timing images lane-views check-floorplan ci-flow ci
+.PHONY: synth floorplan place timing images lane-views check-floorplan ci-flow ci signoff
 synth: $(foreach level,$(levels),build/$(level)/1_synth.v)
 floorplan: $(foreach level,$(levels),build/$(level)/2_5_pdn.odb)
 place: $(foreach level,$(levels),build/$(level)/3_2_place.odb)

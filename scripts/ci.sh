@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
-# Continuous-integration test: the sign-off groups that need no layout, the
-# project's own quick checks, and the lane through global placement.
+# Continuous-integration test: the sign-off groups that need no layout,
+# coverage among them, the project's own quick checks and the bad inputs
+# of its sign-off scripts, the lane through global placement, and the
+# lane's routed views, which the top's early check reads.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -25,7 +27,7 @@ step() {
 
 
 # Sign-off groups on sources, started first because they take longest
-signoff run signoff/chasm_asrc.toml --only lock,design,bench,mutants -j "$jobs" \
+signoff run signoff/chasm_asrc.toml --only lock,design,bench,mutants,coverage -j "$jobs" \
     --out build/ci/signoff_top > build/ci/signoff_top.log 2>&1 &
 top_pid=$!
 
@@ -38,6 +40,9 @@ step lane_views make lane-views
 step top_synth make build/chasm_asrc/1_synth.v
 step top_early signoff run signoff/chasm_asrc.toml --early build/chasm_asrc/1_synth.v -j 2 --out build/ci/early_top
 step floorplan_check make check-floorplan-asrc_lane
+# The flat timing's bad inputs need the placed top, so they run in make
+# signoff instead.
+step bad_inputs make bad-scan-si-moved bad-cells-slvt bad-cells-unreadable bad-drop-lane-over bad-drop-missing
 
 echo "=== signoff_top"
 if wait "$top_pid"; then

@@ -19,6 +19,11 @@ sdc = ["constraints/asrc_lane.shift.sdc"]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
 
+# The top's SRAM, for the top's bench, which tests the lanes where they stand
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]

@@ -1,19 +1,30 @@
-# Clock tree, timing repair after it, and the SRAM clock pins
+# Port buffers, clock tree, and timing repair after it
 source flow/scripts/setup.tcl
 load_stage 3_2_place
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
-# SRAM clock pins
-# The tree builder puts the SRAMs on a macro tree of their own and pads the
-# free branch to their latency. We take their clock pins off the tree here
-# and hang each one on a trunk buffer after it, about one stage ahead of the
-# flops that write it, so that its 50 ps input hold costs few buffers.
-set sram_pins {}
+# Port buffers
+# Every port that switches gets a buffer of its own, so that the outside
+# driver and load see one pin and no port wire reaches deep into logic.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+detailed_placement
+
+# SRAM and lane clock pins
+# The tree builder puts macros on a tree of their own and pads the
+# registers' tree to their latency, which at the top took every register
+# to about 700 ps. We take the SRAMs' and the lanes' clock pins off the
+# tree here and hang each on the free clock's tree afterwards, on the
+# buffer whose output arrival is nearest its target, counting 3 um of wire
+# as 1 ps. An SRAM is
+# wanted one stage (40 ps) ahead of the mean arrival at the registers, so
+# that its 50 ps input hold costs few buffers. A lane is wanted its own
+# insertion delay ahead of that mean, so that its registers meet ours.
+set macro_pins {}
 foreach inst [$block getInsts] {
-    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
-    lappend sram_pins $pin
+    lappend macro_pins $pin
     $pin disconnect
 }
 
@@ -25,17 +36,51 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable
 
-# Trunk buffers of the free clock: every tree buffer on the clk net's own
-# tree except the leaves
-proc trunk_buffers {} {
-    set result {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[string match clkbuf_* $name] && ![string match *leaf* $name] && [regexp {_clk$} $name]} {
-            lappend result $inst
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc arrival {pin} {
+    set time [get_property $pin arrival_max_rise]
+    if {[string is double -strict $time]} {
+        return $time
+    }
+    return ""
+}
+
+set arrivals {}
+foreach clock_pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    set time [arrival $clock_pin]
+    if {$time ne ""} {
+        lappend arrivals $time
+    }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# The lane's own insertion delay at the slow corner, midway between the
+# shortest and the longest clock path of its view
+set lane_insertion 0
+if {$level eq "chasm_asrc"} {
+    set view [read [open build/asrc_lane/asrc_lane_slow.lib]]
+    regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $view -> shortest
+    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $view -> longest
+    set lane_insertion [expr {($shortest + $longest) / 2.0}]
+}
+puts [format "mean arrival at the registers %.1f ps, lane insertion %.1f ps" $mean $lane_insertion]
+
+# Buffers of the free clock's tree, leaves included. A tree buffer's name
+# ends in the name of the clock net it was built for, which is clk for the
+# free clock. Delay buffers are left out, because they sit in chains inside
+# one branch.
+set candidates {}
+foreach inst [$block getInsts] {
+    set net ""
+    regexp {^clkbuf(?:_leaf)?_[0-9_]*(?:f_)?(.*)$} [$inst getName] -> net
+    if {$net eq "clk"} {
+        set time [arrival [get_pins [$inst getName]/Y]]
+        if {$time ne ""} {
+            lappend candidates [list $inst $time]
         }
     }
-    return $result
 }
 
 proc distance {inst iterm} {
@@ -44,13 +89,27 @@ proc distance {inst iterm} {
     return [expr {abs($x - $px) + abs($y - $py)}]
 }
 
-set trunk [trunk_buffers]
-foreach pin $sram_pins {
-    set nearest [lindex [lsort -integer -index 0 [lmap buffer $trunk {
-        list [distance $buffer $pin] $buffer
-    }]] 0 1]
-    $pin connect [[$nearest findITerm Y] getNet]
-    puts "[[$pin getInst] getName] clock hangs on [$nearest getName]"
+foreach pin $macro_pins {
+    if {[string match fakeram* [[[$pin getInst] getMaster] getName]]} {
+        set target [expr {$mean - 40.0}]
+    } else {
+        set target [expr {$mean - $lane_insertion}]
+    }
+    set best ""
+    set best_cost 1e9
+    foreach candidate $candidates {
+        lassign $candidate buffer time
+        # 1 ps of arrival weighs as much as 3 um of wire
+        set cost [expr {abs($time - $target) + [distance $buffer $pin] * 3.3e-4}]
+        if {$cost < $best_cost} {
+            set best $buffer
+            set best_cost $cost
+            set best_time $time
+        }
+    }
+    $pin connect [[$best findITerm Y] getNet]
+    puts [format "%s clock hangs on %s at %.1f ps, target %.1f ps" \
+        [[$pin getInst] getName] [$best getName] $best_time $target]
 }
 
 set_propagated_clock [all_clocks]

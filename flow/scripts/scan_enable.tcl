@@ -31,7 +31,9 @@ proc buffer_loads {net loads size master prefix} {
         }
         set count [llength $members]
         set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
-        set output [odb::dbNet_create $block "${prefix}_$index"]
+        # The net is not named like its buffer, because a SPEF reader takes
+        # "NAME:node" of a net named like an instance for a pin.
+        set output [odb::dbNet_create $block "${prefix}_net_$index"]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
         foreach member $members {

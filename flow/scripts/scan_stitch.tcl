@@ -68,6 +68,34 @@ proc net_of {term name} {
     return $net
 }
 
+# The RTL ties each scan_out low until the chain is stitched. The tie cell
+# and the buffer that synthesis put behind it drive nothing afterwards, and
+# are removed with their nets.
+proc remove_dead_drivers {net} {
+    while {$net ne "NULL" && [$net getBTermCount] == 0} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set next "NULL"
+        if {$driver ne "NULL"} {
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    set next [$iterm getNet]
+                }
+            }
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 proc stitch {flops first last} {
     set block [ord::get_db_block]
     set input [$block findBTerm $first]
@@ -82,9 +110,7 @@ proc stitch {flops first last} {
     set old [$output getNet]
     $output disconnect
     $output connect $previous
-    if {$old ne "NULL" && [$old getITermCount] == 0 && [$old getBTermCount] == 0} {
-        odb::dbNet_destroy $old
-    }
+    remove_dead_drivers $old
     puts [format "chain %-12s -> %-12s %4d flops" $first $last [llength $flops]]
 }
 

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Sign-off of every level: the signoff command at the lane and then at the
+# top, then the project's own scripts. Every step runs, and the script
+# fails if any of them failed.
+set -u
+cd "$(dirname "$0")/.."
+jobs=${NUM_CORES:-4}
+mkdir -p build/signoff
+failed=()
+
+run() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@" > "build/signoff/$name.log" 2>&1; then
+        echo "=== $name: ok"
+    else
+        echo "=== $name: FAILED (build/signoff/$name.log)"
+        failed+=("$name")
+    fi
+    tail -3 "build/signoff/$name.log"
+}
+
+# Only SIGNOFF PASS counts. OPEN, with every miss on the pending list,
+# still fails here.
+level() {
+    signoff run "signoff/$1.toml" -j "$jobs" --out "build/signoff/$1" || return 1
+    python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' "build/signoff/$1/report.json"
+}
+
+run asrc_lane level asrc_lane
+run chasm_asrc level chasm_asrc
+run own_checks make own-checks
+run bad_inputs make check-bad-inputs
+run floorplan_check make check-floorplan
+run xprop make xprop
+
+if [ ${#failed[@]} -gt 0 ]; then
+    echo "failed: ${failed[*]}"
+    exit 1
+fi
+echo "every step passed"
