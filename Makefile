@@ -26,10 +26,12 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(dont_use)'
 
+# An unchanged netlist keeps its date, so that a change that leaves the
+# netlist as it was, such as an assertion, reruns no later stage.
 build/%/1_synth.v: flow/%/config.mk flow/scripts/synth.tcl constraints/%.func.sdc $(rtl)
 	mkdir -p build/$*/logs
 	$(call orfs,$*) do-yosys-canonicalize do-yosys
-	cp build/$*/orfs/results/asap7/$*/base/1_2_yosys.v $@
+	cmp -s build/$*/orfs/results/asap7/$*/base/1_2_yosys.v $@ || cp build/$*/orfs/results/asap7/$*/base/1_2_yosys.v $@
 	cp build/$*/orfs/reports/asap7/$*/base/synth_stat.txt build/$*/synth_stat.txt
 
 # OpenROAD stages
@@ -95,12 +97,16 @@ build/chasm_asrc/6_final.gds: build/asrc_lane/6_final.gds
 # The lane's views come from its routed database, one session for each
 # view, since a session with both corners gives the fast view the slow
 # clock-to-output.
+# A view that comes out as it was keeps its date, so that the top is not
+# rebuilt for a lane run that changed nothing at its boundary.
 build/asrc_lane/asrc_lane.lef: build/asrc_lane/6_final.odb flow/scripts/abstract.tcl $(subst %,asrc_lane,$(setup))
 	$(call stage,asrc_lane,abstract)
+	cmp -s $@.new $@ || cp $@.new $@
 
 build/asrc_lane/asrc_lane_%.lib: build/asrc_lane/6_final.odb flow/scripts/abstract.tcl $(subst %,asrc_lane,$(setup))
 	mkdir -p build/asrc_lane/logs && LEVEL=asrc_lane VIEW_CORNER=$* NUM_CORES=$(NUM_CORES) \
 	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/scripts/abstract.tcl 2>&1 | tee build/asrc_lane/logs/abstract_$*.log
+	cmp -s $@.new $@ || cp $@.new $@
 
 # Checks
 # The floorplan and scan check holds each placed level to its targets. CI

@@ -648,10 +648,14 @@ only the bridge and its synchronizers.
   final tree is built on the routed lane's views, because an earlier
   abstract carries a different latency.
 - Clock gates are ASAP7 ICG cells behind ``asrc_clock_gate``, with SE
-  driven by ``scan_en`` so that shift clocks all flops. Synthesis
-  infers one per register enable of four or more flops, except behind a
-  coarse gate, where the enables stay as multiplexers. The first lane
-  tree with nested gates spread its registers from 66 to 395 ps.
+  driven by ``scan_en`` so that shift clocks all flops. Register enables
+  stay as multiplexers. The first trees with the gates that synthesis
+  infers for enables spread the lane's registers from 66 to 395 ps (the
+  gates nested behind the lane's coarse gate) and the top's from 235 to
+  710 ps (39 gates), and hold repair at the top ran out at 10,116
+  buffers. The flow can still infer them where no coarse gate is in
+  front (``SYNTH_COARSE_GATED``, ``SYNTH_INFER_CLOCK_GATES``), and it is
+  switched off at the top.
 - Two coarse gates cut the clock of blocks that are idle most of the
   time. Each lane's datapath clock is off while no tap is in flight, and
   the drift estimator's clock is off between its sweeps, which take about

@@ -385,14 +385,24 @@ module asrc_sequencer #(
   logic ready_at_end;
   assign ready_at_end = decide && active && tap_end && accepting && present && next_valid && slot_free;
 
+  // The rules hold from the first reset on, because a simulation may start
+  // the registers anywhere.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property back_to_back;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       $past(ready_at_end) |-> (req && (tap == 7'd0));
   endproperty
   assert property (back_to_back);
 
   property taps_spaced;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       $past(tap_valid && !tap_last, 4) |-> (tap_valid && !tap_first);
   endproperty
   assert property (taps_spaced);
@@ -402,7 +412,7 @@ module asrc_sequencer #(
   assign n_written = count - 16'd1 - n_cur;
 
   property newest_written;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       req |-> (signed'(n_written) >= 16'sd0);
   endproperty
   assert property (newest_written);

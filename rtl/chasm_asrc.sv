@@ -615,26 +615,36 @@ module chasm_asrc (
   assign scan_out[19:LANES] = '0;
 
   // lane pin rules
+  // They hold from the first reset on, because a simulation may start the
+  // registers anywhere.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property cap_no_collision;
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !reset_seen)
       !(cap_tap_valid && (cap_wr_valid != '0));
   endproperty
   assert property (cap_no_collision);
 
   property ren_no_collision;
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !reset_seen)
       !(ren_tap_valid && (ren_wr_valid != '0));
   endproperty
   assert property (ren_no_collision);
 
   property cap_tap_aligned;
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !reset_seen)
       cap_tap_valid == $past(cap_req, 3);
   endproperty
   assert property (cap_tap_aligned);
 
   property ren_tap_aligned;
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !reset_seen)
       ren_tap_valid == $past(ren_req, 3);
   endproperty
   assert property (ren_tap_aligned);

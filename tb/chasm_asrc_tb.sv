@@ -712,7 +712,15 @@ module chasm_asrc_tb;
     ts_value = 32'h0;
     scan_en = 1'b0;
     scan_in = 20'h0;
-    set_quiet(1);
+    // The registers start anywhere, and the reset reaches them through the
+    // synchronizer, so the quiet rule starts after the same grace as for a
+    // later reset.
+    fork
+      begin
+        wait_clk(RESET_GRACE_CLK);
+        set_quiet(1);
+      end
+    join_none
     wait_hclk(hresetn_cycles() + 2);
     wait_clk(20);
     @(negedge hclk);

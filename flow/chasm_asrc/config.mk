@@ -29,7 +29,9 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(project)/flow/scripts/synth.tcl
 export SYNTH_BLACKBOXES = asrc_lane
 export SYNTH_HIERARCHICAL = 1
-# Flops behind the drift estimator's sweep gate: those on its clock, and
-# the correlator's and the peak search's
-export SYNTH_COARSE_GATED = w:gclk %co1:+[CLK] asrc_drift_corr/* %u asrc_drift_peak/* %u
+# No clock gates are inferred at the top. With the 39 that synthesis made,
+# the tree builder spread the top's registers from 235 to 710 ps, and hold
+# repair ran out at 10,116 buffers. The drift estimator keeps its coarse
+# gate from the RTL.
+export SYNTH_INFER_CLOCK_GATES = 0
 export SYNTH_MINIMUM_KEEP_SIZE = 1000

@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(VIEW_CORNER)]} {
     read_spef $build/6_final.spef
     write_timing_model -library_name asrc_lane_$::env(VIEW_CORNER) -cell_name asrc_lane \
-        $build/asrc_lane_$::env(VIEW_CORNER).lib
+        $build/asrc_lane_$::env(VIEW_CORNER).lib.new
 } else {
-    write_abstract_lef -bloat_occupied_layers $build/asrc_lane.lef
+    write_abstract_lef -bloat_occupied_layers $build/asrc_lane.lef.new
 }

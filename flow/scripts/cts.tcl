@@ -93,7 +93,9 @@ foreach pin $macro_pins {
     if {[string match fakeram* [[[$pin getInst] getMaster] getName]]} {
         set target [expr {$mean - 40.0}]
     } else {
-        set target [expr {$mean - $lane_insertion}]
+        # 25 ps early, because a lane clocked late needs hold buffers on
+        # every pin that the top drives
+        set target [expr {$mean - $lane_insertion - 25.0}]
     }
     set best ""
     set best_cost 1e9
@@ -122,7 +124,13 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+# Sign-off read hold at the lane's pin registers 3 ps worse than this
+# session, so hold is repaired with 10 ps to spare.
+# A repair that runs out of buffers leaves the rest to the later stages
+# and the report, instead of stopping the flow.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
+    puts "hold repair stopped: $message"
+}
 detailed_placement
 check_placement
 

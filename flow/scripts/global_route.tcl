@@ -11,6 +11,11 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
 set_global_routing_layer_adjustment M2-$signal_top_layer 0.25
 set_global_routing_layer_adjustment M2 0.5
+# At the top, M7 is the only layer that crosses the lanes, and a net whose
+# way north or south runs over a lane found no room there at 0.25.
+if {$signal_top_layer eq "M7"} {
+    set_global_routing_layer_adjustment M7 0.0
+}
 
 pin_access
 global_route -congestion_iterations 30 \
@@ -21,7 +26,7 @@ estimate_parasitics -global_routing
 # Repair with routed wires
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/logs/congestion_repair.rpt

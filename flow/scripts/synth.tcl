@@ -31,7 +31,9 @@ opt -purge
 # hundreds of ps after the free branch, beyond the skew that the port
 # registers may have.
 set coarse_gated [env_var_or_empty SYNTH_COARSE_GATED]
-if {[llength $coarse_gated]} {
+if {[env_var_equals SYNTH_INFER_CLOCK_GATES 0]} {
+  log "No clock gates are inferred."
+} elseif {[llength $coarse_gated]} {
   clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4 * {*}$coarse_gated %d
 } else {
   clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
