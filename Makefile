@@ -70,8 +70,11 @@ build/%/3_timing.txt: build/%/3_2_place.odb flow/scripts/report_timing.tcl $(set
 	done
 	cat build/$*/logs/report_timing_slow.log build/$*/logs/report_timing_fast.log > $@
 
-build/%/3_place.png: build/%/3_2_place.odb flow/scripts/images.tcl
+build/%/3_2_place.png: build/%/3_2_place.odb flow/scripts/images.tcl
 	LEVEL=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit flow/scripts/images.tcl
+
+build/%/6_final.png: build/%/6_final.odb flow/scripts/images.tcl
+	LEVEL=$* IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit flow/scripts/images.tcl
 
 # The top floorplan reads the lane's early abstract.
 build/chasm_asrc/2_1_floorplan.odb: $(lane_views)
@@ -143,7 +146,7 @@ synth: $(foreach level,$(levels),build/$(level)/1_synth.v)
 floorplan: $(foreach level,$(levels),build/$(level)/2_5_pdn.odb)
 place: $(foreach level,$(levels),build/$(level)/3_2_place.odb)
 timing: $(foreach level,$(levels),build/$(level)/3_timing.txt)
-images: $(foreach level,$(levels),build/$(level)/3_place.png)
+images: $(foreach level,$(levels),build/$(level)/3_2_place.png build/$(level)/6_final.png)
 lane-views: $(lane_views)
 
 $(foreach level,$(levels),$(eval .PHONY: $(level)-synth $(level)-floorplan $(level)-place $(level)-timing))

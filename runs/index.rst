@@ -2,12 +2,12 @@ Runs
 ====
 
 Each row is one flow run that decided something. Timing is at SS for setup
-and FF for hold, with ideal clocks, placement parasitics, scan flops, clock
-gates, 5% OCV (10% on the SRAMs), and 30 ps and 8 ps of uncertainty. Every
-figure rests on the SRAMs' typical-only view and, at the top, on the lane's
-early abstract (clock tree, no routing), so all of them are estimates. No
-run has reached routing yet, so no overflow after global routing and no DRC
-count exist.
+and FF for hold, with scan flops, clock gates, 5% OCV (10% on the SRAMs),
+and 30 ps and 8 ps of uncertainty. Up to top-cts-0 the clocks are ideal and
+the parasitics are placement estimates, and the top rests on the lane's
+early abstract. From lane-route-1 on, the figures of routed runs are the
+sign-off command's own, on extracted parasitics. Every figure rests on the
+SRAMs' typical-only view, so all of them are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +76,61 @@ count exist.
      - not read
      - 6,171
 
+   * - lane-route-1
+     - asrc_lane
+     - 81b4467
+     - routed, GDS, full sign-off run
+     - +22.8 (sign-off, SS)
+     - 0
+     - +3.1 (sign-off, FF)
+     - no overflow; 0 router violations
+     - 774
+   * - top-cts-0
+     - chasm_asrc
+     - fe1313e, flow 81b4467
+     - clock tree, global routing (stopped)
+     - +0.7 (after the tree)
+     - 0
+     - repaired with 3,118 buffers
+     - one net over a lane overflowed on M7
+     - not read
+   * - lane-route-2
+     - asrc_lane
+     - 71edef2
+     - routed, GDS, full sign-off run
+     - +64.5 (sign-off, SS)
+     - 0
+     - -2.9 (sign-off, FF, two endpoints)
+     - no overflow; 0 router violations, 0 DRC beyond stock markers
+     - 787
+   * - top-cts-1
+     - chasm_asrc
+     - 71edef2
+     - clock tree (stopped in hold repair)
+     - not read
+     - not read
+     - -532.2 before repair; repair stopped at 10,116 buffers
+     - not reached
+     - not read
+   * - lane-route-3
+     - asrc_lane
+     - 7e23234
+     - routed, GDS, full sign-off run
+     - +73.4 (sign-off, SS)
+     - 0
+     - +8.0 (sign-off, FF)
+     - no overflow; 0 router violations, 0 DRC beyond stock markers
+     - 791
+   * - top-cts-2
+     - chasm_asrc
+     - 7e23234 (SRAM and lane hang as in the next commit)
+     - clock tree
+     - -42.5 (after the tree, placement parasitics)
+     - not read
+     - +7.3 after 6,868 hold buffers
+     - not reached
+     - not read
+
 Records
 -------
 
@@ -85,3 +140,5 @@ Records
    lane_place
    top_place
    lane_cts
+   lane_route
+   top_cts

@@ -6,7 +6,7 @@
 # modelled as three points 6 um apart along that strap, about the size of
 # its pad. The strap positions follow the M9 stripes of flow/scripts/pdn.tcl.
 
-DIE = (342.144, 216.0)
+DIE = (342.576, 218.16)
 PITCH = 50.0
 STRAP_PITCH = 21.6
 # centre of the first M9 strap of each rail from the west edge

@@ -22,6 +22,8 @@ module asrc_tb_stream_sink #(
   bit compare;
   int zero_from;
   bit forbid;
+  // Until the first reset reaches the outputs, nothing is taken or checked.
+  bit mute;
 
   // Progress
   int position;
@@ -42,6 +44,7 @@ module asrc_tb_stream_sink #(
     compare = 1;
     zero_from = -1;
     forbid = 0;
+    mute = 0;
     position = 0;
     instants = 0;
     total_instants = 0;
@@ -93,61 +96,66 @@ module asrc_tb_stream_sink #(
   // tready for the next rising edge is also chosen, so a beat seen there
   // with tready high is taken by that edge.
   always @(negedge clk) begin
-    if (ready_percent >= 100)
-      tready = 1'b1;
-    else if (ready_percent <= 0)
+    if (mute) begin
       tready = 1'b0;
-    else
-      tready = ($urandom_range(99) < ready_percent);
+      held = 1'b0;
+    end else begin
+      if (ready_percent >= 100)
+        tready = 1'b1;
+      else if (ready_percent <= 0)
+        tready = 1'b0;
+      else
+        tready = ($urandom_range(99) < ready_percent);
 
-    if (forbid && tvalid)
-      report("tvalid high while the core is in reset or the path is stopped");
+      if (forbid && tvalid)
+        report("tvalid high while the core is in reset or the path is stopped");
 
-    // AXI4-Stream hold rule
-    if (held) begin
-      if (!tvalid)
-        report("tvalid dropped before the beat was accepted");
-      else if (tdata !== held_data || tlast !== held_last)
-        report("tdata or tlast changed while waiting for tready");
-    end
-    held = tvalid && !tready;
-    held_data = tdata;
-    held_last = tlast;
+      // AXI4-Stream hold rule
+      if (held) begin
+        if (!tvalid)
+          report("tvalid dropped before the beat was accepted");
+        else if (tdata !== held_data || tlast !== held_last)
+          report("tdata or tlast changed while waiting for tready");
+      end
+      held = tvalid && !tready;
+      held_data = tdata;
+      held_last = tlast;
 
-    if ($isunknown(tvalid))
-      report("tvalid unknown");
+      if ($isunknown(tvalid))
+        report("tvalid unknown");
 
-    if (tvalid && tready) begin
-      if ($isunknown({tdata, tlast}))
-        report($sformatf("beat %0d has unknown bits", position));
-      if (!sign_copies_ok(tdata))
-        report($sformatf("beat %0d: slot bits 31:24 are not copies of bit 23: %032h",
-                         position, tdata));
-      if (tlast !== ((position % BEATS) == BEATS - 1))
-        report($sformatf("beat %0d: tlast %0b, expected on every %0d-th beat only",
-                         position, tlast, BEATS));
-      if (compare) begin
-        if (position < count) begin
-          if (tdata !== expected[position]) begin
-            mismatches++;
-            report($sformatf("beat %0d (instant %0d, beat %0d): got %032h expected %032h",
-                             position, position / BEATS, position % BEATS,
-                             tdata, expected[position]));
+      if (tvalid && tready) begin
+        if ($isunknown({tdata, tlast}))
+          report($sformatf("beat %0d has unknown bits", position));
+        if (!sign_copies_ok(tdata))
+          report($sformatf("beat %0d: slot bits 31:24 are not copies of bit 23: %032h",
+                           position, tdata));
+        if (tlast !== ((position % BEATS) == BEATS - 1))
+          report($sformatf("beat %0d: tlast %0b, expected on every %0d-th beat only",
+                           position, tlast, BEATS));
+        if (compare) begin
+          if (position < count) begin
+            if (tdata !== expected[position]) begin
+              mismatches++;
+              report($sformatf("beat %0d (instant %0d, beat %0d): got %032h expected %032h",
+                               position, position / BEATS, position % BEATS,
+                               tdata, expected[position]));
+            end
+          end else if (zero_from >= 0) begin
+            if (position >= zero_from && tdata !== 128'h0)
+              report($sformatf("beat %0d of the silent tail is not zero: %032h", position, tdata));
+          end else begin
+            report($sformatf("beat %0d beyond the %0d expected", position, count));
           end
-        end else if (zero_from >= 0) begin
-          if (position >= zero_from && tdata !== 128'h0)
-            report($sformatf("beat %0d of the silent tail is not zero: %032h", position, tdata));
-        end else begin
-          report($sformatf("beat %0d beyond the %0d expected", position, count));
         end
+        if (tlast) begin
+          if (instants < INSTANTS)
+            instant_cycle[instants] = cycle;
+          instants++;
+          total_instants++;
+        end
+        position++;
       end
-      if (tlast) begin
-        if (instants < INSTANTS)
-          instant_cycle[instants] = cycle;
-        instants++;
-        total_instants++;
-      end
-      position++;
     end
   end
 

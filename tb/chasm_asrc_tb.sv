@@ -713,12 +713,16 @@ module chasm_asrc_tb;
     scan_en = 1'b0;
     scan_in = 20'h0;
     // The registers start anywhere, and the reset reaches them through the
-    // synchronizer, so the quiet rule starts after the same grace as for a
-    // later reset.
+    // synchronizer, so the outputs are neither taken nor checked until the
+    // same grace as for a later reset has passed.
+    cap_sink.mute = 1;
+    ren_sink.mute = 1;
     fork
       begin
         wait_clk(RESET_GRACE_CLK);
         set_quiet(1);
+        cap_sink.mute = 0;
+        ren_sink.mute = 0;
       end
     join_none
     wait_hclk(hresetn_cycles() + 2);

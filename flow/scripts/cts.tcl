@@ -68,14 +68,15 @@ if {$level eq "chasm_asrc"} {
 puts [format "mean arrival at the registers %.1f ps, lane insertion %.1f ps" $mean $lane_insertion]
 
 # Buffers of the free clock's tree, leaves included. A tree buffer's name
-# ends in the name of the clock net it was built for, which is clk for the
-# free clock. Delay buffers are left out, because they sit in chains inside
-# one branch.
+# ends in the name of the clock net it was built for, which for the free
+# clock is clk, or clk_regs where the tree builder splits the registers
+# from a clock gate that it takes for a macro. Delay buffers are left out,
+# because they sit in chains inside one branch.
 set candidates {}
 foreach inst [$block getInsts] {
     set net ""
     regexp {^clkbuf(?:_leaf)?_[0-9_]*(?:f_)?(.*)$} [$inst getName] -> net
-    if {$net eq "clk"} {
+    if {$net in {clk clk_regs}} {
         set time [arrival [get_pins [$inst getName]/Y]]
         if {$time ne ""} {
             lappend candidates [list $inst $time]
