@@ -905,8 +905,28 @@ BENCH FAIL from ``drift_step``.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-The lane's result registers load once an instant behind their enable's
-clock gate, so they sit on a late branch of the lane's tree, about 330 ps
-after the pin registers on the free branch. The output budget absorbs it
-at the lane's clock tree stage, but it is not the one early branch for
-every port register that finding R10 asks for.
+- The top is not routed. Its global routing after the clock tree
+  overflows vertically on M3 and M5 over the lane row while M7, the only
+  layer that crosses the lanes, stays nearly unused, and the cause is not
+  found yet (``runs/top_route.rst``).
+- The top's clock tree puts the registers' mean arrival at 548 ps, against
+  the 300 ps planned. About 140 ps of it is the clock port's net, driven
+  by the port's BUFx2 across half the core to the root buffer, and hold
+  repair after it takes 6,868 buffers.
+- One top tree (top-cts-1) read -532 ps of hold at an SRAM write data pin
+  before repair. The path was not explained before that run was stopped.
+- The lane's gate-level runs fail from random start states on immediate
+  assertions of the RTL that fire before the first reset reaches their
+  unit (``asrc_coef_interp``, ``asrc_lane``, ``asrc_regs``,
+  ``asrc_ahb_bridge``). They need the same gate on a first reset as the
+  rules in ``chasm_asrc`` and ``asrc_sequencer``.
+- The lane's database was built before the clock tree stage learned the
+  register tree's name (``clk_regs``). A rebuild hangs the lane's SRAM on
+  another buffer and changes the lane's views.
+- No clock gates are inferred for register enables, so every enable costs
+  a multiplexer and its flops are clocked in every cycle. Only the lanes'
+  datapath and the drift estimator are gated.
+- The ``req_seen`` clear in ``asrc_regs`` matters at the 8-cycle minimum of
+  ``hresetn``, with about one cycle of margin, and only the proof covers it.
+- The lane meets finding R10 by sign-off's measure (port skew 12.9 ps), but
+  the top's port registers have not been measured on a routed top.

@@ -130,6 +130,15 @@ SRAMs' typical-only view, so all of them are estimates.
      - +7.3 after 6,868 hold buffers
      - not reached
      - not read
+   * - top-grt-1
+     - chasm_asrc
+     - beb0526
+     - global routing (stopped, not converging)
+     - not read
+     - not read
+     - not read
+     - 28,519 overflow, vertical on M3 and M5 over the lane row; M7 0.17% used
+     - not read
 
 Records
 -------
@@ -142,3 +151,4 @@ Records
    lane_cts
    lane_route
    top_cts
+   top_route

@@ -11,7 +11,7 @@ echo canceller stays still. It is built in ASAP7 at 1.06 GHz as the top level
 `chasm_asrc` with eight copies of one hardened MAC lane, `asrc_lane`, and 14
 SRAM macros.
 
-![Placed top level](runs/chasm_asrc_place.png)
+![Routed lane](runs/asrc_lane_route.png)
 
 The specification is in `doc/` (start with `doc/plan.rst` and
 `doc/interface.rst`), and the review findings with their tests are in
@@ -19,52 +19,63 @@ The specification is in `doc/` (start with `doc/plan.rst` and
 
 ## Status
 
-Not signed off. Both levels are placed at 0.943 ns on the designed
-floorplan, the lane also has its clock tree and early views, and neither
-level is routed yet, so no full `signoff run` has been made. Every timing
-figure below rests on the SRAMs' typical-only view (derated 10%) and on
-ideal clocks at placement, so it is an estimate. Runs are described in
-`runs/index.rst`.
+Not signed off. The lane is routed, with its GDS and views, and its full
+`signoff run` passes every check but the gate-level simulation. The top
+has its clock tree but is not routed. Every timing figure rests on the
+SRAMs' typical-only view (derated 10%), so it is an estimate. Runs are
+described in `runs/index.rst`, and every open item is in
+`signoff/pending`.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| one frame of 48 instants in at most 24,576 cycles | 24,576 cycles (`FIGURE frame_cycles`) | bench `+test=workload`, 798cead | met |
-| bench, 12 runs, bit-exact to the model | 12 of 12 BENCH PASS | `signoff run --only bench` in CI, 798cead | met |
-| coverage 90% of lines and branches | 98.0% lines, 96.2% branches | `signoff run --only coverage`, af46b4b | met |
-| mutants 85% of 30, 70% of 20 in control | passed; 6 survivors listed in `doc/plan.rst` (Verification) | `signoff run --only mutants` in CI, 798cead | met, survivors open |
-| clk 0.943 ns at SS, 5% OCV, 30 ps uncertainty: lane | WNS +119.3 ps, TNS 0 at placement | lane-place-2, 3a311ac | placed; not routed |
-| the same: top | WNS -24.2 ps, TNS -51.1 ps at placement (within the -47 ps placement target) | top-place-3, 3d447dd with 798cead | placed; not routed |
-| hold at FF, 8 ps uncertainty | lane +4.9 ps after its clock tree; top -11.5 ps before any hold repair | lane-cts-1, 3a311ac; top-place-3 | open |
-| outline about 1.6:1 from 46% starting utilization | die 338.688 x 213.84 um, core 334.368 x 209.52 um (aspect 1.60), 46% of 32,213 um² of design area | top floorplan, 3a311ac | to be fixed at RTL freeze |
-| core at least 191 um tall (bands) | 209.52 um | top floorplan, 3a311ac | met |
-| lane block | die 37.584 x 87.21 um | lane floorplan, 3a311ac | met |
-| south-edge pin order, west-edge AHB, clocks and scan | floorplan and scan check passes pin sides and order | `make check-floorplan`, 3a311ac | met |
-| signal routing M1 to M7, M8 and M9 power only | flow settings pass the floorplan check | 3a311ac | set; not routed |
-| SLVT at most 25% of cells | 0% (SLVT held back at placement) | lane-place-2, top-place-2 | met so far |
-| full scan, chains within one clock, at most 700 flops | lane 676; top clk chains 886 to 888 | floorplan and scan check, 3a311ac | open (top) |
-| clock gating with ICG cells | 3 gates a lane, 39 at the top | synthesis, 3a311ac | met |
-| static IR drop 3% (top 2%, lane 1%) | not run | | open |
-| cells: lane 4,000, top 20,000 (estimates) | lane 4,793; top 43,506 | synthesis, 3a311ac | recorded (within the limits' 1.5 times bar) |
-| DRC, LVS, antennas, parasitics, full sign-off at both levels | not run | | open |
+| one frame of 48 instants in at most 24,576 cycles | 24,576 cycles (`FIGURE frame_cycles`) | bench `+test=workload` in CI, 7e23234 | met |
+| bench, 12 runs, bit-exact to the model | 12 of 12 BENCH PASS | `signoff run --only bench` in CI, 7e23234; Verilator, beb0526 | met |
+| coverage 90% of lines and branches | 98.5% lines, 97.1% branches | `signoff run --only coverage` in CI, 7e23234 | met |
+| mutants 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20; the 3 survivors are proved harmless (`tests/formal`) | `signoff run --only mutants` in CI, 7e23234 | met |
+| clk 0.943 ns at SS, 5% OCV, 30 ps uncertainty: lane | setup +73.4 ps, shift +4.72 ns | lane-route-3, 7e23234 | met (routed, extracted) |
+| the same: top | -42.5 ps after the clock tree (placement parasitics) | top-cts-2, beb0526 | open: not routed |
+| hold at FF, 8 ps uncertainty | lane +8.0 ps; top +7.3 ps after 6,868 hold buffers (placement parasitics) | lane-route-3; top-cts-2 | lane met, top open |
+| clock tree | lane: latency 228 ps, skew 21 ps, clock pin slew 21.9 ps, port skew 12.9 ps; top: mean arrival 548 ps | lane-route-3; top-cts-2 | lane met, top open |
+| outline about 1.6:1 from 46% starting utilization | die 342.576 x 218.16 um (74,736 um²), core 338.256 x 213.84 um (72,332.7 um², aspect 1.58) from 46% of 33,260.6 um² | top floorplan, beb0526 | not frozen yet |
+| core at least 191 um tall (bands) | 213.84 um | top floorplan, beb0526 | met |
+| lane block | die 39.312 x 87.21 um, 65.2% utilization | lane-route-3 | met |
+| south-edge pin order, west-edge AHB, clocks and scan | floorplan and scan check passes both levels | `make check-floorplan`, beb0526 (top at placement) | met |
+| signal routing M1 to M7, M8 and M9 power only | lane routed on M2 to M6, nothing above; the top's global routing overflows | lane-route-3; top-cts-2 | lane met, top open |
+| SLVT at most 25% of cells | 0% at both levels | `make check-cells` on the routed lane and the top's clock tree | met |
+| full scan, chains within one clock, at most 700 flops | lane 676, shifted without a mismatch on its final netlist; top 11 clk chains of 642 to 652 and one hclk chain of 86 | scan shift simulation, lane-route-3; floorplan and scan check, top | lane met; top not simulated |
+| clock gating with ICG cells | one coarse gate in each lane and one on the drift estimator; enables stay multiplexers | synthesis, 7e23234 | met |
+| static IR drop 3% (top 2%, lane 1%) | lane 0.198% (1.39 mV) | lane-route-3 | lane met, top open |
+| DRC, LVS, antennas, parasitics, equivalence, crossings | lane: all pass (0 DRC beyond stock markers; ASAP7 has no antenna rules) | lane-route-3 | lane met, top open |
+| gate-level simulation | lane: seed1 passes, seed2, seed3 and ones fail on RTL assertions that fire before the first reset | `signoff run --only gatesim`, beb0526 | open |
+| cells: lane 4,000, top 20,000 (estimates) | lane 5,504; top 47,822 (53,364 after the clock tree) | synthesis, 7e23234 | within the limits' bars |
+| power at the workload | lane 7.47 mW, of which the SRAM 6.0 mW | lane-route-3 | recorded |
 
-Open items, each with its figure and reason, are listed in `signoff/pending`.
-The two late functional changes (round half to even in every lane, and the
-drift correction clamp) are not started.
+The lane's full run (lane-route-3) passes 26 checks and fails only the
+gate-level simulation. The top's first global routing after its clock
+tree overflowed on M3 and M5 across the lane row while M7, the only layer
+that crosses the lanes, stayed nearly unused (`runs/top_route.rst`), so the
+top has no routed database, GDS or full sign-off run yet. The two late
+functional changes (round half to even in every lane, and the drift
+correction clamp) are not started.
 
 ## Building
 
 The project needs the tools installed on the ASAP7 flow machine: OpenROAD
 and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog,
-KLayout, Python 3 with NumPy, and the `signoff` command, which is the
+KLayout, SymbiYosys, Python 3 with NumPy, and the `signoff` command, which is the
 project's sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the continuous-integration test: lock, design, bench and mutants, the model's self-test, the four-state check, the lane through global placement, the early checks and the floorplan check |
-| `make synth`, `make place` | synthesis and placement at both levels |
-| `make timing` | placed timing reports |
-| `python3 model/test_model.py` | the reference model's self-checks |
-| `python3 model/gen_cases.py` | regenerates `tests/cases/` |
+| `make ci` | the continuous-integration test: lock, design, bench, mutants and coverage, the model's self-test, the four-state check, the lane through global placement and its routed views, the early checks at both levels, the floorplan and scan check, and the bad inputs of the project's scripts (about 20 minutes on four cores) |
+| `make signoff` | both levels from synthesis to GDS, then the `signoff` command at each level and the project's own scripts; it fails unless every level gives SIGNOFF PASS and every script passes |
+| `make synth`, `make place`, `make LEVEL-cts`, `make LEVEL-route`, `make LEVEL-final` | the flow by stage, with a database saved after each (`build/LEVEL/STAGE.odb`); `LEVEL-final` also writes the GDS, DEF, netlist and SPEF |
+| `make lane-views` | the lane's LEF and its Liberty at the slow, typical and fast corners, one session a corner |
+| `make own-checks`, `make check-bad-inputs` | scan shift simulation, flat timing, SLVT share and utilization, and the drop split; and each of them on its bad input |
+| `make check-floorplan`, `make xprop` | the floorplan and scan check, and the four-state simulation |
+| `make -C tests/formal` | SBY proofs for the mutant survivors that cannot change an output |
+| `make images` | pictures of the placed and routed levels |
+| `python3 model/test_model.py`, `python3 model/gen_cases.py` | the reference model's self-checks, and the vector cases in `tests/cases/` |
 
 `build/` holds every result and can be a link to a cache folder. Each flow
 stage saves a database and reruns only when the content of its inputs
