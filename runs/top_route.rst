@@ -37,6 +37,11 @@ from west to east and so run through both bands. The first top tree
 (top-cts-0) reached one overflowing net after its 30 iterations, with
 3,118 hold buffers; this one has 6,868 and 4,300 enable multiplexers more.
 
+One net that the report names most often, ``net4884``, runs from a
+repair buffer just south of the lane row (156.2, 35.1 um) to one just
+north of it (96.6, 126.8 um), across lanes 2 and 3 (y 38.88 to 126.09 um).
+Its guides lie on M1 to M6 only (M3 7, M5 7), none on M7.
+
 Not found yet: why the router's layer assignment leaves these vertical
 runs on M3 and M5 over the lanes instead of lifting them to M7. The next
 steps are to look at the gcell capacity of M7 over a lane, to keep the
