@@ -177,17 +177,27 @@ module asrc_ahb_bridge (
     end
   end
 
+  // The checks hold from the first reset on, because a simulation may start
+  // the registers anywhere.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge hclk) begin
-    if ($past(hresetn) && $past(ahb_hresp && !ahb_hreadyout)) begin
+    if (reset_seen && $past(hresetn) && $past(ahb_hresp && !ahb_hreadyout)) begin
       assert (ahb_hresp && ahb_hreadyout);
     end
-    if ($past(hresetn) && ahb_hresp && ahb_hreadyout) begin
+    if (reset_seen && $past(hresetn) && ahb_hresp && ahb_hreadyout) begin
       assert ($past(ahb_hresp && !ahb_hreadyout));
     end
-    if (hresetn) begin
+    if (reset_seen && hresetn) begin
       assert (wait_count < WAIT_LIMIT);
     end
-    if ($past(hresetn) && $past(req != ack_sync)) begin
+    if (reset_seen && $past(hresetn) && $past(req != ack_sync)) begin
       assert ((addr == $past(addr)) && (write == $past(write)) && (wdata == $past(wdata)));
     end
   end

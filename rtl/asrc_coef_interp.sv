@@ -364,16 +364,26 @@ module asrc_coef_interp (
   // request checks
   // A request in cycle T must load its broadcast register at edge T+5, which
   // keeps the bank read at T+1 five cycles from the lane input register.
+  // The checks hold from the first reset on, because a simulation may start
+  // the registers anywhere.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       cap_slot_check: assert (!cap_req || slot == 2'd0);
       ren_slot_check: assert (!ren_req || slot == 2'd2);
     end
-    if (rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)) begin
+    if (reset_seen && rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)) begin
       cap_latency_check: assert (cap_load == $past(cap_req, 4));
       ren_latency_check: assert (ren_load == $past(ren_req, 4));
     end
-    if (rst_n && (window_pending || window_capture || window_update)) begin
+    if (rst_n && reset_seen && (window_pending || window_capture || window_update)) begin
       window_hold_check: assert (coef_write == $past(coef_write) && coef_index == $past(coef_index) && coef_wdata == $past(coef_wdata));
     end
   end

@@ -207,8 +207,18 @@ module asrc_lane (
   end
 
   // Command checks
+  // The checks hold from the first reset on, because a simulation may start
+  // the registers anywhere.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       tap_spacing: assert (!(tap_valid && (tap_valid_q || read_valid || (issue_valid && (issue_slot == 2'd0)))));
       tap_write_clash: assert (!(tap_valid && wr_valid));
     end

@@ -462,8 +462,18 @@ module asrc_regs (
   end
 
   // Handshake checks
+  // The checks hold from the first reset on, because a simulation may start
+  // the registers anywhere.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!bridge_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (bridge_reset_n && $past(bridge_reset_n) && (ack != $past(ack))) begin
+    if (reset_seen && bridge_reset_n && $past(bridge_reset_n) && (ack != $past(ack))) begin
       assert ($past(state == RESPOND));
     end
   end
