@@ -915,14 +915,12 @@ Known weaknesses
   repair after it takes 6,868 buffers.
 - One top tree (top-cts-1) read -532 ps of hold at an SRAM write data pin
   before repair. The path was not explained before that run was stopped.
-- The lane's gate-level runs fail from random start states on immediate
-  assertions of the RTL that fire before the first reset reaches their
-  unit (``asrc_coef_interp``, ``asrc_lane``, ``asrc_regs``,
-  ``asrc_ahb_bridge``). They need the same gate on a first reset as the
-  rules in ``chasm_asrc`` and ``asrc_sequencer``.
-- The lane's database was built before the clock tree stage learned the
-  register tree's name (``clk_regs``). A rebuild hangs the lane's SRAM on
-  another buffer and changes the lane's views.
+- The lane's gate-level runs fail from three of four random start states,
+  because the ``reset_seen`` flag that gates the RTL's rules starts at
+  random too. It needs an initial block, or rules that rest on no start
+  value.
+- The top's clock tree and routing runs used the lane's views from before
+  lane-route-4, so the top must be rebuilt from its floorplan.
 - No clock gates are inferred for register enables, so every enable costs
   a multiplexer and its flops are clocked in every cycle. Only the lanes'
   datapath and the drift estimator are gated.

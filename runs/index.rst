@@ -130,6 +130,15 @@ SRAMs' typical-only view, so all of them are estimates.
      - +7.3 after 6,868 hold buffers
      - not reached
      - not read
+   * - lane-route-4
+     - asrc_lane
+     - ecef2f3
+     - routed, GDS, full sign-off run
+     - +54.9 (sign-off, SS)
+     - 0
+     - +3.6 (sign-off, FF)
+     - no overflow; 0 router violations, 0 DRC beyond stock markers
+     - 804
    * - top-grt-1
      - chasm_asrc
      - beb0526

@@ -115,10 +115,47 @@ and checks no output beat until the grace that it already allowed after a
 later reset. Setup +73.4 ps, hold +8.0 ps, clock latency 228 ps and skew
 21 ps, port skew 12.9 ps, utilization 65.2%, 0 DRC, drop 0.198%.
 
-The lane's database comes from the flow of 7e23234. The next commit lets
-the SRAM hang on the register tree (``clk_regs``) as well, which the lane's
-tree also has, so that flow would hang the lane's SRAM on another buffer.
-The lane has not been rebuilt with it.
+lane-route-4: rebuilt on the current flow
+-----------------------------------------
 
-Not yet run on the lane: the scan shift simulation on its final netlist,
-and flat timing with the top.
+The lane was rebuilt with the unit checks gated on a first reset and the
+clock tree stage that knows the register tree's name, so its SRAM now
+hangs on ``clkbuf_3_4_0_clk_regs`` at 233.2 ps against a target of
+224.7 ps. The run passed 26 checks again. The gate-level runs now pass
+from seed1 and fail from seed2, seed3 and all ones, two cycles in:
+
+.. code-block:: text
+
+   fail synth/test=workload: fails from seed2, seed3, ones: %Error: chasm_asrc.sv:644:
+   Assertion failed in chasm_asrc_tb.dut: 'assert' failed.
+
+That is the lane pin rule ``cap_tap_aligned``, whose gate ``reset_seen``
+starts at random as well in these runs, since the value in its declaration
+is not kept for a register that a clocked block also assigns. The flag
+needs an initial block, or a rule that does not rest on a start value.
+
+.. list-table:: lane-route-4, figures of the sign-off run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, SS, func / shift
+     - +54.9 ps / +4.73 ns
+   * - hold slack, FF
+     - +3.6 ps
+   * - clock latency, SS / skew / clock pin slew
+     - 218 ps / 27.8 ps / 29.0 ps
+   * - port skew
+     - 22.4 ps
+   * - utilization, cells placed
+     - 65.5%, 6,057
+   * - router violations, DRC (beyond stock markers)
+     - 0, 0
+   * - power at the workload, static drop
+     - 7.47 mW, 0.201% (1.41 mV)
+   * - coverage, mutants
+     - 100% lines and branches; 96.7% of all, 95% of control
+
+The lane's scan chain shifts its 676 flops without a mismatch on the
+final netlist of lane-route-3 (``make scan-shift-asrc_lane``). Flat timing
+with the top has not been run, since the top is not routed.

@@ -1,14 +1,14 @@
 name,figure,value
 asrc_lane,bench_frame_cycles,24576
-asrc_lane,cell_area_um2,790.819
+asrc_lane,cell_area_um2,803.62
 asrc_lane,core_area_um2,3397.81
 asrc_lane,die_area_um2,3428.4
 asrc_lane,excepted_endpoints,0
 asrc_lane,exceptions,1
-asrc_lane,hold_slack_ns,0.008031
+asrc_lane,hold_slack_ns,0.003562
 asrc_lane,period_ns,0.943
-asrc_lane,power_mw,7.47179
-asrc_lane,setup_slack_ns,0.073406
+asrc_lane,power_mw,7.47318
+asrc_lane,setup_slack_ns,0.054934
 asrc_lane,synth_cells,5504
 asrc_lane,timed_endpoints,3114
-asrc_lane,wire_length_um,30654.5
+asrc_lane,wire_length_um,30653.9

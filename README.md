@@ -32,26 +32,27 @@ described in `runs/index.rst`, and every open item is in
 | bench, 12 runs, bit-exact to the model | 12 of 12 BENCH PASS | `signoff run --only bench` in CI, 7e23234; Verilator, beb0526 | met |
 | coverage 90% of lines and branches | 98.5% lines, 97.1% branches | `signoff run --only coverage` in CI, 7e23234 | met |
 | mutants 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20; the 3 survivors are proved harmless (`tests/formal`) | `signoff run --only mutants` in CI, 7e23234 | met |
-| clk 0.943 ns at SS, 5% OCV, 30 ps uncertainty: lane | setup +73.4 ps, shift +4.72 ns | lane-route-3, 7e23234 | met (routed, extracted) |
+| clk 0.943 ns at SS, 5% OCV, 30 ps uncertainty: lane | setup +54.9 ps, shift +4.73 ns | lane-route-4, ecef2f3 | met (routed, extracted) |
 | the same: top | -42.5 ps after the clock tree (placement parasitics) | top-cts-2, beb0526 | open: not routed |
-| hold at FF, 8 ps uncertainty | lane +8.0 ps; top +7.3 ps after 6,868 hold buffers (placement parasitics) | lane-route-3; top-cts-2 | lane met, top open |
-| clock tree | lane: latency 228 ps, skew 21 ps, clock pin slew 21.9 ps, port skew 12.9 ps; top: mean arrival 548 ps | lane-route-3; top-cts-2 | lane met, top open |
+| hold at FF, 8 ps uncertainty | lane +3.6 ps; top +7.3 ps after 6,868 hold buffers (placement parasitics) | lane-route-4; top-cts-2 | lane met, top open |
+| clock tree | lane: latency 218 ps, skew 27.8 ps, clock pin slew 29.0 ps, port skew 22.4 ps; top: mean arrival 548 ps | lane-route-4; top-cts-2 | lane met, top open |
 | outline about 1.6:1 from 46% starting utilization | die 342.576 x 218.16 um (74,736 um²), core 338.256 x 213.84 um (72,332.7 um², aspect 1.58) from 46% of 33,260.6 um² | top floorplan, beb0526 | not frozen yet |
 | core at least 191 um tall (bands) | 213.84 um | top floorplan, beb0526 | met |
-| lane block | die 39.312 x 87.21 um, 65.2% utilization | lane-route-3 | met |
+| lane block | die 39.312 x 87.21 um, 65.5% utilization | lane-route-4 | met |
 | south-edge pin order, west-edge AHB, clocks and scan | floorplan and scan check passes both levels | `make check-floorplan`, beb0526 (top at placement) | met |
-| signal routing M1 to M7, M8 and M9 power only | lane routed on M2 to M6, nothing above; the top's global routing overflows | lane-route-3; top-cts-2 | lane met, top open |
+| signal routing M1 to M7, M8 and M9 power only | lane routed on M2 to M6, nothing above; the top's global routing overflows | lane-route-4; top-grt-1 | lane met, top open |
 | SLVT at most 25% of cells | 0% at both levels | `make check-cells` on the routed lane and the top's clock tree | met |
-| full scan, chains within one clock, at most 700 flops | lane 676, shifted without a mismatch on its final netlist; top 11 clk chains of 642 to 652 and one hclk chain of 86 | scan shift simulation, lane-route-3; floorplan and scan check, top | lane met; top not simulated |
+| full scan, chains within one clock, at most 700 flops | lane 676, shifted without a mismatch on its final netlist; top 11 clk chains of 642 to 652 and one hclk chain of 86 | scan shift simulation, lane-route-3; floorplan and scan check, top-cts-2 | lane met; top not simulated |
 | clock gating with ICG cells | one coarse gate in each lane and one on the drift estimator; enables stay multiplexers | synthesis, 7e23234 | met |
-| static IR drop 3% (top 2%, lane 1%) | lane 0.198% (1.39 mV) | lane-route-3 | lane met, top open |
-| DRC, LVS, antennas, parasitics, equivalence, crossings | lane: all pass (0 DRC beyond stock markers; ASAP7 has no antenna rules) | lane-route-3 | lane met, top open |
-| gate-level simulation | lane: seed1 passes, seed2, seed3 and ones fail on RTL assertions that fire before the first reset | `signoff run --only gatesim`, beb0526 | open |
+| static IR drop 3% (top 2%, lane 1%) | lane 0.201% (1.41 mV) | lane-route-4 | lane met, top open |
+| DRC, LVS, antennas, parasitics, equivalence, crossings | lane: all pass (0 DRC beyond stock markers; ASAP7 has no antenna rules) | lane-route-4 | lane met, top open |
+| gate-level simulation | lane: seed1 passes; seed2, seed3 and ones fail on an RTL rule whose first-reset flag starts at random too | lane-route-4 | open |
 | cells: lane 4,000, top 20,000 (estimates) | lane 5,504; top 47,822 (53,364 after the clock tree) | synthesis, 7e23234 | within the limits' bars |
-| power at the workload | lane 7.47 mW, of which the SRAM 6.0 mW | lane-route-3 | recorded |
+| power at the workload | lane 7.47 mW, of which the SRAM 6.0 mW | lane-route-4 | recorded |
 
-The lane's full run (lane-route-3) passes 26 checks and fails only the
-gate-level simulation. The top's first global routing after its clock
+The lane's full run (lane-route-4) passes 26 checks and fails only the
+gate-level simulation. The top's clock tree and routing runs used the
+lane's views from before lane-route-4. The top's first global routing after its clock
 tree overflowed on M3 and M5 across the lane row while M7, the only layer
 that crosses the lanes, stayed nearly unused (`runs/top_route.rst`), so the
 top has no routed database, GDS or full sign-off run yet. The two late
