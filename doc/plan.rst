@@ -915,10 +915,9 @@ Known weaknesses
   repair after it takes 6,868 buffers.
 - One top tree (top-cts-1) read -532 ps of hold at an SRAM write data pin
   before repair. The path was not explained before that run was stopped.
-- The lane's gate-level runs fail from three of four random start states,
-  because the ``reset_seen`` flag that gates the RTL's rules starts at
-  random too. It needs an initial block, or rules that rest on no start
-  value.
+- The RTL's rules wait for a reset that has been low for four edges, a
+  flag that only simulation keeps. The lane's whole sign-off run has not
+  been repeated since its gate-level runs passed on their own.
 - The top's clock tree and routing runs used the lane's views from before
   lane-route-4, so the top must be rebuilt from its floorplan.
 - No clock gates are inferred for register enables, so every enable costs

@@ -615,13 +615,27 @@ module chasm_asrc (
   assign scan_out[19:LANES] = '0;
 
   // lane pin rules
-  // They hold from the first reset on, because a simulation may start the
-  // registers anywhere.
-  bit reset_seen = 1'b0;
+  // They hold from the first reset on. The flag rises once the reset has
+  // been low for four edges in a row, which no start state of the
+  // synchronizer can fake. It starts from an initial block, because a
+  // declaration value is not kept where simulation starts the registers
+  // at random.
+  bit reset_seen;
+  int unsigned reset_run;
 
-  always_ff @(posedge clk) begin
+  initial begin
+    reset_seen = 1'b0;
+    reset_run = 0;
+  end
+
+  always @(posedge clk) begin
     if (!core_rst_n) begin
-      reset_seen <= 1'b1;
+      reset_run <= reset_run + 1;
+      if (reset_run >= 3) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_run <= 0;
     end
   end
 

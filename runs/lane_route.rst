@@ -156,6 +156,21 @@ needs an initial block, or a rule that does not rest on a start value.
    * - coverage, mutants
      - 100% lines and branches; 96.7% of all, 95% of control
 
+Two more changes followed. The flag is now set only after the reset has
+been low for four edges in a row, from an initial block, because a random
+start of the two synchronizer stages could show the reset for one edge and
+release it at the next. And the testbench's sinks start muted, so that no
+beat is taken at time 0 before the power-up sequence runs. With both, the
+gate-level runs on the lane-route-4 netlists pass alone:
+
+.. code-block:: text
+
+   FAIL  gatesim      24 of 25 items passed, 527 s
+           fail pending/*: nothing fails under the pending row asrc_lane:gatesim: remove the row
+
+(the one failure is the pending row, which is removed since). The lane's
+whole run has not been repeated.
+
 The lane's scan chain shifts its 676 flops without a mismatch on the
 final netlist of lane-route-3 (``make scan-shift-asrc_lane``). Flat timing
 with the top has not been run, since the top is not routed.

@@ -23,6 +23,8 @@ module asrc_tb_stream_sink #(
   int zero_from;
   bit forbid;
   // Until the first reset reaches the outputs, nothing is taken or checked.
+  // The sink starts muted, so that no beat is taken at time 0 before the
+  // power-up sequence runs.
   bit mute;
 
   // Progress
@@ -44,7 +46,7 @@ module asrc_tb_stream_sink #(
     compare = 1;
     zero_from = -1;
     forbid = 0;
-    mute = 0;
+    mute = 1;
     position = 0;
     instants = 0;
     total_instants = 0;
