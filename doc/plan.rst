@@ -916,8 +916,7 @@ Known weaknesses
 - One top tree (top-cts-1) read -532 ps of hold at an SRAM write data pin
   before repair. The path was not explained before that run was stopped.
 - The RTL's rules wait for a reset that has been low for four edges, a
-  flag that only simulation keeps. The lane's whole sign-off run has not
-  been repeated since its gate-level runs passed on their own.
+  flag that only simulation keeps.
 - The top's clock tree and routing runs used the lane's views from before
   lane-route-4, so the top must be rebuilt from its floorplan.
 - No clock gates are inferred for register enables, so every enable costs

@@ -168,8 +168,29 @@ gate-level runs on the lane-route-4 netlists pass alone:
    FAIL  gatesim      24 of 25 items passed, 527 s
            fail pending/*: nothing fails under the pending row asrc_lane:gatesim: remove the row
 
-(the one failure is the pending row, which is removed since). The lane's
-whole run has not been repeated.
+(the one failure is the pending row, which is removed since).
+
+The whole run was then repeated on the same lane-route-4 database and
+netlists, with the RTL and testbench of fb48bde (``signoff run
+signoff/asrc_lane.toml -j 6 --record``), and passed:
+
+.. code-block:: text
+
+   PASS  lock, placement, grid, structure, size, design, macros, equiv, lvs,
+         routing, parasitics, slack, electrical, corners, exceptions, clocks,
+         constrained, sdc, crossings, rtl, bench, coverage, power, ir, drc,
+         gatesim, mutants
+   N/A   frozen, rebuilt, antenna, levels, goals, faults, record
+   figures: bench_frame_cycles=24576 synth_cells=5504 die_area_um2=3428.4
+            core_area_um2=3397.8 cell_area_um2=803.62 wire_length_um=30654
+            power_mw=7.4732 period_ns=0.943 setup_slack_ns=0.054934
+            hold_slack_ns=0.003562 timed_endpoints=3114 exceptions=1
+            excepted_endpoints=0
+   SIGNOFF PASS asrc_lane: 27 passed; not applicable: frozen, antenna,
+         rebuilt, levels, goals, faults, record
+
+(the PASS and N/A lines are folded here; the tool prints one line per
+check).
 
 The lane's scan chain shifts its 676 flops without a mismatch on the
 final netlist of lane-route-3 (``make scan-shift-asrc_lane``). Flat timing

@@ -20,9 +20,8 @@ The specification is in `doc/` (start with `doc/plan.rst` and
 ## Status
 
 Not signed off. The lane is routed, with its GDS and views, and its full
-`signoff run` passed every check but the gate-level simulation, which now
-passes in a run of its own. The top
-has its clock tree but is not routed. Every timing figure rests on the
+`signoff run` gives SIGNOFF PASS (lane-route-4 database, RTL and testbench
+of fb48bde). The top is being rebuilt and is not routed yet. Every timing figure rests on the
 SRAMs' typical-only view (derated 10%), so it is an estimate. Runs are
 described in `runs/index.rst`, and every open item is in
 `signoff/pending`.
@@ -47,13 +46,13 @@ described in `runs/index.rst`, and every open item is in
 | clock gating with ICG cells | one coarse gate in each lane and one on the drift estimator; enables stay multiplexers | synthesis, 7e23234 | met |
 | static IR drop 3% (top 2%, lane 1%) | lane 0.201% (1.41 mV) | lane-route-4 | lane met, top open |
 | DRC, LVS, antennas, parasitics, equivalence, crossings | lane: all pass (0 DRC beyond stock markers; ASAP7 has no antenna rules) | lane-route-4 | lane met, top open |
-| gate-level simulation | lane: 24 of 24 runs pass (synthesized and final netlists, four start states each) | `signoff run --only gatesim` on the lane-route-4 netlists with the RTL and testbench of the last commit | met; the lane's whole run not yet repeated |
+| gate-level simulation | lane: passes (synthesized and final netlists, four start states each) | lane-route-4 database, whole `signoff run` with the RTL and testbench of fb48bde | lane met, top open |
+| `signoff run`, every check | lane: SIGNOFF PASS, 27 passed, 7 not applicable | lane-route-4 database, RTL and testbench of fb48bde | lane met, top open |
 | cells: lane 4,000, top 20,000 (estimates) | lane 5,504; top 47,822 (53,364 after the clock tree) | synthesis, 7e23234 | within the limits' bars |
 | power at the workload | lane 7.47 mW, of which the SRAM 6.0 mW | lane-route-4 | recorded |
 
-The lane's full run (lane-route-4) passed 26 checks and failed only the
-gate-level simulation, which passes since the last commit in a run of its
-own; the whole run has not been repeated on it. The top's clock tree and routing runs used the
+The lane's whole run on the lane-route-4 database with the RTL and
+testbench of fb48bde gives SIGNOFF PASS (`runs/lane_route.rst`). The top's clock tree and routing runs used the
 lane's views from before lane-route-4. The top's first global routing after its clock
 tree overflowed on M3 and M5 across the lane row while M7, the only layer
 that crosses the lanes, stayed nearly unused (`runs/top_route.rst`), so the
