@@ -73,3 +73,103 @@ hold read +7.3 ps and setup -42.5 ps on placement parasitics. The mean
 arrival of 548 ps is still far above the 300 ps that the plan allowed:
 about 140 ps of it is the clock port's own net, which the port's driver
 (BUFx2) drives across half the core to the root buffer.
+
+top-cts-3 to top-cts-8: branches
+--------------------------------
+
+The register tree of top-cts-2 spread its registers from 244 ps (the drift
+estimator's gated tree, whose gate the tree builder had put straight on
+the clock net) to 690 ps, and its root stood in the lane row, so that a
+branch that crossed the row had wires of up to 250 ps of slew::
+
+   clkbuf_6_4__f_clk_regs/Y (BUFx12_ASAP7_75t_L)     19   46.3   29.5   35.2
+   clkbuf_leaf_645_clk_regs/A (BUFx8_ASAP7_75t_L)          249.0   73.7
+
+The clock pin now gets a BUFx16f beside it, and the clock is split into
+branches that the tree builder builds one at a time: the 426 port
+registers of the streams and timestamps (the plan's early, ungated
+branch), the other registers south of the lanes, those north of them, the
+drift estimator's gate, and the eight lanes. Each branch starts at a
+BUFx12f in the middle of its sinks; the tree builder skips a net that one
+of its own buffer cells drives (CTS-0105), so the branches are named to it
+with -clk_nets. After the tree, every branch of registers is brought to
+the latest mean by clock buffers in front of its first buffer, and the
+lanes' branch to their insertion delay and 25 ps ahead of it.
+
+top-cts-3 (the script's trial on the placement of top-cts-2) still hung
+the lanes on one buffer, the root of the north branch, which slowed the
+whole branch by about 100 ps (mean 458 to 565 ps, last register 684 ps)
+and cost 7,401 hold buffers. With the lanes' own branch and the kit's
+delay cells (HB1 to HB4) freed for hold repair, top-cts-4, on the
+placement of the current RTL and lane views, gave (slow corner, placement
+parasitics, after hold repair)::
+
+   branch ports  mean arrival 504.2 ps, 3 delay buffers, target 500.3 ps
+   branch south  mean arrival 504.0 ps, 2 delay buffers, target 500.3 ps
+   branch north  mean arrival 509.6 ps, 2 delay buffers, target 500.3 ps
+   branch gate   mean arrival 495.5 ps, 0 delay buffers, target 500.3 ps
+   branch lanes  mean arrival 320.3 ps, 0 delay buffers, target 290.2 ps
+   [INFO RSZ-0032] Inserted 2330 hold buffers.
+   worst slack max -0.0
+   worst slack min 9.9
+
+Per branch, from a script that traces each register's clock back to its
+branch (same database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - sinks
+     - first, mean, last arrival (ps)
+   * - port registers
+     - 426
+     - 483.4, 496.0, 523.7
+   * - south
+     - 2,622
+     - 490.9, 504.3, 518.0
+   * - north
+     - 2,469
+     - 468.7, 508.0, 663.6 (95% by 520.3)
+   * - drift estimator's gate
+     - 1,651
+     - 485.4, 494.5, 503.3
+   * - lanes
+     - 8
+     - 305.3, 319.4, 333.6
+
+The lanes' branch arrives 30 ps after its target, since it cannot be made
+earlier by adding buffers, so the lanes' registers meet the top's mean
+instead of leading it by 25 ps. A few drift estimator registers on the
+north branch arrive up to 155 ps late, on the leaf buffers on which the
+drift estimator's SRAMs hang. The mean arrival, about 500 ps, is still
+above the plan's 300 ps: the gated branch (gate, then a tree of four
+levels) is the latest, and every other branch is padded to it.
+
+top-cts-5 gave the SRAMs a branch of their own as well, since on the
+north branch the drift estimator's SRAMs hung 160 um of wire away from
+their buffer (374 ps of slew at the clock pin, and 165 ps of wire delay).
+On their own branch the tree builder's last buffer still stood far from
+the pins, and the typical corner read 140 to 244 ps of slew at the SRAMs'
+clock pins (25 fF each) and up to 112 ps at the lanes' (the limit is 60).
+top-cts-6 put a BUFx12 beside each macro clock pin; the lanes' branch
+then came out 53 ps after its target, and top-cts-7 set the registers'
+target late enough for the lanes and SRAMs to lead it as wanted (555 ps
+instead of 498). The lanes and SRAMs are then on time, at the cost of
+about 55 ps more latency everywhere.
+
+Global routing on top-cts-5 (top-grt-3) had no overflow. Setup read
+-102.0 ps before repair and +0.06 after; the hold repair that followed
+(265 endpoints, -21.6 ps) took over ten minutes, and the stage ended at
+-63.5 ps of setup and +6.4 ps of hold, with 484 slew violations, the worst
+at the scan enable tree:
+
+.. code-block:: text
+
+   scan_enable_branch_13/A               320.00 2746.17 -2426.17 (VIOLATED)
+
+The constraints hold scan_en at 0 by case analysis, and the resizer does
+not repair a constant net. With the case analysis lifted for
+repair_design alone, a trial on the database of top-cts-5 left no slew
+violation (21 buffers in 14 nets), so the top's clock tree and global
+routing stages now repair that way. top-cts-8 has all of it.

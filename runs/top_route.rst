@@ -42,10 +42,51 @@ repair buffer just south of the lane row (156.2, 35.1 um) to one just
 north of it (96.6, 126.8 um), across lanes 2 and 3 (y 38.88 to 126.09 um).
 Its guides lie on M1 to M6 only (M3 7, M5 7), none on M7.
 
-Not found yet: why the router's layer assignment leaves these vertical
-runs on M3 and M5 over the lanes instead of lifting them to M7. The next
-steps are to look at the gcell capacity of M7 over a lane, to keep the
-scan chains and the clock's register tree from crossing the lane row
-where a band can be served on its own side, and to give the north-south
-nets the gaps at both ends of the row. No detailed routing, GDS or full
-sign-off run of the top exists yet.
+Cause (top-grt-2)
+-----------------
+
+Two short global routes on the database of top-cts-2, two congestion
+iterations each, differ only in the router's top layer. The congestion
+report of the first (M2 to M7, as in top-grt-1) lists 10,000 vertical
+edges over the lane row, 9,910 of them with no capacity at all, for
+example:
+
+.. code-block:: text
+
+   violation type: Vertical congestion
+           srcs: net:u_cap_in/net3408
+           comment: capacity:0 usage:1 overflow:1
+           bbox = (102.0300, 63.2700) - (102.6000, 63.8400) on Layer -
+
+The routing resources that it prints give M7 as many resources as a layer
+that the lanes block, and no more:
+
+.. code-block:: text
+
+   M5         Vertical      1481575       1089456          26.47%
+   M7         Vertical      1146727       1146727          0.00%
+
+With M8 as the router's top layer (second run), M7 gains about the lanes'
+area of resources and the overflow is gone within the two iterations:
+
+.. code-block:: text
+
+   M7         Vertical      1431613       1431613          0.00%
+   M8         Horizontal    1390196       1390196          0.00%
+   ...
+   M7             1431613         38933            2.72%             0 /  0 /  0
+   M8             1390196         53487            3.85%             0 /  0 /  0
+   Total          7791259        741565            9.52%             0 /  1 /  1
+
+So the global router gives a block's area no capacity on the router's top
+layer when the block obstructs the layer below it: it takes the top layer
+for one that is walled in from above (the edge of its layer range) and
+from below (the block's M6), and blocks it too. Over the lanes that leaves
+no vertical layer at all, and every net that crosses the lane row
+overflows there, on whatever layer the assignment leaves it.
+
+The requirements keep signals to M7, so M8 cannot simply be given to
+signals. The flow now hands the router M2 to M8 with M8's capacity
+adjusted to nothing (``set_global_routing_layer_adjustment M8 1.0``): M7
+is then no longer its top layer, and no guide can use M8. Detailed
+routing follows the guides.

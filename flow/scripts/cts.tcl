@@ -10,34 +10,50 @@ set block [ord::get_db_block]
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 detailed_placement
 
+# Scan enable
+# The constraints hold scan_en at 0, and the resizer leaves a constant net
+# alone, so the top's scan enable tree kept up to 2 ns of slew at its
+# branch buffers and 530 ps at the drift estimator's flops (top-grt-3,
+# against 320 ps). It is repaired here with scan_en free.
+if {$level eq "chasm_asrc"} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # SRAM and lane clock pins
 # The tree builder puts macros on a tree of their own and pads the
 # registers' tree to their latency, which at the top took every register
-# to about 700 ps. We take the SRAMs' and the lanes' clock pins off the
-# tree here and hang each on the free clock's tree afterwards, on the
-# buffer whose output arrival is nearest its target, counting 3 um of wire
-# as 1 ps. An SRAM is
-# wanted one stage (40 ps) ahead of the mean arrival at the registers, so
-# that its 50 ps input hold costs few buffers. A lane is wanted its own
-# insertion delay ahead of that mean, so that its registers meet ours.
+# to about 700 ps. An SRAM is wanted one stage (40 ps) ahead of the mean
+# arrival at the registers, so that its 50 ps input hold costs few buffers.
+# In a lane, the SRAM's clock pin is taken off the tree here and hung on
+# the tree afterwards, on the buffer whose output arrival is nearest that
+# target, counting 3 um of wire as 1 ps. At the top the SRAMs and the lanes
+# get branches of their own below instead: eight lanes hung on one buffer
+# slowed the whole branch behind it by about 100 ps (top-cts-3), and an SRAM
+# hung 160 ps of wire away from its buffer saw 374 ps of slew (top-cts-4).
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    if {$level eq "chasm_asrc"} continue
     set pin [$inst findITerm clk]
     lappend macro_pins $pin
     $pin disconnect
 }
 
-# Tree
-# The tree builder pads the free branch to the latency of the gated ones,
-# so that the port registers on both come out near the mean arrival that
-# the port budgets count from.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# The lane's own insertion delay at the slow corner, midway between the
+# shortest and the longest clock path of its view. A lane is wanted that
+# much and 25 ps more ahead of the mean arrival at the registers, so that
+# its registers meet ours, 25 ps early because a lane clocked late needs
+# hold buffers on every pin that the top drives.
+set lane_insertion 0
+if {$level eq "chasm_asrc"} {
+    set view [read [open build/asrc_lane/asrc_lane_slow.lib]]
+    regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $view -> shortest
+    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $view -> longest
+    set lane_insertion [expr {($shortest + $longest) / 2.0}]
+}
+set lane_lead [expr {$lane_insertion + 25.0}]
 
 proc arrival {pin} {
     set time [get_property $pin arrival_max_rise]
@@ -45,6 +61,278 @@ proc arrival {pin} {
         return $time
     }
     return ""
+}
+
+proc mean_arrival {pins} {
+    set times {}
+    foreach pin $pins {
+        set time [arrival $pin]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    if {$times eq {}} {
+        error "no clock arrival at any of [llength $pins] pins"
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc iterm_names {iterms} {
+    return [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+
+# get_pins takes names with escaped brackets one at a time only
+proc sta_pins {iterms} {
+    return [lmap name [iterm_names $iterms] {get_pins $name}]
+}
+
+# The driver of the net on an instance pin, after insert_buffer, which
+# numbers the names that it is given
+proc driver_of {iterm} {
+    set net [$iterm getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "no driver on the net of $pin_name"
+}
+
+# Top clock branches
+# At the top the registers stand in a north and a south band with the lane
+# row between them, and the clock enters on the west edge. One tree over
+# all of them put its root in the lane row and left wires of up to 250 ps
+# of slew where a branch crossed it (top-cts-2). So the clock is buffered
+# at its pin and split into branches that the tree builder treats one at
+# a time: the port registers of the streams and timestamps (one early,
+# ungated branch, as the port budgets count from their mean arrival), the
+# other registers south of the lanes, those north of them, and the drift
+# estimator's clock gate. Each branch gets a tree of its own, and the
+# branches are balanced afterwards.
+set branches {}
+if {$level eq "chasm_asrc"} {
+    set core [$block getCoreArea]
+    set core_left [expr {[$core xMin] * 1e-3}]
+    set lane_bottom 1e9
+    set lane_top -1e9
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "asrc_lane"} continue
+        set box [$inst getBBox]
+        set lane_bottom [expr {min($lane_bottom, [$box yMin] * 1e-3)}]
+        set lane_top [expr {max($lane_top, [$box yMax] * 1e-3)}]
+    }
+    set lane_middle [expr {($lane_bottom + $lane_top) / 2.0}]
+
+    # A strong buffer at each clock pin, so that the outside driver sees
+    # one pin instead of a wire across the core (138 ps at the clk port
+    # in top-cts-2)
+    foreach port {clk hclk} {
+        set box [[$block findBTerm $port] getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+        insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net $port \
+            -location [list [expr {$core_left + 2.0}] $y] \
+            -buffer_name ${port}_root -net_name ${port}_root
+    }
+    set root_buffer [[lindex [[$block findNet clk] getITerms] 0] getInst]
+    set root_net [[$root_buffer findITerm Y] getNet]
+
+    # Port registers: the registers that the stream and timestamp ports
+    # reach through their port buffers and at most four other gates
+    proc is_register {inst} {
+        return [regexp {^(SDF|DFF|ASYNC)} [[$inst getMaster] getName]]
+    }
+    proc reach {net forward depth} {
+        set found {}
+        if {$net eq "NULL" || $depth > 5} {
+            return $found
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            if {[[$inst getMaster] isBlock]} continue
+            if {[is_register $inst]} {
+                lappend found [$inst getName]
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+                    lappend found {*}[reach [$other getNet] $forward [expr {$depth + 1}]]
+                }
+            }
+        }
+        return $found
+    }
+    set port_regs {}
+    foreach bterm [$block getBTerms] {
+        if {![string match {cap_in_*} [$bterm getName]] && ![string match {cap_out_*} [$bterm getName]]
+            && ![string match {ren_in_*} [$bterm getName]] && ![string match {ren_out_*} [$bterm getName]]
+            && ![string match {ts_*} [$bterm getName]]} continue
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        foreach name [reach [$bterm getNet] $forward 0] {
+            dict set port_regs $name 1
+        }
+    }
+    puts "port registers: [dict size $port_regs]"
+
+    set groups [dict create ports {} south {} north {} gate {} lanes {} rams {}]
+    set gated {}
+    foreach iterm [$root_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {$master eq "asrc_lane"} {
+            dict lappend groups lanes $iterm
+        } elseif {[string match fakeram* $master]} {
+            dict lappend groups rams $iterm
+        } elseif {[string match ICG* $master]} {
+            dict lappend groups gate $iterm
+            # The gate's registers, whose mean arrival the gate's branch
+            # is balanced by
+            foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend gated $load
+                }
+            }
+        } elseif {[dict exists $port_regs $name]} {
+            dict lappend groups ports $iterm
+        } else {
+            lassign [$inst getLocation] x y
+            if {$y * 1e-3 < $lane_middle} {
+                dict lappend groups south $iterm
+            } else {
+                dict lappend groups north $iterm
+            }
+        }
+    }
+
+    # Each branch starts at a buffer in the middle of its registers.
+    dict for {branch iterms} $groups {
+        if {$iterms eq {}} continue
+        set xs {}
+        set ys {}
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs [expr {$x * 1e-3}]
+            lappend ys [expr {$y * 1e-3}]
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        # Not inside the lane row, where no cell may stand
+        if {$y > $lane_bottom - 1.0 && $y < $lane_top + 1.0} {
+            if {$branch in {south ports}} {
+                set y [expr {$lane_bottom - 3.0}]
+            } else {
+                set y [expr {$lane_top + 3.0}]
+            }
+        }
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [sta_pins $iterms] \
+            -location [list $x $y] -buffer_name clkbranch_$branch -net_name clk_$branch
+        set head [driver_of [lindex $iterms 0]]
+        set sinks $iterms
+        if {$branch eq "gate"} {
+            set sinks $gated
+        }
+        lappend branches $branch $head [iterm_names $sinks]
+        puts [format "branch %-6s %5d sinks, starts at (%.1f, %.1f)" $branch [llength $sinks] $x $y]
+    }
+    detailed_placement
+}
+
+# Tree
+# The tree builder takes a net that one of its own buffer cells drives for
+# one that is built already (CTS-0105), so the branches start at a BUFx12f,
+# which it does not use, and their nets, the gate's and hclk's are named
+# to it.
+set tree_nets {}
+if {$level eq "chasm_asrc"} {
+    foreach {branch head names} $branches {
+        lappend tree_nets [[[$head findITerm Y] getNet] getName]
+    }
+    lappend tree_nets u_drift_est/gclk
+    lappend tree_nets [[[[[lindex [[$block findNet hclk] getITerms] 0] getInst] findITerm Y] getNet] getName]
+    set tree_nets [list -clk_nets $tree_nets]
+    puts "tree nets: $tree_nets"
+}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable {*}$tree_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Branch balance
+# Every branch of registers is brought to the latest one's mean arrival by
+# clock buffers in front of its first buffer, one at a time, each measured,
+# the lanes' branch to the lane lead ahead of that, and the SRAMs' branch
+# to 40 ps ahead of it.
+if {$branches ne {}} {
+    repair_clock_nets
+
+    # A buffer beside each macro's clock pin: the tree builder's last
+    # buffer on the SRAMs' and lanes' branches stood up to 160 um away,
+    # which gave the SRAMs' clock pins (25 fF each) 140 to 244 ps of slew
+    # and the lanes' up to 112 ps at the typical corner (top-cts-5).
+    foreach iterm [concat [dict get $groups rams] [dict get $groups lanes]] {
+        set box [[$iterm getInst] getBBox]
+        lassign [$iterm getAvgXY] found x y
+        set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+            [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+        set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+        set x [expr {$x * 1e-3}]
+        set y [expr {$y * 1e-3}]
+        switch $side {
+            0 {set x [expr {[$box xMin] * 1e-3 - 2.0}]}
+            1 {set x [expr {[$box xMax] * 1e-3 + 2.0}]}
+            2 {set y [expr {[$box yMin] * 1e-3 - 2.0}]}
+            3 {set y [expr {[$box yMax] * 1e-3 + 2.0}]}
+        }
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [sta_pins [list $iterm]] \
+            -location [list $x $y] -buffer_name clkpin_buf -net_name clkpin_net
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set means {}
+    foreach {branch head names} $branches {
+        dict set means $branch [mean_arrival [lmap name $names {get_pins $name}]]
+        puts [format "branch %-6s mean arrival %.1f ps after the tree" $branch [dict get $means $branch]]
+    }
+    # Delay buffers can only make a branch later, so the registers' target
+    # is late enough for the lanes' and the SRAMs' branches to lead it as
+    # wanted (the lanes' branch came out 53 ps late in top-cts-6).
+    set latest [tcl::mathfunc::max {*}[dict values [dict remove $means lanes rams]]]
+    if {[dict exists $means lanes]} {
+        set latest [expr {max($latest, [dict get $means lanes] + $lane_lead)}]
+    }
+    if {[dict exists $means rams]} {
+        set latest [expr {max($latest, [dict get $means rams] + 40.0)}]
+    }
+    foreach {branch head names} $branches {
+        set count 0
+        set target $latest
+        if {$branch eq "lanes"} {
+            set target [expr {$latest - $lane_lead}]
+        } elseif {$branch eq "rams"} {
+            set target [expr {$latest - 40.0}]
+        }
+        while {1} {
+            set mean [mean_arrival [lmap name $names {get_pins $name}]]
+            set short [expr {$target - $mean}]
+            if {$short < 12.0 || $count >= 20} break
+            incr count
+            lassign [$head getLocation] x y
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+                -load_pins [get_pins [$head getName]/A] \
+                -location [list [expr {$x * 1e-3}] [expr {$y * 1e-3}]] \
+                -buffer_name clkdelay_${branch}_$count -net_name clk_${branch}_delay$count
+            set head [driver_of [$head findITerm A]]
+            estimate_parasitics -placement
+        }
+        puts [format "branch %-6s mean arrival %.1f ps, %d delay buffers, target %.1f ps" \
+            $branch [mean_arrival [lmap name $names {get_pins $name}]] $count $target]
+    }
+    detailed_placement
+    estimate_parasitics -placement
 }
 
 set arrivals {}
@@ -56,15 +344,6 @@ foreach clock_pin [all_registers -clock_pins -clock [get_clocks clk]] {
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
-# The lane's own insertion delay at the slow corner, midway between the
-# shortest and the longest clock path of its view
-set lane_insertion 0
-if {$level eq "chasm_asrc"} {
-    set view [read [open build/asrc_lane/asrc_lane_slow.lib]]
-    regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $view -> shortest
-    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $view -> longest
-    set lane_insertion [expr {($shortest + $longest) / 2.0}]
-}
 puts [format "mean arrival at the registers %.1f ps, lane insertion %.1f ps" $mean $lane_insertion]
 
 # Buffers of the free clock's tree, leaves included. A tree buffer's name
@@ -76,7 +355,7 @@ set candidates {}
 foreach inst [$block getInsts] {
     set net ""
     regexp {^clkbuf(?:_leaf)?_[0-9_]*(?:f_)?(.*)$} [$inst getName] -> net
-    if {$net in {clk clk_regs}} {
+    if {[regexp {^clk(_regs|_north[0-9]*|_south[0-9]*)?$} $net]} {
         set time [arrival [get_pins [$inst getName]/Y]]
         if {$time ne ""} {
             lappend candidates [list $inst $time]
@@ -91,13 +370,7 @@ proc distance {inst iterm} {
 }
 
 foreach pin $macro_pins {
-    if {[string match fakeram* [[[$pin getInst] getMaster] getName]]} {
-        set target [expr {$mean - 40.0}]
-    } else {
-        # 25 ps early, because a lane clocked late needs hold buffers on
-        # every pin that the top drives
-        set target [expr {$mean - $lane_insertion - 25.0}]
-    }
+    set target [expr {$mean - 40.0}]
     set best ""
     set best_cost 1e9
     foreach candidate $candidates {
@@ -129,7 +402,17 @@ repair_timing -setup
 # session, so hold is repaired with 10 ps to spare.
 # A repair that runs out of buffers leaves the rest to the later stages
 # and the report, instead of stopping the flow.
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
+# At the top, hold is repaired with the kit's delay cells as well, which
+# the platform's *xp* bar holds back; one of them does the work of several
+# buffers.
+if {$level eq "chasm_asrc"} {
+    unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+}
+# At the top, global route's parasitics read up to 66 ps less hold on 512
+# endpoints than this session, and repairing them there took more than a
+# quarter of an hour (top-grt-2), so the top keeps 20 ps.
+set hold_margin [expr {$level eq "chasm_asrc" ? 20 : 10}]
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20} message]} {
     puts "hold repair stopped: $message"
 }
 detailed_placement

@@ -11,10 +11,17 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
 set_global_routing_layer_adjustment M2-$signal_top_layer 0.25
 set_global_routing_layer_adjustment M2 0.5
-# At the top, M7 is the only layer that crosses the lanes, and a net whose
-# way north or south runs over a lane found no room there at 0.25.
+# At the top, M7 is the only layer that crosses the lanes. The global
+# router takes a block's obstructions on M6 and below, together with M7
+# being its top layer, for a wall over the block and gives M7 no capacity
+# there either (top-grt-1: 28,519 overflow, vertical, over the lane row).
+# M8 is therefore handed to the global router with all of its capacity
+# taken away, so that M7 is no longer its top layer and no signal guide
+# reaches M8, which carries power only (top-grt-2).
 if {$signal_top_layer eq "M7"} {
+    set_routing_layers -signal M2-M8 -clock M4-M7
     set_global_routing_layer_adjustment M7 0.0
+    set_global_routing_layer_adjustment M8 1.0
 }
 
 pin_access
@@ -24,8 +31,19 @@ global_route -congestion_iterations 30 \
 estimate_parasitics -global_routing
 
 # Repair with routed wires
+# At the top, with scan_en free, as after the clock tree
+if {$level eq "chasm_asrc"} {
+    unset_case_analysis [get_ports scan_en]
+}
 repair_design
+if {$level eq "chasm_asrc"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 repair_timing -setup -repair_tns 100
+if {$level eq "chasm_asrc"} {
+    # The kit's delay cells, as after the clock tree
+    unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
