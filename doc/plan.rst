@@ -638,15 +638,26 @@ only the bridge and its synchronizers.
   or 5% of the period of that mean. The tree builder therefore pads the
   free branch to the latency of the gated ones, and every gated register
   sits behind exactly one gate, so that the branches stay close.
-- The SRAM clock pins are disconnected before the tree is built and
-  hung on a trunk buffer of the free clock afterwards, about one stage
-  ahead of the flops that drive them. Left to the tree builder they get a
-  macro tree of their own, and the free branch is padded to it. Being
-  early, the SRAM needs fewer hold buffers for its 50 ps input hold.
+- In a lane, the SRAM's clock pin is disconnected before the tree is
+  built and hung on a buffer of the free clock afterwards, about one
+  stage ahead of the flops that drive it. Left to the tree builder it
+  gets a macro tree of its own, and the free branch is padded to it.
+  Being early, the SRAM needs fewer hold buffers for its 50 ps input hold.
+- At the top, the clock gets a BUFx16f at its pin and is split into
+  branches that the tree builder builds one at a time: the port registers
+  of the streams and timestamps (the early, ungated branch), the other
+  registers south of the lanes, those north of them, the drift
+  estimator's gate, the eight lanes and the six SRAMs, each macro clock
+  pin with a BUFx12 beside it. One tree over both bands put its root in
+  the lane row, crossed the row with unbuffered wires, and spread the
+  registers over 446 ps (``runs/top_cts.rst``). After the tree, clock
+  buffers in front of each branch bring the registers' branches to one
+  mean arrival, the SRAMs' 40 ps ahead of it and the lanes' their
+  insertion delay and 25 ps ahead of it, so that the lanes' registers
+  lead the top's.
 - A lane's clock pin is a sink with the latency that the lane's views
-  give, and the top balances its registers against it. The top's
-  final tree is built on the routed lane's views, because an earlier
-  abstract carries a different latency.
+  give. The top's final tree is built on the routed lane's views, because
+  an earlier abstract carries a different latency.
 - Clock gates are ASAP7 ICG cells behind ``asrc_clock_gate``, with SE
   driven by ``scan_en`` so that shift clocks all flops. Register enables
   stay as multiplexers. The first trees with the gates that synthesis
@@ -905,20 +916,22 @@ BENCH FAIL from ``drift_step``.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-- The top is not routed. Its global routing after the clock tree
-  overflows vertically on M3 and M5 over the lane row while M7, the only
-  layer that crosses the lanes, stays nearly unused, and the cause is not
-  found yet (``runs/top_route.rst``).
-- The top's clock tree puts the registers' mean arrival at 548 ps, against
-  the 300 ps planned. About 140 ps of it is the clock port's net, driven
-  by the port's BUFx2 across half the core to the root buffer, and hold
-  repair after it takes 6,868 buffers.
-- One top tree (top-cts-1) read -532 ps of hold at an SRAM write data pin
-  before repair. The path was not explained before that run was stopped.
+- The global router gives no capacity over a block on its top layer when
+  the block obstructs the layer below. With M7 as its top layer, no
+  vertical layer crossed the lanes (28,519 overflow, top-grt-1). The flow
+  gives the router M8 with no capacity, so that M7 is not its top layer
+  (``runs/top_route.rst``); a router version that changes this rule
+  would bring the overflow back.
+- The top's clock reaches its registers at about 555 ps at the slow
+  corner, against the 300 ps planned: every branch is padded to the
+  latest one and to the lanes' and SRAMs' leads, and the lanes' branch
+  (eight sinks along 330 um) is the slowest to build.
+- The SRAM write data hold misses seen before repair (-532 ps in
+  top-cts-1, -160 ps in top-cts-4) came from SRAM clock pins hung on a
+  tree buffer up to 160 um away (165 ps of wire delay, 374 ps of slew).
+  The SRAMs now have their own branch with a buffer beside each pin.
 - The RTL's rules wait for a reset that has been low for four edges, a
   flag that only simulation keeps.
-- The top's clock tree and routing runs used the lane's views from before
-  lane-route-4, so the top must be rebuilt from its floorplan.
 - No clock gates are inferred for register enables, so every enable costs
   a multiplexer and its flops are clocked in every cycle. Only the lanes'
   datapath and the drift estimator are gated.

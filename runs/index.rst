@@ -148,6 +148,60 @@ SRAMs' typical-only view, so all of them are estimates.
      - not read
      - 28,519 overflow, vertical on M3 and M5 over the lane row; M7 0.17% used
      - not read
+   * - top-grt-2
+     - chasm_asrc
+     - beb0526, two short global routes on top-cts-2
+     - global routing, two congestion iterations
+     - not read
+     - not read
+     - not read
+     - M2 to M7: 28,519 overflow; M2 to M8: 1
+     - not read
+   * - top-cts-4
+     - chasm_asrc
+     - fb48bde RTL, clock branches (lanes' own branch)
+     - clock tree
+     - -0.0 (placement parasitics)
+     - -0.0
+     - +9.9 after 2,330 hold buffers
+     - not reached
+     - not read
+   * - top-grt-3
+     - chasm_asrc
+     - top-cts-5 (SRAMs' branch)
+     - global routing, repair
+     - -63.5 (global routing parasitics)
+     - -249.9
+     - +6.4
+     - no overflow; 484 slew violations (scan enable tree)
+     - not read
+   * - top-cts-8
+     - chasm_asrc
+     - 1fec341
+     - clock tree
+     - -0.4 (placement parasitics)
+     - -0.6
+     - +19.4 (20 ps margin)
+     - not reached
+     - not read
+   * - top-grt-4
+     - chasm_asrc
+     - 1fec341, 12 threads
+     - global routing, repair
+     - -0.0 (global routing parasitics)
+     - -0.0
+     - +10.1
+     - no overflow; 111 slew violations, the worst 443 ps against 320
+     - not read
+   * - top-route-1
+     - chasm_asrc
+     - 1fec341, 14 threads
+     - routed, GDS, full sign-off run
+     - -9.5 (sign-off, SS)
+     - -9.5
+     - +1.2 (sign-off, FF)
+     - 0 router violations; DRC 0 beyond stock markers; 211 slew misses
+     - 7,253
 
 Records
 -------
@@ -161,3 +215,4 @@ Records
    lane_route
    top_cts
    top_route
+   top_signoff

@@ -90,3 +90,62 @@ signals. The flow now hands the router M2 to M8 with M8's capacity
 adjusted to nothing (``set_global_routing_layer_adjustment M8 1.0``): M7
 is then no longer its top layer, and no guide can use M8. Detailed
 routing follows the guides.
+
+top-grt-4
+---------
+
+On the clock tree of top-cts-8 (1fec341, 12 threads), global routing with
+M8 handed to the router at no capacity finished with no overflow (no
+congestion report was written). Setup read -102.5 ps on the global
+routes before repair and +0.07 ps after it; 37 endpoints needed hold
+repair (20 ps margin after the tree), and the stage ended at:
+
+.. code-block:: text
+
+   worst slack max -0.0
+   worst slack min 10.1
+   tns max -0.0
+
+with 111 slew violations left after the last legalization, the worst
+443 ps against the constraints' 320 ps (``u_ren_sequencer/_2754_/B``),
+which the repair stage after detailed routing takes up.
+
+top-route-1
+-----------
+
+Detailed routing of top-grt-4 (14 threads) took 33 minutes, 6 h 26 min
+of CPU and 29.2 GB at its peak, and ended clean:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 15491.
+   [INFO DRT-0199]   Number of violations = 2174.
+   [INFO DRT-0199]   Number of violations = 1468.
+   [INFO DRT-0199]   Number of violations = 40.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 06:26:20, elapsed time = 00:33:15, memory = 24800.12 (MB), peak = 29227.08 (MB)
+
+top-eco-1 (stopped)
+-------------------
+
+A repair stage on the routed database (extraction, then repair_design
+with scan_en free, hold and setup repair between ``global_route
+-start_incremental`` and ``-end_incremental``, the 40 nets whose pins
+changed stripped of their wires, then detailed routing) read on the
+extracted routes, before its repairs:
+
+.. code-block:: text
+
+   --- routed, extracted
+   worst slack max -9.5
+   worst slack min -0.4
+   tns max -9.5
+   slew violations 211, capacitance violations 0
+
+Its detailed routing then reported over a million violations within its
+first pass (``Completing 80% with 1471904 violations``) instead of
+working on the 40 nets, and was stopped after 13 minutes as not
+converging. The cause is not found; the stage is not part of the flow,
+and the top's final stage starts from top-route-1 as routed.

@@ -31,21 +31,33 @@ global_route -congestion_iterations 30 \
 estimate_parasitics -global_routing
 
 # Repair with routed wires
-# At the top, with scan_en free, as after the clock tree
+# At the top, the repairs run inside an incremental global route, so that
+# every net they change is routed again, and keep margins for the
+# extracted wires, which read 211 pins over the slew limit at SS (up to
+# 404 ps against 320) and setup 9.5 ps short where the global routes had
+# met both (top-route-1).
+set slew_margin 0
+set setup_margin 0
 if {$level eq "chasm_asrc"} {
+    set slew_margin 20
+    set setup_margin 10
+    global_route -start_incremental
+    # With scan_en free, as after the clock tree
     unset_case_analysis [get_ports scan_en]
 }
-repair_design
+repair_design -slew_margin $slew_margin
 if {$level eq "chasm_asrc"} {
     set_case_analysis 0 [get_ports scan_en]
 }
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 if {$level eq "chasm_asrc"} {
     # The kit's delay cells, as after the clock tree
     unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 }
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
-global_route -start_incremental
+if {$level ne "chasm_asrc"} {
+    global_route -start_incremental
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/logs/congestion_repair.rpt
 check_placement

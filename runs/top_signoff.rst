@@ -1,0 +1,84 @@
+Top sign-off runs
+=================
+
+top-route-1
+-----------
+
+The first full ``signoff run signoff/chasm_asrc.toml -j 12 --record`` on
+the top's routed database (top-route-1: 1fec341 flow, fb48bde RTL, lane
+views of lane-route-4) took 39 minutes. Its pending list was still the
+one written before the top was routed, so every check that passed apart
+from its pending row reads FAIL with ``nothing fails under the pending
+row``; those rows are removed since. The tool's lines, each check's first
+line and its failures other than the pending rows:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 59 s
+   OPEN  crossings    4 of 6 items passed, 71 s
+           fail unlisted/func: 76 crossings with no [[crossing]] entry: u_ahb_bridge.addr[11] (hclk) to u_regs.access_word[9] (clk), u_ahb_bridge.req (hclk) to u_regs.req_sync2.meta (clk), u_ahb_bridge.wdata[9] (hclk) to u_regs.coef_wdata[9] (clk) and 2 more.
+           fail synchroniser/u_bridge.req*: u_bridge.req*: matches no crossing that an earlier entry has not taken
+   OPEN  structure    5 of 6 items passed, 77 s
+           fail unread_input: 88 unread inputs not listed under [[allow]] what = "unread_input": ahb_hburst[0], ahb_hburst[1], ahb_hburst[2], ahb_hprot[0], ahb_hprot[1] and 83 more
+   OPEN  electrical   7 of 13 items passed, 160 s
+           fail slew/func/SS: 211 pins over; worst place4257/Y 0.4038 ns (at most 0.32), place4350/Y 0.3972 ns (at most 0.32)
+           fail slew/func/TT: 8 pins over; worst u_ratio_tracker/_5864_/A1 0.323 ns (at most 0.32)
+           fail slew/func/FF: 5 pins over; worst u_ratio_tracker/_5864_/A1 0.321 ns (at most 0.32)
+           (the same three in mode shift)
+   OPEN  slack        35 of 36 items passed, 162 s
+           fail setup/func/SS: -0.00951 ns (at least 0), u_regs/access_word[0]$_DFFE_PP_/QN to u_regs/rdata[2]$_DFFE_PP_/D; 1 of 16349 endpoints miss, by 0.00951 ns in all
+   PASS  bench        16 of 16 items passed, 824 s
+   PASS  coverage     3 of 3 items passed, 1310 s
+   OPEN  ir           1 of 2 items passed, 1359 s
+           fail drop/VDD: 2.275 % (at most 2), 15.9 mV at wire5577 (161.568, 168.75)
+   PASS  mutants      2 of 2 items passed, 2018 s
+   OPEN  rtl          3 of 6 items passed, 2345 s
+           fail outputs: 64 of 296 outputs differ from the RTL: cap_out_tdata[23], cap_out_tdata[24], cap_out_tdata[25], cap_out_tdata[26], cap_out_tdata[27] and 59 more
+           fail registers: 6921 of 7263 registers' next states differ from the RTL: u_drift_est.pick_sample[0], u_drift_est.pick_sample[10], ...
+           fail macros: 51 of 1890 macro inputs differ from the RTL: u_coef_interp.bank[3].sram.u_macro/addr_in[0], ...
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: bench_frame_cycles=24576 synth_cells=47711 die_area_um2=74736 core_area_um2=72333 cell_area_um2=7253.1 wire_length_um=4.6686e+05 power_mw=110.78 period_ns=0.943 setup_slack_ns=-0.00951 hold_slack_ns=0.001232 timed_endpoints=33330 exceptions=8 excepted_endpoints=322 max_delays_ns=23.886
+
+size, placement, grid, equiv, parasitics, corners, lvs, power,
+exceptions, constrained, clocks, sdc, routing, macros, gatesim, drc,
+levels, faults and record failed on their pending rows alone, so each
+passed on the layout itself; antenna has nothing to judge (the kit has
+no antenna rules). DRC noted 82,405 markers in 17 rules that stock blocks
+break too, which it does not judge. The clocks check passed, port skew
+included, on the branches of top-cts-8.
+
+What followed:
+
+- crossings: the configuration named the bridge ``u_bridge`` where the
+  design has ``u_ahb_bridge``, and the request and read words had no
+  entry. They are now listed, the words as qualified by the request and
+  acknowledge synchronizers.
+- structure: the 88 unread inputs are the ignored bits [31:24] of each
+  input stream slot (Chasm-ASRC interface, section Stream beats), the
+  upper 16 timestamp bits (deltas stay below 65,536 cycles, section Ratio
+  tracker), and the AHB-Lite burst, protection and htrans[0] inputs,
+  which a slave of single-word registers does not need. Each is listed
+  under [[allow]] with its reason.
+- electrical and slack: the global routing stage now repairs inside an
+  incremental global route, with a 20% slew margin and 10 ps of setup
+  margin (top-route-2).
+- ir: the top grid needs more metal in the north band; that rebuilds the
+  top from its grid and is left for the next run of the flow.
+- rtl: points.txt lists the 64 outputs and 6,921 registers as unmatched.
+  Equivalence of the final netlist with the synthesized one passes, and
+  so do the gate-level runs and the bench, so the cause is in how the RTL
+  is matched at the top (the lane passes the same check); it is not found
+  yet.
+
+Own scripts on top-route-1:
+
+.. code-block:: text
+
+   scan shift: PASS, 20 chains, 12656 flops            (make scan-shift-chasm_asrc, 572 s of simulation)
+   flat timing: FAIL, func setup at SS: worst slack -9.5 ps, TNS -9.5 ps, 0 nets partly annotated
+   flat timing: PASS, func hold at FF: worst slack 1.1 ps, TNS 0.0 ps, 0 nets partly annotated
+   flat timing: PASS, shift setup at SS: worst slack 6917.1 ps, TNS 0.0 ps, 0 nets partly annotated
+   flat timing: PASS, shift hold at FF: worst slack 1.2 ps, TNS 0.0 ps, 0 nets partly annotated
+   cell checks: PASS                                   (SLVT 0% at both levels)
+   drop split: FAIL, 1 limits missed                   (VDD: top 2.275% over 2%)

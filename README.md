@@ -21,7 +21,9 @@ The specification is in `doc/` (start with `doc/plan.rst` and
 
 Not signed off. The lane is routed, with its GDS and views, and its full
 `signoff run` gives SIGNOFF PASS (lane-route-4 database, RTL and testbench
-of fb48bde). The top is being rebuilt and is not routed yet. Every timing figure rests on the
+of fb48bde). The top is routed with its GDS (top-route-1), and its first
+full `signoff run` leaves rtl, ir, electrical and slack open
+(`runs/top_signoff.rst`). Every timing figure rests on the
 SRAMs' typical-only view (derated 10%), so it is an estimate. Runs are
 described in `runs/index.rst`, and every open item is in
 `signoff/pending`.
@@ -52,11 +54,12 @@ described in `runs/index.rst`, and every open item is in
 | power at the workload | lane 7.47 mW, of which the SRAM 6.0 mW | lane-route-4 | recorded |
 
 The lane's whole run on the lane-route-4 database with the RTL and
-testbench of fb48bde gives SIGNOFF PASS (`runs/lane_route.rst`). The top's clock tree and routing runs used the
-lane's views from before lane-route-4. The top's first global routing after its clock
-tree overflowed on M3 and M5 across the lane row while M7, the only layer
-that crosses the lanes, stayed nearly unused (`runs/top_route.rst`), so the
-top has no routed database, GDS or full sign-off run yet. The two late
+testbench of fb48bde gives SIGNOFF PASS (`runs/lane_route.rst`). The
+top's global routing overflowed over the lane row until the router was
+given M8 at no capacity, because it takes its top layer over a block for
+walled in (`runs/top_route.rst`). The top's clock now comes in branches
+(`runs/top_cts.rst`). Its first full sign-off run (top-route-1) is
+recorded in `runs/top_signoff.rst`. The two late
 functional changes (round half to even in every lane, and the drift
 correction clamp) are not started.
 
