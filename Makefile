@@ -88,9 +88,18 @@ build/%/5_1_grt.odb: build/%/4_cts.odb flow/scripts/global_route.tcl $(setup)
 build/%/5_2_route.odb: build/%/5_1_grt.odb flow/scripts/detail_route.tcl $(setup)
 	$(call stage,$*,detail_route)
 
-# The final stage also writes 6_final.def, 6_final.v and 6_final.spef.
+# The top's last setup and slew misses are fixed by threshold swaps on the
+# routed database, which change no wire.
+build/chasm_asrc/5_3_eco.odb: build/chasm_asrc/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_apply.tcl $(subst %,chasm_asrc,$(setup))
+	$(call stage,chasm_asrc,eco)
+	$(call stage,chasm_asrc,eco_apply)
+
+# The final stage also writes 6_final.def, 6_final.v and 6_final.spef. At
+# the top it starts from the swaps.
 build/%/6_final.odb: build/%/5_2_route.odb flow/scripts/final.tcl $(setup)
 	$(call stage,$*,final)
+
+build/chasm_asrc/6_final.odb: build/chasm_asrc/5_3_eco.odb
 
 build/%/6_final.gds: build/%/6_final.odb flow/scripts/gds.sh
 	flow/scripts/gds.sh $* $(if $(filter chasm_asrc,$*),build/asrc_lane/asrc_lane.lef) 2>&1 | tee build/$*/logs/gds.log

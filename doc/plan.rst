@@ -483,6 +483,12 @@ that, the macro arrangement is revised before the outline is fixed. The
 outline is recomputed from the first synthesis and fixed at RTL freeze.
 Its measured size and utilization are in the README's results table.
 
+RTL freeze is declared at the RTL of fb48bde, after both levels were
+routed and taken through full sign-off runs (lane-route-4, top-route-2).
+The outline that 46% starting utilization gives is fixed with it: die
+342.576 x 218.16 um (die_area_um2 74,736), core 338.256 x 213.84 um.
+Later RTL changes come only as the ECOs of Late changes below.
+
 .. code-block:: text
 
                 west                                                           east
@@ -916,6 +922,20 @@ BENCH FAIL from ``drift_step``.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
+- The top's static drop on VDD is 2.275% against its 2% share
+  (top-route-1), in the north band; the top grid needs more metal there,
+  which rebuilds the top from its grid.
+- Sign-off's comparison of the top's final netlist with the RTL leaves
+  34 registers that differ, most of them the drift estimator's capture
+  pick, which the lanes' results load, and about 6,900 unmatched, while
+  equivalence with the synthesized netlist, the bench and the gate-level
+  runs pass. The cause is not found.
+- Flat hold at FF across the hierarchy is +0.5 ps on the final top
+  (top-route-2), thinner than the lane alone (+3.6 ps).
+- The top's last setup and slew misses were closed by 22 threshold swaps
+  to LVT on the routed database; extraction in the session that chooses
+  them rewrites the wires, so the swaps are applied in a second session on
+  the routed database.
 - The global router gives no capacity over a block on its top layer when
   the block obstructs the layer below. With M7 as its top layer, no
   vertical layer crossed the lanes (28,519 overflow, top-grt-1). The flow

@@ -202,6 +202,15 @@ SRAMs' typical-only view, so all of them are estimates.
      - +1.2 (sign-off, FF)
      - 0 router violations; DRC 0 beyond stock markers; 211 slew misses
      - 7,253
+   * - top-route-2
+     - chasm_asrc
+     - the commit that adds this row, 12 threads, 22 threshold swaps after routing
+     - routed, GDS, full sign-off run
+     - see runs/top_signoff.rst
+     - 0
+     - see runs/top_signoff.rst
+     - 0 router violations; DRC 0 beyond stock markers; no slew miss
+     - see runs/top_signoff.rst
 
 Records
 -------

@@ -147,5 +147,66 @@ extracted routes, before its repairs:
 Its detailed routing then reported over a million violations within its
 first pass (``Completing 80% with 1471904 violations``) instead of
 working on the 40 nets, and was stopped after 13 minutes as not
-converging. The cause is not found; the stage is not part of the flow,
-and the top's final stage starts from top-route-1 as routed.
+converging. The cause is not found, and that stage is not part of the
+flow.
+
+top-route-2
+-----------
+
+The global routing stage now runs its repairs inside an incremental
+global route at the top, with a 20% slew margin and 10 ps of setup
+margin. On the same clock tree (top-cts-8), repair_design found 256 slew
+violations under the margin and inserted 273 buffers in 203 nets;
+setup ended at +1.2 ps and hold at +10.1 ps on the global routes, with 16
+pins still over the limit after legalization (the worst 354 ps).
+Detailed routing (12 threads) again ended with no violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 15541.
+   [INFO DRT-0199]   Number of violations = 2395.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 05:33:38, elapsed time = 00:32:45, memory = 23575.30 (MB), peak = 28688.02 (MB)
+
+A sign-off run on it, stopped after its first 16 checks once the
+threshold swaps below were ready, passed structure and crossings (with
+the entries added after top-route-1) and read:
+
+.. code-block:: text
+
+   fail slew/func/SS: 2 pins over; worst place4246/Y 0.3311 ns (at most 0.32), place4273/Y 0.3301 ns (at most 0.32)
+   fail setup/func/SS: -0.003617 ns (at least 0), u_regs/cap_channel[4]$_SDFFE_PN0P_/QN to u_drift_est/pick_sample[18]$_DFFE_PP_/D; 1 of 16349 endpoints miss, by 0.003617 ns in all
+
+Threshold swaps (stage 5_3_eco)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last misses are fixed on the routed database by giving cells on the
+paths within 5 ps of failing, and the drivers of pins over the slew
+limit, the low-threshold variant of the same cell, which has the same
+footprint and pins, so that no wire changes (``flow/scripts/eco.tcl``
+chooses them on its own extraction and writes the list,
+``flow/scripts/eco_apply.tcl`` makes them on the routed database in a
+session of its own). On the extraction of top-route-2:
+
+.. code-block:: text
+
+   --- routed, extracted
+   worst slack max -3.6
+   worst slack min -1.0
+   tns max -3.6
+   slew violations 2, capacitance violations 0
+   setup round 0: 3 paths, 20 cells swapped
+   slew round 0: 2 drivers swapped
+   slew round 1: 0 drivers swapped
+   --- after the swaps
+   worst slack max 14.3
+   worst slack min -1.0
+   tns max 0.0
+   slew violations 0, capacitance violations 0
+   cells swapped: 22
+
+The session's hold figure comes from one extraction loaded for both
+corners; sign-off reads hold at FF on its own fast extraction. The final
+stage then places the filler for the swapped cells' implants, and the
+GDS is streamed again.

@@ -65,11 +65,16 @@ What followed:
   margin (top-route-2).
 - ir: the top grid needs more metal in the north band; that rebuilds the
   top from its grid and is left for the next run of the flow.
-- rtl: points.txt lists the 64 outputs and 6,921 registers as unmatched.
-  Equivalence of the final netlist with the synthesized one passes, and
-  so do the gate-level runs and the bench, so the cause is in how the RTL
-  is matched at the top (the lane passes the same check); it is not found
-  yet.
+- rtl: points.txt sorts the misses into 34 registers that differ (24 of
+  them ``u_drift_est.pick_sample``, the capture pick loaded from the
+  lanes' results, the rest the output queues' full flags, the bank
+  select, the decimators' counts and a few drift and divider registers),
+  6,887 unmatched registers, 305 registers in one design only, 2
+  undecided, 64 unmatched outputs (the sign copies in bits [31:23] of the
+  output slots among them) and 51 SRAM inputs. Equivalence of the final
+  netlist with the synthesized one passes, and so do the gate-level runs
+  and the bench; the lane passes the same check at its own level. The
+  cause is not found yet.
 
 Own scripts on top-route-1:
 
@@ -82,3 +87,81 @@ Own scripts on top-route-1:
    flat timing: PASS, shift hold at FF: worst slack 1.2 ps, TNS 0.0 ps, 0 nets partly annotated
    cell checks: PASS                                   (SLVT 0% at both levels)
    drop split: FAIL, 1 limits missed                   (VDD: top 2.275% over 2%)
+
+top-route-2
+-----------
+
+On the database of top-route-2 with the 22 threshold swaps (stage
+5_3_eco), ``signoff run signoff/chasm_asrc.toml -j 12 --record`` took 27
+minutes and gave SIGNOFF OPEN. Its lines, each check's first line and
+the two open checks' failures:
+
+.. code-block:: text
+
+   PASS lock 2 of 2 items passed,
+   N/A frozen the configuration freezes nothing 
+   N/A rebuilt no [[rebuilt]] view is listed
+   N/A antenna the kit has no antenna
+   PASS size 2 of 2 items passed,
+   PASS placement 4 of 4 items passed,
+   PASS structure 7 of 7 items passed,
+   PASS crossings 8 of 8 items passed,
+   PASS grid 7 of 7 items passed,
+   PASS design 14 of 14 items passed,
+   PASS equiv 6 of 6 items passed,
+   PASS parasitics 3 of 3 items passed,
+   PASS electrical 13 of 13 items passed,
+   PASS slack 36 of 36 items passed,
+   PASS corners 11 of 11 items passed,
+   PASS lvs 7 of 7 items passed,
+   PASS exceptions 3 of 3 items passed,
+   PASS clocks 16 of 16 items passed,
+   PASS constrained 19 of 19 items passed,
+   PASS sdc 21 of 21 items passed,
+   PASS power 4 of 4 items passed,
+   PASS bench 16 of 16 items passed,
+   PASS macros 15 of 15 items passed,
+   PASS coverage 3 of 3 items passed,
+   OPEN ir 1 of 2 items passed,
+   PASS routing 6 of 6 items passed,
+   PASS gatesim 24 of 24 items passed,
+   PASS drc 3 of 3 items passed,
+   PASS mutants 2 of 2 items passed,
+   OPEN rtl 3 of 6 items passed,
+   PASS levels 1 of 1 items passed,
+   PASS goals 1 of 1 items passed,
+   N/A faults no [[fault]] is listed for
+   N/A record 14 figures were written to
+           fail drop/VDD: 2.2629 % (at most 2), 15.8 mV at wire5577 (161.568, 168.75)
+           fail outputs: 64 of 296 outputs differ from the RTL: cap_out_tdata[23], cap_out_tdata[24], ...
+           fail registers: 6911 of 7263 registers' next states differ from the RTL: u_drift_est.pick_sample[0], ...
+           fail macros: 51 of 1890 macro inputs differ from the RTL: u_coef_interp.bank[3].sram.u_macro/addr_in[0], ...
+   figures: bench_frame_cycles=24576 synth_cells=47711 die_area_um2=74736 core_area_um2=72333 cell_area_um2=7292.1 wire_length_um=4.6686e+05 power_mw=110.78 period_ns=0.943 setup_slack_ns=0.014266 hold_slack_ns=0.000518 timed_endpoints=33330 exceptions=8 excepted_endpoints=322 max_delays_ns=23.886
+   SIGNOFF OPEN chasm_asrc (not signed off): 27 passed; open: rtl, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+From its report: clock latency 484 ps, skew 85.8 ps, port skew 39.8 ps
+(within 5% of the period of the port registers' mean), clock pin slew
+51.0 ps at typical (limit 60), hold at FF +0.5 ps, setup at SS +14.3 ps,
+power 110.8 mW at the workload with the lanes, of which the SRAMs 94.7
+mW. The RTL comparison's points.txt has the same make-up as in
+top-route-1 (34 registers differ, 6,877 unmatched, 305 in one design
+only).
+
+An earlier database of the swaps lost 8 small M2 shapes between the
+database and the GDS (LVS: ``gds/wires: 8 wires, vias or pins of the
+database are missing from the GDS``), because it was saved after an
+extraction in the same session, which rewrote the wires (its DEF had
+197,486 segments against 1,129,232). That run was stopped; the swaps are
+now chosen in one session and made in a second on the routed database.
+
+Own scripts on top-route-2:
+
+.. code-block:: text
+
+   scan shift: PASS, 20 chains, 12656 flops            (make scan-shift-chasm_asrc, 367 s of simulation)
+   flat timing: PASS, func setup at SS: worst slack 14.1 ps, TNS 0.0 ps, 0 nets partly annotated
+   flat timing: PASS, func hold at FF: worst slack 0.5 ps, TNS 0.0 ps, 0 nets partly annotated
+   flat timing: PASS, shift setup at SS: worst slack 6920.3 ps, TNS 0.0 ps, 0 nets partly annotated
+   flat timing: PASS, shift hold at FF: worst slack 0.5 ps, TNS 0.0 ps, 0 nets partly annotated
+   cell checks: PASS                                   (SLVT 0% at both levels, 52,825 top cells)
+   drop split: FAIL, 1 limits missed                   (VDD: lane 0.187%, top 2.263%, sum 2.449%)

@@ -11,7 +11,9 @@ echo canceller stays still. It is built in ASAP7 at 1.06 GHz as the top level
 `chasm_asrc` with eight copies of one hardened MAC lane, `asrc_lane`, and 14
 SRAM macros.
 
-![Routed lane](runs/asrc_lane_route.png)
+![Routed top (top-route-2): the lane row in the middle, crossed on M7](runs/chasm_asrc_route.png)
+
+![Routed lane (lane-route-4)](runs/asrc_lane_route.png)
 
 The specification is in `doc/` (start with `doc/plan.rst` and
 `doc/interface.rst`), and the review findings with their tests are in
@@ -21,9 +23,11 @@ The specification is in `doc/` (start with `doc/plan.rst` and
 
 Not signed off. The lane is routed, with its GDS and views, and its full
 `signoff run` gives SIGNOFF PASS (lane-route-4 database, RTL and testbench
-of fb48bde). The top is routed with its GDS (top-route-1), and its first
-full `signoff run` leaves rtl, ir, electrical and slack open
-(`runs/top_signoff.rst`). Every timing figure rests on the
+of fb48bde). The top is routed with its GDS (top-route-2), and its full
+`signoff run` gives SIGNOFF OPEN: 27 checks pass, and two stay open, the
+static drop (VDD 2.263% against the top's 2%) and the comparison of the
+final netlist with the RTL (`runs/top_signoff.rst`). The RTL is frozen
+at fb48bde (see below). Every timing figure rests on the
 SRAMs' typical-only view (derated 10%), so it is an estimate. Runs are
 described in `runs/index.rst`, and every open item is in
 `signoff/pending`.
@@ -35,31 +39,39 @@ described in `runs/index.rst`, and every open item is in
 | coverage 90% of lines and branches | 98.5% lines, 97.1% branches | `signoff run --only coverage` in CI, 7e23234 | met |
 | mutants 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20; the 3 survivors are proved harmless (`tests/formal`) | `signoff run --only mutants` in CI, 7e23234 | met |
 | clk 0.943 ns at SS, 5% OCV, 30 ps uncertainty: lane | setup +54.9 ps, shift +4.73 ns | lane-route-4, ecef2f3 | met (routed, extracted) |
-| the same: top | -42.5 ps after the clock tree (placement parasitics) | top-cts-2, beb0526 | open: not routed |
-| hold at FF, 8 ps uncertainty | lane +3.6 ps; top +7.3 ps after 6,868 hold buffers (placement parasitics) | lane-route-4; top-cts-2 | lane met, top open |
-| clock tree | lane: latency 218 ps, skew 27.8 ps, clock pin slew 29.0 ps, port skew 22.4 ps; top: mean arrival 548 ps | lane-route-4; top-cts-2 | lane met, top open |
-| outline about 1.6:1 from 46% starting utilization | die 342.576 x 218.16 um (74,736 um²), core 338.256 x 213.84 um (72,332.7 um², aspect 1.58) from 46% of 33,260.6 um² | top floorplan, beb0526 | not frozen yet |
+| the same: top | setup +14.3 ps, shift 6.91 ns; flat across the hierarchy +14.1 ps | top-route-2 (threshold swaps), sign-off and flat timing | met (routed, extracted) |
+| hold at FF, 8 ps uncertainty | lane +3.6 ps; top +0.5 ps; flat across the hierarchy +0.5 ps | lane-route-4; top-route-2 | met |
+| clock tree | lane: latency 218 ps, skew 27.8 ps, clock pin slew 29.0 ps, port skew 22.4 ps; top: latency 484 ps, skew 85.8 ps, port skew 39.8 ps, clock pin slew 51.0 ps, in six branches | lane-route-4; top-route-2 | met |
+| outline about 1.6:1 from 46% starting utilization | die 342.576 x 218.16 um (die_area_um2 74,736), core 338.256 x 213.84 um (72,332.7 um², aspect 1.58) from 46% of 33,260.6 um² | top floorplan; top-route-2 | frozen with the RTL |
+| final netlist against the RTL (sign-off's rtl check) | lane passes; top: 34 registers differ and about 6,900 are unmatched, while equivalence with the synthesized netlist and the gate-level runs pass | lane-route-4; top-route-2 | lane met, top open (cause not found) |
 | core at least 191 um tall (bands) | 213.84 um | top floorplan, beb0526 | met |
 | lane block | die 39.312 x 87.21 um, 65.5% utilization | lane-route-4 | met |
 | south-edge pin order, west-edge AHB, clocks and scan | floorplan and scan check passes both levels | `make check-floorplan`, beb0526 (top at placement) | met |
-| signal routing M1 to M7, M8 and M9 power only | lane routed on M2 to M6, nothing above; the top's global routing overflows | lane-route-4; top-grt-1 | lane met, top open |
-| SLVT at most 25% of cells | 0% at both levels | `make check-cells` on the routed lane and the top's clock tree | met |
-| full scan, chains within one clock, at most 700 flops | lane 676, shifted without a mismatch on its final netlist; top 11 clk chains of 642 to 652 and one hclk chain of 86 | scan shift simulation, lane-route-3; floorplan and scan check, top-cts-2 | lane met; top not simulated |
+| signal routing M1 to M7, M8 and M9 power only | lane on M2 to M6; top on M2 to M7 (17,993 um on M7, none on M8 or M9), the global router given M8 at no capacity | lane-route-4; top-route-2 | met |
+| SLVT at most 25% of cells | 0% at both levels | `make check-cells` on both final databases (top-route-2) | met |
+| full scan, chains within one clock, at most 700 flops | lane 676; top 11 clk chains of 642 to 652 and one hclk chain of 86; all 20 chains (12,656 flops with the lanes) shifted without a mismatch on the final netlists | `make scan-shift-chasm_asrc`, top-route-2 | met |
 | clock gating with ICG cells | one coarse gate in each lane and one on the drift estimator; enables stay multiplexers | synthesis, 7e23234 | met |
-| static IR drop 3% (top 2%, lane 1%) | lane 0.201% (1.41 mV) | lane-route-4 | lane met, top open |
-| DRC, LVS, antennas, parasitics, equivalence, crossings | lane: all pass (0 DRC beyond stock markers; ASAP7 has no antenna rules) | lane-route-4 | lane met, top open |
-| gate-level simulation | lane: passes (synthesized and final netlists, four start states each) | lane-route-4 database, whole `signoff run` with the RTL and testbench of fb48bde | lane met, top open |
-| `signoff run`, every check | lane: SIGNOFF PASS, 27 passed, 7 not applicable | lane-route-4 database, RTL and testbench of fb48bde | lane met, top open |
-| cells: lane 4,000, top 20,000 (estimates) | lane 5,504; top 47,822 (53,364 after the clock tree) | synthesis, 7e23234 | within the limits' bars |
-| power at the workload | lane 7.47 mW, of which the SRAM 6.0 mW | lane-route-4 | recorded |
+| static IR drop 3% (top 2%, lane 1%) | lane 0.201%; top 2.263% (15.8 mV) | lane-route-4; top-route-2 | lane met, top open |
+| DRC, LVS, antennas, parasitics, equivalence, crossings | both levels pass (0 DRC beyond stock markers, 82,392 stock markers at the top; ASAP7 has no antenna rules) | lane-route-4; top-route-2 | met |
+| gate-level simulation | both levels pass (synthesized and final netlists, four start states each) | lane-route-4; top-route-2 | met |
+| `signoff run`, every check | lane: SIGNOFF PASS; top: SIGNOFF OPEN, 27 passed, open rtl and ir | lane-route-4; top-route-2 | lane met, top open |
+| cells: lane 4,000, top 20,000 (estimates) | lane 5,504; top 47,711 from synthesis, 52,825 placed | synthesis; top-route-2 | within the limits' bars |
+| power at the workload | lane 7.47 mW, of which the SRAM 6.0 mW; top 110.8 mW with its eight lanes, of which macros 94.7 mW | lane-route-4; top-route-2 | recorded |
+
+RTL freeze: the RTL of fb48bde is frozen, with the outline that 46%
+starting utilization gives (die 342.576 x 218.16 um, die_area_um2
+74,736). From here on the RTL changes only by the two late functional
+changes, as ECOs. The RTL comparison at the top is open; if its cause
+lies in the RTL, the fix is an ECO too.
 
 The lane's whole run on the lane-route-4 database with the RTL and
 testbench of fb48bde gives SIGNOFF PASS (`runs/lane_route.rst`). The
 top's global routing overflowed over the lane row until the router was
 given M8 at no capacity, because it takes its top layer over a block for
 walled in (`runs/top_route.rst`). The top's clock now comes in branches
-(`runs/top_cts.rst`). Its first full sign-off run (top-route-1) is
-recorded in `runs/top_signoff.rst`. The two late
+(`runs/top_cts.rst`). Its sign-off runs (top-route-1, then top-route-2
+with repair margins and 22 threshold swaps after routing) are recorded
+in `runs/top_signoff.rst`. The two late
 functional changes (round half to even in every lane, and the drift
 correction clamp) are not started.
 
