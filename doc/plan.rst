@@ -922,8 +922,8 @@ BENCH FAIL from ``drift_step``.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-- The top's static drop on VDD is 2.275% against its 2% share
-  (top-route-1), in the north band; the top grid needs more metal there,
+- The top's static drop on VDD is 2.263% against its 2% share
+  (top-route-2), in the north band; the top grid needs more metal there,
   which rebuilds the top from its grid.
 - Sign-off's comparison of the top's final netlist with the RTL leaves
   34 registers that differ, most of them the drift estimator's capture

@@ -75,6 +75,13 @@ in `runs/top_signoff.rst`. The two late
 functional changes (round half to even in every lane, and the drift
 correction clamp) are not started.
 
+Not run: `make signoff` from a clean checkout end to end. The top's runs
+were made stage by stage with the same scripts, at 8 to 14 threads
+(`runs/top_route.rst` gives each), while `make` runs at `NUM_CORES`
+(4 by default), so a rebuild may not repeat them exactly. The lane's
+database predates the scripts' top-only changes of this round, and make
+rebuilds it on its next run.
+
 ## Building
 
 The project needs the tools installed on the ASAP7 flow machine: OpenROAD
