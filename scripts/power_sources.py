@@ -8,9 +8,9 @@
 
 DIE = (342.576, 218.16)
 PITCH = 50.0
-STRAP_PITCH = 21.6
+STRAP_PITCH = 10.8
 # centre of the first M9 strap of each rail from the west edge
-FIRST_STRAP = {"VDD": 4.0 + 0.8 + 4.56, "VSS": 4.0 + 0.8 + 1.36}
+FIRST_STRAP = {"VDD": 11.56, "VSS": 6.16}
 START = {"VDD": 25.0, "VSS": 50.0}
 
 
