@@ -87,6 +87,53 @@ for {set round 0} {$round < 5} {incr round} {
     if {$count == 0} break
 }
 
+# Hold: the low-threshold cells on the failing paths take the regular
+# variant, which is slower, where setup has room. The launching register
+# counts, the capturing one does not. Hold is judged with 2 ps to spare,
+# since this extraction read the top's worst hold 1.5 ps below sign-off's.
+proc slowest_slack {cell} {
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects $cell] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc slow_down {cell} {
+    global swapped
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+        return 0
+    }
+    set other [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_R] 0]
+    if {$other eq "" || [slowest_slack $cell] < 30.0} {
+        return 0
+    }
+    replace_cell $cell $other
+    lappend swapped [list [get_full_name $cell] $master ${base}_ASAP7_75t_R]
+    return 1
+}
+
+for {set round 0} {$round < 5} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 50 -slack_max 2.0]
+    if {$paths eq {}} break
+    set count 0
+    foreach path $paths {
+        set endpoint [get_cells -quiet -of_objects [get_property $path endpoint]]
+        foreach point [get_property $path points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$cell eq "" || [get_full_name $cell] eq [get_full_name $endpoint]} continue
+            if {[string match clk* [get_full_name $cell]]} continue
+            incr count [slow_down $cell]
+        }
+    }
+    puts "hold round $round: [llength $paths] paths, $count cells swapped"
+    if {$count == 0} break
+}
+
 report_state "after the swaps"
 puts "cells swapped: [llength $swapped]"
 set out [open $build/5_3_swaps.txt w]
