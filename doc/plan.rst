@@ -701,11 +701,15 @@ Power grid
      - sparse straps that cross everything and land on the lanes' M6
      - top
    * - M8, M9
-     - mesh that takes the bumps
+     - mesh that takes the bumps, 2 um straps of each rail every 10.8 um
      - top
 
 The grid is fed at an assumed bump array over the block, which Chasm-ASRC
-integration notes state. Static drop is limited to 3% of the supply, and
+integration notes state. No signal uses M8 or M9, so the mesh is as dense
+as M8's 2 um wire limit allows at the M7 strap pitch. The 0.4 ohm a square
+that sign-off reads on M8 and M9 makes the lateral path from a bump the
+largest part of the drop: with 1.6 um straps every 21.6 um the top read
+2.26% on VDD. Static drop is limited to 3% of the supply, and
 because the drops of the two levels add, it is shared as 2% for the top,
 measured from the bumps to the cell and macro pins including the lanes'
 M6 pins, and 1% inside a lane, measured from its M6 pins. At the typical
