@@ -23,7 +23,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 # The RTL carries concurrent assertions, which only the slang front end reads.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(project)/flow/scripts/synth.tcl
@@ -35,3 +35,7 @@ export SYNTH_HIERARCHICAL = 1
 # gate from the RTL.
 export SYNTH_INFER_CLOCK_GATES = 0
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
+# Registers stay one for one with the RTL's and keep its encoding, so that
+# the RTL comparison still pairs them by name once the scan chains are
+# stitched. The copies that split the reset fanout stay apart too.
+export SYNTH_KEEP_COPIES = 1

@@ -5,9 +5,20 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Register copies
+# Each bit of a keep register gets a flop of its own that keeps the
+# attribute, because wreduce and opt_merge would otherwise fold copies on
+# one input into a single flop. splitcells leaves them coarse $dff cells,
+# since keep_hierarchy -min_cost throws on fine flops with a reset or enable.
+if {[env_var_equals SYNTH_KEEP_COPIES 1]} {
+  splitcells w:* a:keep %i {%ci1:+$dff[Q]} {t:$dff} %i
+  setattr -set keep 1 w:* a:keep %i {%ci1:+$dff[Q]} {t:$dff} %i
+}
+
 # Coarse synthesis and hierarchy
 set synth_args [env_var_or_empty SYNTH_ARGS]
-synth -run :fine
+set coarse_args [expr {[env_var_equals SYNTH_KEEP_COPIES 1] ? $synth_args : {}}]
+synth -run :fine {*}$coarse_args
 convert_liberty_areas
 # A black-boxed partition has no area of its own here.
 foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
