@@ -28,19 +28,8 @@ level() {
     python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' "build/signoff/$1/report.json"
 }
 
-# The lane's run goes beside the top's, on a third of the threads.
-echo "=== asrc_lane (beside chasm_asrc)"
-lane_jobs=$(( jobs / 3 > 1 ? jobs / 3 : 1 ))
-( jobs=$lane_jobs; level asrc_lane ) > build/signoff/asrc_lane.log 2>&1 &
-lane=$!
+run asrc_lane level asrc_lane
 run chasm_asrc level chasm_asrc
-if wait $lane; then
-    echo "=== asrc_lane: ok"
-else
-    echo "=== asrc_lane: FAILED (build/signoff/asrc_lane.log)"
-    failed+=(asrc_lane)
-fi
-tail -3 build/signoff/asrc_lane.log
 run own_checks make own-checks
 run bad_inputs make check-bad-inputs
 run floorplan_check make check-floorplan
