@@ -174,7 +174,23 @@ if {$level eq "chasm_asrc"} {
     }
     puts "port registers: [dict size $port_regs]"
 
-    set groups [dict create ports {} south {} north {} gate {} lanes {} rams {}]
+    # Chain ends: the first and last register of each of the top's own
+    # scan chains are on port paths too (scan_in to SI, QN to scan_out, in
+    # every mode), so sign-off holds them to the port registers' mean.
+    # Spread over the die, they get a branch of their own.
+    set end_regs {}
+    foreach bterm [$block getBTerms] {
+        if {![string match {scan_in*} [$bterm getName]] && ![string match {scan_out*} [$bterm getName]]} continue
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        foreach name [reach [$bterm getNet] $forward 0] {
+            if {![dict exists $port_regs $name]} {
+                dict set end_regs $name 1
+            }
+        }
+    }
+    puts "chain ends: [dict size $end_regs]"
+
+    set groups [dict create ports {} ends {} south {} north {} gate {} lanes {} rams {}]
     set gated {}
     foreach iterm [$root_net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -196,6 +212,8 @@ if {$level eq "chasm_asrc"} {
             }
         } elseif {[dict exists $port_regs $name]} {
             dict lappend groups ports $iterm
+        } elseif {[dict exists $end_regs $name]} {
+            dict lappend groups ends $iterm
         } else {
             lassign [$inst getLocation] x y
             if {$y * 1e-3 < $lane_middle} {
@@ -254,9 +272,15 @@ if {$level eq "chasm_asrc"} {
     set tree_nets [list -clk_nets $tree_nets]
     puts "tree nets: $tree_nets"
 }
+# Leaf clusters at most 20 um across at the top: a leaf that spanned 28 um
+# gave its farthest clock pin 63 ps of slew at the typical corner.
+set cluster_args {}
+if {$level eq "chasm_asrc"} {
+    set cluster_args {-sink_clustering_max_diameter 20}
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable {*}$tree_nets
+    -sink_clustering_enable {*}$cluster_args {*}$tree_nets
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

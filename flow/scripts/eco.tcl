@@ -20,6 +20,14 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_3_eco_routed.spef
 read_spef $build/5_3_eco_routed.spef
 
+# The port budgets count from the mean clock arrival, which the constraints
+# take when they are read, so they are read again on the extracted
+# arrivals, and the parasitics after them for the loads they set. Read
+# before extraction, they missed a -3.9 ps input hold at sign-off.
+read_constraints
+set_propagated_clock [all_clocks]
+read_spef $build/5_3_eco_routed.spef
+
 proc report_state {when} {
     puts "--- $when"
     report_worst_slack -max -digits 1
