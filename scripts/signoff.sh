@@ -21,9 +21,22 @@ run() {
     tail -3 "build/signoff/$name.log"
 }
 
+# A level's PASS stands while no tracked file and none of the level's
+# final results is newer than its report, as make would judge it.
+up_to_date() {
+    local report=build/signoff/$1/report.json
+    [ -f "$report" ] || return 1
+    python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' "$report" || return 1
+    [ -z "$(find $(git ls-files) "build/$1"/6_final.* "build/$1"/*.lib "build/$1"/*.lef -newer "$report" 2>/dev/null | head -1)" ]
+}
+
 # Only SIGNOFF PASS counts. OPEN, with every miss on the pending list,
 # still fails here.
 level() {
+    if up_to_date "$1"; then
+        echo "SIGNOFF PASS already given on these inputs: build/signoff/$1/report.json"
+        return 0
+    fi
     signoff run "signoff/$1.toml" -j "$jobs" --out "build/signoff/$1" || return 1
     python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' "build/signoff/$1/report.json"
 }
