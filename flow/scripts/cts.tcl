@@ -174,23 +174,7 @@ if {$level eq "chasm_asrc"} {
     }
     puts "port registers: [dict size $port_regs]"
 
-    # Chain ends: the first and last register of each of the top's own
-    # scan chains are on port paths too (scan_in to SI, QN to scan_out, in
-    # every mode), so sign-off holds them to the port registers' mean.
-    # Spread over the die, they get a branch of their own.
-    set end_regs {}
-    foreach bterm [$block getBTerms] {
-        if {![string match {scan_in*} [$bterm getName]] && ![string match {scan_out*} [$bterm getName]]} continue
-        set forward [expr {[$bterm getIoType] eq "INPUT"}]
-        foreach name [reach [$bterm getNet] $forward 0] {
-            if {![dict exists $port_regs $name]} {
-                dict set end_regs $name 1
-            }
-        }
-    }
-    puts "chain ends: [dict size $end_regs]"
-
-    set groups [dict create ports {} ends {} south {} north {} gate {} lanes {} rams {}]
+    set groups [dict create ports {} south {} north {} gate {} lanes {} rams {}]
     set gated {}
     foreach iterm [$root_net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -212,8 +196,6 @@ if {$level eq "chasm_asrc"} {
             }
         } elseif {[dict exists $port_regs $name]} {
             dict lappend groups ports $iterm
-        } elseif {[dict exists $end_regs $name]} {
-            dict lappend groups ends $iterm
         } else {
             lassign [$inst getLocation] x y
             if {$y * 1e-3 < $lane_middle} {
