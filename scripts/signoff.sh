@@ -43,7 +43,7 @@ level() {
 
 run asrc_lane level asrc_lane
 run chasm_asrc level chasm_asrc
-run own_checks make own-checks
+run own_checks make -k own-checks
 run bad_inputs make check-bad-inputs
 run floorplan_check make check-floorplan
 run xprop make xprop
