@@ -926,20 +926,46 @@ BENCH FAIL from ``drift_step``.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-- The top's static drop on VDD is 2.263% against its 2% share
-  (top-route-2), in the north band; the top grid needs more metal there,
-  which rebuilds the top from its grid.
-- Sign-off's comparison of the top's final netlist with the RTL leaves
-  34 registers that differ, most of them the drift estimator's capture
-  pick, which the lanes' results load, and about 6,900 unmatched, while
-  equivalence with the synthesized netlist, the bench and the gate-level
-  runs pass. The cause is not found.
+- The top's static drop on VDD was 2.263% against its 2% share
+  (top-route-2), in the north band between two bumps. The M8 and M9 mesh
+  is now four times as dense (2 um straps every 10.8 um), which an
+  estimate on that database put at 1.27%; the measured figure is in the
+  README's results table.
+- Sign-off's comparison of the top's final netlist with the RTL failed
+  up to top-route-3 (34 registers differing, about 6,900 unmatched). The
+  synthesized netlist passes it, and so does the netlist with scan flops
+  whose SI pins are still open; the stitched one fails. Synthesis had
+  folded the RTL's kept reset copies (``unit_rst_n[1..17]``) and the drift
+  estimator's strobe copies into one flop each (Yosys's wreduce folds
+  equal bits of a register even with keep) and recoded state machines,
+  so the comparison could not pair those registers once the chains
+  linked them to the rest. Top synthesis now splits the kept copies into
+  flops of their own before coarse synthesis and keeps the encodings
+  (-nofsm). Two points, ``u_ahb_bridge.addr[0..1]``, rest on the check's
+  random runs and not on a proof.
 - Flat hold at FF across the hierarchy is +0.5 ps on the final top
   (top-route-2), thinner than the lane alone (+3.6 ps).
-- The top's last setup and slew misses were closed by 22 threshold swaps
-  to LVT on the routed database; extraction in the session that chooses
-  them rewrites the wires, so the swaps are applied in a second session on
-  the routed database.
+- The top's last setup and slew misses are closed by threshold swaps on
+  the routed database (RVT to LVT), and its last hold misses by the
+  reverse swap, which adds only a few picoseconds a cell; extraction in
+  the session that chooses them rewrites the wires, so the swaps are
+  applied in a second session on the routed database. The port budgets
+  are read again on the extracted arrivals there, since read before
+  extraction they hid a -3.9 ps input hold (top-route-3).
+- The first and last register of each of the top's scan chains are on
+  port paths (scan_in to SI, QN to scan_out), so sign-off holds them to
+  the port registers' mean arrival, but the tree hangs them on the
+  register branches around them: one came 62 ps late against 47.2 ps
+  allowed (top-route-3). A branch of their own spread them over 92 ps
+  and broke hold on their chain neighbours' scan inputs, so it was taken
+  out again. Ending every chain on a register of the port branch, at
+  stitching, is the planned cure.
+- The detailed router does not count a corner spacing between two shapes
+  of one net, which its checker, run afresh, and the DRC deck both find:
+  one such spot on M2 in top-route-3. A stage that routed again every net
+  that the bare checker names over the whole die (248 nets, most of them
+  at the checker's own region edges) did not converge and is not in the
+  flow.
 - The global router gives no capacity over a block on its top layer when
   the block obstructs the layer below. With M7 as its top layer, no
   vertical layer crossed the lanes (28,519 overflow, top-grt-1). The flow

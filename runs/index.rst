@@ -211,6 +211,15 @@ SRAMs' typical-only view, so all of them are estimates.
      - see runs/top_signoff.rst
      - 0 router violations; DRC 0 beyond stock markers; no slew miss
      - see runs/top_signoff.rst
+   * - top-route-3
+     - chasm_asrc
+     - 85c2977 from a clean checkout by make signoff, 12 threads
+     - routed, GDS, full sign-off run
+     - +5.9 (sign-off, SS)
+     - 0
+     - -3.9 (sign-off, FF)
+     - 0 router violations; 1 marker at sign-off (same-net corner spacing, M2)
+     - 7,302
 
 Records
 -------

@@ -210,3 +210,68 @@ The session's hold figure comes from one extraction loaded for both
 corners; sign-off reads hold at FF on its own fast extraction. The final
 stage then places the filler for the swapped cells' implants, and the
 GDS is streamed again.
+
+top-route-3
+-----------
+
+The first run of ``make signoff`` from a clean checkout, at 85c2977 (the
+RTL of fb48bde, the top grid with 2 um M8 and M9 straps every 10.8 um,
+and a swap stage that also mends hold). The lane was made first at 8
+threads, and came out byte for byte as lane-route-4 (netlist, DEF, LEF and
+both Liberty views); the top's stages then ran at 12 threads, in 64
+minutes from synthesis to GDS. The clock tree balanced its six branches
+to 555 ps, global routing ended at -1.3 ps of setup and +8.4 ps of hold
+on its own parasitics, and detailed routing ended with no violation
+after 30 minutes. The swap stage read the extracted routes as:
+
+.. code-block:: text
+
+   --- routed, extracted
+   worst slack max -16.6
+   worst slack min -2.2
+   tns max -26.8
+   setup round 0: 7 paths, 45 cells swapped
+   hold round 0: 1 paths, 1 cells swapped
+   --- after the swaps
+   worst slack max 5.9
+   worst slack min 6.6
+   cells swapped: 46
+
+Its sign-off run is in ``runs/top_signoff.rst``. It failed on four
+counts, and each led to a change in the flow (1774c31):
+
+- Two port registers came 62 ps after the port registers' mean at SS
+  (limit 47.2 ps). They are the ends of scan chains, which sit on port
+  paths (scan_in to SI, QN to scan_out) in every mode, while the tree hung
+  them on the south and north branches. They now have a branch of their
+  own.
+- One clock pin had 63.3 ps of slew at the typical corner (limit 60). Its
+  leaf cluster spanned 28 um (the flop at x = 133.0 um, its leaf buffer
+  at 160.8 um). Leaf clusters are now held to 20 um at the top.
+- Hold missed by 3.9 ps at FF on ``cap_in_tvalid``. The swap stage had
+  read the constraints before extraction, so the input budgets counted
+  from an unextracted mean arrival and it saw that path at +6.6 ps. Read
+  again after extraction, it sees -5.5 ps and swaps the port's two
+  buffers to RVT (-0.5 ps in its own extraction, which reads this path
+  1.6 ps below sign-off's).
+- The router's checker, run afresh, found one corner spacing between two
+  shapes of one M2 net (``scan_enable_leaf_net_160`` at 71.27, 23.16 um),
+  which the router had not counted, and the DRC deck found the same spot
+  (M2.S.6).
+
+The lane's sign-off run went beside the top's in this run, and the top's
+then found no lane run of its own: its power left out the lanes (50.95
+mW instead of about 111), and its levels and record checks failed. The
+lane's run goes first again.
+
+A repair stage was tried on this run's routed database: the router's
+checker over the whole die, then every signal net that it names routed
+again incrementally. The bare checker named 725 markers on 248 nets,
+most of them at the edges of its own work regions (the one real marker
+among them), and the detailed router, rerouting those nets at 3 threads,
+stood at 981 violations at 60% of its first pass. It was stopped as not
+converging and is not part of the flow.
+
+A clean checkout at 62e14e6 (top synthesis with the register copies kept)
+was stopped in global placement, so that the run below took the clock
+fixes as well.

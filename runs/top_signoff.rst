@@ -165,3 +165,42 @@ Own scripts on top-route-2:
    flat timing: PASS, shift hold at FF: worst slack 0.5 ps, TNS 0.0 ps, 0 nets partly annotated
    cell checks: PASS                                   (SLVT 0% at both levels, 52,825 top cells)
    drop split: FAIL, 1 limits missed                   (VDD: lane 0.187%, top 2.263%, sum 2.449%)
+
+top-route-3
+-----------
+
+The sign-off run inside ``make signoff`` on the clean checkout of 85c2977
+(``runs/top_route.rst``), with the lane's run going at the same time. The
+clone had no lock of the limits beside it, so the lock check read N/A.
+Its lines:
+
+.. code-block:: text
+
+   FAIL slack 34 of 36 items passed
+           fail hold/func/FF: -0.003865 ns (at least 0), cap_in_tvalid to u_cap_in/pin_take$_SDFF_PN0_/D; 1 of 16345 endpoints miss, by 0.003865 ns in all
+           fail hold/shift/FF: the same path
+   FAIL clocks 12 of 16 items passed
+           fail port_skew/func/SS/clk: 0.062342 ns (at most 0.04715), u_regs/access_word[7]$_DFFE_PP_/CLK at 0.5381, mean 0.4757; 2 of 447 port registers over
+           fail slew/func/TT: 63.299 ps (at most 60), u_coef_interp/window_word[42]$_SDFFE_PN0P_/CLK; 1 of 7248 pins over
+           fail port_skew/func/TT/clk: 0.04973 ns (at most 0.04715), u_regs/access_word[7]$_DFFE_PP_/CLK at 0.418, mean 0.3683; 1 of 447 port registers over
+           fail slew/shift/TT: the same pin
+   FAIL ir 2 of 3 items passed
+           fail pending/*: nothing fails under the pending row chasm_asrc:ir: remove the row
+   FAIL routing 5 of 6 items passed
+           fail rules/Corner_Spacing/M2: 1 in build/signoff/chasm_asrc/routing/violations.txt: scan_enable_leaf_net_160 at 71.271 23.157 um
+   FAIL drc 3 of 4 items passed
+           fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (71.27, 23.16) in chasm_asrc; stock blocks have none
+   OPEN rtl 3 of 6 items passed
+           fail registers: 6911 of 7263 registers' next states differ from the RTL: u_drift_est.pick_sample[0], ...
+   FAIL levels 0 of 1 items passed
+           fail asrc_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL record 15 of 16 items passed
+           fail power_mw: 50.954, recorded as 110.78 (within 2.22)
+   SIGNOFF FAIL chasm_asrc (not signed off): 21 passed; failed: routing, ir, drc, slack, clocks, levels, record; open: rtl; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Setup was +5.9 ps at SS, as the swap stage had read it. The drop (1.148%,
+8.0 mV) and the power (50.95 mW) left out the lanes, whose own run had
+not finished, so neither stands; the estimate on top-route-2's database
+with the new grid and the lanes' power was 1.27% on VDD. The lane's run
+alone gave SIGNOFF PASS, 27 checks, with the figures of lane-route-4.
+The changes that followed are listed in ``runs/top_route.rst``.

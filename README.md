@@ -61,26 +61,31 @@ described in `runs/index.rst`, and every open item is in
 RTL freeze: the RTL of fb48bde is frozen, with the outline that 46%
 starting utilization gives (die 342.576 x 218.16 um, die_area_um2
 74,736). From here on the RTL changes only by the two late functional
-changes, as ECOs. The RTL comparison at the top is open; if its cause
-lies in the RTL, the fix is an ECO too.
+changes, as ECOs. The RTL comparison at the top failed on the flow's
+synthesis, not on the RTL (see below).
 
 The lane's whole run on the lane-route-4 database with the RTL and
 testbench of fb48bde gives SIGNOFF PASS (`runs/lane_route.rst`). The
 top's global routing overflowed over the lane row until the router was
 given M8 at no capacity, because it takes its top layer over a block for
-walled in (`runs/top_route.rst`). The top's clock now comes in branches
-(`runs/top_cts.rst`). Its sign-off runs (top-route-1, then top-route-2
-with repair margins and 22 threshold swaps after routing) are recorded
-in `runs/top_signoff.rst`. The two late
-functional changes (round half to even in every lane, and the drift
-correction clamp) are not started.
+walled in (`runs/top_route.rst`). The top's clock comes in branches
+(`runs/top_cts.rst`). Its sign-off runs are recorded in
+`runs/top_signoff.rst`. The two late functional changes (round half to
+even in every lane, and the drift correction clamp) are not started.
 
-Not run: `make signoff` from a clean checkout end to end. The top's runs
-were made stage by stage with the same scripts, at 8 to 14 threads
-(`runs/top_route.rst` gives each), while `make` runs at `NUM_CORES`
-(4 by default), so a rebuild may not repeat them exactly. The lane's
-database predates the scripts' top-only changes of this round, and make
-rebuilds it on its next run.
+`make signoff` has run from a clean checkout. At 85c2977 (top-route-3)
+it rebuilt the lane byte for byte as lane-route-4 (lane at 8 threads),
+and the top at 12 threads in 64 minutes from synthesis to GDS. The top's
+sign-off failed on one hold path (-3.9 ps), port skew (62 ps against
+47.2 ps, at a scan chain end), one clock pin's slew at the typical corner
+(63.3 ps against 60), and one corner spacing on M2 that the router had
+not counted; its drop and power left out the lanes, because the lane's
+run went beside it. Each has a change in the flow since, apart from the
+corner spacing and the chain ends (`doc/plan.rst`, Known weaknesses).
+The comparison with the RTL was traced to synthesis: the top's netlist
+passes it until the scan chains are stitched, and then fails, because
+synthesis had folded the RTL's kept reset copies into one flop and
+recoded state machines. Top synthesis now keeps both as the RTL has them.
 
 ## Building
 
@@ -92,7 +97,7 @@ project's sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the continuous-integration test: lock, design, bench, mutants and coverage, the model's self-test, the four-state check, the lane through global placement and its routed views, the early checks at both levels, the floorplan and scan check, and the bad inputs of the project's scripts (about 20 minutes on four cores) |
-| `make signoff` | both levels from synthesis to GDS, then the `signoff` command at each level and the project's own scripts; it fails unless every level gives SIGNOFF PASS and every script passes |
+| `make signoff` | both levels from synthesis to GDS, then the `signoff` command at each level (the lane first, since the top takes its power from the lane's run) and the project's own scripts; it fails unless every level gives SIGNOFF PASS and every script passes. A level's SIGNOFF PASS that is newer than every tracked file and than the level's final results stands without a new run |
 | `make synth`, `make place`, `make LEVEL-cts`, `make LEVEL-route`, `make LEVEL-final` | the flow by stage, with a database saved after each (`build/LEVEL/STAGE.odb`); `LEVEL-final` also writes the GDS, DEF, netlist and SPEF |
 | `make lane-views` | the lane's LEF and its Liberty at the slow, typical and fast corners, one session a corner |
 | `make own-checks`, `make check-bad-inputs` | scan shift simulation, flat timing, SLVT share and utilization, and the drop split; and each of them on its bad input |
