@@ -61,14 +61,19 @@ report_state "routed, extracted"
 for {set round 0} {$round < 10} {incr round} {
     set paths [find_timing_paths -path_delay max -group_path_count 50 -slack_max 5.0]
     if {$paths eq {}} break
-    set count 0
+    # The paths are read in full before any swap, which leaves them stale.
+    set cells {}
     foreach path $paths {
         foreach point [get_property $path points] {
             set cell [get_cells -quiet -of_objects [get_property $point pin]]
             if {$cell ne ""} {
-                incr count [swap $cell]
+                lappend cells $cell
             }
         }
+    }
+    set count 0
+    foreach cell $cells {
+        incr count [swap $cell]
     }
     puts "setup round $round: [llength $paths] paths, $count cells swapped"
     if {$count == 0} break
@@ -128,15 +133,19 @@ proc slow_down {cell} {
 for {set round 0} {$round < 5} {incr round} {
     set paths [find_timing_paths -path_delay min -group_path_count 50 -slack_max 2.0]
     if {$paths eq {}} break
-    set count 0
+    set cells {}
     foreach path $paths {
         set endpoint [get_cells -quiet -of_objects [get_property $path endpoint]]
         foreach point [get_property $path points] {
             set cell [get_cells -quiet -of_objects [get_property $point pin]]
             if {$cell eq "" || [get_full_name $cell] eq [get_full_name $endpoint]} continue
             if {[string match clk* [get_full_name $cell]]} continue
-            incr count [slow_down $cell]
+            lappend cells $cell
         }
+    }
+    set count 0
+    foreach cell $cells {
+        incr count [slow_down $cell]
     }
     puts "hold round $round: [llength $paths] paths, $count cells swapped"
     if {$count == 0} break
