@@ -928,9 +928,8 @@ Known weaknesses
 
 - The top's static drop on VDD was 2.263% against its 2% share
   (top-route-2), in the north band between two bumps. The M8 and M9 mesh
-  is now four times as dense (2 um straps every 10.8 um), which an
-  estimate on that database put at 1.27%; the measured figure is in the
-  README's results table.
+  is now four times as dense (2 um straps every 10.8 um), and the top
+  reads 1.223% (top-route-4).
 - Sign-off's comparison of the top's final netlist with the RTL failed
   up to top-route-3 (34 registers differing, about 6,900 unmatched). The
   synthesized netlist passes it, and so does the netlist with scan flops
@@ -941,10 +940,23 @@ Known weaknesses
   so the comparison could not pair those registers once the chains
   linked them to the rest. Top synthesis now splits the kept copies into
   flops of their own before coarse synthesis and keeps the encodings
-  (-nofsm). Two points, ``u_ahb_bridge.addr[0..1]``, rest on the check's
-  random runs and not on a proof.
-- Flat hold at FF across the hierarchy is +0.5 ps on the final top
-  (top-route-2), thinner than the lane alone (+3.6 ps).
+  (-nofsm), and the check passes (top-route-4). Two points,
+  ``u_ahb_bridge.addr[0..1]``, rest on the check's random runs and not on
+  a proof.
+- The top's final netlist fails the gate-level run test=resets from the
+  all-ones and seed-3 start states (``cap_out`` drops tvalid before the
+  beat is accepted), while the synthesized netlist passes the same runs
+  and equivalence between the two passes from matching start states
+  (top-route-4, first seen with the synthesis that keeps the register
+  copies). The cause is not found.
+- The top's port branch spans the stream registers on the south edge and
+  the ratio tracker's timestamp registers, and global routing's repair put
+  a long-wire buffer on it that drives a timestamp register's clock pin as
+  well as six leaf buffers: 141.9 ps of clock pin slew at the typical
+  corner on 40 pins, and port skew 57.1 ps against 47.2 (top-route-4).
+- Hold at FF misses by up to 4.1 ps at three top endpoints, the worst an
+  input path (top-route-4); the swap stage can only slow the
+  low-threshold cells on a path, a few picoseconds each.
 - The top's last setup and slew misses are closed by threshold swaps on
   the routed database (RVT to LVT), and its last hold misses by the
   reverse swap, which adds only a few picoseconds a cell; extraction in

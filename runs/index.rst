@@ -220,6 +220,15 @@ SRAMs' typical-only view, so all of them are estimates.
      - -3.9 (sign-off, FF)
      - 0 router violations; 1 marker at sign-off (same-net corner spacing, M2)
      - 7,302
+   * - top-route-4
+     - chasm_asrc
+     - bd1a427 by make signoff, from a clean checkout of 1774c31 updated before the clock tree, 12 threads
+     - routed, GDS, full sign-off run
+     - +6.4 (sign-off, SS)
+     - 0
+     - -4.1 (sign-off, FF)
+     - 0 router violations; DRC and the router's checker clean at sign-off
+     - 7,149
 
 Records
 -------

@@ -204,3 +204,71 @@ not finished, so neither stands; the estimate on top-route-2's database
 with the new grid and the lanes' power was 1.27% on VDD. The lane's run
 alone gave SIGNOFF PASS, 27 checks, with the figures of lane-route-4.
 The changes that followed are listed in ``runs/top_route.rst``.
+
+top-route-4
+-----------
+
+The sign-off run inside ``make signoff`` on the clean checkout of
+``runs/top_route.rst`` (bd1a427), after the lane's own run had given
+SIGNOFF PASS (28 checks) on the same lane. It took 31 minutes. Its
+lines, and the failures and notes that matter:
+
+.. code-block:: text
+
+   N/A rebuilt no [[rebuilt]] view is listed
+   PASS lock 2 of 2 items passed
+   N/A frozen the configuration freezes nothing
+   N/A antenna the kit has no antenna rules
+   PASS size 2 of 2 items passed
+   PASS placement 4 of 4 items passed
+   PASS structure 7 of 7 items passed
+   PASS design 14 of 14 items passed
+   PASS crossings 8 of 8 items passed
+   PASS grid 7 of 7 items passed
+   PASS equiv 6 of 6 items passed
+   PASS parasitics 3 of 3 items passed
+   PASS electrical 13 of 13 items passed
+   FAIL slack 34 of 36 items passed
+   PASS corners 11 of 11 items passed
+   PASS lvs 7 of 7 items passed
+   PASS macros 15 of 15 items passed
+   PASS bench 16 of 16 items passed
+   PASS exceptions 3 of 3 items passed
+   FAIL clocks 11 of 16 items passed
+   PASS constrained 19 of 19 items passed
+   PASS sdc 21 of 21 items passed
+   PASS power 4 of 4 items passed
+   PASS coverage 3 of 3 items passed
+   PASS routing 6 of 6 items passed
+   FAIL gatesim 23 of 24 items passed
+   PASS ir 2 of 2 items passed
+   PASS drc 3 of 3 items passed
+   PASS mutants 2 of 2 items passed
+   PASS rtl 7 of 7 items passed
+   PASS levels 1 of 1 items passed
+   PASS goals 1 of 1 items passed
+   N/A faults no [[fault]] is listed for this run
+   FAIL record 15 of 16 items passed
+           fail hold/func/FF: -0.004117 ns (at least 0), cap_in_tdata[5] to u_cap_in/pin_data[5]$_SDFF_PN0_/D; 3 of 16383 endpoints miss, by 0.004283 ns in all
+           fail port_skew/func/SS/clk: 0.057141 ns (at most 0.04715), u_ratio_tracker/stamp[4]$_SDFF_PN0_/CLK at 0.5449, mean 0.4878; 7 of 448 port registers over
+           fail slew/func/TT: 141.89 ps (at most 60), u_ratio_tracker/stamp_valid$_SDFF_PN0_/CLK; 40 of 7267 pins over
+           fail final/test=resets,seed=3: fails from seed3, ones: BENCH FAIL cap_out: tvalid dropped before the beat was accepted (t=91433000)
+           fail power_mw: 107.56, recorded as 110.78 (within 2.22)
+           note: not a full proof: 2 of 24086 compare points rest on 20000 random cycles (u_ahb_bridge.addr[0], u_ahb_bridge.addr[1])
+   figures: bench_frame_cycles=24576 synth_cells=47726 die_area_um2=74736 core_area_um2=72333 cell_area_um2=7148.6 wire_length_um=4.6622e+05 power_mw=107.56 period_ns=0.943 setup_slack_ns=0.006438 hold_slack_ns=-0.004117 timed_endpoints=33406 exceptions=8 excepted_endpoints=322 max_delays_ns=23.886
+   SIGNOFF FAIL chasm_asrc (not signed off): 26 passed; failed: gatesim, slack, clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+The drop is now 1.223% (8.56 mV) with the lanes' power, against 2.263%
+on the old mesh. The RTL comparison passes, with two points on random
+runs, the router's checker and the DRC deck find nothing, and equivalence,
+crossings, LVS and the bench pass. Clock latency 488 ps, port skew 57.1
+ps, 107.6 mW, of which the macros 94.7 mW, 51,743 cells placed.
+
+The open checks stand in ``signoff/pending``. The hold misses are under
+5 ps; the worst is an input path that the swap stage can no longer slow. The clock
+pin slew comes from a long-wire buffer that the repair put on the port
+branch, which drives a register's clock pin besides six leaf buffers; the
+worst port skew is in the same group of registers (the ratio tracker's
+timestamp capture). The gate-level miss is new: the synthesized netlist passes the
+same runs, so the difference lies between synthesis and the final
+netlist, from a start state that equivalence does not cover.
