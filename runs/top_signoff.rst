@@ -272,3 +272,22 @@ worst port skew is in the same group of registers (the ratio tracker's
 timestamp capture). The gate-level miss is new: the synthesized netlist passes the
 same runs, so the difference lies between synthesis and the final
 netlist, from a start state that equivalence does not cover.
+
+Own scripts on top-route-4 (inside the same make signoff, all of them
+run):
+
+.. code-block:: text
+
+   scan shift: PASS, 1 chains, 676 flops
+   scan shift: PASS, 20 chains, 12675 flops
+   flat timing: PASS, func setup at SS: worst slack 6.4 ps, TNS 0.0 ps, 0 nets partly annotated
+   flat timing: FAIL, func hold at FF: worst slack -5.0 ps, TNS -6.8 ps, 0 nets partly annotated
+   flat timing: PASS, shift setup at SS: worst slack 6883.0 ps, TNS 0.0 ps, 0 nets partly annotated
+   flat timing: PASS, shift hold at FF: worst slack 2.6 ps, TNS 0.0 ps, 0 nets partly annotated
+   cell checks: PASS
+   drop split: PASS                                    (VDD: lane 0.187%, top 1.223%, sum 1.410%; VSS: 0.201%, 1.186%, 1.387%)
+
+The floorplan and scan check, the bad inputs of the project's scripts
+and the four-state simulation passed too. Flat timing reads the func
+hold 0.9 ps below sign-off's and the shift hold above zero where
+sign-off reads the same -4.1 ps path in both modes; both are listed.

@@ -44,8 +44,8 @@ in `runs/index.rst`, and every open item is in `signoff/pending`.
 | coverage 90% of lines and branches | 98.5% lines, 97.1% branches | `signoff run --only coverage` in CI, 7e23234 | met |
 | mutants 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20; the 3 survivors are proved harmless (`tests/formal`) | `signoff run --only mutants` in CI, 7e23234 | met |
 | clk 0.943 ns at SS, 5% OCV, 30 ps uncertainty: lane | setup +54.9 ps, shift +4.73 ns | lane-route-4, ecef2f3 | met (routed, extracted) |
-| the same: top | setup +6.4 ps; flat across the hierarchy see `runs/top_signoff.rst` | top-route-4 (11 threshold swaps), bd1a427 | met (routed, extracted) |
-| hold at FF, 8 ps uncertainty | lane +3.6 ps; top -4.1 ps at three endpoints (cap_in_tdata[5] the worst) | lane-route-4; top-route-4 | lane met, top open |
+| the same: top | setup +6.4 ps; flat across the hierarchy +6.4 ps, shift +6.88 ns | top-route-4 (11 threshold swaps), sign-off and flat timing, bd1a427 | met (routed, extracted) |
+| hold at FF, 8 ps uncertainty | lane +3.6 ps; top -4.1 ps at three endpoints (cap_in_tdata[5] the worst); flat across the hierarchy -5.0 ps in func, +2.6 ps in shift | lane-route-4; top-route-4 | lane met, top open |
 | clock tree | lane: latency 218 ps, skew 27.8 ps, clock pin slew 29.0 ps, port skew 22.4 ps; top: latency 488 ps, skew 133.3 ps, port skew 57.1 ps (limit 47.2), clock pin slew 141.9 ps at typical (limit 60), in six branches | lane-route-4; top-route-4 | lane met, top open |
 | outline about 1.6:1 from 46% starting utilization | die 342.576 x 218.16 um (die_area_um2 74,736), core 338.256 x 213.84 um (72,332.7 um², aspect 1.58) from 46% of 33,260.6 um² | top floorplan; top-route-2 | frozen with the RTL |
 | final netlist against the RTL (sign-off's rtl check) | both levels pass; at the top 2 of 24,086 points (u_ahb_bridge.addr[0..1]) rest on random runs, not a proof | lane-route-4; top-route-4 | met |
@@ -53,10 +53,10 @@ in `runs/index.rst`, and every open item is in `signoff/pending`.
 | lane block | die 39.312 x 87.21 um, 65.5% utilization | lane-route-4 | met |
 | south-edge pin order, west-edge AHB, clocks and scan | floorplan and scan check passes both levels | `make check-floorplan`, beb0526 (top at placement) | met |
 | signal routing M1 to M7, M8 and M9 power only | lane on M2 to M6; top on M2 to M7 (17,844 um on M7, none on M8 or M9), the global router given M8 at no capacity | lane-route-4; top-route-4 | met |
-| SLVT at most 25% of cells | 0% at both levels | `make check-cells` on both final databases (top-route-2) | met |
-| full scan, chains within one clock, at most 700 flops | lane 676; top 11 clk chains of 642 to 652 and one hclk chain of 86; all 20 chains (12,656 flops with the lanes) shifted without a mismatch on the final netlists | `make scan-shift-chasm_asrc`, top-route-2 | met |
+| SLVT at most 25% of cells | 0% at both levels | `make check-cells` on both final databases (top-route-4) | met |
+| full scan, chains within one clock, at most 700 flops | lane 676; top 11 clk chains and one hclk chain; all 20 chains (12,675 flops with the lanes) shifted without a mismatch on the final netlists | `make scan-shift-chasm_asrc`, top-route-4 | met |
 | clock gating with ICG cells | one coarse gate in each lane and one on the drift estimator; enables stay multiplexers | synthesis, 7e23234 | met |
-| static IR drop 3% (top 2%, lane 1%) | lane 0.201%; top 1.223% (8.56 mV) on the denser M8 and M9 mesh (2.263% before) | lane-route-4; top-route-4 | met |
+| static IR drop 3% (top 2%, lane 1%) | lane 0.201%; top 1.223% (8.56 mV) on the denser M8 and M9 mesh (2.263% before); drop split VDD 1.410%, VSS 1.387% | lane-route-4; top-route-4, `make check-ir-split` | met |
 | DRC, LVS, antennas, parasitics, equivalence, crossings | both levels pass (0 DRC beyond stock markers; ASAP7 has no antenna rules) | lane-route-4; top-route-4 | met |
 | gate-level simulation | lane passes; top: the synthesized netlist passes, the final netlist fails test=resets from the all-ones and seed-3 start states | lane-route-4; top-route-4 | lane met, top open |
 | `signoff run`, every check | lane: SIGNOFF PASS; top: SIGNOFF FAIL, 26 passed, failed gatesim, slack, clocks, record | lane-route-4 (again in top-route-4); top-route-4 | lane met, top open |
