@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline, fixed at RTL freeze with the top's lane row: die 39.312 x 87.21 um
+[[goal]]
+figure = "die_area_um2"
+min = 3428
+max = 3429

@@ -74,3 +74,10 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_frame_cycles"
 max = 24576
+
+# Outline, fixed at RTL freeze: die 342.576 x 218.16 um from 46% starting
+# utilization at about 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 74736
+max = 74737
