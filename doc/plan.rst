@@ -347,55 +347,40 @@ Partitions
 
 The design is hardened in two levels. ``asrc_lane`` is placed and routed
 once, and ``chasm_asrc`` places eight copies of its views in a row beside
-the top's logic and six macros. The estimates below are the ones that size
-the floorplan and the scan chains. The counts of the first synthesis are
-in the README's results table.
+the top's logic and six macros. Their cell counts, planned and measured,
+are in Size below.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - contents
-     - cells
-     - flops
      - macros
      - signal layers
      - supply pins
    * - ``asrc_lane``
      - one lane
-     - 4,000
-     - 650
      - 1 x 256x128
      - M2 to M6
      - M6
    * - ``chasm_asrc``
      - ports, tracker, sequencers, interpolator, drift estimator, bridge,
        registers
-     - 20,000
-     - 5,400
      - 5 x 256x128, 1 x 256x64
      - M1 to M7, M7 only over the lanes
      - M9
    * - whole design
      - eight lanes and the top
-     - 52,000
-     - 10,600
      - 14
      -
      -
-
-Most of the top's flops sit at its edges. The output queues hold 1,536,
-the pin registers 557, the skid buffers 520, the registers behind the six
-macros 704 and the drivers of the lane pins about 340. The remaining 1,700
-or so are the tracker, the sequencers, the estimator, the bridge and the
-register file.
 
 Every lane input and output is registered inside the lane, and the top
 drives and samples them from registers of its own. A path across the boundary
 is therefore one register, a wire and a register, and we split it at the
 pin. Each side gets half the period, 471.5 ps, which the lane's
 constraints apply as input and output delays from the mean clock arrival.
-Inside a 38 um lane that is plenty. On the top side it has to carry the
+Inside a 39 um lane that is plenty. On the top side it has to carry the
 coefficient broadcast (up to about 160 um) and the history writes from the
 south band.
 
@@ -412,69 +397,458 @@ budget boundary paths at 775 ps instead of the 790 ps of an ordinary
 path. The lane's Liberty views give its clock latency, so that the top's
 tree can balance to it.
 
+Size
+----
+
+The first plan estimated the cells by level only and the flops item by
+item. Synthesis and layout came out well above it. Every figure in this
+section comes from the run top-route-4 (bd1a427), a clean checkout built
+by ``make signoff``, which rebuilt the lane byte for byte as
+lane-route-4. The synthesized figures are from its netlists and
+``synth_stat.txt``, the placed ones from its final databases. Cell counts
+leave out the 14 macros and the eight lane instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - planned flops
+     - synthesized cells
+     - synthesized flops
+     - placed cells
+   * - ``asrc_lane``
+     - 4,000
+     - 650
+     - 5,504
+     - 676
+     - 6,057
+   * - ``chasm_asrc``
+     - 20,000
+     - 5,400
+     - 47,726
+     - 7,267
+     - 51,743
+   * - whole design
+     - 52,000
+     - 10,600
+     - 91,758
+     - 12,675
+     - 100,199
+
+Top synthesis keeps every unit as a module of its own
+(``SYNTH_MINIMUM_KEEP_SIZE``) and flattens only the bridge and the reset
+logic into the top, so its report gives the unit counts directly. The lane
+keeps its multiplier and rounding modules. Inside a module we split the
+cells by register: a register gets its flops and the gates in the fan-in
+cone of its D inputs, and a gate in several cones is shared evenly between
+them. The placed counts are the final database's cells by instance name,
+whose prefix keeps the unit (``u_cap_in/``, ``u_drift_est/u_peak/``), and
+the cells that the layout flow adds are counted by their own names
+(``hold``, ``place``, ``wire``, ``input``, ``output``, ``clkbuf`` and the
+like) wherever they sit.
+
+Top units
+~~~~~~~~~
+
+The plan gave the pin registers, skid buffers and output queues their
+flops, which come to 391 for each input stream, 1,283 for the capture
+output and 515 for the render output. The other 2,820 were the registers
+behind the macros, the lane drivers and about 1,700 for the remaining
+units, with no split. Synthesis puts 4,229 flops there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - planned flops
+     - synthesized cells
+     - synthesized flops
+     - placed cells
+   * - stream input, capture
+     - ``u_cap_in``
+     - 391
+     - 3,147
+     - 643
+     - 2,686
+   * - stream input, render
+     - ``u_ren_in``
+     - 391
+     - 2,979
+     - 639
+     - 2,536
+   * - stream output, capture
+     - ``u_cap_out``
+     - 1,283
+     - 8,759
+     - 1,262
+     - 7,516
+   * - stream output, render
+     - ``u_ren_out``
+     - 515
+     - 2,950
+     - 494
+     - 2,708
+   * - sequencer, capture
+     - ``u_cap_sequencer``
+     -
+     - 2,181
+     - 331
+     - 1,881
+   * - sequencer, render
+     - ``u_ren_sequencer``
+     -
+     - 2,212
+     - 250
+     - 1,971
+   * - coefficient interpolator
+     - ``u_coef_interp``
+     -
+     - 3,550
+     - 330
+     - 3,125
+   * - ratio tracker
+     - ``u_ratio_tracker``
+     -
+     - 3,270
+     - 445
+     - 2,743
+   * - drift estimator
+     - ``u_drift_est``
+     -
+     - 15,835
+     - 2,458
+     - 14,040
+   * - register file
+     - ``u_regs``
+     -
+     - 2,376
+     - 307
+     - 1,986
+   * - AHB-Lite bridge, reset synchronizer and reset copies
+     - ``u_ahb_bridge``, top level
+     -
+     - 467
+     - 108
+     - 405
+   * - units
+     -
+     - 5,400
+     - 47,726
+     - 7,267
+     - 41,597
+   * - added by the layout flow
+     -
+     -
+     -
+     -
+     - 10,146
+   * - top
+     -
+     - 5,400
+     - 47,726
+     - 7,267
+     - 51,743
+
+The drift estimator is a third of the top, so its parts are listed as
+well. The correlation, peak and filter modules are placed under their own
+names. The other parts share ``u_drift_est`` itself, which places 4,056
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the drift estimator
+     - module or registers
+     - synthesized cells
+     - synthesized flops
+     - placed cells
+   * - decimators and the capture sample
+     - ``asrc_drift_decim`` (two), ``cap_sample_1``, ``x_value``
+     - 1,480
+     - 195
+     -
+   * - reference queue and its alignment to capture
+     - ``queue``, ``pick_sample``, ``x_ref``, ``ref_hold``
+     - 2,404
+     - 317
+     -
+   * - correlation sweep (24x24 multiply, 64-bit lag sums)
+     - ``asrc_drift_corr``
+     - 4,085
+     - 749
+     - 3,746
+   * - peak search and refinement (68-bit add unit, division)
+     - ``asrc_drift_peak``
+     - 5,576
+     - 914
+     - 5,014
+   * - loop filter
+     - ``asrc_drift_filter``
+     - 1,465
+     - 173
+     - 1,224
+   * - ``d_reg`` and its instant index, macro ports, window control, coarse
+       gate
+     - ``d_value``, ``d_index``, ``state``
+     - 825
+     - 110
+     -
+
+Where the units grew, and what the cells do:
+
+- The stream inputs keep a four-entry skid buffer of 97 bits (388 flops,
+  1,195 cells) where the plan counted two entries. Behind it the write
+  stage registers the 96-bit history word for the lanes (1,093 cells),
+  which takes the buffer's head through a 4-to-1 selection, or zeros
+  while the banks are cleared. Only 96 data bits of a beat are registered
+  at the pins, because bits 127:96 carry no sample.
+- The capture output is the largest unit after the estimator. Its queue
+  of two instants of six 96-bit results (1,152 flops) costs 4,617 cells,
+  because every bit has a load enable and a reset, which are gates here.
+  The 12-to-1 beat selection into the 96-bit pin register takes 2,467
+  cells, and the 576-bit tap that hands each instant to the drift
+  estimator 1,518.
+- The render output repeats the queue for two lanes. Its copy of the tap
+  to the estimator has nothing to drive, but the kept module boundary
+  leaves it in place. It accounts for most of the 448 placed cells of the
+  top that drive nothing, and the render sequencer's copy of the drift
+  correction for 33 more.
+- A sequencer spends 549 cells on the 32-bit phase update (carry-save
+  stage and prefix adder), and most of the rest on the drift correction in
+  use and the one pending (two 32-bit registers and their index), the
+  occupancy guard and the position registers.
+- The interpolator holds the 128-bit window word for the register file's
+  read-modify-write (898 cells), multiplies the 14-bit delta by the
+  15-bit weight in radix-4 Booth and carry-save form (1,043 cells) and
+  folds the entry address (481 cells).
+- The ratio tracker's sequential divider (34 quotient bits) takes about
+  940 cells and the timestamp filter about 1,430. The two 32-bit
+  increments, with the copies that wait until both are computed, take
+  most of the rest.
+- In the drift estimator the correlation sweep multiplies 24 by 24 bits
+  in radix-4 Booth form (its carry-save reduction alone is 1,653 cells)
+  and adds 64-bit lag sums. The peak search keeps a four-stage magnitude
+  pipeline of 64 bits, the magnitude sum, the running maximum and its two
+  neighbours (68 bits each), and runs the refinement and the validity
+  tests on one 68-bit add unit. The reference queue holds eight
+  decimated samples and picks the one that matches each capture sample
+  with an 8-to-1 selection of 24 bits.
+- The register file's 32-bit read multiplexer over every register takes
+  979 cells, and the 32-bit configuration registers about 140 each.
+
+Every register enable is a multiplexer and every reset a gate, because
+the top infers no clock gates (see Clock tree), and synthesis buffers the
+nets that fan out, 6,243 buffers at the top (13% of its cells) and 459
+in a lane. The layout flow takes out most of these buffers and adds its
+own, so the top's units place 6,129 fewer cells than they synthesize.
+
+Lane
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - module or registers
+     - synthesized cells
+     - synthesized flops
+     - placed cells
+   * - pin registers and the bank's address and write port
+     - ``wr_data_q``, ``coef_q``, ``tap_addr_q``, ``wr_addr_q``
+     - 251
+     - 134
+     -
+   * - tap sequencing and the datapath clock gate
+     - ``issue_*``, ``stage*``, ``u_datapath_gate``
+     - 55
+     - 17
+     -
+   * - history word, shifted one slot a cycle
+     - ``history_q``
+     - 321
+     - 96
+     -
+   * - multiplier, Booth partial products and first reduction
+     - ``asrc_mul24x18``
+     - 1,926
+     - 99
+     -
+   * - multiplier, last reduction and final add
+     - ``asrc_mul24x18``
+     - 646
+     - 42
+     -
+   * - four 48-bit accumulators
+     - ``acc``
+     - 1,524
+     - 192
+     -
+   * - rounding and saturation (four copies)
+     - ``asrc_lane_round``
+     - 376
+     - 0
+     - 348
+   * - result register
+     - ``res_data``
+     - 405
+     - 96
+     -
+   * - lane
+     -
+     - 5,504
+     - 676
+     - 5,045
+   * - added by the layout flow
+     -
+     -
+     -
+     - 1,012
+   * - lane, placed
+     -
+     -
+     -
+     - 6,057
+
+The multiplier places 2,295 cells and the rest of the lane 2,402. The
+lane grew mostly in its arithmetic. The 24x18 multiplier recodes the
+coefficient into nine partial products of 25 bits and reduces them in
+carry-save form before its 42-bit final add. The accumulators are a ring
+of four 48-bit sums with one 48-bit adder in front of it, which starts
+from zero on the first tap. Every sum bit has a load enable, which is a
+multiplexer, because the datapath behind the coarse gate gets no gate of
+its own. The 96-bit result register holds the four rounded results
+between instants.
+
+Layout cells
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - added by the flow
+     - names
+     - ``asrc_lane``
+     - ``chasm_asrc``
+   * - hold buffers
+     - ``hold``
+     - 484
+     - 6,291
+   * - repair and long-wire buffers
+     - ``place``, ``wire``, ``load_slew``, ``rebuffer``
+     - 116
+     - 2,683
+   * - port buffers
+     - ``input``, ``output``
+     - 234
+     - 572
+   * - clock tree
+     - ``clkbuf``, ``clkload``, ``clkdelay``, ``clkpin_buf``
+     - 158
+     - 401
+   * - scan enable tree
+     - ``scan_enable``
+     - 20
+     - 199
+   * - total
+     -
+     - 1,012
+     - 10,146
+
+At the top, 4,596 of the hold buffers sit on scan shift paths (a flop's
+output to the next flop's scan input), which have no logic to delay
+them, and 1,695 on functional paths. Scan itself adds no cells, because
+each flop is replaced by its scan twin, but that flop is 0.3645 um²
+against 0.2916 um².
+
+The area per cell came out as planned, about 0.36 um² for a scan flop
+and 0.1 um² for any other cell. The count did not: the whole design has
+12,675 flops against 10,600, and 79,083 other cells against 41,400.
+
+The lane count stays at eight. The 14 macros and the history word of four
+channel slots are built around it, with 24 capture channels in six lanes
+and 8 render channels in two. Six lanes would mean 12 macros, and the 32
+channels would not divide evenly among them.
+
 Floorplan
 ---------
 
-The area estimate starts from the cell counts above. Each flop is costed
-as the scan flop that replaces it.
+The area estimate started from the planned cell counts, and the
+floorplan script takes the synthesized netlists instead. Each flop is
+costed as the scan flop that replaces it.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - count
-     - each (um²)
-     - area (um²)
-   * - scan flops
+     - planned count
+     - planned area (um²)
+     - synthesized count
+     - synthesized area (um²)
+   * - scan flops (planned at 0.4 um², SDFHx1 is 0.3645 um²)
      - 10,600
-     - 0.4
      - 4,240
-   * - other cells
+     - 12,675
+     - 4,620
+   * - other cells (planned at 0.1 um²)
      - 41,400
-     - 0.1
      - 4,140
-   * - clock tree and repair
-     - +15%
+     - 79,083
+     - 7,813
+   * - clock tree and repair, +15%
      -
      - 1,257
+     -
+     - 1,865
    * - standard cells
      -
-     -
      - 9,637
-   * - 256x128 macros (16.72 x 84 um)
+     -
+     - 14,298
+   * - 256x128 macros (16.72 x 84 um, 1,404.5 um² each)
      - 13
-     - 1,404.5
+     - 18,258
+     - 13
      - 18,258
    * - 256x64 macro (16.72 x 42 um)
      - 1
-     - 702.2
+     - 702
+     - 1
      - 702
    * - total
      -
-     -
      - 28,597
+     -
+     - 33,258
 
-At 46% starting utilization the core is 28,597 / 0.46 = 62,170 um², which
-at 1.6 to 1 is about 315 x 197 um. The utilization counts the lanes' cells
-and macros as well as the top's, so the top's bands end up sparsely
-filled (about 15% of their free area). That is intended, because the block
-is bound by its wires and its 557 south pins, not by its gates.
+At 46% starting utilization the estimate gave a core of 28,597 / 0.46 =
+62,170 um², about 315 x 197 um at 1.6 to 1. The synthesized figures give
+33,258 / 0.46 = 72,300 um², which the script rounds up to whole rows and
+tracks. The outline fixed at RTL freeze came from the same calculation
+(33,260.6 um²) and is the core of 338.256 x 213.84 um below. The
+utilization counts the lanes' cells and macros as well as the top's, so
+the top's bands end up sparsely filled (7,149 um² of placed cells in
+about 37,000 um² beside the lanes and macros). That is intended, because
+the block is bound by its wires and its 557 south pins, not by its gates.
 
-The bands set a minimum height. A lane block is 38 x 87 um (the 84 um
+The bands set a minimum height. A lane block is 87 um tall (the 84 um
 macro with 1.5 um above and below). The north band is 84 um of macro plus
 a 4 um channel for the lanes' north-edge nets, and the south band needs at
 least 16 um for the port registers. That gives 87 + 84 + 4 + 16 = 191 um.
 At 1.6 to 1 a 191 um core holds 58,370 um², and at 46% that needs at
-least 7,890 um² of standard cells next to the macros. The estimate is
-about 1,750 um² (18%) above that, and at the estimated size the spare
-6 um of height goes to the south band, which comes to about 22 um. The
-row of eight lanes is 304 um wide against 315 um of core.
+least 7,890 um² of standard cells next to the macros. Synthesis gives
+14,298 um², so the height check is met by a wide margin. The fixed core
+is 213.84 um tall, and the spare height goes to the south band, which
+comes to about 38 um. The row of eight lanes is 314.5 um wide against
+338.256 um of core.
 
-The lane block is sized the same way. At its estimate the lane's logic is
-about 680 um² at scan size with growth. Beside the macro and its 1 um pin
-halo a 38 um block leaves 20.3 x 87 um, so the logic fills about 39% of
-it, and the difference to 46% is the room kept for the rounding change and
-hold repair.
+The lane block is sized the same way. The estimate gave about 680 um² of
+logic at scan size with growth, which fitted a 38 um block. Synthesis
+gives 742.1 um² at scan size, 853 um² with growth, and at 46% beside the
+macro and its 1 um pin halo that needs 21.4 um of width. The lane block
+is therefore 39.312 x 87.21 um, on the 0.432 um grid, and the routed lane
+holds 804 um² of standard cells.
 
 The floorplan script computes the outline from the synthesized netlist,
 with each flop at its scan size, and stops when the core comes out below
