@@ -272,6 +272,54 @@ among them), and the detailed router, rerouting those nets at 3 threads,
 stood at 981 violations at 60% of its first pass. It was stopped as not
 converging and is not part of the flow.
 
+The marker sits between two shapes of ``scan_enable_leaf_net_160``: the
+SE pin of ``u_cap_in/buffer[2][93]`` (an SDFHx1, whose SE pin carries an M2
+bar from 70.249 to 71.267 um at y 23.166 to 23.184) and the M2 enclosure
+of the net's own VIA23 at (71.289, 23.139), whose corner is at (71.275,
+23.148). The corners are 8 nm apart across and 18 nm up, 19.7 nm against
+the 20 nm of M2's LEF58_CORNERSPACING. The router's checker finds it on
+the routed database in a 10 um box, while the router's own tables list no
+corner spacing in any of its seven iterations. A router worker replaces
+every marker inside its check box, which reaches 0.5 um past its route
+box, with the markers it finds itself, and it treats shapes outside its
+route box as fixed and skips pairs of fixed shapes. A pin is always
+fixed, so a worker beside the via can clear such a marker for good. We
+read this from the router's code and did not replay the run.
+
+The routing stage now runs the router's checker after detailed routing
+in tiles of 30 um (40 um in the lane), checks the markers of each tile a
+second time with the work regions moved by half their size, and keeps
+only the markers found both times. The nets named by those are routed
+again incrementally, their neighbourhood is checked again, and the stage
+fails if any marker is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database, 3 threads
+     - candidates
+     - confirmed
+     - time
+     - peak memory
+   * - top-route-3, top (96 tiles)
+     - 484
+     - 1 (the corner spacing above)
+     - 17.1 min
+     - 5.1 GB
+   * - top-route-3, lane (3 tiles)
+     - 50
+     - 0
+     - 1.0 min
+     - 3.1 GB
+
+The incremental route was tried on the lane with two nets forced off
+(7.1 minutes, 3.2 GB, back to 0 markers in the router's report and the
+check). On the top it was stopped at 8.3 GB in its first iteration at 3
+threads, because the router builds its work regions over the whole die
+even when a single net is open. In the flow it runs at the stage's own
+thread count, within the memory of the first route, and its result on
+the top-route-3 database is not measured yet.
+
 A clean checkout at 62e14e6 (top synthesis with the register copies kept)
 was stopped in global placement, so that the run below took the clock
 fixes as well.
