@@ -35,6 +35,7 @@ proc check_box {box tag} {
         -output_file $file -marker_name route_check_$tag
     set markers [read_markers $file]
     file delete $file
+    odb::dbMarkerCategory_destroy [[ord::get_db_block] findMarkerCategory route_check_$tag]
     return $markers
 }
 
