@@ -6,6 +6,7 @@ module asrc_tb_stream_sink #(
   parameter string NAME = "out"
 ) (
   input  logic         clk,
+  input  logic         reset_n,
   input  logic [127:0] tdata,
   input  logic         tvalid,
   output logic         tready,
@@ -113,6 +114,10 @@ module asrc_tb_stream_sink #(
         report("tvalid high while the core is in reset or the path is stopped");
 
       // AXI4-Stream hold rule
+      // A core reset may drop tvalid under a waiting beat, as AXI4-Stream
+      // allows, so no beat is owed across a cycle with rst_n low.
+      if (!reset_n)
+        held = 1'b0;
       if (held) begin
         if (!tvalid)
           report("tvalid dropped before the beat was accepted");

@@ -173,11 +173,12 @@ module chasm_asrc_tb;
   );
 
   asrc_tb_stream_sink #(.BEATS(6), .DEPTH(DEPTH), .NAME("cap_out")) cap_sink (
-    .clk    (clk),
-    .tdata  (cap_out_tdata),
-    .tvalid (cap_out_tvalid),
-    .tready (cap_out_tready),
-    .tlast  (cap_out_tlast)
+    .clk     (clk),
+    .reset_n (rst_n),
+    .tdata   (cap_out_tdata),
+    .tvalid  (cap_out_tvalid),
+    .tready  (cap_out_tready),
+    .tlast   (cap_out_tlast)
   );
 
   asrc_tb_stream_source #(.BEATS(2), .DEPTH(DEPTH)) ren_source (
@@ -189,11 +190,12 @@ module chasm_asrc_tb;
   );
 
   asrc_tb_stream_sink #(.BEATS(2), .DEPTH(DEPTH), .NAME("ren_out")) ren_sink (
-    .clk    (clk),
-    .tdata  (ren_out_tdata),
-    .tvalid (ren_out_tvalid),
-    .tready (ren_out_tready),
-    .tlast  (ren_out_tlast)
+    .clk     (clk),
+    .reset_n (rst_n),
+    .tdata   (ren_out_tdata),
+    .tvalid  (ren_out_tvalid),
+    .tready  (ren_out_tready),
+    .tlast   (ren_out_tlast)
   );
 
   // Case data
@@ -1197,6 +1199,16 @@ module chasm_asrc_tb;
     step("core_reset: reset in mid-instant");
     wait (cap_source.position == cap_source.limit && cap_sink.position >= 6 * 4);
     wait_clk(20);
+
+    // The sinks stop taking beats, so that the reset drops tvalid under a
+    // waiting capture beat.
+    cap_sink.ready_percent = 0;
+    ren_sink.ready_percent = 0;
+    for (int i = 0; i < 4000 && !cap_out_tvalid; i++)
+      @(posedge clk);
+    if (!cap_out_tvalid)
+      fail("core_reset: no capture beat waiting before the reset");
+
     ahb.set(0, 1'b1, ADDR_SYS_PERIOD, 32'h1234_5678, 0);
     @(negedge hclk);
     fork
@@ -1216,6 +1228,8 @@ module chasm_asrc_tb;
     cap_source.run = 1;
     ren_source.run = 1;
     wait_hclk(RESET_GRACE_HCLK);
+    cap_sink.ready_percent = 100;
+    ren_sink.ready_percent = 100;
     okay_seen = 0;
     for (int i = 0; i < 16; i++) begin
       ahb_access(i[0], ADDR_CAP_INC_SET, 32'hC0DE_0000 + 32'(i), data, resp);
