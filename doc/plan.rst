@@ -1192,8 +1192,9 @@ from the specification and selects a run with ``+test=NAME``, and with
      - output from an empty history, and a stop and re-enable in
        mid-traffic (R4)
    * - ``core_reset``
-     - a core reset in mid-traffic with AHB accesses in each phase of the
-       handshake, and an access in the first cycle after ready (R5)
+     - a core reset in mid-traffic, under a waiting output beat, with AHB
+       accesses in each phase of the handshake, and an access in the
+       first cycle after ready (R5)
    * - ``ahb_reset``
      - ``hresetn`` with a write in flight, then a write and a read in the
        first address phase after release (R6)
@@ -1317,12 +1318,19 @@ Known weaknesses
   (-nofsm), and the check passes (top-route-4). Two points,
   ``u_ahb_bridge.addr[0..1]``, rest on the check's random runs and not on
   a proof.
-- The top's final netlist fails the gate-level run test=resets from the
-  all-ones and seed-3 start states (``cap_out`` drops tvalid before the
-  beat is accepted), while the synthesized netlist passes the same runs
-  and equivalence between the two passes from matching start states
-  (top-route-4, first seen with the synthesis that keeps the register
-  copies). The cause is not found.
+- The top's final netlist failed the gate-level run test=resets from the
+  all-ones and seed-3 start states in top-route-4 (``cap_out`` dropped
+  tvalid before the beat was accepted). The fault was in the testbench.
+  ``rst_n`` fell while the sink refused a capture beat, the reset cleared
+  the pin register five clk edges later as it may, and the sink still
+  held the beat as owed. The sinks now owe no beat across a cycle with
+  ``rst_n`` low, and ``core_reset`` asserts its reset under a waiting beat.
+  No register of the design decides the outcome. The start state reaches
+  the run through the testbench's own clock, whose power-up value decides
+  whether the stream sources draw random data at a falling edge at time 0,
+  and every simulation model orders the sources' draws in its own way, so
+  each netlist and start state gets one of two reset schedules. The
+  sign-off gate-level runs have not been repeated since.
 - The top's port branch spans the stream registers on the south edge and
   the ratio tracker's timestamp registers, and global routing's repair put
   a long-wire buffer on it that drives a timestamp register's clock pin as
