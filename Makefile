@@ -2,6 +2,10 @@
 
 export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
+# The routers' results depend on the thread count, so the lane, which is
+# signed off as built at 8 threads, is always built at 8.
+LANE_CORES ?= 8
+cores = $(if $(filter asrc_lane,$(1)),$(LANE_CORES),$(NUM_CORES))
 OPENROAD ?= openroad
 
 SHELL := /usr/bin/env bash
@@ -23,7 +27,7 @@ dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1)/orfs \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(call cores,$(1)) \
   DONT_USE_CELLS='$(dont_use)'
 
 # An unchanged netlist keeps its date, so that a change that leaves the
@@ -37,8 +41,8 @@ build/%/1_synth.v: flow/%/config.mk flow/scripts/synth.tcl constraints/%.func.sd
 # OpenROAD stages
 # Each stage starts from the database of the one before and writes its own,
 # build/LEVEL/STAGE.odb.
-stage = mkdir -p build/$(1)/logs && LEVEL=$(1) NUM_CORES=$(NUM_CORES) \
-  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/scripts/$(2).tcl 2>&1 | tee build/$(1)/logs/$(2).log
+stage = mkdir -p build/$(1)/logs && LEVEL=$(1) NUM_CORES=$(call cores,$(1)) \
+  $(OPENROAD) -no_init -exit -threads $(call cores,$(1)) flow/scripts/$(2).tcl 2>&1 | tee build/$(1)/logs/$(2).log
 setup := flow/scripts/setup.tcl constraints/%.sdc constraints/%.func.sdc
 
 build/%/2_1_floorplan.odb: build/%/1_synth.v flow/scripts/floorplan.tcl $(setup)
@@ -58,6 +62,8 @@ build/%/2_5_pdn.odb: build/%/2_4_scan.odb flow/scripts/pdn.tcl $(setup)
 
 build/%/3_1_gplace.odb: build/%/2_5_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_enable.tcl $(setup)
 	$(call stage,$*,global_place)
+
+build/chasm_asrc/3_1_gplace.odb build/chasm_asrc/4_cts.odb: flow/scripts/port_registers.tcl
 
 build/%/3_2_place.odb: build/%/3_1_gplace.odb flow/scripts/detail_place.tcl $(setup)
 	$(call stage,$*,detail_place)
@@ -94,12 +100,27 @@ build/chasm_asrc/5_3_eco.odb: build/chasm_asrc/5_2_route.odb flow/scripts/eco.tc
 	$(call stage,chasm_asrc,eco)
 	$(call stage,chasm_asrc,eco_apply)
 
+# Hold at the top is repaired last on the routed database, by delay cells
+# whose nets are routed again.
+build/chasm_asrc/5_4_hold.odb: build/chasm_asrc/5_3_eco.odb flow/scripts/hold.tcl $(subst %,chasm_asrc,$(setup))
+	$(call stage,chasm_asrc,hold)
+
 # The final stage also writes 6_final.def, 6_final.v and 6_final.spef. At
-# the top it starts from the swaps.
+# the top it starts from the hold repair.
 build/%/6_final.odb: build/%/5_2_route.odb flow/scripts/final.tcl $(setup)
 	$(call stage,$*,final)
 
-build/chasm_asrc/6_final.odb: build/chasm_asrc/5_3_eco.odb
+build/chasm_asrc/6_final.odb: build/chasm_asrc/5_4_hold.odb
+
+# Clock pin slew at every corner and the port registers' arrivals, one
+# session a corner
+build/%/6_clock.txt: build/%/6_final.odb flow/scripts/clock_report.tcl flow/scripts/port_registers.tcl $(setup)
+	for corner in slow typical fast; do \
+	  LEVEL=$* VIEW_CORNER=$$corner $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/scripts/clock_report.tcl \
+	    2>&1 | tee build/$*/logs/clock_report_$$corner.log || exit 1; \
+	done
+	grep -h -A12 '^[a-z]*: [0-9]* clock pins' build/$*/logs/clock_report_slow.log build/$*/logs/clock_report_typical.log \
+	  build/$*/logs/clock_report_fast.log > $@
 
 build/%/6_final.gds: build/%/6_final.odb flow/scripts/gds.sh
 	flow/scripts/gds.sh $* $(if $(filter chasm_asrc,$*),build/asrc_lane/asrc_lane.lef) 2>&1 | tee build/$*/logs/gds.log
@@ -116,8 +137,8 @@ build/asrc_lane/asrc_lane.lef: build/asrc_lane/6_final.odb flow/scripts/abstract
 	cmp -s $@.new $@ || cp $@.new $@
 
 build/asrc_lane/asrc_lane_%.lib: build/asrc_lane/6_final.odb flow/scripts/abstract.tcl $(subst %,asrc_lane,$(setup))
-	mkdir -p build/asrc_lane/logs && LEVEL=asrc_lane VIEW_CORNER=$* NUM_CORES=$(NUM_CORES) \
-	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/scripts/abstract.tcl 2>&1 | tee build/asrc_lane/logs/abstract_$*.log
+	mkdir -p build/asrc_lane/logs && LEVEL=asrc_lane VIEW_CORNER=$* NUM_CORES=$(LANE_CORES) \
+	  $(OPENROAD) -no_init -exit -threads $(LANE_CORES) flow/scripts/abstract.tcl 2>&1 | tee build/asrc_lane/logs/abstract_$*.log
 	cmp -s $@.new $@ || cp $@.new $@
 
 # Checks
@@ -139,7 +160,8 @@ check-floorplan-%: build/%/3_2_place.odb scripts/check_floorplan.tcl
 
 # Sign-off of every level from a clean checkout: both levels to GDS, the
 # signoff command at each, and the project's own scripts
-signoff: build/asrc_lane/6_final.gds build/chasm_asrc/6_final.gds $(lane_views)
+signoff: build/asrc_lane/6_final.gds build/chasm_asrc/6_final.gds $(lane_views) \
+  build/asrc_lane/6_clock.txt build/chasm_asrc/6_clock.txt
 	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
 # Continuous integration, the README's test command

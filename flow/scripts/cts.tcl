@@ -136,42 +136,9 @@ if {$level eq "chasm_asrc"} {
     set root_buffer [[lindex [[$block findNet clk] getITerms] 0] getInst]
     set root_net [[$root_buffer findITerm Y] getNet]
 
-    # Port registers: the registers that the stream and timestamp ports
-    # reach through their port buffers and at most four other gates
-    proc is_register {inst} {
-        return [regexp {^(SDF|DFF|ASYNC)} [[$inst getMaster] getName]]
-    }
-    proc reach {net forward depth} {
-        set found {}
-        if {$net eq "NULL" || $depth > 5} {
-            return $found
-        }
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-            if {[[$inst getMaster] isBlock]} continue
-            if {[is_register $inst]} {
-                lappend found [$inst getName]
-                continue
-            }
-            foreach other [$inst getITerms] {
-                if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
-                    lappend found {*}[reach [$other getNet] $forward [expr {$depth + 1}]]
-                }
-            }
-        }
-        return $found
-    }
-    set port_regs {}
-    foreach bterm [$block getBTerms] {
-        if {![string match {cap_in_*} [$bterm getName]] && ![string match {cap_out_*} [$bterm getName]]
-            && ![string match {ren_in_*} [$bterm getName]] && ![string match {ren_out_*} [$bterm getName]]
-            && ![string match {ts_*} [$bterm getName]]} continue
-        set forward [expr {[$bterm getIoType] eq "INPUT"}]
-        foreach name [reach [$bterm getNet] $forward 0] {
-            dict set port_regs $name 1
-        }
-    }
+    # Port registers
+    source flow/scripts/port_registers.tcl
+    set port_regs [port_registers]
     puts "port registers: [dict size $port_regs]"
 
     set groups [dict create ports {} south {} north {} gate {} lanes {} rams {}]
@@ -254,15 +221,111 @@ if {$level eq "chasm_asrc"} {
     set tree_nets [list -clk_nets $tree_nets]
     puts "tree nets: $tree_nets"
 }
-# Leaf clusters at most 20 um across at the top: a leaf that spanned 28 um
-# gave its farthest clock pin 63 ps of slew at the typical corner.
-set cluster_args {}
+# Sink clustering only in the lane
+# At the top the tree builder's clusters ignored their diameter limit: with
+# 20 um asked, the port branch along the south band got leaves of 30
+# registers up to 144 um wide, whose far clock pins saw 121 ps of slew at
+# SS, and its registers' arrivals spread over 56 ps. Without clustering,
+# the H-tree's own regions make the leaves, and the port registers came
+# within 13 ps of each other.
+set cluster_args {-sink_clustering_enable}
 if {$level eq "chasm_asrc"} {
-    set cluster_args {-sink_clustering_max_diameter 20}
+    set cluster_args {}
 }
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable {*}$cluster_args {*}$tree_nets
+    {*}$cluster_args {*}$tree_nets
+
+# Wide leaves
+# Where the registers are sparse, an H-tree region still holds a few of
+# them far apart: 7 registers over 117 um in the north band, whose reset
+# synchronizer saw 119 ps of clock slew at SS. At the top a leaf wider than
+# 20 um is therefore split into groups at most 14 um across, each driven
+# by a copy of the leaf buffer on the same input net, so that every
+# register keeps its depth in the tree.
+proc sink_groups {iterms axis span} {
+    set points {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list [expr {$axis eq "x" ? $x : $y}] $iterm]
+    }
+    set groups {}
+    set group {}
+    set start {}
+    foreach point [lsort -integer -index 0 $points] {
+        lassign $point position iterm
+        if {$group ne {} && $position - $start > $span} {
+            lappend groups $group
+            set group {}
+        }
+        if {$group eq {}} {
+            set start $position
+        }
+        lappend group $iterm
+    }
+    lappend groups $group
+    return $groups
+}
+
+proc centroid {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+if {$level eq "chasm_asrc"} {
+    set span 14000
+    set split 0
+    set copies 0
+    foreach net [$block getNets] {
+        if {![string match *leaf_* [$net getName]]} continue
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq "" || [llength $sinks] < 2} continue
+        set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+        set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$width + $height <= 20000} continue
+        set leaf_groups {}
+        foreach column [sink_groups $sinks x $span] {
+            lappend leaf_groups {*}[sink_groups $column y $span]
+        }
+        set parent [[$driver findITerm A] getNet]
+        lassign [centroid [lindex $leaf_groups 0]] x y
+        $driver setLocation [expr {int($x)}] [expr {int($y)}]
+        foreach group [lrange $leaf_groups 1 end] {
+            incr copies
+            set copy [odb::dbInst_create $block [$driver getMaster] clksplit_$copies]
+            set output [odb::dbNet_create $block clknet_split_$copies]
+            $output setSigType CLOCK
+            [$copy findITerm A] connect $parent
+            [$copy findITerm Y] connect $output
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            lassign [centroid $group] x y
+            $copy setLocation [expr {int($x)}] [expr {int($y)}]
+            $copy setPlacementStatus PLACED
+        }
+        incr split
+    }
+    puts "wide leaves split: $split, leaf buffer copies: $copies"
+    detailed_placement
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -272,8 +335,10 @@ estimate_parasitics -placement
 # clock buffers in front of its first buffer, one at a time, each measured,
 # the lanes' branch to the lane lead ahead of that, and the SRAMs' branch
 # to 40 ps ahead of it.
+# The resizer's long-wire repair of clock nets is left out: on the port
+# branch it put a BUFx24 that drove six leaf buffers and a register's clock
+# pin directly (141.9 ps of slew at the typical corner in top-route-4).
 if {$branches ne {}} {
-    repair_clock_nets
 
     # A buffer beside each macro's clock pin: the tree builder's last
     # buffer on the SRAMs' and lanes' branches stood up to 160 um away,
@@ -396,6 +461,39 @@ foreach pin $macro_pins {
 
 set_propagated_clock [all_clocks]
 detailed_placement
+
+# Tree frozen
+# No repair after this point may buffer a clock net or size a tree cell,
+# so every net and cell from the clock ports down to the clock pins is
+# marked dont_touch, which the database keeps for the later stages. The
+# supplies are connected first, because global_connect skips a dont_touch
+# cell.
+global_connect
+proc freeze_clock_network {net} {
+    set count 0
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [is_register_cell $inst]} continue
+        $inst setDoNotTouch 1
+        incr count
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                incr count [freeze_clock_network [$output getNet]]
+            }
+        }
+    }
+    return $count
+}
+proc is_register_cell {inst} {
+    return [regexp {^(SDF|DFF|ASYNC|DHL|DLL)} [[$inst getMaster] getName]]
+}
+foreach port {clk hclk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} continue
+    puts "$port: [freeze_clock_network [$bterm getNet]] tree cells frozen"
+}
 
 # Port budgets count from the mean arrival at the port registers, which the
 # tree has only now, so the constraints are read again.

@@ -40,6 +40,9 @@ proc report_state {when} {
 set swapped {}
 proc swap {cell} {
     global swapped
+    if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+        return 0
+    }
     set master [get_property $cell ref_name]
     if {![regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
         return 0
@@ -117,6 +120,9 @@ proc slowest_slack {cell} {
 
 proc slow_down {cell} {
     global swapped
+    if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+        return 0
+    }
     set master [get_property $cell ref_name]
     if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
         return 0

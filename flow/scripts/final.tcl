@@ -2,8 +2,8 @@
 source flow/scripts/setup.tcl
 # Port budgets count from the tree's mean arrival from here on.
 set ::clock_tree_built 1
-# The top starts from its threshold swaps on the routed database.
-load_stage [expr {$level eq "chasm_asrc" ? "5_3_eco" : "5_2_route"}]
+# The top starts from its hold repair on the routed database.
+load_stage [expr {$level eq "chasm_asrc" ? "5_4_hold" : "5_2_route"}]
 set_propagated_clock [all_clocks]
 
 # Filler

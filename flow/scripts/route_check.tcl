@@ -174,3 +174,37 @@ proc marker_nets {markers} {
     }
     return $names
 }
+
+# Area around a net's pins, in um
+proc net_region {net} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$net getTermBBox]
+    return [list [expr {double([$box xMin]) / $dbu - 2}] [expr {double([$box yMin]) / $dbu - 2}] \
+        [expr {double([$box xMax]) / $dbu + 2}] [expr {double([$box yMax]) / $dbu + 2}]]
+}
+
+# The nets of confirmed markers lose their wires and are routed again, with
+# every other net kept as it is, and checked once more around their pins.
+proc repair_routes {markers tile_size report} {
+    global build
+    if {$markers eq ""} {
+        return
+    }
+    set block [ord::get_db_block]
+    set nets [marker_nets $markers]
+    set regions {}
+    foreach name $nets {
+        set net [$block findNet $name]
+        odb::dbWire_destroy [$net getWire]
+        lappend regions [net_region $net]
+    }
+    puts "Route check: routing again [join $nets {, }]"
+    detailed_route -output_drc $build/logs/$report.rpt -droute_end_iter 64 -verbose 1
+    if {![design_is_routed]} {
+        error "Design has unrouted nets after the repair."
+    }
+    set left [check_routes $tile_size $regions]
+    if {$left ne ""} {
+        error "[llength $left] router markers remain after the repair."
+    }
+}

@@ -179,6 +179,29 @@ proc slices {flops count} {
     return $result
 }
 
+# Chain ends on port registers
+# A chain's first and last flops sit on port paths (scan_in to SI, QN to
+# scan_out), so sign-off holds them to the port registers' mean arrival.
+# On the register branches one came 62 ps late against 47.2 ps allowed
+# (top-route-3). At the top each clk chain therefore starts and ends on a
+# register of the port branch, taken from its own slice.
+proc ends_on_ports {order} {
+    global port_names
+    set ends {}
+    foreach inst $order {
+        if {[dict exists $port_names [$inst getName]] && ![regexp {\.(meta|q)\$} [$inst getName]]} {
+            lappend ends $inst
+        }
+    }
+    if {[llength $ends] < 2} {
+        error "a chain has [llength $ends] port registers to start and end on"
+    }
+    set head [lindex $ends 0]
+    set tail [lindex $ends end]
+    set middle [lmap inst $order {expr {$inst eq $head || $inst eq $tail ? [continue] : $inst}}]
+    return [concat [list $head] $middle [list $tail]]
+}
+
 set chains {}
 if {$level eq "asrc_lane"} {
     lappend chains [list [chain_order [dict get $domains clk]] scan_in scan_out]
@@ -187,8 +210,10 @@ if {$level eq "asrc_lane"} {
     # last chain is the hclk one.
     set width [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {scan_in\[*}]]
     set index 8
+    source flow/scripts/port_registers.tcl
+    set port_names [port_registers]
     foreach slice [slices [dict get $domains clk] [expr {$width - 9}]] {
-        lappend chains [list [chain_order $slice] "scan_in\[$index\]" "scan_out\[$index\]"]
+        lappend chains [list [ends_on_ports [chain_order $slice]] "scan_in\[$index\]" "scan_out\[$index\]"]
         incr index
     }
     set last [expr {$width - 1}]
