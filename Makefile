@@ -170,6 +170,7 @@ ci:
 
 include tests/xprop/xprop.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # Targets by level
 .PHONY: synth floorplan place timing images lane-views check-floorplan ci-flow ci signoff

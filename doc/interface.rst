@@ -5,6 +5,11 @@ This is what a user of ``chasm_asrc`` sees at its ports and registers. The
 testbench and the reference model are written from it, so every number that
 they need is stated here once.
 
+The block exists in two revisions. ``base`` is the design as frozen, and
+``eco`` adds two late changes: the lanes round half to even, and the drift
+correction is clamped to 20 ppm with a sticky flag. Everything below holds
+for both revisions unless a rule names one of them.
+
 Ports
 -----
 
@@ -141,11 +146,17 @@ starts. An output instant of one channel is
 
 .. code-block:: text
 
-   y = sat24( (acc + 2^16) >>> 17 )      acc = sum over k = 0..127 of x[n-k] * c_k
+   acc = sum over k = 0..127 of x[n-k] * c_k
+   y   = sat24( (acc + 2^16) >>> 17 )                 (base)
+   y   = sat24( (acc + 2^16 - 1 + acc[17]) >>> 17 )   (eco)
 
 with ``x[m] = 0`` for ``m < 0`` (the bank is cleared when the path starts),
 ``acc`` exact in 48 bits, ``>>>`` an arithmetic shift, and ``sat24`` a clamp
-to [-2^23, 2^23 - 1]. The coefficient of tap ``k`` is interpolated from the
+to [-2^23, 2^23 - 1]. The base revision rounds half up and the eco revision
+half to even, and they differ only where ``acc[16:0]`` is 0x10000 and
+``acc[17]`` is 0. For example an ``acc`` of 0x30000 gives 2 in both, 0x10000
+gives 1 in base and 0 in eco, and -0x30000 gives -1 in base and -2 in eco.
+The coefficient of tap ``k`` is interpolated from the
 stored prototype entries ``coef[j]`` (18-bit signed) and ``delta[j]``
 (14-bit signed) with ``p = phase[31:26]`` and ``f = phase[25:12]``:
 
@@ -266,6 +277,21 @@ the reference queue, the window and, unless ``CTRL.target_manual`` is set,
 
    with ``Ki`` and ``Kp`` from ``DRIFT_CTRL``. An invalid window changes
    nothing.
+
+   The eco revision clamps ``d`` to 85,899 (20 ppm in units of 2^-32) and
+   holds the integrator while the correction is clamped:
+
+   .. code-block:: text
+
+      if not limited:  integ = sat32(integ + (e << Ki))
+      c       = sat32(integ + (e << Kp))
+      d       = max(-85899, min(85899, c))
+      limited = (c != d)
+
+   ``limited`` is clear after the core reset and changes only here, so a
+   window that ends while the last ``d`` was clamped leaves the integrator
+   as it was, and the loop recovers once the error brings ``c`` back within
+   the limits. Each window with ``c != d`` sets ``DRIFT_STATUS.clamp``.
 8. If a capture slip happened during the window (a slip belongs to the
    window whose last capture sample comes in the same cycle or later), the window updates
    nothing, and ``DRIFT_TARGET.valid`` is cleared (also when
@@ -374,13 +400,14 @@ Reset values are zero unless stated.
      - [16:0] target lag (1/256 lag), [31] valid
    * - 0x04C
      - ``DRIFT_STATUS``
-     - RO
-     - [16:0] last measured lag, [24] last window valid, [31] reserved for
-       the clamp flag, reads 0
+     - RO, [31] W1C in eco
+     - [16:0] last measured lag, [24] last window valid, [31] clamp: set
+       when the clamp acts, cleared by writing 1 (eco); reads 0 and ignores
+       writes (base)
    * - 0x050
      - ``DRIFT_CORR``
      - RO
-     - ``d`` in use, signed, units of 2^-32
+     - ``d`` in use, signed, units of 2^-32 (clamped in eco)
    * - 0x054
      - ``DRIFT_PEAK``
      - RO
@@ -414,7 +441,8 @@ Outcomes where requests meet
 ----------------------------
 
 - Register write against a hardware update of the same register
-  (``DRIFT_TARGET`` set by the loop, an ``ERROR`` flag set by an event):
+  (``DRIFT_TARGET`` set by the loop, an ``ERROR`` flag or, in eco,
+  ``DRIFT_STATUS.clamp`` set by an event):
   the bus write is applied after the hardware update, so it wins, except
   that a flag set and a write-1-to-clear in one cycle leave the flag set.
 - Coefficient write against a path enable: the core performs register
@@ -453,7 +481,8 @@ The AHB side keeps running through a core reset.
 
 ``hresetn`` resets the bridge alone, taken straight from the pin as a
 synchronous reset. During it ``ahb_hreadyout`` is high and
-``ahb_hresp`` OKAY. The core keeps running with its configuration. A
+``ahb_hresp`` OKAY. The core keeps running with its configuration, and
+the ``ERROR`` flags and ``DRIFT_STATUS.clamp`` keep their values. A
 synchronized copy clears the core's half of the handshake. A request in
 flight when ``hresetn`` falls is either performed whole, with the address
 and data that the master gave, or dropped. A transfer in the

@@ -1146,21 +1146,80 @@ even before saturation. In ``asrc_lane_round`` the constant 2^16 becomes
 2^16 - 1 with ``acc[17]`` as carry in, so a sum exactly half way rounds to
 the even result. For example an ``acc`` of 0x30000 (1.5 in units of 2^17)
 gives 2 in both revisions, and 0x10000 (0.5) gives 1 before and 0 after.
-That is about 15 cells in each lane, under 300 for the eight.
+Only the carry into bit 17 is needed, which is ``acc[16]`` and either
+``acc[17]`` or any bit of ``acc[15:0]``, so the change is a 16-bit OR and
+one gate in front of the existing increment, about 15 cells in each lane
+and under 300 for the eight.
 
 Drift clamp. The correction ``d`` is clamped to ±20 ppm, which is
-±85,899 in units of 2^-32, between the loop filter (``asrc_drift_filter``)
-and ``d_reg``. The integrator is not clamped. A clamp that acts sets a
-sticky flag in ``DRIFT_STATUS`` bit 31, which reads 0 in the base revision
-and is cleared by writing 1 in the eco revision. ``DRIFT_CORR`` shows the
-clamped value. Two comparisons against constants, a 32-bit select and the
-flag come to well under 300 cells.
+±85,899 in units of 2^-32, as the loop filter (``asrc_drift_filter``)
+writes it for ``d_reg``. While the clamp limits the correction, the
+integrator holds: the filter keeps one bit, ``limited``, that says whether
+its last ``d`` was clamped, and a window that ends while it is set does
+not update the integrator. The integrator therefore gains at most one
+window's step beyond the limit and does not wind up while the drift is
+out of range, and the loop recovers once the drift comes back within it
+and the error pulls ``d`` inside the limits. Holding the integrator after
+the clamp, rather than undoing the step of the window that clamps, needs
+no second copy of the integrator and no select on the adder's input.
+
+A clamp that acts sets a sticky flag in ``DRIFT_STATUS`` bit 31, which
+reads 0 in the base revision and is cleared by writing 1 in the eco
+revision. A set and a clear in one cycle leave it set. The flag sits in
+``asrc_regs`` beside the ``ERROR`` flags and resets as they do: the core
+reset clears it, and ``hresetn`` leaves it, because a bridge reset leaves
+the core's state alone. Its clear is decoded in the cycle in which the
+other writes are applied, so it needs no select flop. ``DRIFT_CORR`` shows
+the clamped value. The change adds two flops on clk leaves that the tree
+already has, the flag (``u_regs/clamp_flag``) and ``limited``
+(``u_drift_est/u_filter/limited``). Two comparisons against constants, a
+32-bit select between the sum and the two limits, the flag and its decode
+come to well under 300 cells.
 
 The lane change is made on the routed ``asrc_lane`` and the clamp on the
-routed ``chasm_asrc``, which then takes the changed lane's views. Each
-revision has its own sign-off configuration with the same limits, and the
-RTL change is a patch that the build applies to a copy, so that the base
-revision still rebuilds as it was.
+routed ``chasm_asrc``, which then takes the changed lane's views. The base
+RTL, testbench and scripts stay as they are, so that make still rebuilds
+the base revision. Every RTL or test change of the eco revision is a patch
+in ``eco/``, and ``make eco-tree`` copies the tracked files to
+``build/eco/tree`` and applies ``round_rtl``, ``round_bench``,
+``clamp_rtl`` and ``clamp_bench`` there in that order. A patch that is
+missing or does not apply exactly stops it. The copy is made again when
+the content of a tracked file changes, and files that come out as they
+were keep their dates, so make inside the copy reruns only what changed.
+
+Each revision has its own sign-off configuration with the same locked
+limits. The eco ones (``signoff/asrc_lane.eco.toml`` and
+``signoff/chasm_asrc.eco.toml``) run in the copy, which holds the eco
+results in its own build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - base, in the checkout
+     - eco, in ``build/eco/tree``
+   * - synthesized netlist
+     - ``build/LEVEL/1_synth.v``
+     - ``build/eco/LEVEL/1_synth.v``
+   * - routed database and GDS
+     - ``build/LEVEL/6_final.odb``, ``.gds``
+     - ``build/eco/LEVEL/6_final.odb``, ``.gds``
+   * - lane views
+     - ``build/asrc_lane/asrc_lane.lef``, ``asrc_lane_CORNER.lib``
+     - ``build/eco/asrc_lane/asrc_lane.lef``, ``asrc_lane_CORNER.lib``
+   * - lane run that the top's levels check reads
+     - ``build/signoff/asrc_lane``
+     - ``build/signoff/asrc_lane.eco``
+
+Their ``[frozen]`` table compares the eco database with the base one in
+the checkout (the variable ``base``, three folders up from the copy):
+ports, pin shapes and order, the outline, the clock tree apart from the
+clamp's two new flops, and M8 and M9, which carry only the grid. Their
+goal ``eco_cells``, the cells added plus the cells moved, is at most 37 in
+the lane, 296 for the eight copies, and 300 at the top. ``make eco-ci``
+runs the lock, design and bench checks of both for continuous
+integration. The lock reads N/A in the copy, which has no locked files
+beside it, so it also runs on the eco configurations in the checkout.
 
 Verification
 ------------

@@ -1,5 +1,5 @@
 diff --git a/rtl/asrc_drift_est.sv b/rtl/asrc_drift_est.sv
-index 18f4a2c..4d98769 100644
+index 18f4a2c..d0b80fb 100644
 --- a/rtl/asrc_drift_est.sv
 +++ b/rtl/asrc_drift_est.sv
 @@ -42,7 +42,7 @@ module asrc_drift_est (
@@ -11,17 +11,30 @@ index 18f4a2c..4d98769 100644
  );
  
    localparam logic [1:0] IDLE  = 2'd0;
-@@ -530,7 +530,8 @@ module asrc_drift_est (
+@@ -512,6 +512,7 @@ module asrc_drift_est (
+   // loop filter
+   logic signed [31:0] d_filter;
+   logic               d_new;
++  logic               d_limited;
+ 
+   asrc_drift_filter u_filter (
+     .clk          (clk),
+@@ -530,9 +531,13 @@ module asrc_drift_est (
      .target_valid (target_valid),
      .integ        (integ),
      .d            (d_filter),
 -    .d_new        (d_new)
 +    .d_new        (d_new),
-+    .clamped      (clamp_hit)
++    .limited      (d_limited)
    );
  
++  // Each new d that the clamp limits sets the sticky flag once.
++  assign clamp_hit = d_new && d_limited;
++
    // d_reg, the single register between the filter and the sequencer
-@@ -550,6 +551,4 @@ module asrc_drift_est (
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -550,6 +555,4 @@ module asrc_drift_est (
      end
    end
  
@@ -29,30 +42,28 @@ index 18f4a2c..4d98769 100644
 -
  endmodule
 diff --git a/rtl/asrc_drift_filter.sv b/rtl/asrc_drift_filter.sv
-index f090245..a6720e4 100644
+index f090245..d762519 100644
 --- a/rtl/asrc_drift_filter.sv
 +++ b/rtl/asrc_drift_filter.sv
-@@ -1,8 +1,10 @@
+@@ -1,8 +1,9 @@
  // Drift loop filter: target lag, integrator and correction d.
  // A valid window result sets the target if there is none, otherwise its error
--// against the target updates the integrator and then d through one shifter and
+ // against the target updates the integrator and then d through one shifter and
 -// one adder, saturating a cycle after each add. The bus write of the target is
 -// applied last, so it wins over a hardware update in the same cycle.
-+// against the target gives a new integrator value and then d through one
-+// shifter and one adder, saturating a cycle after each add. d is clamped to
-+// +-20 ppm, and a window whose d is clamped leaves the integrator as it was.
-+// The bus write of the target is applied last, so it wins over a hardware
-+// update in the same cycle.
++// one adder, saturating a cycle after each add. d is clamped to +-20 ppm, and
++// while the last d was clamped the integrator holds. The bus write of the
++// target is applied last, so it wins over a hardware update in the same cycle.
  module asrc_drift_filter (
    input  logic               clk,
    input  logic               rst_n,
-@@ -20,9 +22,13 @@ module asrc_drift_filter (
+@@ -20,9 +21,13 @@ module asrc_drift_filter (
    output logic               target_valid,
    output logic signed [31:0] integ,
    output logic signed [31:0] d,
 -  output logic               d_new
 +  output logic               d_new,
-+  output logic               clamped
++  output logic               limited
  );
  
 +  // 20 ppm in units of 2^-32
@@ -61,24 +72,19 @@ index f090245..a6720e4 100644
    logic signed [17:0] error;
    logic [2:0]         step;
    logic [4:0]         shift;
-@@ -32,6 +38,9 @@ module asrc_drift_filter (
+@@ -32,6 +37,8 @@ module asrc_drift_filter (
    logic signed [33:0] term;
    logic signed [34:0] total;
    logic signed [31:0] total_sat;
-+  logic signed [31:0] addend;
 +  logic               clamp_hit;
 +  logic signed [31:0] d_limited;
  
    // Clamping the shifted error to 34 bits leaves every saturated sum unchanged,
    // because the integrator is only 32 bits wide.
-@@ -60,6 +69,25 @@ module asrc_drift_filter (
+@@ -60,6 +67,21 @@ module asrc_drift_filter (
      end
    end
  
-+  // The new integrator value waits in d until the clamp has been decided, so
-+  // the second add takes d in place of integ.
-+  assign addend = (step == 3'd4) ? d : integ;
-+
 +  // clamp
 +  // The limits lie inside the 32-bit range, so the unsaturated sum is
 +  // compared and selected directly.
@@ -97,55 +103,44 @@ index f090245..a6720e4 100644
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        error        <= '0;
-@@ -71,8 +99,10 @@ module asrc_drift_filter (
+@@ -71,6 +93,7 @@ module asrc_drift_filter (
        integ        <= '0;
        d            <= '0;
        d_new        <= 1'b0;
-+      clamped      <= 1'b0;
++      limited      <= 1'b0;
      end else begin
--      d_new <= 1'b0;
-+      d_new   <= 1'b0;
-+      clamped <= 1'b0;
+       d_new <= 1'b0;
  
-       // window result
-       if (result_valid) begin
-@@ -94,22 +124,26 @@ module asrc_drift_filter (
-           step <= 3'd2;
-         end
-         3'd2: begin
--          total <= 35'(integ) + 35'(term);
-+          total <= 35'(addend) + 35'(term);
+@@ -98,18 +121,21 @@ module asrc_drift_filter (
            step  <= 3'd3;
          end
          3'd3: begin
 -          integ <= total_sat;
 -          term  <= shifted_clamped;
 -          step  <= 3'd4;
-+          d    <= total_sat;
++          if (!limited) begin
++            integ <= total_sat;
++          end
 +          term <= shifted_clamped;
 +          step <= 3'd4;
          end
          3'd4: begin
--          total <= 35'(integ) + 35'(term);
-+          total <= 35'(addend) + 35'(term);
+           total <= 35'(integ) + 35'(term);
            step  <= 3'd5;
          end
          3'd5: begin
 -          d     <= total_sat;
 -          d_new <= 1'b1;
 -          step  <= 3'd0;
-+          if (!clamp_hit) begin
-+            integ <= d;
-+          end
 +          d       <= d_limited;
 +          d_new   <= 1'b1;
-+          clamped <= clamp_hit;
++          limited <= clamp_hit;
 +          step    <= 3'd0;
          end
          default: ;
        endcase
 diff --git a/rtl/asrc_regs.sv b/rtl/asrc_regs.sv
-index 96ae3e2..0835e67 100644
+index 96ae3e2..47158fe 100644
 --- a/rtl/asrc_regs.sv
 +++ b/rtl/asrc_regs.sv
 @@ -72,7 +72,7 @@ module asrc_regs (
@@ -157,17 +152,7 @@ index 96ae3e2..0835e67 100644
  
    // error events
    input  logic        cap_early_last,
-@@ -126,7 +126,8 @@ module asrc_regs (
-   localparam int DRIFT_THRESH_SEL = 9;
-   localparam int DRIFT_TARGET_SEL = 10;
-   localparam int COEF_ADDR_SEL    = 11;
--  localparam int SELECTS          = 12;
-+  localparam int DRIFT_STATUS_SEL = 12;
-+  localparam int SELECTS          = 13;
- 
-   typedef enum logic [1:0] {
-     IDLE,
-@@ -153,6 +154,8 @@ module asrc_regs (
+@@ -153,6 +153,8 @@ module asrc_regs (
    logic [7:0]  error_flags;
    logic [7:0]  error_set;
    logic [7:0]  error_clear;
@@ -176,21 +161,15 @@ index 96ae3e2..0835e67 100644
    logic [31:0] read_value;
  
    // Crossings from the bridge
-@@ -272,6 +275,7 @@ module asrc_regs (
-       write_select[DRIFT_THRESH_SEL] <= write_strobe && (access_word == DRIFT_THRESH_WORD);
-       write_select[DRIFT_TARGET_SEL] <= write_strobe && (access_word == DRIFT_TARGET_WORD);
-       write_select[COEF_ADDR_SEL] <= write_strobe && (access_word == COEF_ADDR_WORD);
-+      write_select[DRIFT_STATUS_SEL] <= write_strobe && (access_word == DRIFT_STATUS_WORD);
-     end
-   end
-   assign coef_access = (access_word == COEF_DATA_WORD);
-@@ -420,6 +424,18 @@ module asrc_regs (
+@@ -420,6 +422,20 @@ module asrc_regs (
      end
    end
  
 +  // Sticky drift clamp flag
-+  // Like the error flags it keeps its value through a bridge reset.
-+  assign clamp_clear = write_select[DRIFT_STATUS_SEL] && access_wdata[31];
++  // The clear is decoded in RESPOND, the cycle in which the registered
++  // selects apply the other writes, so it needs no select flop of its own.
++  // Like the error flags, the flag keeps its value through a bridge reset.
++  assign clamp_clear = (state == RESPOND) && access_write && (access_word == DRIFT_STATUS_WORD) && access_wdata[31];
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin

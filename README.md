@@ -76,7 +76,10 @@ given M8 at no capacity, because it takes its top layer over a block for
 walled in (`runs/top_route.rst`). The top's clock comes in branches
 (`runs/top_cts.rst`). Its sign-off runs are recorded in
 `runs/top_signoff.rst`. The two late functional changes (round half to
-even in every lane, and the drift correction clamp) are not started.
+even in every lane, and the drift correction clamp) exist as RTL patches
+in `eco/` with their sign-off configurations, and their design check
+passes in the patched copy. The ECO scripts on the routed databases are
+not written yet.
 
 `make signoff` has run from a clean checkout. At 85c2977 (top-route-3)
 it rebuilt the lane byte for byte as lane-route-4 (lane at 8 threads),
@@ -116,6 +119,7 @@ project's sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make check-floorplan`, `make xprop` | the floorplan and scan check, and the four-state simulation |
 | `make -C tests/formal` | SBY proofs for the mutant survivors that cannot change an output |
 | `make images` | pictures of the placed and routed levels |
+| `make eco-tree`, `make eco-ci` | the eco revision's patched copy in `build/eco/tree`, and the lock, design and bench checks of its sign-off configurations there |
 | `python3 model/test_model.py`, `python3 model/gen_cases.py` | the reference model's self-checks, and the vector cases in `tests/cases/` |
 
 `build/` holds every result and can be a link to a cache folder. Each flow
