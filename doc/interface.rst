@@ -278,20 +278,19 @@ the reference queue, the window and, unless ``CTRL.target_manual`` is set,
    with ``Ki`` and ``Kp`` from ``DRIFT_CTRL``. An invalid window changes
    nothing.
 
-   The eco revision clamps ``d`` to 85,899 (20 ppm in units of 2^-32) and
-   holds the integrator while the correction is clamped:
+   The eco revision clamps ``d`` to 85,899 (20 ppm in units of 2^-32), and
+   a window whose correction is clamped does not update the integrator:
 
    .. code-block:: text
 
-      if not limited:  integ = sat32(integ + (e << Ki))
-      c       = sat32(integ + (e << Kp))
-      d       = max(-85899, min(85899, c))
-      limited = (c != d)
+      i = sat32(integ + (e << Ki))
+      c = sat32(i + (e << Kp))
+      if |c| <= 85899:  integ = i;  d = c
+      else:             integ unchanged;  d = 85899 with the sign of c;  DRIFT_STATUS.clamp = 1
 
-   ``limited`` is clear after the core reset and changes only here, so a
-   window that ends while the last ``d`` was clamped leaves the integrator
-   as it was, and the loop recovers once the error brings ``c`` back within
-   the limits. Each window with ``c != d`` sets ``DRIFT_STATUS.clamp``.
+   The integrator therefore does not wind up while the drift is out of
+   range, and the loop recovers once the drift comes back within it. A
+   ``c`` of exactly ±85,899 is not clamped and sets no flag.
 8. If a capture slip happened during the window (a slip belongs to the
    window whose last capture sample comes in the same cycle or later), the window updates
    nothing, and ``DRIFT_TARGET.valid`` is cleared (also when

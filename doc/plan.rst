@@ -1154,14 +1154,13 @@ and under 300 for the eight.
 Drift clamp. The correction ``d`` is clamped to ±20 ppm, which is
 ±85,899 in units of 2^-32, as the loop filter (``asrc_drift_filter``)
 writes it for ``d_reg``. While the clamp limits the correction, the
-integrator holds: the filter keeps one bit, ``limited``, that says whether
-its last ``d`` was clamped, and a window that ends while it is set does
-not update the integrator. The integrator therefore gains at most one
-window's step beyond the limit and does not wind up while the drift is
-out of range, and the loop recovers once the drift comes back within it
-and the error pulls ``d`` inside the limits. Holding the integrator after
-the clamp, rather than undoing the step of the window that clamps, needs
-no second copy of the integrator and no select on the adder's input.
+integrator holds: a window whose new ``d`` is clamped leaves the
+integrator as it was. It therefore does not wind up while the drift is
+out of range, and the loop recovers as soon as the drift comes back
+within it. The filter keeps the new integrator value in ``d`` during the
+second add and writes it to the integrator only once the clamp is
+decided, so it needs no second copy of the integrator, at the cost of a
+32-bit select on the adder's input.
 
 A clamp that acts sets a sticky flag in ``DRIFT_STATUS`` bit 31, which
 reads 0 in the base revision and is cleared by writing 1 in the eco
@@ -1171,10 +1170,11 @@ reset clears it, and ``hresetn`` leaves it, because a bridge reset leaves
 the core's state alone. Its clear is decoded in the cycle in which the
 other writes are applied, so it needs no select flop. ``DRIFT_CORR`` shows
 the clamped value. The change adds two flops on clk leaves that the tree
-already has, the flag (``u_regs/clamp_flag``) and ``limited``
-(``u_drift_est/u_filter/limited``). Two comparisons against constants, a
-32-bit select between the sum and the two limits, the flag and its decode
-come to well under 300 cells.
+already has, the flag (``u_regs/clamp_flag``) and the filter's one-cycle
+clamp strobe (``u_drift_est/u_filter/clamped``). Two comparisons against
+constants, the select on the adder's input, a 32-bit select between the
+sum and the two limits, the flag and its decode come to well under 300
+cells.
 
 The lane change is made on the routed ``asrc_lane`` and the clamp on the
 routed ``chasm_asrc``, which then takes the changed lane's views. The base

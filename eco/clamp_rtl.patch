@@ -1,5 +1,5 @@
 diff --git a/rtl/asrc_drift_est.sv b/rtl/asrc_drift_est.sv
-index 18f4a2c..d0b80fb 100644
+index 18f4a2c..4d98769 100644
 --- a/rtl/asrc_drift_est.sv
 +++ b/rtl/asrc_drift_est.sv
 @@ -42,7 +42,7 @@ module asrc_drift_est (
@@ -11,30 +11,17 @@ index 18f4a2c..d0b80fb 100644
  );
  
    localparam logic [1:0] IDLE  = 2'd0;
-@@ -512,6 +512,7 @@ module asrc_drift_est (
-   // loop filter
-   logic signed [31:0] d_filter;
-   logic               d_new;
-+  logic               d_limited;
- 
-   asrc_drift_filter u_filter (
-     .clk          (clk),
-@@ -530,9 +531,13 @@ module asrc_drift_est (
+@@ -530,7 +530,8 @@ module asrc_drift_est (
      .target_valid (target_valid),
      .integ        (integ),
      .d            (d_filter),
 -    .d_new        (d_new)
 +    .d_new        (d_new),
-+    .limited      (d_limited)
++    .clamped      (clamp_hit)
    );
  
-+  // Each new d that the clamp limits sets the sticky flag once.
-+  assign clamp_hit = d_new && d_limited;
-+
    // d_reg, the single register between the filter and the sequencer
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-@@ -550,6 +555,4 @@ module asrc_drift_est (
+@@ -550,6 +551,4 @@ module asrc_drift_est (
      end
    end
  
@@ -42,28 +29,30 @@ index 18f4a2c..d0b80fb 100644
 -
  endmodule
 diff --git a/rtl/asrc_drift_filter.sv b/rtl/asrc_drift_filter.sv
-index f090245..d762519 100644
+index f090245..a6720e4 100644
 --- a/rtl/asrc_drift_filter.sv
 +++ b/rtl/asrc_drift_filter.sv
-@@ -1,8 +1,9 @@
+@@ -1,8 +1,10 @@
  // Drift loop filter: target lag, integrator and correction d.
  // A valid window result sets the target if there is none, otherwise its error
- // against the target updates the integrator and then d through one shifter and
+-// against the target updates the integrator and then d through one shifter and
 -// one adder, saturating a cycle after each add. The bus write of the target is
 -// applied last, so it wins over a hardware update in the same cycle.
-+// one adder, saturating a cycle after each add. d is clamped to +-20 ppm, and
-+// while the last d was clamped the integrator holds. The bus write of the
-+// target is applied last, so it wins over a hardware update in the same cycle.
++// against the target gives a new integrator value and then d through one
++// shifter and one adder, saturating a cycle after each add. d is clamped to
++// +-20 ppm, and a window whose d is clamped leaves the integrator as it was.
++// The bus write of the target is applied last, so it wins over a hardware
++// update in the same cycle.
  module asrc_drift_filter (
    input  logic               clk,
    input  logic               rst_n,
-@@ -20,9 +21,13 @@ module asrc_drift_filter (
+@@ -20,9 +22,13 @@ module asrc_drift_filter (
    output logic               target_valid,
    output logic signed [31:0] integ,
    output logic signed [31:0] d,
 -  output logic               d_new
 +  output logic               d_new,
-+  output logic               limited
++  output logic               clamped
  );
  
 +  // 20 ppm in units of 2^-32
@@ -72,19 +61,24 @@ index f090245..d762519 100644
    logic signed [17:0] error;
    logic [2:0]         step;
    logic [4:0]         shift;
-@@ -32,6 +37,8 @@ module asrc_drift_filter (
+@@ -32,6 +38,9 @@ module asrc_drift_filter (
    logic signed [33:0] term;
    logic signed [34:0] total;
    logic signed [31:0] total_sat;
++  logic signed [31:0] addend;
 +  logic               clamp_hit;
 +  logic signed [31:0] d_limited;
  
    // Clamping the shifted error to 34 bits leaves every saturated sum unchanged,
    // because the integrator is only 32 bits wide.
-@@ -60,6 +67,21 @@ module asrc_drift_filter (
+@@ -60,6 +69,25 @@ module asrc_drift_filter (
      end
    end
  
++  // The new integrator value waits in d until the clamp has been decided, so
++  // the second add takes d in place of integ.
++  assign addend = (step == 3'd4) ? d : integ;
++
 +  // clamp
 +  // The limits lie inside the 32-bit range, so the unsaturated sum is
 +  // compared and selected directly.
@@ -103,38 +97,49 @@ index f090245..d762519 100644
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        error        <= '0;
-@@ -71,6 +93,7 @@ module asrc_drift_filter (
+@@ -71,8 +99,10 @@ module asrc_drift_filter (
        integ        <= '0;
        d            <= '0;
        d_new        <= 1'b0;
-+      limited      <= 1'b0;
++      clamped      <= 1'b0;
      end else begin
-       d_new <= 1'b0;
+-      d_new <= 1'b0;
++      d_new   <= 1'b0;
++      clamped <= 1'b0;
  
-@@ -98,18 +121,21 @@ module asrc_drift_filter (
+       // window result
+       if (result_valid) begin
+@@ -94,22 +124,26 @@ module asrc_drift_filter (
+           step <= 3'd2;
+         end
+         3'd2: begin
+-          total <= 35'(integ) + 35'(term);
++          total <= 35'(addend) + 35'(term);
            step  <= 3'd3;
          end
          3'd3: begin
 -          integ <= total_sat;
 -          term  <= shifted_clamped;
 -          step  <= 3'd4;
-+          if (!limited) begin
-+            integ <= total_sat;
-+          end
++          d    <= total_sat;
 +          term <= shifted_clamped;
 +          step <= 3'd4;
          end
          3'd4: begin
-           total <= 35'(integ) + 35'(term);
+-          total <= 35'(integ) + 35'(term);
++          total <= 35'(addend) + 35'(term);
            step  <= 3'd5;
          end
          3'd5: begin
 -          d     <= total_sat;
 -          d_new <= 1'b1;
 -          step  <= 3'd0;
++          if (!clamp_hit) begin
++            integ <= d;
++          end
 +          d       <= d_limited;
 +          d_new   <= 1'b1;
-+          limited <= clamp_hit;
++          clamped <= clamp_hit;
 +          step    <= 3'd0;
          end
          default: ;
