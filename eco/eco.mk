@@ -1,6 +1,7 @@
 # Eco revision: the base checkout with the late changes patched in
 
 SIGNOFF ?= signoff
+ECO_JOBS ?= 2
 eco_patches ?= round_rtl round_bench clamp_rtl clamp_bench
 eco_tree := build/eco/tree
 eco_levels := asrc_lane chasm_asrc
@@ -41,5 +42,5 @@ eco-ci: build/eco/tree.done
 	for level in $(eco_levels); do \
 	  $(SIGNOFF) run signoff/$$level.eco.toml --only lock --out build/eco/ci/$$level.lock || exit 1; \
 	  (cd $(eco_tree) && $(SIGNOFF) run signoff/$$level.eco.toml --only lock,design,bench \
-	    --out build/signoff/$$level.eco.ci) || exit 1; \
+	    -j $(ECO_JOBS) --out build/signoff/$$level.eco.ci) || exit 1; \
 	done

@@ -243,3 +243,4 @@ Records
    top_cts
    top_route
    top_signoff
+   eco_rtl

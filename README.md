@@ -77,9 +77,9 @@ walled in (`runs/top_route.rst`). The top's clock comes in branches
 (`runs/top_cts.rst`). Its sign-off runs are recorded in
 `runs/top_signoff.rst`. The two late functional changes (round half to
 even in every lane, and the drift correction clamp) exist as RTL patches
-in `eco/` with their sign-off configurations, and their design check
-passes in the patched copy. The ECO scripts on the routed databases are
-not written yet.
+in `eco/` with their sign-off configurations, and their design and bench
+checks pass in the patched copy (`runs/eco_rtl.rst`). The ECO scripts on
+the routed databases are not written yet.
 
 `make signoff` has run from a clean checkout. At 85c2977 (top-route-3)
 it rebuilt the lane byte for byte as lane-route-4 (lane at 8 threads),
