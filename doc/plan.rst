@@ -1148,8 +1148,8 @@ the even result. For example an ``acc`` of 0x30000 (1.5 in units of 2^17)
 gives 2 in both revisions, and 0x10000 (0.5) gives 1 before and 0 after.
 Only the carry into bit 17 is needed, which is ``acc[16]`` and either
 ``acc[17]`` or any bit of ``acc[15:0]``, so the change is a 16-bit OR and
-one gate in front of the existing increment, about 15 cells in each lane
-and under 300 for the eight.
+one gate in front of the existing increment. That maps to 6 cells for
+each of the four results of a lane, 24 a lane and 192 for the eight.
 
 Drift clamp. The correction ``d`` is clamped to ±20 ppm, which is
 ±85,899 in units of 2^-32, as the loop filter (``asrc_drift_filter``)
