@@ -1035,6 +1035,26 @@ only the bridge and its synchronizers.
   mean arrival, the SRAMs' 40 ps ahead of it and the lanes' their
   insertion delay and 25 ps ahead of it, so that the lanes' registers
   lead the top's.
+- The port registers are the ones that the stream and timestamp ports
+  reach through at most five gates. They must sit in the south band for
+  their branch to stay short, so after global placement any of them that
+  the placer drew north (the ratio tracker's timestamp registers, up to
+  127 um from their pins in top-route-4) is moved under its pins, and
+  each clk scan chain starts and ends on one of them, since a chain's end
+  registers are on port paths too.
+- At the top the tree builder makes its leaves from the H-tree's own
+  regions, without sink clustering, whose clusters came out up to 144 um
+  wide along the south band. A leaf that is still wider than 20 um, where
+  registers are sparse, is split into groups at most 14 um across, each
+  driven by a copy of the leaf buffer from the same net. This costs about
+  four times the clock buffers of a clustered tree (about 1,480 against
+  370) and a few milliwatts of clock power, which we take for the port
+  registers' spread (13 ps at placement) and clock pin slew under 60 ps.
+- Once the tree and the branch balance are built, every clock net and
+  tree cell is marked dont_touch, so that no later repair buffers a clock
+  net or sizes a tree cell (in top-route-4, global routing's long-wire
+  repair put a BUFx24 on the port branch). The supplies are connected
+  first, because global_connect skips a dont_touch cell.
 - A lane's clock pin is a sink with the latency that the lane's views
   give. The top's final tree is built on the routed lane's views, because
   an earlier abstract carries a different latency.

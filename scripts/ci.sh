@@ -31,6 +31,10 @@ signoff run signoff/chasm_asrc.toml --only lock,design,bench,mutants,coverage -j
     --out build/ci/signoff_top > build/ci/signoff_top.log 2>&1 &
 top_pid=$!
 
+# The eco revision's lock, design and bench, on the patched copy
+make eco-ci ECO_JOBS=2 > build/ci/eco.log 2>&1 &
+eco_pid=$!
+
 step model python3 model/test_model.py
 step xprop make xprop
 step lane_design signoff run signoff/asrc_lane.toml --only lock,design -j 2 --out build/ci/signoff_lane
@@ -53,6 +57,16 @@ else
     failed=$((failed + 1))
 fi
 tail -20 build/ci/signoff_top.log
+
+echo "=== eco"
+if wait "$eco_pid"; then
+    echo "=== eco: ok"
+    passed=$((passed + 1))
+else
+    echo "=== eco: FAILED (build/ci/eco.log)"
+    failed=$((failed + 1))
+fi
+tail -20 build/ci/eco.log
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
