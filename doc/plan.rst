@@ -1410,14 +1410,21 @@ Known weaknesses
   and every simulation model orders the sources' draws in its own way, so
   each netlist and start state gets one of two reset schedules. The
   sign-off gate-level runs have not been repeated since.
-- The top's port branch spans the stream registers on the south edge and
-  the ratio tracker's timestamp registers, and global routing's repair put
-  a long-wire buffer on it that drives a timestamp register's clock pin as
-  well as six leaf buffers: 141.9 ps of clock pin slew at the typical
-  corner on 40 pins, and port skew 57.1 ps against 47.2 (top-route-4).
-- Hold at FF misses by up to 4.1 ps at three top endpoints, the worst an
+- Up to top-route-4 the top's port branch spanned the stream registers on
+  the south edge and the ratio tracker's timestamp registers 90 to 127 um
+  north of them, and the tree's long-wire repair put a BUFx24 on it that
+  drove a timestamp register's clock pin as well as six leaf buffers:
+  141.9 ps of clock pin slew at the typical corner on 40 pins, and port
+  skew 57.1 ps against 47.2. The port registers are now moved into the
+  south band after placement, the tree is built without sink clustering,
+  and nothing repairs a clock net after the tree (top-route-5).
+- Hold at FF missed by up to 4.1 ps at three top endpoints, the worst an
   input path (top-route-4); the swap stage can only slow the
-  low-threshold cells on a path, a few picoseconds each.
+  low-threshold cells on a path, a few picoseconds each. A hold stage on
+  the routed database now adds delay cells to 8 ps, routes their nets
+  again incrementally and checks them with the router's checker. Its
+  incremental detailed route still walks the whole die, which costs about
+  as much as the router's first two passes.
 - The top's last setup and slew misses are closed by threshold swaps on
   the routed database (RVT to LVT), and its last hold misses by the
   reverse swap, which adds only a few picoseconds a cell; extraction in
@@ -1427,34 +1434,66 @@ Known weaknesses
   extraction they hid a -3.9 ps input hold (top-route-3).
 - The first and last register of each of the top's scan chains are on
   port paths (scan_in to SI, QN to scan_out), so sign-off holds them to
-  the port registers' mean arrival, but the tree hangs them on the
-  register branches around them: one came 62 ps late against 47.2 ps
-  allowed (top-route-3). A branch of their own spread them over 92 ps
-  and broke hold on their chain neighbours' scan inputs, so it was taken
-  out again. Ending every chain on a register of the port branch, at
-  stitching, is the planned cure.
-- The detailed router does not count a corner spacing between two shapes
-  of one net, which its checker, run afresh, and the DRC deck both find:
-  one such spot on M2 in top-route-3. A stage that routed again every net
-  that the bare checker names over the whole die (248 nets, most of them
-  at the checker's own region edges) did not converge and is not in the
-  flow.
+  the port registers' mean arrival: one came 62 ps late against 47.2 ps
+  allowed when the tree hung it on a register branch (top-route-3). A
+  branch of their own spread them over 92 ps and broke hold on their
+  chain neighbours' scan inputs. Every clk chain now starts and ends on a
+  register of the port branch, taken from its own slice, so the last one
+  of each chain adds one scan wire back to the south band.
+- The detailed router did not count a corner spacing between two shapes
+  of one net, a pin and a via of ``scan_enable_leaf_net_160`` on M2 in
+  top-route-3, which its checker run afresh and the DRC deck both find.
+  A later work region saw both shapes as fixed and dropped the marker.
+  The routing stage and the hold stage now run the router's checker in
+  tiles, confirm each marker with the work regions moved by half their
+  size (the bare check reports false markers at their edges), route the
+  named nets again and fail if any marker remains. At the top this adds
+  several minutes, and a repair reroute walks the whole die again.
 - The global router gives no capacity over a block on its top layer when
   the block obstructs the layer below. With M7 as its top layer, no
   vertical layer crossed the lanes (28,519 overflow, top-grt-1). The flow
   gives the router M8 with no capacity, so that M7 is not its top layer
   (``runs/top_route.rst``); a router version that changes this rule
   would bring the overflow back.
-- The top's clock reaches its registers at about 555 ps at the slow
-  corner, against the 300 ps planned: every branch is padded to the
-  latest one and to the lanes' and SRAMs' leads, and the lanes' branch
-  (eight sinks along 330 um) is the slowest to build.
+- The top's clock reaches its registers far later than the 300 ps
+  planned (488 ps at SS in sign-off's reading of top-route-4, about 750
+  ps in the flow's placement estimate of top-route-5). The lanes set it.
+  Their branch reaches the eight lane clock pins, spread along 330 um, at
+  about 570 ps, and a lane's registers come its own insertion (185 ps at
+  SS) later, so the top's registers are padded to the lane pins' arrival
+  plus 185 ps plus the 25 ps lead. The registers' own branches arrive at
+  646 to 687 ps after the tree and take three to five delay buffers each
+  (about 100 ps). On a path between two branches nearly all of this is
+  unshared, so the 5% derate costs about 75 ps of setup there instead of
+  the 15 ps budgeted (R9). Within one branch the common part includes the
+  padding, and the derate costs 15 to 20 ps. A faster lanes' branch, with
+  its own trunk of strong buffers along the lane row, would take 100 to
+  150 ps off every register's arrival; it has not been built.
 - The SRAM write data hold misses seen before repair (-532 ps in
   top-cts-1, -160 ps in top-cts-4) came from SRAM clock pins hung on a
   tree buffer up to 160 um away (165 ps of wire delay, 374 ps of slew).
   The SRAMs now have their own branch with a buffer beside each pin.
 - The RTL's rules wait for a reset that has been low for four edges, a
-  flag that only simulation keeps.
+  flag that only simulation keeps. In the lane that flag has a declaration
+  value, which a simulator's random start state overrides, so the lane's
+  tap rules can fire in the first nanoseconds before any reset (start
+  states 4, 6, 10, 13, 19, 25 and 40 of 40 in a Verilator sweep).
+  Sign-off's start states do not hit it. The top sets its flag in an
+  initial block instead; the lane's RTL is frozen.
+- Each netlist and start state gets one of two random reset schedules in
+  test=resets, because the testbench's own clock starts at the start
+  state's value and each simulation model orders the stream sources'
+  draws differently. Separate random streams for the sources and sinks
+  would make every run see one schedule.
+- Top synthesis keeps each unit as a module, so unit outputs that the top
+  leaves open are not pruned: 448 placed cells drive nothing, 392 of them
+  the render output's copy of the queue tap to the drift estimator, which
+  only the capture instance uses.
+- The sequencers hold one pending drift correction. With windows of one
+  decimated sample (16 instants, shorter than the 32-instant apply
+  delay) each new d replaces the pending one before it is used, while the
+  model queues every update. The benches avoid one-sample windows where
+  they read ``DRIFT_CORR``; no directed case checks it against the model.
 - No clock gates are inferred for register enables, so every enable costs
   a multiplexer and its flops are clocked in every cycle. Only the lanes'
   datapath and the drift estimator are gated.

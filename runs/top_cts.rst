@@ -173,3 +173,83 @@ not repair a constant net. With the case analysis lifted for
 repair_design alone, a trial on the database of top-cts-5 left no slew
 violation (21 buffers in 14 nets), so the top's clock tree and global
 routing stages now repair that way. top-cts-8 has all of it.
+
+Port branch, before and after (top-cts-9 to top-cts-12)
+-------------------------------------------------------
+
+top-route-4 missed the port skew (57.1 ps against 47.2, at
+``u_ratio_tracker/stamp[4]``) and the clock pin slew at the typical corner
+(141.9 ps against 60, on 40 pins). Its tree database showed why. The
+timing-driven placer had drawn eight of the ratio tracker's timestamp
+registers 90 to 127 um north, to the tracker's logic above the lane row,
+so the port branch spanned the row, and the tree's long-wire repair
+(``repair_clock_nets``, RSZ-0048) put a BUFx24 on it:
+
+.. code-block:: text
+
+   wire5534 BUFx24_ASAP7_75t_L, net5517 (CLOCK):
+      u_ratio_tracker/stamp_valid$_SDFF_PN0_ SDFHx1_ASAP7_75t_L CLK  (328.9, 90.0)
+      clkbuf_leaf_2_clk_ports5511 BUFx8_ASAP7_75t_L A                (319.7, 126.8)
+      clkbuf_leaf_4..8_clk_ports5511 BUFx8_ASAP7_75t_L A             (264.9 to 307.8, 8.5 to 34.2)
+
+The fixes, each tried on the same placement (the flow's estimates at
+SS and typical, no extraction):
+
+- The port registers that the placer leaves above the south band are
+  moved under their pins after global placement (8 in this placement, all
+  timestamp registers). Holding all 428 under their pins through global
+  placement instead stretched the stream units along the edge and left
+  setup at -135.1 ps after placement against -44.0, so it was dropped.
+- ``repair_clock_nets`` is gone, and the tree is marked dont_touch once
+  built.
+- The tree builder's sink clustering ignored its diameter: with 20 um
+  asked, the port branch's 426 sinks went into 15 clusters, one of them
+  30 registers 144 um wide, and 82 leaves over the die were wider than
+  30 um. Clusters of 12 still gave 110 um. Splitting those leaves with
+  copies of the leaf buffer on the same net gave slew under 54 ps, but
+  hung 31 loads on one H-tree buffer and spread the port registers from
+  687 to 774 ps; one hold path then read -23.2 ps. Eight port branches
+  of their own, with clustering, pushed every register's target from
+  780 to 864 ps and were stopped. Without clustering the H-tree's regions
+  make the leaves, and a wide one is split only where registers are
+  sparse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - clock pin slew, worst at SS / typical (ps)
+     - pins over 60 ps at typical
+     - port registers' arrival at SS (ps)
+     - clock tree cells
+   * - clustered (as top-route-4), port registers moved
+     - 121.2 / 106.8
+     - 42
+     - 708.8 to 764.6
+     - about 370
+   * - clustered, size 12
+     - 85.7 / 75.2
+     - 2
+     - 713.4 to 763.2
+     -
+   * - clustered, wide leaves split
+     - 53.3 / 47.2
+     - 0
+     - 687.2 to 774.2
+     - about 610
+   * - H-tree without clustering
+     - 119.1 / 114.5
+     - 9 (reset synchronizer, sparse north leaf)
+     - 736.0 to 748.9
+     - about 1,450
+   * - H-tree without clustering, wide leaves split (top-route-5)
+     - 43.7 / 37.7
+     - 0
+     - 731.9 to 750.7
+     - 1,480 in the clk tree
+
+The last is the flow. It costs about four times the clock buffers, and
+at SS with default activities the clock group's power went from 4.1 to
+9.3 mW in the flow's estimate; we take that for a port spread of 19 ps
+and slew under 45 ps. Its routed figures are in ``runs/top_route.rst``
+(top-route-5).
