@@ -115,6 +115,7 @@ project's sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make signoff` | both levels from synthesis to GDS, then the `signoff` command at each level (the lane first, since the top takes its power from the lane's run) and the project's own scripts; it fails unless every level gives SIGNOFF PASS and every script passes. A level's SIGNOFF PASS that is newer than every tracked file and than the level's final results stands without a new run |
 | `make synth`, `make place`, `make LEVEL-cts`, `make LEVEL-route`, `make LEVEL-final` | the flow by stage, with a database saved after each (`build/LEVEL/STAGE.odb`); `LEVEL-final` also writes the GDS, DEF, netlist and SPEF |
 | `make lane-views` | the lane's LEF and its Liberty at the slow, typical and fast corners, one session a corner |
+| `make handoff` | the views that chip integration takes, of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode, in `build/handoff/base/` (Chasm-ASRC integration notes); with `REVISION=eco REVISION_BUILD=build/eco/tree/build/eco` the same for the eco revision |
 | `make own-checks`, `make check-bad-inputs` | scan shift simulation, flat timing, SLVT share and utilization, and the drop split; and each of them on its bad input |
 | `make check-floorplan`, `make xprop` | the floorplan and scan check, and the four-state simulation |
 | `make -C tests/formal` | SBY proofs for the mutant survivors that cannot change an output |
