@@ -5,8 +5,8 @@ Chasm-ASRC integration notes
 contains eight copies of the hardened lane ``asrc_lane``
 (``lane_gen[0].u_lane`` to ``lane_gen[7].u_lane``), fourteen SRAM macros
 and the top's own logic. The die is 342.576 x 218.16 um and the core
-338.256 x 213.84 um, fixed at RTL freeze. Signals are routed
-on M1 to M7 inside it, and M8 and M9 carry only its power grid.
+338.256 x 213.84 um, fixed at RTL freeze. Signals are routed on M1 to M7
+inside it, and M8 and M9 carry only its power grid.
 
 Two revisions are delivered, ``base`` and ``eco``. They have the same
 outline, pins, clock tree and power grid, so a chip floorplan made for one
@@ -67,11 +67,11 @@ loaded, because with several corners the timer gives the fast view the
 slow clock-to-output. The sessions read the function mode without its
 ``set_driving_cell`` commands, because the timer would add the driving
 cell's delay to every arc (12 to 16 ps on ``clk`` and 32 to 39 ps on
-``hclk`` at SS, top-route-4). The arcs count from the clock pins and include the block's clock
-insertion delay, which the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of ``clk`` and ``hclk`` give. They are
-nominal delays, without the block's 5% derate or its clock uncertainty,
-so the chip's analysis applies its own. The shift mode has no Liberty
+``hclk`` at SS, top-route-4). The arcs count from the clock pins and
+include the block's clock insertion delay, which the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and
+``hclk`` give. They are nominal delays, without the block's 5% derate or
+its clock uncertainty, so the chip's analysis applies its own. The shift mode has no Liberty
 view, and the chip times it on the netlists and SPEF with the shift SDC.
 
 The SDC files are written by the timer from the routed block, with the
@@ -81,7 +81,13 @@ tool, which an integrator does not have. The written files give the
 result as plain commands, with the clock pin of the register nearest the
 mean clock arrival as each budget's reference (``-reference_pin``), so
 they can be read on their own. They keep the driving cells and loads that
-the block assumes.
+the block assumes. The reference register is chosen again in that
+session, with the slow and fast corners loaded, and it can differ from
+the one that sign-off chose, which moves the hold slack of input paths by
+a few picoseconds. On top-route-4 the written function mode gives setup
++6.4 ps at SS, as sign-off does, and hold -3.8 ps at FF where sign-off
+reads -4.1 ps. The lane's gives hold +1.5 ps where sign-off reads
++3.6 ps.
 
 Clocks
 ------
@@ -409,11 +415,12 @@ section Late changes, as ECOs on the routed databases of ``base``:
 
 Macros, pins, the outline, the clock tree and the power grid are frozen,
 and the eco sign-off compares them with the base database. The LEF views,
-the pin order and the bump assumption therefore serve both revisions. The GDS, netlists, SPEF and Liberty differ, and the
-written SDC may name another reference register. Each change adds or
-moves at most 300 cells. The clamp adds two flops, which hang on existing
-leaves of the ``clk`` tree and join existing chains of the top, so those
-chains grow by them and the chain count stays 20.
+the pin order and the bump assumption therefore serve both revisions. The
+GDS, netlists, SPEF and Liberty differ, and the written SDC may name
+another reference register. Each change adds or moves at most 300 cells.
+The clamp adds two flops, which hang on existing leaves of the ``clk``
+tree and join existing chains of the top, so those chains grow by them and
+the chain count stays 20.
 
 The eco views are made by
 
