@@ -204,6 +204,39 @@ if {$level eq "chasm_asrc"} {
         puts [format "branch %-6s %5d sinks, starts at (%.1f, %.1f)" $branch [llength $sinks] $x $y]
     }
     detailed_placement
+
+    # Trunks
+    # The root buffer drove every branch's first buffer directly, 170 to
+    # 330 um away, and extraction read 630 to 770 ps of slew at those pins
+    # at SS (top-route-5; the resizer's long-wire repair had buffered them
+    # before). Each branch therefore gets a trunk of BUFx12f at most 50 um
+    # apart, up the west strip beside the lane row and then along its band.
+    lassign [[$root_buffer findITerm Y] getAvgXY] found root_x root_y
+    set corner_x [expr {$root_x + 2000}]
+    foreach {branch head names} $branches {
+        lassign [$head getLocation] head_x head_y
+        set rise [expr {abs($head_y - $root_y)}]
+        set run [expr {abs($head_x - $corner_x)}]
+        set length [expr {$rise + $run}]
+        set count [expr {int($length / 50000)}]
+        set first $head
+        for {set j $count} {$j >= 1} {incr j -1} {
+            set along [expr {$length * $j / ($count + 1.0)}]
+            if {$along <= $rise} {
+                set x $corner_x
+                set y [expr {$root_y + ($head_y > $root_y ? $along : -$along)}]
+            } else {
+                set x [expr {$corner_x + ($head_x > $corner_x ? 1 : -1) * ($along - $rise)}]
+                set y $head_y
+            }
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [$first getName]/A] \
+                -location [list [expr {$x * 1e-3}] [expr {$y * 1e-3}]] \
+                -buffer_name clktrunk_$branch -net_name clk_${branch}_trunk
+            set first [driver_of [$first findITerm A]]
+        }
+        puts [format "branch %-6s trunk of %d buffers over %.0f um" $branch $count [expr {$length * 1e-3}]]
+    }
+    detailed_placement
 }
 
 # Tree
