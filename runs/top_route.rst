@@ -363,3 +363,71 @@ stood.
 The last hold paths have no low-threshold cell left whose setup could
 give 30 ps, so the swap stage cannot close them. Its sign-off run is in
 ``runs/top_signoff.rst``.
+
+top-route-5
+-----------
+
+A clean checkout of ebdc6dc, ``make NUM_CORES=12 signoff`` with nothing
+done by hand: the port registers moved into the south band after
+placement (eight timestamp registers), the chain ends on port registers,
+the tree without sink clustering and its wide leaves split, the tree
+frozen, the hold stage, and the router's checker after detailed routing.
+The lane came out with the same LEF and Liberty views as lane-route-4
+(its database differs only in the frozen tree's flags), and the router's
+checker confirmed none of its 50 candidate markers.
+
+.. code-block:: text
+
+   placement:       worst slack max -35.1, tns max -226.6
+   clock tree:      wide leaves split: 130, leaf buffer copies: 66; clk: 1480 tree cells frozen
+                    worst slack max -0.8, worst slack min 3.2
+   global routing:  worst slack max -10.1, worst slack min 10.3, tns max -12.6
+   detailed route:  Number of violations = 0, elapsed time = 00:50:59, peak = 29819.01 (MB)
+                    Route check: 414 candidate markers in 96 tiles, 506 s
+                    Route check: 0 of 414 markers confirmed, 677 s in all
+   --- routed, extracted
+   worst slack max 19.2
+   worst slack min 1.5
+   slew violations 37, capacitance violations 0
+   --- after the swaps
+   worst slack max 19.2
+   worst slack min 2.4
+   slew violations 6, capacitance violations 0
+   hold stage:      Found 12 endpoints with hold violations, Inserted 12 hold buffers,
+                    nets routed again: 24
+   [ERROR DRT-1231] Pin u_coef_interp/entry\[25\]$_SDFFE_PN0P_/SE does not have access point
+   Error: hold.tcl, 100 DRT-1231
+
+The run stopped in the hold stage's incremental detailed route, ten
+minutes into its second pass, after 2 hours 55 minutes. Two faults came
+out of it:
+
+- The six slew violations left after the swaps are the inputs of every
+  branch's first buffer, driven by the root buffer across the die:
+
+  .. code-block:: text
+
+     u_drift_est/clkdelay_gate_35590/A     320.00  771.63 -451.63 (VIOLATED)
+     clkdelay_rams_45595/A                 320.00  741.18 -421.18 (VIOLATED)
+     clkdelay_ports_45579/A                320.00  706.70 -386.70 (VIOLATED)
+     clkdelay_south_35582/A                320.00  705.56 -385.56 (VIOLATED)
+     clkdelay_lanes_15591/A                320.00  673.45 -353.45 (VIOLATED)
+     clkdelay_north_55587/A                320.00  628.06 -308.06 (VIOLATED)
+
+  The resizer's long-wire repair of clock nets, taken out for the port
+  branch, had buffered these wires before. The flow's checks of the tree
+  read only the registers' clock pins and missed them; the placement
+  estimate already gave 542 ps there, and global routing's 874 ps. Each
+  branch now gets a trunk of BUFx12f at most 50 um apart (7aea816). On
+  this run's placement the flow's estimate then puts the registers' mean
+  arrival at 536 ps instead of 753, the port registers at 530 to 549 ps,
+  the worst clock cell input at 182 ps (the clock gate's scan enable) and
+  the worst register clock pin at 43.7 ps at SS.
+- The 12 hold buffers were legalized against their neighbours, and one
+  neighbour's scan enable pin lost its access points. The hold stage now
+  pads new cells by a site while it legalizes them and, should the router
+  still stop, routes the nets of every cell within 3 um again and runs
+  once more.
+
+The hold stage with that change was run again on this run's swap
+database (below), outside make.
