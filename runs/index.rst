@@ -229,6 +229,15 @@ SRAMs' typical-only view, so all of them are estimates.
      - -4.1 (sign-off, FF)
      - 0 router violations; DRC and the router's checker clean at sign-off
      - 7,149
+   * - top-route-5
+     - chasm_asrc
+     - ebdc6dc by make signoff from a clean checkout, 12 threads, nothing by hand
+     - swap stage; stopped in the hold stage's detailed route (DRT-1231)
+     - +19.2 (flow's extraction, SS)
+     - 0
+     - +2.4 (flow's extraction, FF, after the swaps)
+     - 0 router violations, no overflow; router's checker: 0 of 414 markers confirmed
+     - not read
 
 Records
 -------

@@ -22,20 +22,27 @@ The specification is in `doc/` (start with `doc/plan.rst` and
 ## Status
 
 Not signed off. The lane is routed, with its GDS and views, and its full
-`signoff run` gives SIGNOFF PASS (lane-route-4 database, RTL and testbench
-of fb48bde; rebuilt byte for byte by `make signoff` from clean checkouts
-in top-route-3 and top-route-4, where its run gave PASS again). The top
-was last built by `make signoff` from a clean checkout (top-route-4,
-bd1a427), and its full `signoff run` gives SIGNOFF FAIL with 26 checks
-passed: hold at FF misses by 4.1 ps at three endpoints, port skew (57.1
-ps against 47.2) and clock pin slew at the typical corner (141.9 ps
-against 60) miss on the port branch, one gate-level run of the final
-netlist fails from two start states, and the recorded power moved with
-the new synthesis (`runs/top_signoff.rst`). The drop (1.223%) and the
-comparison with the RTL, open before, now pass. The RTL is frozen at
-fb48bde (see below). Every timing figure rests on the SRAMs'
-typical-only view (derated 10%), so it is an estimate. Runs are described
-in `runs/index.rst`, and every open item is in `signoff/pending`.
+`signoff run` gives SIGNOFF PASS (lane-route-4; `make signoff` from clean
+checkouts rebuilt it with the same views in top-route-3, top-route-4 and
+top-route-5). The top's last full `signoff run` is top-route-4 (bd1a427):
+SIGNOFF FAIL with 26 checks passed, on hold at FF (-4.1 ps), port skew
+(57.1 ps against 47.2) and clock pin slew (141.9 ps against 60) on the
+port branch, one gate-level run and the recorded power. Since then the
+gate-level miss was traced to the testbench (its sink owed a beat across a
+core reset) and fixed there, the port branch was rebuilt (port registers
+moved into the south band after placement, scan chains ending on them, a
+tree without sink clustering, wide leaves split, trunks to every branch,
+and the tree frozen against later repairs), a hold stage with delay cells
+and incremental routing was added on the routed database, and the
+routing stages now run the router's checker afresh and repair what it
+confirms. `make signoff` from a clean checkout of ebdc6dc (top-route-5)
+stopped in that new hold stage (DRT-1231) after 2 hours 55 minutes; its
+extraction found the root buffer driving every branch across the die
+(628 to 772 ps of slew), which the trunks of 7aea816 address. No run of
+the top has been signed off with these changes (`runs/top_route.rst`,
+`runs/top_cts.rst`). Every timing figure rests on the SRAMs'
+typical-only view (derated 10%), so it is an estimate. Runs are listed in
+`runs/index.rst`, and every open item is in `signoff/pending`.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
@@ -44,9 +51,9 @@ in `runs/index.rst`, and every open item is in `signoff/pending`.
 | coverage 90% of lines and branches | 98.5% lines, 97.1% branches | `signoff run --only coverage` in CI, 7e23234 | met |
 | mutants 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20; the 3 survivors are proved harmless (`tests/formal`) | `signoff run --only mutants` in CI, 7e23234 | met |
 | clk 0.943 ns at SS, 5% OCV, 30 ps uncertainty: lane | setup +54.9 ps, shift +4.73 ns | lane-route-4, ecef2f3 | met (routed, extracted) |
-| the same: top | setup +6.4 ps; flat across the hierarchy +6.4 ps, shift +6.88 ns | top-route-4 (11 threshold swaps), sign-off and flat timing, bd1a427 | met (routed, extracted) |
-| hold at FF, 8 ps uncertainty | lane +3.6 ps; top -4.1 ps at three endpoints (cap_in_tdata[5] the worst); flat across the hierarchy -5.0 ps in func, +2.6 ps in shift | lane-route-4; top-route-4 | lane met, top open |
-| clock tree | lane: latency 218 ps, skew 27.8 ps, clock pin slew 29.0 ps, port skew 22.4 ps; top: latency 488 ps, skew 133.3 ps, port skew 57.1 ps (limit 47.2), clock pin slew 141.9 ps at typical (limit 60), in six branches | lane-route-4; top-route-4 | lane met, top open |
+| the same: top | setup +6.4 ps; flat across the hierarchy +6.4 ps, shift +6.88 ns; top-route-5: +19.2 ps in the flow's extraction, no sign-off run | top-route-4 (11 threshold swaps), sign-off and flat timing, bd1a427; top-route-5, ebdc6dc | met in top-route-4 (routed, extracted) |
+| hold at FF, 8 ps uncertainty | lane +3.6 ps; top -4.1 ps at three endpoints (cap_in_tdata[5] the worst); flat across the hierarchy -5.0 ps in func, +2.6 ps in shift; top-route-5: +2.4 ps in the flow's extraction before its hold stage, which stopped | lane-route-4; top-route-4; top-route-5 | lane met, top open |
+| clock tree | lane: latency 218 ps, skew 27.8 ps, clock pin slew 29.0 ps, port skew 22.4 ps; top: latency 488 ps, skew 133.3 ps, port skew 57.1 ps (limit 47.2), clock pin slew 141.9 ps at typical (limit 60), in six branches; top with trunks, placement estimate at SS: port registers 530 to 549 ps, clock pin slew 43.7 ps at most | lane-route-4; top-route-4 (sign-off); 7aea816 on top-route-5's placement (flow estimate) | lane met, top open |
 | outline about 1.6:1 from 46% starting utilization | die 342.576 x 218.16 um (die_area_um2 74,736), core 338.256 x 213.84 um (72,332.7 um², aspect 1.58) from 46% of 33,260.6 um² | top floorplan; top-route-2 | frozen with the RTL |
 | final netlist against the RTL (sign-off's rtl check) | both levels pass; at the top 2 of 24,086 points (u_ahb_bridge.addr[0..1]) rest on random runs, not a proof | lane-route-4; top-route-4 | met |
 | core at least 191 um tall (bands) | 213.84 um | top floorplan, beb0526 | met |
@@ -57,10 +64,10 @@ in `runs/index.rst`, and every open item is in `signoff/pending`.
 | full scan, chains within one clock, at most 700 flops | lane 676; top 11 clk chains and one hclk chain; all 20 chains (12,675 flops with the lanes) shifted without a mismatch on the final netlists | `make scan-shift-chasm_asrc`, top-route-4 | met |
 | clock gating with ICG cells | one coarse gate in each lane and one on the drift estimator; enables stay multiplexers | synthesis, 7e23234 | met |
 | static IR drop 3% (top 2%, lane 1%) | lane 0.201%; top 1.223% (8.56 mV) on the denser M8 and M9 mesh (2.263% before); drop split VDD 1.410%, VSS 1.387% | lane-route-4; top-route-4, `make check-ir-split` | met |
-| DRC, LVS, antennas, parasitics, equivalence, crossings | both levels pass (0 DRC beyond stock markers; ASAP7 has no antenna rules) | lane-route-4; top-route-4 | met |
-| gate-level simulation | lane passes; top: the synthesized netlist passes, the final netlist fails test=resets from the all-ones and seed-3 start states | lane-route-4; top-route-4 | lane met, top open |
+| DRC, LVS, antennas, parasitics, equivalence, crossings | both levels pass (0 DRC beyond stock markers; ASAP7 has no antenna rules); the router's checker, run afresh in tiles after routing, confirmed no marker in top-route-5 (414 candidates) | lane-route-4; top-route-4; top-route-5 | met in top-route-4 |
+| gate-level simulation | lane passes; top: the synthesized netlist passes; the final netlist failed test=resets from the all-ones and seed-3 start states, a testbench fault (fixed), and passes those runs with the fixed bench outside sign-off | lane-route-4; top-route-4 | lane met, top open until sign-off runs it |
 | `signoff run`, every check | lane: SIGNOFF PASS; top: SIGNOFF FAIL, 26 passed, failed gatesim, slack, clocks, record | lane-route-4 (again in top-route-4); top-route-4 | lane met, top open |
-| cells: lane 4,000, top 20,000 (estimates) | lane 5,504; top 47,726 from synthesis, 51,743 placed | synthesis; top-route-4 | within the limits' bars |
+| cells: lane 4,000, top 20,000 (the first estimates, corrected by unit in the plan's Size section) | lane 5,504; top 47,726 from synthesis, 51,743 placed; about 100,200 placed over the chip | synthesis; top-route-4 | within the limits' bars |
 | power at the workload | lane 7.47 mW, of which the SRAM 6.0 mW; top 107.6 mW with its eight lanes, of which macros 94.7 mW | lane-route-4; top-route-4 | recorded |
 
 RTL freeze: the RTL of fb48bde is frozen, with the outline that 46%
@@ -69,38 +76,22 @@ starting utilization gives (die 342.576 x 218.16 um, die_area_um2
 changes, as ECOs. The RTL comparison at the top failed on the flow's
 synthesis, not on the RTL (see below).
 
-The lane's whole run on the lane-route-4 database with the RTL and
-testbench of fb48bde gives SIGNOFF PASS (`runs/lane_route.rst`). The
-top's global routing overflowed over the lane row until the router was
-given M8 at no capacity, because it takes its top layer over a block for
-walled in (`runs/top_route.rst`). The top's clock comes in branches
-(`runs/top_cts.rst`). Its sign-off runs are recorded in
-`runs/top_signoff.rst`. The two late functional changes (round half to
-even in every lane, and the drift correction clamp) exist as RTL patches
-in `eco/` with their sign-off configurations, and their design and bench
-checks pass in the patched copy (`runs/eco_rtl.rst`). The ECO scripts on
-the routed databases are not written yet.
+The history of the top's runs is in `runs/top_route.rst` and
+`runs/top_signoff.rst`: the global router's wall over the lane row
+(top-grt-1), the comparison with the RTL that failed on synthesis and not
+on the RTL (top-route-3), the hand-made lane PASS of top-route-4, which
+therefore does not count as a clean `make signoff`, and top-route-5, the
+clean checkout that stopped in the hold stage. The lane runs at 8 threads
+and the top at 12 (`make NUM_CORES=12 signoff`), since the routers'
+results depend on the thread count.
 
-`make signoff` has run from a clean checkout. At 85c2977 (top-route-3)
-it rebuilt the lane byte for byte as lane-route-4 (lane at 8 threads),
-and the top at 12 threads in 64 minutes from synthesis to GDS. The top's
-sign-off failed on one hold path (-3.9 ps), port skew (62 ps against
-47.2 ps, at a scan chain end), one clock pin's slew at the typical corner
-(63.3 ps against 60), and one corner spacing on M2 that the router had
-not counted; its drop and power left out the lanes, because the lane's
-run went beside it. Each has a change in the flow since, apart from the
-corner spacing and the chain ends (`doc/plan.rst`, Known weaknesses).
-The comparison with the RTL was traced to synthesis: the top's netlist
-passes it until the scan chains are stitched, and then fails, because
-synthesis had folded the RTL's kept reset copies into one flop and
-recoded state machines. Top synthesis now keeps both as the RTL has them.
-top-route-4 is the second clean checkout (of 1774c31): after a change to
-the clock tree that broke hold (the scan chain ends on a branch of their
-own) it was updated to d81864d and rerun by make from the clock tree, and
-again from the swap stage after bd1a427; the lane's PASS was made by hand
-in the clone while the top routed, and stood in make signoff (the files
-changed after it, the top's swap script and the records, had their dates
-set back in the clone). Its results are in the table above.
+The two late functional changes (round half to even in every lane, and
+the drift correction clamp with its sticky flag) exist as RTL, model and
+testbench patches in `eco/`, applied by make to a copy of the tree, with
+sign-off configurations of their own; their design and bench checks pass
+in the patched copy in CI (`runs/eco_rtl.rst`). The scripts that make the
+changes on the routed databases are described in `runs/eco_lane.rst` and
+`runs/eco_top.rst` where they exist; the eco revision is not signed off.
 
 ## Building
 
@@ -111,7 +102,7 @@ project's sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the continuous-integration test: lock, design, bench, mutants and coverage, the model's self-test, the four-state check, the lane through global placement and its routed views, the early checks at both levels, the floorplan and scan check, and the bad inputs of the project's scripts (about 20 minutes on four cores) |
+| `make ci` | the continuous-integration test: lock, design, bench, mutants and coverage, the model's self-test, the four-state check, the lane through global placement and its routed views, the early checks at both levels, the floorplan and scan check, and the bad inputs of the project's scripts (about 20 minutes on four cores of an idle machine, 28 minutes beside a routing run) |
 | `make signoff` | both levels from synthesis to GDS, then the `signoff` command at each level (the lane first, since the top takes its power from the lane's run) and the project's own scripts; it fails unless every level gives SIGNOFF PASS and every script passes. A level's SIGNOFF PASS that is newer than every tracked file and than the level's final results stands without a new run |
 | `make synth`, `make place`, `make LEVEL-cts`, `make LEVEL-route`, `make LEVEL-final` | the flow by stage, with a database saved after each (`build/LEVEL/STAGE.odb`); `LEVEL-final` also writes the GDS, DEF, netlist and SPEF |
 | `make lane-views` | the lane's LEF and its Liberty at the slow, typical and fast corners, one session a corner |
