@@ -44,3 +44,56 @@ eco-ci: build/eco/tree.done
 	  (cd $(eco_tree) && $(SIGNOFF) run signoff/$$level.eco.toml --only lock,design,bench \
 	    -j $(ECO_JOBS) --out build/signoff/$$level.eco.ci) || exit 1; \
 	done
+
+# Eco lane
+# The rounding change is made on the base lane's final database by
+# eco_round.tcl, and its results sit in the copy's own build folder, where
+# the eco sign-off configuration reads them. The routers' results depend on
+# the thread count, so the eco lane is always made at 4 threads.
+eco_lane := $(eco_tree)/build/eco/asrc_lane
+eco_cores := 4
+eco_lane_views := $(eco_lane)/asrc_lane.lef $(eco_lane)/asrc_lane_slow.lib $(eco_lane)/asrc_lane_fast.lib $(eco_lane)/asrc_lane_typical.lib
+
+.PHONY: eco-lane eco-lane-views eco-lane-signoff
+eco-lane: $(eco_lane)/1_synth.v $(eco_lane)/6_final.odb $(eco_lane)/6_final.gds $(eco_lane_views)
+eco-lane-views: $(eco_lane_views)
+
+# The patched RTL synthesized as the base is, for the equivalence check of
+# the eco netlist. An unchanged netlist keeps its date.
+$(eco_lane)/1_synth.v: build/eco/tree.done
+	$(MAKE) -C $(eco_tree) build/asrc_lane/1_synth.v
+	mkdir -p $(@D)
+	cmp -s $(eco_tree)/build/asrc_lane/1_synth.v $@ || cp $(eco_tree)/build/asrc_lane/1_synth.v $@
+
+# The script also writes 6_final.def, 6_final.v and 6_final.spef.
+$(eco_lane)/6_final.odb: build/asrc_lane/6_final.odb flow/scripts/eco_round.tcl flow/scripts/route_check.tcl \
+  $(subst %,asrc_lane,$(setup)) | build/eco/tree.done
+	mkdir -p $(eco_lane)/logs
+	LEVEL=asrc_lane ECO_BUILD=$(eco_lane) NUM_CORES=$(eco_cores) \
+	  $(OPENROAD) -no_init -exit -threads $(eco_cores) flow/scripts/eco_round.tcl 2>&1 | tee $(eco_lane)/logs/eco_round.log
+
+# gds.sh streams build/LEVEL of the folder it runs in, so it runs in one
+# whose build/asrc_lane is the eco lane.
+$(eco_lane)/6_final.gds: $(eco_lane)/6_final.odb flow/scripts/gds.sh
+	mkdir -p build/eco/stream/build
+	ln -sfn $(abspath $(eco_lane)) build/eco/stream/build/asrc_lane
+	cd build/eco/stream && $(CURDIR)/flow/scripts/gds.sh asrc_lane 2>&1 | tee $(abspath $(eco_lane))/logs/gds.log
+
+# The change keeps the lane's boundary, so its LEF must come out as the
+# base lane's. The Liberty is written again, one corner a session.
+$(eco_lane)/asrc_lane.lef: $(eco_lane)/6_final.odb build/asrc_lane/asrc_lane.lef flow/scripts/eco_views.tcl \
+  $(subst %,asrc_lane,$(setup))
+	LEVEL=asrc_lane ECO_BUILD=$(eco_lane) NUM_CORES=$(eco_cores) \
+	  $(OPENROAD) -no_init -exit -threads $(eco_cores) flow/scripts/eco_views.tcl 2>&1 | tee $(eco_lane)/logs/eco_views.log
+	cmp $@.new build/asrc_lane/asrc_lane.lef || { echo "eco: the eco lane's LEF differs from the base lane's"; exit 1; }
+	cmp -s $@.new $@ || cp $@.new $@
+
+$(eco_lane)/asrc_lane_%.lib: $(eco_lane)/6_final.odb flow/scripts/eco_views.tcl $(subst %,asrc_lane,$(setup))
+	LEVEL=asrc_lane VIEW_CORNER=$* ECO_BUILD=$(eco_lane) NUM_CORES=$(eco_cores) \
+	  $(OPENROAD) -no_init -exit -threads $(eco_cores) flow/scripts/eco_views.tcl 2>&1 | tee $(eco_lane)/logs/eco_views_$*.log
+	cmp -s $@.new $@ || cp $@.new $@
+
+# The eco lane's whole sign-off run, in the copy, where the top's eco
+# configuration reads its report
+eco-lane-signoff: eco-lane
+	cd $(eco_tree) && $(SIGNOFF) run signoff/asrc_lane.eco.toml -j $(ECO_JOBS) --out build/signoff/asrc_lane.eco
