@@ -1168,8 +1168,24 @@ the even result. For example an ``acc`` of 0x30000 (1.5 in units of 2^17)
 gives 2 in both revisions, and 0x10000 (0.5) gives 1 before and 0 after.
 Only the carry into bit 17 is needed, which is ``acc[16]`` and either
 ``acc[17]`` or any bit of ``acc[15:0]``, so the change is a 16-bit OR and
-one gate in front of the existing increment. That maps to 6 cells for
-each of the four results of a lane, 24 a lane and 192 for the eight.
+one gate in front of the existing increment. With the cells that
+synthesis may use this is five cells for each of the four results of a
+lane (three OR5 on ``acc[14:0]``, an OR5 that adds ``acc[15]`` and
+``acc[17]``, and an AND2 with ``acc[16]``), 20 a lane and 160 for the
+eight.
+
+The mapped rounding module reads ``acc[16]`` only as the increment's
+carry in, at whichever gates synthesis gave it. The script
+(``flow/scripts/eco_round.tcl``) therefore adds the five cells in each
+rounding instance, named under its ``g_round[s].u_round/`` prefix, and
+moves every pin of that instance on ``acc[16]`` to the new carry. Nothing
+else in the module changes. It starts from the lane's final database,
+which is the one that was signed off and that the ``[frozen]`` table
+compares with. The filler is taken out, the new cells are legalized with
+every other cell locked, the nets on the new cells are routed again
+inside an incremental global route, and the filler is placed again. The
+filler cells are named by their place, so the gaps that the change leaves
+alone get the same cells back.
 
 Drift clamp. The correction ``d`` is clamped to ±20 ppm, which is
 ±85,899 in units of 2^-32, as the loop filter (``asrc_drift_filter``)

@@ -238,6 +238,15 @@ SRAMs' typical-only view, so all of them are estimates.
      - +2.4 (flow's extraction, FF, after the swaps)
      - 0 router violations, no overflow; router's checker: 0 of 414 markers confirmed
      - not read
+   * - lane-eco-1
+     - asrc_lane, eco
+     - d5593e1, on the lane built in top-route-5 (ebdc6dc)
+     - round half to even by script, routed, GDS, full sign-off run
+     - +53.9 (sign-off, SS)
+     - 0
+     - +3.2 (sign-off, FF)
+     - 0 router violations; 0 DRC beyond stock markers
+     - 806
 
 Records
 -------
@@ -253,3 +262,4 @@ Records
    top_route
    top_signoff
    eco_rtl
+   eco_lane

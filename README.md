@@ -112,6 +112,7 @@ project's sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make -C tests/formal` | SBY proofs for the mutant survivors that cannot change an output |
 | `make images` | pictures of the placed and routed levels |
 | `make eco-tree`, `make eco-ci` | the eco revision's patched copy in `build/eco/tree`, and the lock, design and bench checks of its sign-off configurations there |
+| `make eco-lane`, `make eco-lane-signoff` | the eco lane from the base lane's final database (database, GDS, DEF, netlist, SPEF, LEF and Liberty in `build/eco/tree/build/eco/asrc_lane`), and its whole sign-off run in the copy |
 | `python3 model/test_model.py`, `python3 model/gen_cases.py` | the reference model's self-checks, and the vector cases in `tests/cases/` |
 
 `build/` holds every result and can be a link to a cache folder. Each flow
