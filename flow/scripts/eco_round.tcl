@@ -1,10 +1,8 @@
-# Round half to even on the routed lane
-# Each of the four rounding instances gets its new carry from five gates on
-# the accumulator bits, and the pins that read acc[16] as the carry read it
-# instead. Every other cell, wire, the clock tree and the grid stay as
-# signed off.
+# Round half to even on the routed lane, as a new carry in each rounding instance
 source flow/scripts/setup.tcl
 set ::clock_tree_built 1
+# The change starts from the signed-off final database, which is also the
+# start of the eco configuration's frozen check.
 load_stage 6_final
 set_propagated_clock [all_clocks]
 read_spef $build/6_final.spef
@@ -91,10 +89,6 @@ proc pin_centre {inst} {
     return [list [expr {$xs / $count}] [expr {$ys / $count}]]
 }
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-}
 set fillers [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]] : [continue]}
 }]
@@ -104,6 +98,8 @@ global_route -start_incremental
 # Carry of round half to even
 # round_up = acc[16] && (acc[17] || acc[15:0] != 0), from three OR5 on
 # acc[14:0], one OR5 that adds acc[15] and acc[17], and an AND2 with acc[16].
+# The mapped module reads acc[16] only as the increment's carry in, so its
+# pins on acc[16] move to round_up and nothing else in it changes.
 set or_cell OR5x1_ASAP7_75t_L
 set and_cell AND2x2_ASAP7_75t_L
 set added {}
@@ -146,7 +142,8 @@ puts "carry pins moved to round_up: $rewired"
 # Placement
 # Filler is taken out and every placed cell locked, so that legalization
 # finds free sites for the new cells alone, each started at the centre of
-# the pins it connects.
+# the pins it connects. They are placed from the carry back, so that each
+# cell's centre counts the gate it drives.
 remove_fillers
 foreach inst [lreverse $added] {
     lassign [pin_centre $inst] x y
@@ -195,9 +192,9 @@ if {![design_is_routed]} {
     error "Design has unrouted nets."
 }
 
-# The router's checker over the lane, as after the main route
+# The router's checker over the whole lane, as after the main route. The
+# lane is three tiles, fewer than the touched nets' own regions.
 source flow/scripts/route_check.tcl
-# The lane takes three tiles, fewer than the nets' own regions.
 repair_routes [check_routes 40] 40 eco_round_drc_repair
 
 # Filler
