@@ -89,9 +89,12 @@ The two late functional changes (round half to even in every lane, and
 the drift correction clamp with its sticky flag) exist as RTL, model and
 testbench patches in `eco/`, applied by make to a copy of the tree, with
 sign-off configurations of their own; their design and bench checks pass
-in the patched copy in CI (`runs/eco_rtl.rst`). The scripts that make the
-changes on the routed databases are described in `runs/eco_lane.rst` and
-`runs/eco_top.rst` where they exist; the eco revision is not signed off.
+in the patched copy in CI (`runs/eco_rtl.rst`). Round half to even is a
+script on the routed lane (`flow/scripts/eco_round.tcl`, `make eco-lane`),
+which adds 20 cells and moves none; the eco lane's whole run passes every
+check but the record, which had no row for it yet (lane-eco-1,
+`runs/eco_lane.rst`). The clamp's script on the routed top is in
+development, and the eco revision is not signed off.
 
 ## Building
 
