@@ -431,3 +431,24 @@ out of it:
 
 The hold stage with that change was run again on this run's swap
 database (below), outside make.
+
+The hold stage was run again outside make on top-route-5's swap database
+(a0c3c70's hold stage: new cells padded by a site while legalized, and on
+DRT-1231 the nets of every cell within 3 um of a new one routed again).
+It placed the same 12 hold buffers and stopped at the same pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_coef_interp/entry\[25\]$_SDFFE_PN0P_/SE does not have access point
+   detailed route stopped: DRT-1231
+   nets around the new cells routed again: 1240
+
+That pin sits at (161.2, 172.3) um, 130 um from the nearest new cell
+(hold12813 at 278.5, 188.5); the other eleven are in the south band. So
+neither the padding nor the nets around the new cells touch the cause,
+and both were taken out again. The router's second attempt was killed by
+the kernel for memory, beside the next clean run's detailed route, which
+a watch script meant to pause but did not (it stopped the shell around
+the router, not the router). The known cure is to route the failing
+pin's net again; the stage does not yet find the pin's name, which the
+router gives only in its log.

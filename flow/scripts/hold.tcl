@@ -73,13 +73,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cells added: [llength $added]"
-# A site of padding on each side keeps the new cells off their neighbours'
-# pins. Abutted, they left a scan flop's SE pin without an access point,
-# and the router stopped ten minutes in (DRT-1231, top-route-5).
-set added_cells [lmap inst $added {get_cells [$inst getName]}]
-set_placement_padding -instances $added_cells -left 1 -right 1
 detailed_placement
-set_placement_padding -instances $added_cells -left 0 -right 0
 dict for {inst placement} $status {
     $inst setPlacementStatus $placement
 }
@@ -103,41 +97,10 @@ dict for {name net} $touched {
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental
 set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
-# Should a pin still lose its access points, the nets of every cell
-# within 3 um of a new one are routed again as well, and the router runs
-# once more.
-proc neighbour_nets {added} {
-    set boxes [lmap inst $added {$inst getBBox}]
-    set nets [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set box [$inst getBBox]
-        foreach near $boxes {
-            if {[$box xMin] < [$near xMax] + 3000 && [$box xMax] > [$near xMin] - 3000
-                && [$box yMin] < [$near yMax] + 3000 && [$box yMax] > [$near yMin] - 3000} {
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-                        dict set nets [$net getName] $net
-                    }
-                }
-                break
-            }
-        }
-    }
-    return $nets
-}
-if {[catch {detailed_route -output_drc $build/logs/hold_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    puts "detailed route stopped: $message"
-    set neighbours [neighbour_nets $added]
-    dict for {name net} $neighbours {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        dict set touched $name $net
-    }
-    puts "nets around the new cells routed again: [dict size $neighbours]"
-    detailed_route -output_drc $build/logs/hold_drc.rpt -droute_end_iter 64 -verbose 1
-}
+# The incremental route can stop with DRT-1231 on a pin far from every
+# new cell (u_coef_interp/entry[25] SE, 130 um from the nearest, in
+# top-route-5).
+detailed_route -output_drc $build/logs/hold_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
     error "Design has unrouted nets."
 }
