@@ -433,7 +433,7 @@ The hold stage with that change was run again on this run's swap
 database (below), outside make.
 
 The hold stage was run again outside make on top-route-5's swap database
-(a0c3c70's hold stage: new cells padded by a site while legalized, and on
+(82f2834's hold stage: new cells padded by a site while legalized, and on
 DRT-1231 the nets of every cell within 3 um of a new one routed again).
 It placed the same 12 hold buffers and stopped at the same pin:
 
