@@ -1440,7 +1440,9 @@ Known weaknesses
   the routed database now adds delay cells to 8 ps, routes their nets
   again incrementally and checks them with the router's checker. Its
   incremental detailed route still walks the whole die, which costs about
-  as much as the router's first two passes.
+  as much as the router's first two passes, and in top-route-5 it stopped
+  with DRT-1231 on a scan enable pin 130 um from every new cell, twice.
+  The stage does not yet route such a pin's net again by itself.
 - The top's last setup and slew misses are closed by threshold swaps on
   the routed database (RVT to LVT), and its last hold misses by the
   reverse swap, which adds only a few picoseconds a cell; extraction in
