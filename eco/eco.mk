@@ -97,3 +97,54 @@ $(eco_lane)/asrc_lane_%.lib: $(eco_lane)/6_final.odb flow/scripts/eco_views.tcl 
 # configuration reads its report
 eco-lane-signoff: eco-lane
 	cd $(eco_tree) && $(SIGNOFF) run signoff/asrc_lane.eco.toml -j $(ECO_JOBS) --out build/signoff/asrc_lane.eco
+
+# Eco top
+# The drift clamp is a script on the routed base top (eco_clamp.tcl). It
+# runs in the checkout, where the flow's setup reads the base lane's views
+# (the eco lane keeps the same LEF), and writes into the copy's build
+# folder, where the eco sign-off configuration reads its results.
+eco_top := $(eco_tree)/build/eco/chasm_asrc
+eco_top_lane := $(eco_tree)/build/eco/asrc_lane
+eco_top_cores := 4
+
+.PHONY: eco-top eco-top-signoff eco-top-scan-shift
+eco-top: $(eco_top)/1_synth.v $(eco_top)/6_final.odb $(eco_top)/6_final.gds
+
+# The patched RTL synthesized as the base is, for the equivalence check of
+# the eco netlist. An unchanged netlist keeps its date.
+$(eco_top)/1_synth.v: build/eco/tree.done
+	$(MAKE) -C $(eco_tree) build/chasm_asrc/1_synth.v
+	mkdir -p $(@D)
+	cmp -s $(eco_tree)/build/chasm_asrc/1_synth.v $@ || cp $(eco_tree)/build/chasm_asrc/1_synth.v $@
+
+# The clamp's logic, mapped as synthesis maps the top
+build/eco/clamp/clamp_logic.blif: eco/clamp_logic.v flow/scripts/eco_clamp_map.tcl
+	mkdir -p $(@D)
+	ECO_MAP_DIR=$(@D) yosys -q -l $(@D)/map.log -c flow/scripts/eco_clamp_map.tcl
+
+# The script also writes 5_clamp_placed.odb before it routes, and
+# 6_final.def, 6_final.v and 6_final.spef.
+$(eco_top)/6_final.odb: build/chasm_asrc/6_final.odb build/eco/clamp/clamp_logic.blif flow/scripts/eco_clamp.tcl \
+  flow/scripts/route_check.tcl $(subst %,chasm_asrc,$(setup)) | build/eco/tree.done
+	mkdir -p $(eco_top)/logs
+	LEVEL=chasm_asrc ECO_BUILD=$(eco_top) ECO_LOGIC=build/eco/clamp/clamp_logic.blif NUM_CORES=$(eco_top_cores) \
+	  $(OPENROAD) -no_init -exit -threads $(eco_top_cores) flow/scripts/eco_clamp.tcl 2>&1 | tee $(eco_top)/logs/eco_clamp.log
+
+# gds.sh streams build/LEVEL of the folder it runs in and merges the lane
+# from its build/asrc_lane, so it runs in one whose build folders are the
+# eco top and the eco lane.
+$(eco_top)/6_final.gds: $(eco_top)/6_final.odb $(eco_top_lane)/6_final.gds flow/scripts/gds.sh
+	mkdir -p build/eco/stream/build
+	ln -sfn $(abspath $(eco_top_lane)) build/eco/stream/build/asrc_lane
+	ln -sfn $(abspath $(eco_top)) build/eco/stream/build/chasm_asrc
+	cd build/eco/stream && $(CURDIR)/flow/scripts/gds.sh chasm_asrc build/asrc_lane/asrc_lane.lef \
+	  2>&1 | tee $(abspath $(eco_top))/logs/gds.log
+
+# The scan shift simulation on the eco netlists of both levels
+eco-top-scan-shift: $(eco_top)/6_final.odb
+	SCAN_NETLIST=$(eco_top)/6_final.v SCAN_LANE_NETLIST=$(eco_top_lane)/6_final.v \
+	  $(MAKE) --no-print-directory scan-shift-chasm_asrc checks_build=build/checks/eco
+
+# The eco top's whole sign-off run, in the copy
+eco-top-signoff: eco-top
+	cd $(eco_tree) && $(SIGNOFF) run signoff/chasm_asrc.eco.toml -j $(ECO_JOBS) --out build/signoff/chasm_asrc.eco

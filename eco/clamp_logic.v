@@ -1,0 +1,142 @@
+// Drift clamp as logic around the routed base netlist. Inputs ending in _n
+// are the QN outputs of the base registers, and integ_next and d_next are
+// the nets that drove the D pins of integ and d in the base.
+
+module clamp_filter_logic (
+  input  wire        clk,
+  input  wire        scan_en,
+  input  wire        scan_in,
+  input  wire        reset,
+  input  wire [2:0]  step_n,
+  input  wire [34:0] total_n,
+  input  wire [31:0] integ_n,
+  input  wire [31:0] d_n,
+  input  wire [31:0] integ_next,
+  input  wire [31:0] d_next,
+  output wire [31:0] addend_n,
+  output wire [31:0] integ_d,
+  output wire [31:0] d_d,
+  output wire        clamped_n
+);
+
+  // 20 ppm in units of 2^-32. Below its lowest set bit the negative limit
+  // is the complement of the positive one, so every bit is set in exactly
+  // one of them, bit 0 in both.
+  localparam [31:0] LIMIT = 32'd85899;
+  localparam [31:0] LIMIT_NEG = -32'd85899;
+
+  wire [2:0]         step = ~step_n;
+  wire signed [34:0] total = ~total_n;
+  wire               high = total > $signed({3'b000, LIMIT});
+  wire               low = total < $signed({3'b111, LIMIT_NEG});
+  wire               step5 = (step == 3'd5);
+  wire               hit = step5 && (high || low);
+
+  // Select lines, one buffer each for the 32 bits
+  // total is written only in steps 2 and 4, so step[2] alone picks the
+  // adder's operand, straight from its register.
+  wire       operand_d_n;
+  wire       operand_d;
+  wire [8:0] select_raw;
+  wire [8:0] select;
+  wire       step3 = select[0];
+  wire       update = select[1];
+  wire       update_n = select[2];
+  wire       keep_all = select[3];
+  wire       keep_high = select[4];
+  wire       keep_low = select[5];
+  wire       force_high = select[6];
+  wire       force_low = select[7];
+  wire       reset_local = select[8];
+
+  BUFx4f_ASAP7_75t_R operand_buffer (.A(step_n[2]), .Y(operand_d_n));
+  INVx3_ASAP7_75t_R operand_inverter (.A(operand_d_n), .Y(operand_d));
+
+  assign select_raw[0] = (step == 3'd3);
+  assign select_raw[1] = step5 && !high && !low;
+  assign select_raw[2] = !(step5 && !high && !low);
+  assign select_raw[3] = (step != 3'd3);
+  assign select_raw[4] = (step != 3'd3) && !(step5 && low);
+  assign select_raw[5] = (step != 3'd3) && !(step5 && high);
+  assign select_raw[6] = step5 && high && !reset;
+  assign select_raw[7] = step5 && low && !reset;
+  assign select_raw[8] = reset;
+
+  genvar i;
+  generate
+    for (i = 0; i < 9; i = i + 1) begin : buffers
+      BUFx4f_ASAP7_75t_R buffer (.A(select_raw[i]), .Y(select[i]));
+    end
+
+    for (i = 0; i < 32; i = i + 1) begin : bits
+      // Adder operand: d in step 4, the integrator in step 2
+      AO22x1_ASAP7_75t_R operand (
+        .A1(operand_d), .A2(d_n[i]), .B1(operand_d_n), .B2(integ_n[i]), .Y(addend_n[i]));
+
+      // The integrator takes d after an unclamped step 5, and base step 3
+      // no longer writes it.
+      AOI221x1_ASAP7_75t_R integrator (
+        .A1(update), .A2(d_n[i]), .B1(update_n), .B2(integ_n[i]), .C(reset_local), .Y(integ_d[i]));
+
+      // d takes the base integrator update in step 3 and a limit in a
+      // clamped step 5. Otherwise the base d update gives the sum or the
+      // hold.
+      if (i == 0) begin : both
+        AO221x1_ASAP7_75t_R correction (
+          .A1(step3), .A2(integ_next[i]), .B1(keep_all), .B2(d_next[i]), .C(force_high | force_low), .Y(d_d[i]));
+      end else if (LIMIT[i]) begin : positive
+        AO221x1_ASAP7_75t_R correction (
+          .A1(step3), .A2(integ_next[i]), .B1(keep_high), .B2(d_next[i]), .C(force_high), .Y(d_d[i]));
+      end else begin : negative
+        AO221x1_ASAP7_75t_R correction (
+          .A1(step3), .A2(integ_next[i]), .B1(keep_low), .B2(d_next[i]), .C(force_low), .Y(d_d[i]));
+      end
+    end
+  endgenerate
+
+  // Clamp strobe
+  SDFHx1_ASAP7_75t_L clamped (
+    .CLK (clk),
+    .D   (hit && !reset),
+    .SE  (scan_en),
+    .SI  (scan_in),
+    .QN  (clamped_n)
+  );
+
+endmodule
+
+module clamp_regs_logic (
+  input  wire       clk,
+  input  wire       scan_en,
+  input  wire       scan_in,
+  input  wire       reset,
+  input  wire [1:0] state_n,
+  input  wire [9:0] access_word_n,
+  input  wire       access_write_n,
+  input  wire       access_wdata_31_n,
+  input  wire       clamped_n,
+  input  wire       rdata_31_next,
+  output wire       rdata_31_d,
+  output wire       clamp_flag_n
+);
+
+  wire [1:0] state = ~state_n;
+  wire       status_word = (~access_word_n == 10'h013);
+  wire       execute = (state == 2'd1);
+  wire       respond = (state == 2'd3);
+  wire       flag = ~clamp_flag_n;
+  wire       clear = respond && !access_write_n && status_word && !access_wdata_31_n;
+
+  // Sticky flag
+  SDFHx1_ASAP7_75t_L clamp_flag (
+    .CLK (clk),
+    .D   (!reset && ((flag && !clear) || !clamped_n)),
+    .SE  (scan_en),
+    .SI  (scan_in),
+    .QN  (clamp_flag_n)
+  );
+
+  // DRIFT_STATUS[31] read. The base read word gives 0 there.
+  assign rdata_31_d = rdata_31_next || (execute && access_write_n && status_word && flag);
+
+endmodule

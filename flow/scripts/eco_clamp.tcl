@@ -1,0 +1,523 @@
+# Drift clamp ECO on the routed top
+source flow/scripts/setup.tcl
+# Port budgets count from the tree's mean arrival from here on.
+set ::clock_tree_built 1
+load_stage 6_final
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set logic_file $::env(ECO_LOGIC)
+# Logs and results of this stage go to the eco build folder.
+set build $::env(ECO_BUILD)
+
+proc report_state {when} {
+    puts "--- $when"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+}
+estimate_parasitics -placement
+report_state "base, placement parasitics"
+
+# Incremental global route
+# Every net that the change touches is routed again at the end. The
+# layers are those of the routing stage.
+set_routing_layers -signal M2-M8 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M7 0.0
+set_global_routing_layer_adjustment M8 1.0
+global_route -start_incremental
+
+# Base registers by their RTL names, without the synthesis suffix
+set registers [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    regsub {\$.*$} [string map {\\ {}} [$inst getName]] {} name
+    dict set registers $name $inst
+}
+
+proc register {name} {
+    global registers
+    if {![dict exists $registers $name]} {
+        error "eco: no register $name in the base database"
+    }
+    return [dict get $registers $name]
+}
+
+proc pin_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "eco: [$inst getName]/$pin is not connected"
+    }
+    return $net
+}
+
+proc register_nets {name width pin} {
+    set nets {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend nets [pin_net [register "$name\[$bit\]"] $pin]
+    }
+    return $nets
+}
+
+# The copy of a unit's reset that its own logic reads: of the nets in the
+# buffer and inverter tree below the reset register that carry the reset
+# active high, as its QN does, the one with the most loads in the unit
+proc unit_reset {name prefix} {
+    set best ""
+    set best_count -1
+    set queue [list [pin_net [register $name] QN] 0]
+    while {[llength $queue]} {
+        set queue [lassign $queue net inverted]
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match "${prefix}*" [$inst getName]]} {
+                incr count
+            }
+            switch -glob -- [[$inst getMaster] getName] {
+                BUF* {lappend queue [[$inst getFirstOutput] getNet] $inverted}
+                INV* {lappend queue [[$inst getFirstOutput] getNet] [expr {!$inverted}]}
+            }
+        }
+        if {!$inverted && $count > $best_count} {
+            set best $net
+            set best_count $count
+        }
+    }
+    puts "$prefix reset taken from [$best getName], $best_count loads in the unit"
+    return $best
+}
+
+# Mapped clamp logic
+# One model of the BLIF that eco_clamp_map.tcl writes is added under a
+# prefix. Its input ports take the given nets, except clk and the scan
+# pins, which are joined after placement. The new output nets are
+# returned by port.
+set added {}
+set net_count 0
+proc add_logic {model prefix inputs} {
+    global block logic_file added net_count
+    set stream [open $logic_file]
+    set text [read $stream]
+    close $stream
+    if {![regexp "\n\\.model $model\n(.*?)\n\\.end" $text -> body]} {
+        error "eco: $logic_file holds no model $model"
+    }
+    set ports [dict create]
+    set aliases [dict create]
+    set cells {}
+    foreach line [split $body "\n"] {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            .inputs {
+                foreach port [lrange $words 1 end] {
+                    if {[dict exists $inputs $port]} {
+                        dict set ports $port [dict get $inputs $port]
+                    } elseif {$port ni {clk scan_en scan_in}} {
+                        error "eco: no net for input $port of $model"
+                    }
+                }
+            }
+            .outputs {
+                set outputs [lrange $words 1 end]
+            }
+            .subckt {
+                lappend cells [lrange $words 1 end]
+            }
+            .cname {
+                lset cells end [linsert [lindex $cells end] 0 [lindex $words 1]]
+            }
+            .conn {
+                dict set aliases [lindex $words 2] [lindex $words 1]
+            }
+        }
+    }
+
+    set nets $ports
+    set count 0
+    foreach cell $cells {
+        lassign $cell name master
+        if {[string index $name 0] eq "\$"} {
+            set name "clamp_eco_[incr count]"
+        }
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $prefix$name]
+        if {$inst eq "NULL"} {
+            error "eco: cannot add $prefix$name ($master)"
+        }
+        lappend added $inst
+        foreach connection [lrange $cell 2 end] {
+            lassign [split $connection =] pin signal
+            while {[dict exists $aliases $signal]} {
+                set signal [dict get $aliases $signal]
+            }
+            if {$signal in {clk scan_en scan_in}} continue
+            if {![dict exists $nets $signal]} {
+                set net_name "${prefix}clamp_eco_net_[incr net_count]"
+                dict set nets $signal [odb::dbNet_create $block $net_name]
+            }
+            [$inst findITerm $pin] connect [dict get $nets $signal]
+        }
+    }
+    return [dict filter $nets script {port net} {expr {$port in $outputs}}]
+}
+
+proc bus {name width nets} {
+    set result [dict create]
+    for {set bit 0} {$bit < $width} {incr bit} {
+        dict set result "$name\[$bit\]" [lindex $nets $bit]
+    }
+    return $result
+}
+
+# Loop filter
+# The base D nets of the integrator and d stay as inputs of the new
+# logic, so that the saturation of the sum is not built twice.
+set filter u_drift_est/u_filter/
+set integ_d_pins {}
+set d_d_pins {}
+for {set bit 0} {$bit < 32} {incr bit} {
+    lappend integ_d_pins [[register "${filter}integ\[$bit\]"] findITerm D]
+    lappend d_d_pins [[register "${filter}d\[$bit\]"] findITerm D]
+}
+set integ_n [register_nets ${filter}integ 32 QN]
+set inputs [dict merge \
+    [bus step_n 3 [register_nets ${filter}step 3 QN]] \
+    [bus total_n 35 [register_nets ${filter}total 35 QN]] \
+    [bus integ_n 32 $integ_n] \
+    [bus d_n 32 [register_nets ${filter}d 32 QN]] \
+    [bus integ_next 32 [lmap pin $integ_d_pins {$pin getNet}]] \
+    [bus d_next 32 [lmap pin $d_d_pins {$pin getNet}]]]
+dict set inputs reset [unit_reset {unit_rst_n[11]} $filter]
+set filter_out [add_logic clamp_filter_logic $filter $inputs]
+
+# New next states of the integrator and d
+set replaced {}
+for {set bit 0} {$bit < 32} {incr bit} {
+    foreach {pin port} [list [lindex $integ_d_pins $bit] integ_d [lindex $d_d_pins $bit] d_d] {
+        lappend replaced [$pin getNet]
+        $pin disconnect
+        $pin connect [dict get $filter_out "$port\[$bit\]"]
+    }
+}
+
+# Every other register that the patched filter reaches through its
+# cones is unchanged, so a base gate on integ belongs to the adder exactly
+# when all it reaches is total.
+proc reached_registers {start} {
+    set seen [dict create $start 1]
+    set found [dict create]
+    set queue [list $start]
+    while {[llength $queue]} {
+        set inst [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set next [$load getInst]
+                set master [$next getMaster]
+                if {[$master isSequential] || [$master isBlock]} {
+                    if {[[$load getMTerm] getName] eq "D"} {
+                        regsub {\$.*$} [string map {\\ {}} [$next getName]] {} name
+                        dict set found $name 1
+                    }
+                    continue
+                }
+                if {![dict exists $seen $next]} {
+                    dict set seen $next 1
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# A load that reaches total and other registers is followed through a
+# buffer or inverter (synthesis sometimes shares integ's output inverter
+# with the adder), and the adder's loads behind an inverter get an
+# inverted copy of the new operand.
+proc move_adder_loads {net bit inverted} {
+    global filter filter_out added block
+    set moved 0
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {![$load isInputSignal] || $inst in $added || [$master isSequential]} continue
+        set reached [reached_registers $inst]
+        set adder [llength [lsearch -all -glob $reached "${filter}total\\\[*"]]
+        if {$adder == 0} continue
+        if {$adder != [llength $reached]} {
+            set output [[$inst getFirstOutput] getNet]
+            switch -glob -- [$master getName] {
+                BUF* {incr moved [move_adder_loads $output $bit $inverted]}
+                INV* {incr moved [move_adder_loads $output $bit [expr {!$inverted}]]}
+                default {
+                    error "eco: [$inst getName] on integ\[$bit\] reaches total and\
+                        [lsearch -all -inline -not -glob $reached "${filter}total\\\[*"]"
+                }
+            }
+            continue
+        }
+        set operand [dict get $filter_out "addend_n\[$bit\]"]
+        if {$inverted} {
+            set name "${filter}clamp_eco_operand_$bit"
+            set inverter [$block findInst $name]
+            if {$inverter eq "NULL"} {
+                set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] $name]
+                lappend added $inverter
+                [$inverter findITerm A] connect $operand
+                [$inverter findITerm Y] connect [odb::dbNet_create $block "${name}_net"]
+            }
+            set operand [[$inverter findITerm Y] getNet]
+        }
+        $load disconnect
+        $load connect $operand
+        incr moved
+    }
+    return $moved
+}
+
+set operands 0
+for {set bit 0} {$bit < 32} {incr bit} {
+    set moved [move_adder_loads [lindex $integ_n $bit] $bit 0]
+    if {$moved == 0} {
+        error "eco: no adder input found on integ\[$bit\]"
+    }
+    incr operands $moved
+}
+puts "adder inputs moved to the new operand: $operands"
+
+# Register file
+set regs u_regs/
+set rdata_pin [[register "${regs}rdata\[31\]"] findITerm D]
+set inputs [dict merge \
+    [bus state_n 2 [register_nets ${regs}state 2 QN]] \
+    [bus access_word_n 10 [register_nets ${regs}access_word 10 QN]]]
+# Synthesis names the held access copies after the coefficient port
+# outputs that they drive as well.
+dict set inputs access_write_n [pin_net [register ${regs}coef_write] QN]
+dict set inputs access_wdata_31_n [pin_net [register "${regs}coef_wdata\[31\]"] QN]
+dict set inputs clamped_n [dict get $filter_out clamped_n]
+dict set inputs rdata_31_next [$rdata_pin getNet]
+dict set inputs reset [unit_reset {unit_rst_n[8]} $regs]
+set regs_out [add_logic clamp_regs_logic $regs $inputs]
+lappend replaced [$rdata_pin getNet]
+$rdata_pin disconnect
+$rdata_pin connect [dict get $regs_out rdata_31_d]
+
+# The two registers take the names that synthesis of the patched RTL
+# gives them, so that the proofs pair them by name.
+foreach {name full} [list ${filter}clamped ${filter}clamped\$_SDFF_PN0_ ${regs}clamp_flag ${regs}clamp_flag\$_SDFF_PN0_] {
+    [$block findInst $name] rename $full
+}
+global_connect
+
+# Dead gates
+# A base gate whose output lost its last load goes, and so do gates that
+# fed only it.
+set removed 0
+set queue $replaced
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0 || $driver eq "" || [[$driver getMaster] isSequential]} continue
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+}
+puts "cells added: [llength $added], base cells removed: $removed"
+
+# Placement
+# Each new cell starts at the mean of the cells it connects to, the base
+# ones fixed and the new ones as they move, and is then legalized with
+# every base cell locked. Nets of more than 40 pins (the reset copies) do
+# not pull.
+remove_fillers
+set dbu [$block getDbUnitsPerMicron]
+set position [dict create]
+foreach inst $added {
+    dict set position $inst {}
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+    foreach inst $added {
+        set x 0.0
+        set y 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                if {[dict exists $position $neighbour]} {
+                    set point [dict get $position $neighbour]
+                } else {
+                    set point [$neighbour getLocation]
+                }
+                if {$point eq ""} continue
+                set x [expr {$x + [lindex $point 0]}]
+                set y [expr {$y + [lindex $point 1]}]
+                incr count
+            }
+        }
+        if {$count > 0} {
+            dict set position $inst [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+        }
+    }
+}
+dict for {inst point} $position {
+    if {$point eq ""} {
+        error "eco: [$inst getName] connects to nothing placed"
+    }
+    $inst setLocation {*}$point
+    $inst setPlacementStatus PLACED
+}
+
+set status [dict create]
+foreach inst [$block getInsts] {
+    if {![dict exists $position $inst]} {
+        dict set status $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+dict for {inst placement} $status {
+    $inst setPlacementStatus $placement
+}
+check_placement
+
+set worst 0.0
+dict for {inst point} $position {
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])) / double($dbu)}]
+    set worst [expr {max($worst, $distance)}]
+}
+puts [format "legalization moved the new cells by at most %.1f um" $worst]
+
+# Clock leaf and scan chain
+# A new register joins the clock leaf, among those of its unit's own
+# registers, whose driver is nearest, and enters the scan chain just ahead
+# of the nearest register on that leaf. Both then share the leaf, so the
+# new shift path needs no hold buffer.
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+proc join_tree {register prefix} {
+    global registers
+    set leaves [dict create]
+    dict for {name inst} $registers {
+        if {[string match "${prefix}*" $name]} {
+            dict set leaves [pin_net $inst CLK] 1
+        }
+    }
+    set best ""
+    foreach leaf [dict keys $leaves] {
+        set driver [[$leaf getFirstOutput] getInst]
+        if {$best eq "" || [distance $register $driver] < [distance $register $best_driver]} {
+            set best $leaf
+            set best_driver $driver
+        }
+    }
+    [$register findITerm CLK] connect $best
+
+    set next ""
+    foreach iterm [$best getITerms] {
+        set sink [$iterm getInst]
+        if {$sink eq $register || [$sink findITerm SI] eq "NULL" || [[$sink findITerm SI] getNet] eq "NULL"} continue
+        if {$next eq "" || [distance $register $sink] < [distance $register $next]} {
+            set next $sink
+        }
+    }
+    set chain_in [[$next findITerm SI] getNet]
+    [$register findITerm SE] connect [pin_net $next SE]
+    [$register findITerm SI] connect $chain_in
+    [$next findITerm SI] disconnect
+    [$next findITerm SI] connect [pin_net $register QN]
+    puts "[$register getName]: clock [$best getName], scan ahead of [$next getName]"
+}
+
+join_tree [$block findInst "${filter}clamped\$_SDFF_PN0_"] $filter
+join_tree [$block findInst "${regs}clamp_flag\$_SDFF_PN0_"] $regs
+
+estimate_parasitics -placement
+report_state "clamp placed, placement parasitics"
+report_checks -path_delay max -through [get_pins ${filter}clamp_eco_*/*] -format end -group_path_count 5
+report_checks -path_delay min -through [get_pins ${filter}clamp_eco_*/*] -format end -group_path_count 5
+
+write_db $build/5_clamp_placed.odb
+
+# Incremental routing
+# Every net on a new cell loses its wires and is routed again, the clock
+# leaves and scan nets that the new registers joined among them.
+set touched [dict create]
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "nets routed again: [dict size $touched]"
+global_route -end_incremental
+set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
+detailed_route -output_drc $build/logs/clamp_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+    error "Design has unrouted nets."
+}
+
+# The router's checker around the new wires, as after the main route
+source flow/scripts/route_check.tcl
+set region {Inf Inf -Inf -Inf}
+foreach net [dict values $touched] {
+    lassign [net_region $net] x0 y0 x1 y1
+    lassign $region rx0 ry0 rx1 ry1
+    set region [list [expr {min($rx0, $x0)}] [expr {min($ry0, $y0)}] [expr {max($rx1, $x1)}] [expr {max($ry1, $y1)}]]
+}
+repair_routes [check_routes 30 [list $region]] 30 clamp_drc_repair
+
+# Filler, as in the final stage
+set fillers {}
+foreach flavour {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fillers
+check_placement
+global_connect
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/6_final.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+report_state "clamp routed, extracted"

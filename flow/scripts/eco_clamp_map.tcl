@@ -1,0 +1,43 @@
+# Clamp logic mapped as the top's synthesis maps it: the same cells, barred
+# cells, ABC script and clock period
+yosys -import
+set platform $::env(FLOW_HOME)/platforms/asap7
+set out $::env(ECO_MAP_DIR)
+
+set lib_args {}
+foreach flavour {LVT RVT} {
+    foreach lib [list AO_${flavour}_SS_nldm_211120.lib.gz INVBUF_${flavour}_SS_nldm_220122.lib.gz \
+            OA_${flavour}_SS_nldm_211120.lib.gz SEQ_${flavour}_SS_nldm_220123.lib SIMPLE_${flavour}_SS_nldm_211120.lib.gz] {
+        lappend lib_args -liberty $platform/lib/NLDM/asap7sc7p5t_$lib
+    }
+}
+set dont_use_args {}
+foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*} {
+    lappend dont_use_args -dont_use $pattern
+}
+foreach {- lib} $lib_args {
+    read_liberty -lib $lib
+}
+read_verilog eco/clamp_logic.v
+hierarchy -check
+
+set constr [open $out/abc.constr w]
+puts $constr "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $constr "set_load 3.898"
+close $constr
+
+yosys proc
+flatten
+opt -full
+wreduce
+opt_clean
+techmap
+opt -fast
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args -constr $out/abc.constr -D 943
+setundef -zero
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
+check -assert -mapped
+tee -o $out/clamp_logic_stat.txt stat {*}$lib_args
+write_verilog -noattr -nohex -nodec $out/clamp_logic.v
+write_blif -conn -cname -impltf $out/clamp_logic.blif
