@@ -33,8 +33,13 @@ module clamp_filter_logic (
   wire               hit = step5 && (high || low);
 
   // Select lines, one buffer each for the 32 bits
-  // total is written only in steps 2 and 4, so step[2] alone picks the
-  // adder's operand, straight from its register.
+  // The adder's operand is picked by the exact step 4 decode, mapped by
+  // hand to two gates from the step register. step[2] alone would do,
+  // since total is written only in steps 2 and 4, but the proofs then
+  // leave the upper sum bits undecided.
+  wire       step_low;
+  wire       step4_raw;
+  wire       step4_raw_n;
   wire       operand_d_n;
   wire       operand_d;
   wire [8:0] select_raw;
@@ -49,8 +54,11 @@ module clamp_filter_logic (
   wire       force_low = select[7];
   wire       reset_local = select[8];
 
-  BUFx4f_ASAP7_75t_R operand_buffer (.A(step_n[2]), .Y(operand_d_n));
-  INVx3_ASAP7_75t_R operand_inverter (.A(operand_d_n), .Y(operand_d));
+  NAND2x1_ASAP7_75t_R operand_low (.A(step_n[1]), .B(step_n[0]), .Y(step_low));
+  NOR2x1_ASAP7_75t_R operand_decode (.A(step_n[2]), .B(step_low), .Y(step4_raw));
+  OR2x2_ASAP7_75t_R operand_decode_n (.A(step_n[2]), .B(step_low), .Y(step4_raw_n));
+  BUFx4f_ASAP7_75t_R operand_buffer (.A(step4_raw), .Y(operand_d));
+  BUFx4f_ASAP7_75t_R operand_buffer_n (.A(step4_raw_n), .Y(operand_d_n));
 
   assign select_raw[0] = (step == 3'd3);
   assign select_raw[1] = step5 && !high && !low;
