@@ -247,6 +247,15 @@ SRAMs' typical-only view, so all of them are estimates.
      - +3.2 (sign-off, FF)
      - 0 router violations; 0 DRC beyond stock markers
      - 806
+   * - eco-top-1
+     - chasm_asrc, eco
+     - the drift clamp script on the top-route-4 database, base lane views
+     - legalized, new registers on the clock and scan nets; not routed
+     - +2.7 (placement parasitics; base +2.6 alike)
+     - 0
+     - -24.9 (placement parasitics, as the base)
+     - not read
+     - 7,173 (177 cells, 24 um² added)
 
 Records
 -------
@@ -263,3 +272,4 @@ Records
    top_signoff
    eco_rtl
    eco_lane
+   eco_top

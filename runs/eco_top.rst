@@ -1,0 +1,156 @@
+Drift clamp on the routed top (eco-top-1)
+=========================================
+
+The clamp is made by ``flow/scripts/eco_clamp.tcl`` on the routed base top,
+``build/chasm_asrc/6_final.odb``. We start from the final database rather
+than from the hold stage, because the frozen table and the goal
+``eco_cells`` compare with it. Its filler is removed before legalization
+and placed again at the end, and the sign-off counts neither. The script
+writes ``5_clamp_placed.odb`` once the cells are legal and joined to the
+clock and scan nets, then routes, fills, extracts and writes
+``6_final.odb``, DEF, netlist and SPEF into ``build/eco/tree/build/eco/chasm_asrc``.
+``make eco-top`` runs it after the patched RTL's synthesis and streams the
+GDS with the eco lane.
+
+No tool computes the change. ``eco/clamp_logic.v`` states it as logic
+around the base registers: its inputs are their QN nets and the nets that
+drove the D pins of ``integ`` and ``d`` in the base. The base integrator
+update of step 3 is exactly what ``d`` takes in step 3 now, and the base
+``d`` update still gives the unclamped sum and the hold, so neither
+saturation is built again and no base gate becomes dead. The per-bit cells
+are instantiated by hand, and ``eco_clamp_map.tcl`` maps the comparisons
+and decodes with the top's synthesis settings. The script finds every base
+object by register name and by tracing, never by place.
+
+This run used the top-route-4 database (commit 6bc1bbb, RTL as frozen)
+and the base lane's views, since the eco lane was not ready. Its LEF is
+the same, which the eco lane's make rule checks.
+
+Cells
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+   * - adder operand (``d`` in step 4, ``integ`` in step 2), AO22 a bit
+     - 32
+   * - inverted operand for the two adder inputs behind ``integ``'s output
+       inverter (bits 7 and 31)
+     - 2
+   * - integrator next state, AOI221 a bit
+     - 32
+   * - ``d`` next state, AO221 a bit
+     - 32
+   * - step 4 decode and the select buffers
+     - 14
+   * - limit comparisons, step 3 and 5 decodes, clamp strobe register
+     - 51
+   * - register file: flag register, clear decode, ``DRIFT_STATUS`` read
+     - 14
+   * - added in all
+     - 177
+   * - base cells moved or removed
+     - 0
+
+117 base adder inputs on the 32 ``integ`` QN nets moved to the new
+operand. A gate on ``integ`` counts as the adder's when every register it
+reaches is a bit of ``total``, and the script stops on a gate that reaches
+both. Legalization with every base cell locked moved the new cells by at
+most 9.0 um from the mean of their neighbours.
+
+The strobe ``u_drift_est/u_filter/clamped$_SDFF_PN0_`` hangs on
+``clknet_leaf_20_clk_north5513`` and sits in the chain just ahead of
+``u_regs/ren_inc_set[10]``. The flag ``u_regs/clamp_flag$_SDFF_PN0_``
+hangs on ``clknet_leaf_18_clk_north5513`` just ahead of
+``u_coef_interp/slot[0]``. The names are those of the patched RTL's
+synthesis, which the configuration's exception matches.
+
+Cause and fix: the adder operand
+--------------------------------
+
+The first version picked the adder's operand with ``step[2]`` alone, which
+is enough since ``total`` is written only in steps 2 and 4, and which
+kept the decode off the adder path. The netlist proofs passed, but the
+RTL comparison left ``total[30]`` to ``total[33]`` undecided and then
+paired none of the registers after the ratio correction::
+
+   FAIL  rtl          4 of 6 items passed, 311 s
+         fail registers: 742 of 7361 registers' next states differ from the RTL: u_drift_est.ref_hold[0], ...
+         note: 89 registers of the RTL have no partner: u_cap_in.pop_ptr[0], u_cap_in.fill[1], ...
+
+The patched RTL's own synthesis, linked unplaced, passed the same check,
+and the base netlist against the base RTL passed as well. The operand is
+now picked by the exact step 4 decode, two gates from the step register
+and a buffer, and the check passes as the base does::
+
+   PASS  rtl          7 of 7 items passed, 318 s
+         note: not a full proof: 2 of 24092 compare points rest on 20000 random cycles (u_ahb_bridge.addr[0], u_ahb_bridge.addr[1])
+
+Results on the legalized database
+---------------------------------
+
+``signoff run signoff/chasm_asrc.eco.toml --only equiv,rtl,frozen,goals``
+ran in the copy on ``5_clamp_placed.odb`` put in place of the final
+database, with the base lane's views in the eco lane's folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - equiv (against the patched RTL's synthesis)
+     - pass, 6 of 6
+   * - rtl
+     - pass, 7 of 7, the base's two random points
+   * - frozen
+     - pass, 8 of 8, clock tree changed only by the two new registers
+   * - goal ``eco_cells``
+     - 177 (at most 300)
+   * - other goals
+     - not measured by these groups
+   * - scan shift (``scripts/scan_shift``) on the placed netlist
+     - pass, 20 chains, 12,677 flops, chains 11 and 12 at 654
+
+We also simulated the patched synthesis of ``asrc_drift_filter`` against
+its RTL in Icarus for 400,000 cycles of random windows and shifts (25,397
+updates of ``d``, 14,911 of them clamped), with no mismatch.
+
+Timing, with placement parasitics on both sides, since the new nets have
+no wires yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - clamp placed
+   * - setup WNS at SS (ps)
+     - +2.6
+     - +2.7
+   * - setup TNS (ps)
+     - 0
+     - 0
+   * - hold WNS at FF (ps)
+     - -24.9
+     - -24.9
+   * - worst setup slack through the new cells (ps)
+     -
+     - +131.9 (``d[25]``)
+   * - worst hold slack through the new cells (ps)
+     -
+     - +64.4 (``clamped``)
+
+The hold figure is the base's own under this estimate, and sign-off read
+the routed base at -4.1 ps.
+
+Not run
+-------
+
+Incremental routing was not run, so the eco database, its GDS, DEF and
+SPEF do not exist yet. The global route of the 362 touched nets did run
+(``-start_incremental`` and ``-end_incremental``, 2.3 GB), and detailed
+routing, the route check, fill and extraction wait for the memory that a
+top-level detailed route needs. No timing on extracted wires, no layout
+check and no full sign-off run exist for the eco top.
