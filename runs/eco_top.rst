@@ -91,8 +91,8 @@ and a buffer, and the check passes as the base does::
 Results on the legalized database
 ---------------------------------
 
-``signoff run signoff/chasm_asrc.eco.toml --only equiv,rtl,frozen,goals``
-ran in the copy on ``5_clamp_placed.odb`` put in place of the final
+``signoff run signoff/chasm_asrc.eco.toml --only equiv,rtl,frozen,goals``,
+and then ``--only structure,crossings``, ran in the copy on ``5_clamp_placed.odb`` put in place of the final
 database, with the base lane's views in the eco lane's folder.
 
 .. list-table::
@@ -106,6 +106,8 @@ database, with the base lane's views in the eco lane's folder.
      - pass, 7 of 7, the base's two random points
    * - frozen
      - pass, 8 of 8, clock tree changed only by the two new registers
+   * - structure, crossings
+     - pass, 7 of 7 and 8 of 8
    * - goal ``eco_cells``
      - 177 (at most 300)
    * - other goals
