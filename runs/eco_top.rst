@@ -58,7 +58,10 @@ Cells
 operand. A gate on ``integ`` counts as the adder's when every register it
 reaches is a bit of ``total``, and the script stops on a gate that reaches
 both. Legalization with every base cell locked moved the new cells by at
-most 9.0 um from the mean of their neighbours.
+most 9.0 um from the mean of their neighbours. The filter's cells landed
+within x = 188 to 246 um and y = 157 to 166 um, inside the loop filter's
+own spread, and the register file's 14 within x = 120 to 186 um beside
+``u_regs``, where their inputs are.
 
 The strobe ``u_drift_est/u_filter/clamped$_SDFF_PN0_`` hangs on
 ``clknet_leaf_20_clk_north5513`` and sits in the chain just ahead of
