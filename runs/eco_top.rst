@@ -70,6 +70,14 @@ hangs on ``clknet_leaf_18_clk_north5513`` just ahead of
 ``u_coef_interp/slot[0]``. The names are those of the patched RTL's
 synthesis, which the configuration's exception matches.
 
+The clock tree stage of the current flow marks every tree net and cell
+dont_touch, which top-route-4 predates, and the database then refuses a
+new pin on a leaf (``ODB-0373``). The script opens the two leaves for
+the new clock pins and marks them again once they are routed. We tried
+it on a copy of the top-route-4 database with its tree frozen as the
+clock tree stage does, and the cells, leaves and scan positions came out
+as above.
+
 Cause and fix: the adder operand
 --------------------------------
 

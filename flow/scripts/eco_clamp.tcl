@@ -423,8 +423,9 @@ proc distance {a b} {
     expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
+set opened_leaves {}
 proc join_tree {register prefix} {
-    global registers
+    global registers opened_leaves
     set leaves [dict create]
     dict for {name inst} $registers {
         if {[string match "${prefix}*" $name]} {
@@ -438,6 +439,12 @@ proc join_tree {register prefix} {
             set best $leaf
             set best_driver $driver
         }
+    }
+    # The clock tree stage marks every tree net dont_touch, which refuses
+    # a new pin, so the leaf stays open until it is routed again.
+    if {[$best isDoNotTouch]} {
+        lappend opened_leaves $best
+        $best setDoNotTouch 0
     }
     [$register findITerm CLK] connect $best
 
@@ -500,6 +507,9 @@ foreach net [dict values $touched] {
     set region [list [expr {min($rx0, $x0)}] [expr {min($ry0, $y0)}] [expr {max($rx1, $x1)}] [expr {max($ry1, $y1)}]]
 }
 repair_routes [check_routes 30 [list $region]] 30 clamp_drc_repair
+foreach leaf $opened_leaves {
+    $leaf setDoNotTouch 1
+}
 
 # Filler, as in the final stage
 set fillers {}
