@@ -163,7 +163,8 @@ Not run
 
 Incremental routing was not run, so the eco database, its GDS, DEF and
 SPEF do not exist yet. The global route of the 365 touched nets did run
-(``-start_incremental`` and ``-end_incremental``, 2.3 GB, every one with guides, the two opened leaves among them), and detailed
-routing, the route check, fill and extraction wait for the memory that a
+(``-start_incremental`` and ``-end_incremental``, 2.3 GB), and every one
+of them, the two opened leaves among them, got guides. Detailed routing,
+the route check, fill and extraction wait for the memory that a
 top-level detailed route needs. No timing on extracted wires, no layout
 check and no full sign-off run exist for the eco top.
