@@ -93,8 +93,12 @@ in the patched copy in CI (`runs/eco_rtl.rst`). Round half to even is a
 script on the routed lane (`flow/scripts/eco_round.tcl`, `make eco-lane`),
 which adds 20 cells and moves none; the eco lane's whole run passes every
 check but the record, which had no row for it yet (lane-eco-1,
-`runs/eco_lane.rst`). The clamp's script on the routed top is in
-development, and the eco revision is not signed off.
+`runs/eco_lane.rst`). The clamp's script on the routed top
+(`flow/scripts/eco_clamp.tcl`, `make eco-top`) adds 177 cells and moves
+none; on top-route-4's database its equivalence, RTL comparison and
+frozen checks pass after legalization, and the scan shift passes with both
+new flops, but it has not been routed (`runs/eco_top.rst`). The eco
+revision is not signed off, and release 1.0 is not named.
 
 ## Building
 
