@@ -97,17 +97,14 @@ dict for {name net} $touched {
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental
 set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
-# The incremental route can stop with DRT-1231 on a pin far from every
-# new cell (u_coef_interp/entry[25] SE, 130 um from the nearest, in
-# top-route-5).
-detailed_route -output_drc $build/logs/hold_drc.rpt -droute_end_iter 64 -verbose 1
+source flow/scripts/route_check.tcl
+route_again hold_drc
 if {![design_is_routed]} {
     error "Design has unrouted nets."
 }
 
 # The router's checker around the new wires, as after the main route,
 # or over the whole die where they are many
-source flow/scripts/route_check.tcl
 set regions [lmap net [dict values $touched] {net_region $net}]
 if {[llength $regions] > 40} {
     set regions {}

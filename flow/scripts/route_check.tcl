@@ -199,12 +199,60 @@ proc repair_routes {markers tile_size report} {
         lappend regions [net_region $net]
     }
     puts "Route check: routing again [join $nets {, }]"
-    detailed_route -output_drc $build/logs/$report.rpt -droute_end_iter 64 -verbose 1
+    route_again $report
     if {![design_is_routed]} {
         error "Design has unrouted nets after the repair."
     }
     set left [check_routes $tile_size $regions]
     if {$left ne ""} {
         error "[llength $left] router markers remain after the repair."
+    }
+}
+
+# Detailed routing of a routed database whose changed nets have lost their
+# wires. The router can stop with DRT-1231 on a pin of a net that was not
+# touched (top-route-5's hold stage: a scan enable pin 130 um from every
+# new cell), since the kept wires of that net and its neighbours take every
+# access point. The nets of each such cell lose their wires as well and
+# the route is run again, at most three times; a fourth stop fails.
+proc route_again {report} {
+    global build
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        set log $build/logs/${report}_$attempt.log
+        if {![catch {tee -file $log {detailed_route -output_drc $build/logs/$report.rpt \
+                -droute_end_iter 64 -verbose 1}} message]} {
+            return
+        }
+        set stream [open $log]
+        set text [read $stream]
+        close $stream
+        set pins [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+        if {$pins eq "" || $attempt > 3} {
+            error "detailed route stopped on attempt $attempt: $message"
+        }
+        set nets {}
+        foreach {- pin} $pins {
+            set split [string last / $pin]
+            set name [string range $pin 0 [expr {$split - 1}]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $name]]
+            }
+            if {$inst eq "NULL"} {
+                error "DRT-1231 names $pin, whose cell is not in the database"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                lappend nets [$net getName]
+            }
+        }
+        puts "Route again: DRT-1231 on [expr {[llength $pins] / 2}] pins, attempt $attempt; wires removed from [join [lsort -unique $nets] {, }]"
     }
 }
