@@ -105,7 +105,7 @@ eco-lane-signoff: eco-lane
 # folder, where the eco sign-off configuration reads its results.
 eco_top := $(eco_tree)/build/eco/chasm_asrc
 eco_top_lane := $(eco_tree)/build/eco/asrc_lane
-eco_top_cores := 4
+eco_top_cores := 12
 
 .PHONY: eco-top eco-top-signoff eco-top-scan-shift
 eco-top: $(eco_top)/1_synth.v $(eco_top)/6_final.odb $(eco_top)/6_final.gds
@@ -148,3 +148,19 @@ eco-top-scan-shift: $(eco_top)/6_final.odb
 # The eco top's whole sign-off run, in the copy
 eco-top-signoff: eco-top
 	cd $(eco_tree) && $(SIGNOFF) run signoff/chasm_asrc.eco.toml -j $(ECO_JOBS) --out build/signoff/chasm_asrc.eco
+
+# Supply grid of each eco level against its base, beyond the grid layers
+# that the frozen check keeps
+.PHONY: check-grid-eco bad-grid-moved
+check-grid-eco: $(eco_lane)/6_final.odb $(eco_top)/6_final.odb
+	GRID_BASE=build/asrc_lane/6_final.odb GRID_ECO=$(eco_lane)/6_final.odb \
+	  $(OPENROAD) -no_init -exit scripts/check_grid.tcl
+	GRID_BASE=build/chasm_asrc/6_final.odb GRID_ECO=$(eco_top)/6_final.odb \
+	  $(OPENROAD) -no_init -exit scripts/check_grid.tcl
+
+# The comparison must fail on a lane with one supply stripe above M1 moved by 0.5 um
+bad-grid-moved: build/asrc_lane/6_final.odb
+	mkdir -p $(checks_build)
+	GRID_FROM=$< GRID_TO=$(checks_build)/grid_moved.odb $(OPENROAD) -no_init -exit tests/cases/checks/grid_moved.tcl
+	$(call refused,grid-moved,supply wires differ,GRID_BASE=$< GRID_ECO=$(checks_build)/grid_moved.odb \
+	  $(OPENROAD) -no_init -exit scripts/check_grid.tcl)

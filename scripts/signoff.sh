@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Sign-off of every level: the signoff command at the lane and then at the
-# top, then the project's own scripts. Every step runs, and the script
+# Sign-off of every level of both revisions: the signoff command at the
+# lane and then at the top, then the project's own scripts, first for the
+# base revision and then for the eco revision. Every step runs, and the script
 # fails if any of them failed.
 set -u
 cd "$(dirname "$0")/.."
@@ -41,12 +42,27 @@ level() {
     python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' "build/signoff/$1/report.json"
 }
 
+# The eco revision's levels run in the patched copy (make eco-tree), where
+# their configurations read the eco results and the base databases.
+eco_level() {
+    (cd build/eco/tree && signoff run "signoff/$1.eco.toml" -j "$jobs" --out "build/signoff/$1.eco") || return 1
+    python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+        "build/eco/tree/build/signoff/$1.eco/report.json"
+}
+
 run asrc_lane level asrc_lane
 run chasm_asrc level chasm_asrc
 run own_checks make -k own-checks
 run bad_inputs make check-bad-inputs
 run floorplan_check make check-floorplan
 run xprop make xprop
+
+# Eco revision: both changes as scripts on the base routed databases, then
+# the signoff command at each eco level and the eco's own checks
+run eco_build make eco-lane eco-top
+run asrc_lane.eco eco_level asrc_lane
+run chasm_asrc.eco eco_level chasm_asrc
+run eco_own_checks make -k eco-top-scan-shift check-grid-eco bad-grid-moved
 
 if [ ${#failed[@]} -gt 0 ]; then
     echo "failed: ${failed[*]}"

@@ -493,13 +493,13 @@ dict for {name net} $touched {
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental
 set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
-detailed_route -output_drc $build/logs/clamp_drc.rpt -droute_end_iter 64 -verbose 1
+source flow/scripts/route_check.tcl
+route_again clamp_drc
 if {![design_is_routed]} {
     error "Design has unrouted nets."
 }
 
 # The router's checker around the new wires, as after the main route
-source flow/scripts/route_check.tcl
 set region {Inf Inf -Inf -Inf}
 foreach net [dict values $touched] {
     lassign [net_region $net] x0 y0 x1 y1

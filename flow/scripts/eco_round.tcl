@@ -187,14 +187,14 @@ dict for {name net} $touched {
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental
 set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
-detailed_route -output_drc $build/logs/eco_round_drc.rpt -droute_end_iter 64 -verbose 1
+source flow/scripts/route_check.tcl
+route_again eco_round_drc
 if {![design_is_routed]} {
     error "Design has unrouted nets."
 }
 
 # The router's checker over the whole lane, as after the main route. The
 # lane is three tiles, fewer than the touched nets' own regions.
-source flow/scripts/route_check.tcl
 repair_routes [check_routes 40] 40 eco_round_drc_repair
 
 # Filler
