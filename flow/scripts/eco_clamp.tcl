@@ -26,6 +26,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
+source flow/scripts/route_check.tcl
 global_route -start_incremental
 
 # Base registers by their RTL names, without the synthesis suffix
@@ -391,18 +392,7 @@ dict for {inst point} $position {
     $inst setPlacementStatus PLACED
 }
 
-set status [dict create]
-foreach inst [$block getInsts] {
-    if {![dict exists $position $inst]} {
-        dict set status $inst [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-dict for {inst placement} $status {
-    $inst setPlacementStatus $placement
-}
-check_placement
+legalize_new [dict keys $position]
 
 set worst 0.0
 dict for {inst point} $position {
@@ -477,27 +467,7 @@ write_db $build/5_clamp_placed.odb
 # Incremental routing
 # Every net on a new cell loses its wires and is routed again, the clock
 # leaves and scan nets that the new registers joined among them.
-set touched [dict create]
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "nets routed again: [dict size $touched]"
-global_route -end_incremental
-set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
-source flow/scripts/route_check.tcl
-route_again clamp_drc
-if {![design_is_routed]} {
-    error "Design has unrouted nets."
-}
+set touched [route_new $added clamp_drc]
 
 # The router's checker around the new wires, as after the main route
 set region {Inf Inf -Inf -Inf}

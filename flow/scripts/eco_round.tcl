@@ -93,6 +93,7 @@ set fillers [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]] : [continue]}
 }]
 
+source flow/scripts/route_check.tcl
 global_route -start_incremental
 
 # Carry of round half to even
@@ -150,18 +151,7 @@ foreach inst [lreverse $added] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
-set status [dict create]
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $added $inst] < 0} {
-        dict set status $inst [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-dict for {inst placement} $status {
-    $inst setPlacementStatus $placement
-}
-check_placement
+legalize_new $added
 foreach inst $added {
     lassign [$inst getLocation] x y
     puts [format "placed %s %s at (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] \
@@ -171,27 +161,7 @@ foreach inst $added {
 # Touched nets
 # Every net on a new cell loses its wires and is routed again, the
 # accumulator bits among them.
-set touched [dict create]
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "nets routed again: [dict size $touched]"
-global_route -end_incremental
-set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
-source flow/scripts/route_check.tcl
-route_again eco_round_drc
-if {![design_is_routed]} {
-    error "Design has unrouted nets."
-}
+set touched [route_new $added eco_round_drc]
 
 # The router's checker over the whole lane, as after the main route. The
 # lane is three tiles, fewer than the touched nets' own regions.

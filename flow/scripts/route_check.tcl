@@ -1,4 +1,6 @@
-# Router's checker over the routed die, sourced by the routing stages
+# Router's checker over the routed die, and the legalization and
+# incremental routing of an edit on a routed database, sourced by the
+# routing stages and the ECO scripts
 #
 # The detailed router drops a marker when a later worker whose check box
 # covers it sees both shapes as fixed (a pin and a wire of a neighbouring
@@ -220,8 +222,9 @@ proc route_again {report} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
         set log $build/logs/${report}_$attempt.log
-        if {![catch {tee -file $log {detailed_route -output_drc $build/logs/$report.rpt \
-                -droute_end_iter 64 -verbose 1}} message]} {
+        # tee runs its command as given, without substitution.
+        if {![catch {tee -file $log [list detailed_route -output_drc $build/logs/$report.rpt \
+                -droute_end_iter 64 -verbose 1]} message]} {
             return
         }
         set stream [open $log]
@@ -255,4 +258,55 @@ proc route_again {report} {
         }
         puts "Route again: DRT-1231 on [expr {[llength $pins] / 2}] pins, attempt $attempt; wires removed from [join [lsort -unique $nets] {, }]"
     }
+}
+
+# Legalization of new cells on a placed database: every other cell is
+# locked around detailed placement, so that only the new ones move, and
+# gets its status back afterwards.
+proc legalize_new {added} {
+    set new [dict create]
+    foreach inst $added {
+        dict set new $inst 1
+    }
+    set status [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $new $inst]} {
+            dict set status $inst [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    dict for {inst placement} $status {
+        $inst setPlacementStatus $placement
+    }
+    check_placement
+}
+
+# Incremental routing after an edit inside global_route -start_incremental:
+# every net on a new cell loses its wires, global routing ends, and the
+# detailed router routes them (route_again). Returns the touched nets by
+# name.
+proc route_new {added report} {
+    global signal_top_layer
+    set touched [dict create]
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "nets routed again: [dict size $touched]"
+    global_route -end_incremental
+    set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
+    route_again $report
+    if {![design_is_routed]} {
+        error "Design has unrouted nets."
+    }
+    return $touched
 }
