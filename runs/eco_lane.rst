@@ -133,3 +133,36 @@ The base lane was taken from a build of the flow at ebdc6dc, whose lane
 scripts and RTL are those of this checkout, and was not rebuilt here.
 The top's clamp change and the top with the eco lane's views have not
 run.
+
+lane-eco-2: the recorded run
+----------------------------
+
+The script was run again by ``make eco-lane`` at f830a66, whose ECO
+scripts share one legalization and one incremental routing procedure with
+a retry on DRT-1231, on the base lane that a clean checkout of f830a66
+built by ``make signoff`` (top-route-6's lane). It placed the same 20
+cells at the same places and routed the same 92 nets; the router's checker
+confirmed none of 54 candidates, and the supply wires equal the base
+lane's (``make check-grid-eco``: 7,239 shapes each). The whole sign-off
+run with ``--record`` (``signoff run signoff/asrc_lane.eco.toml -j 2
+--record`` in the patched copy, 4,603 s) wrote the revision's rows into
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        3 of 3 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=805.84 wire_length_um=31307 power_mw=7.4793
+     setup_slack_ns=0.053898 hold_slack_ns=0.003193 ... eco_cells=20
+   SIGNOFF PASS asrc_lane.eco: 28 passed; not applicable: lock, antenna,
+     rebuilt, levels, faults, record
+
+Every figure equals lane-eco-1's. The copy has no locked limits beside
+it, so its own run reads the lock as not applicable; ``make signoff``
+compares the eco configuration's lock from the checkout
+(``--only lock``: PASS) before it runs the copy.

@@ -247,6 +247,15 @@ SRAMs' typical-only view, so all of them are estimates.
      - +3.2 (sign-off, FF)
      - 0 router violations; 0 DRC beyond stock markers
      - 806
+   * - lane-eco-2
+     - asrc_lane, eco
+     - f830a66, on the lane of a clean make signoff of f830a66 (top-route-6)
+     - as lane-eco-1, full sign-off run with --record: SIGNOFF PASS
+     - +53.9 (sign-off, SS)
+     - 0
+     - +3.2 (sign-off, FF)
+     - 0 router violations; 0 DRC beyond stock markers
+     - 806
    * - eco-top-1
      - chasm_asrc, eco
      - the drift clamp script on the top-route-4 database, base lane views

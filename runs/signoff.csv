@@ -12,6 +12,20 @@ asrc_lane,setup_slack_ns,0.054934
 asrc_lane,synth_cells,5504
 asrc_lane,timed_endpoints,3114
 asrc_lane,wire_length_um,30653.9
+asrc_lane.eco,bench_frame_cycles,24576
+asrc_lane.eco,cell_area_um2,805.837
+asrc_lane.eco,core_area_um2,3397.81
+asrc_lane.eco,die_area_um2,3428.4
+asrc_lane.eco,eco_cells,20
+asrc_lane.eco,excepted_endpoints,0
+asrc_lane.eco,exceptions,1
+asrc_lane.eco,hold_slack_ns,0.003193
+asrc_lane.eco,period_ns,0.943
+asrc_lane.eco,power_mw,7.47931
+asrc_lane.eco,setup_slack_ns,0.053898
+asrc_lane.eco,synth_cells,5612
+asrc_lane.eco,timed_endpoints,3114
+asrc_lane.eco,wire_length_um,31307
 chasm_asrc,bench_frame_cycles,24576
 chasm_asrc,cell_area_um2,7148.63
 chasm_asrc,core_area_um2,72332.7

@@ -45,6 +45,9 @@ level() {
 # The eco revision's levels run in the patched copy (make eco-tree), where
 # their configurations read the eco results and the base databases.
 eco_level() {
+    # The copy has no locked limits beside it, so the lock is compared from
+    # the checkout.
+    signoff run "signoff/$1.eco.toml" --only lock --out "build/signoff/$1.eco.lock" || return 1
     (cd build/eco/tree && signoff run "signoff/$1.eco.toml" -j "$jobs" --out "build/signoff/$1.eco") || return 1
     python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
         "build/eco/tree/build/signoff/$1.eco/report.json"

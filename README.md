@@ -110,7 +110,7 @@ project's sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the continuous-integration test: lock, design, bench, mutants and coverage, the model's self-test, the four-state check, the lane through global placement and its routed views, the early checks at both levels, the floorplan and scan check, and the bad inputs of the project's scripts (about 20 minutes on four cores of an idle machine, 28 minutes beside a routing run) |
-| `make signoff` | both levels from synthesis to GDS, then the `signoff` command at each level (the lane first, since the top takes its power from the lane's run) and the project's own scripts; it fails unless every level gives SIGNOFF PASS and every script passes. A level's SIGNOFF PASS that is newer than every tracked file and than the level's final results stands without a new run |
+| `make signoff` | both levels from synthesis to GDS, then the `signoff` command at each level (the lane first, since the top takes its power from the lane's run) and the project's own scripts; then the eco revision: both late changes as scripts on the base routed databases (`make eco-lane eco-top`), the `signoff` command at each eco configuration in the patched copy (its lock compared from the checkout), the eco scan shift and the comparison of each eco level's supply wires with its base. It fails unless every level of both revisions gives SIGNOFF PASS and every script passes. A base level's SIGNOFF PASS that is newer than every tracked file and than the level's final results stands without a new run |
 | `make synth`, `make place`, `make LEVEL-cts`, `make LEVEL-route`, `make LEVEL-final` | the flow by stage, with a database saved after each (`build/LEVEL/STAGE.odb`); `LEVEL-final` also writes the GDS, DEF, netlist and SPEF |
 | `make lane-views` | the lane's LEF and its Liberty at the slow, typical and fast corners, one session a corner |
 | `make handoff` | the views that chip integration takes, of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode, in `build/handoff/base/` (Chasm-ASRC integration notes); with `REVISION=eco REVISION_BUILD=build/eco/tree/build/eco` the same for the eco revision |
@@ -120,6 +120,8 @@ project's sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make images` | pictures of the placed and routed levels |
 | `make eco-tree`, `make eco-ci` | the eco revision's patched copy in `build/eco/tree`, and the lock, design and bench checks of its sign-off configurations there |
 | `make eco-lane`, `make eco-lane-signoff` | the eco lane from the base lane's final database (database, GDS, DEF, netlist, SPEF, LEF and Liberty in `build/eco/tree/build/eco/asrc_lane`), and its whole sign-off run in the copy |
+| `make eco-top`, `make eco-top-signoff`, `make eco-top-scan-shift` | the eco top from the base top's final database with the eco lane (`build/eco/tree/build/eco/chasm_asrc`), its whole sign-off run in the copy, and the scan shift on the eco netlists |
+| `make check-grid-eco`, `make bad-grid-moved` | every supply shape and via of each eco level against its base (the frozen check keeps only M8 and M9), and the same comparison on a lane with one stripe moved, which must fail |
 | `python3 model/test_model.py`, `python3 model/gen_cases.py` | the reference model's self-checks, and the vector cases in `tests/cases/` |
 
 `build/` holds every result and can be a link to a cache folder. Each flow
