@@ -357,6 +357,41 @@ if {$level eq "chasm_asrc"} {
         incr split
     }
     puts "wide leaves split: $split, leaf buffer copies: $copies"
+
+    # Far leaf drivers
+    # Without clustering, the tree builder leaves each leaf buffer at its
+    # H-tree point, which can lie well away from the registers that its
+    # region holds: the north band's clknet_8_97 leaf buffer stood 22.9 um
+    # east of its 12 registers, whose clock pins saw 98.9 ps of slew at SS
+    # on the routed top (top-route-6), and 10 other leaves stood 6 to 29 um
+    # off theirs. A leaf driver that lies more than 3 um outside the box of
+    # its registers is moved to their centre; its input wire grows by as
+    # much, on the stronger upper levels of the tree.
+    set moved 0
+    foreach net [$block getNets] {
+        if {![string match *leaf_* [$net getName]] && ![string match clknet_split_* [$net getName]]} continue
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq "" || $sinks eq ""} continue
+        set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+        set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+        lassign [[$driver findITerm Y] getAvgXY] found dx dy
+        set outside_x [expr {max(0, [tcl::mathfunc::min {*}$xs] - $dx, $dx - [tcl::mathfunc::max {*}$xs])}]
+        set outside_y [expr {max(0, [tcl::mathfunc::min {*}$ys] - $dy, $dy - [tcl::mathfunc::max {*}$ys])}]
+        if {$outside_x + $outside_y <= 3000} continue
+        lassign [centroid $sinks] x y
+        $driver setLocation [expr {int($x)}] [expr {int($y)}]
+        $driver setPlacementStatus PLACED
+        incr moved
+    }
+    puts "far leaf drivers moved to their registers: $moved"
     detailed_placement
 }
 
