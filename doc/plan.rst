@@ -1491,13 +1491,32 @@ Known weaknesses
   top-cts-1, -160 ps in top-cts-4) came from SRAM clock pins hung on a
   tree buffer up to 160 um away (165 ps of wire delay, 374 ps of slew).
   The SRAMs now have their own branch with a buffer beside each pin.
-- The RTL's rules wait for a reset that has been low for four edges, a
-  flag that only simulation keeps. In the lane that flag has a declaration
-  value, which a simulator's random start state overrides, so the lane's
-  tap rules can fire in the first nanoseconds before any reset (start
-  states 4, 6, 10, 13, 19, 25 and 40 of 40 in a Verilator sweep).
-  Sign-off's start states do not hit it. The top sets its flag in an
-  initial block instead; the lane's RTL is frozen.
+- The RTL's rules wait for a reset, a flag that only simulation keeps.
+  In the lane that flag had a declaration value, which a simulator's
+  random start state overrides, so the lane's tap rules could fire in the
+  first nanoseconds before any reset (start states 4, 6, 10, 13, 19, 25
+  and 40 of 40 in a Verilator sweep). Sign-off's start states hit it on
+  top-route-6's final netlist (start state 3, every final run failed on
+  ``tap_write_clash`` at 1 ns). The lane's flag now starts from an initial
+  block, as the top's does; the change is simulation-only and the
+  synthesized lane is byte-identical, so the frozen lane's layout stands.
+- Without sink clustering the tree builder leaves each leaf buffer at its
+  H-tree point. In top-route-6 eleven leaf buffers stood 6 to 29 um
+  outside their registers' box, and one leaf's 12 registers saw 96 to
+  99 ps of clock slew at SS. The tree stage now moves such drivers to
+  their registers; the move lengthens the leaf's input wire instead,
+  which the upper levels of the tree drive.
+- The incremental detailed route of the hold stage reports markers that
+  the main route did not: Metal Spacing between supply rails and the
+  clock tree's upper nets (double spacing by the tree builder's
+  non-default rule) at tree buffers' pins on M1 and M2, 87 in
+  top-route-6. Sign-off's DRC passes them, so they are the rule's own
+  margin, but the stage does not tell them apart from real markers except
+  through the router's checker, which found none.
+- The router can stop with DRT-1231 on a pin of an untouched cell in any
+  incremental route of the top. The stages retry up to three times after
+  removing the wires of that cell's nets; each retry costs a whole
+  detailed-route pass over the die (about 28 minutes at 12 threads).
 - Each netlist and start state gets one of two random reset schedules in
   test=resets, because the testbench's own clock starts at the start
   state's value and each simulation model orders the stream sources'

@@ -168,3 +168,56 @@ of them, the two opened leaves among them, got guides. Detailed routing,
 the route check, fill and extraction wait for the memory that a
 top-level detailed route needs. No timing on extracted wires, no layout
 check and no full sign-off run exist for the eco top.
+
+eco-top-2: routed on top-route-6
+--------------------------------
+
+``make eco-top`` at 87e7407 on the base top and lane of top-route-6
+(f830a66's scripts, copied into a second checkout so that it ran beside
+the base sign-off), 12 threads, then ``make eco-top-scan-shift``, ``make
+check-grid-eco`` and ``signoff run signoff/chasm_asrc.eco.toml -j 4
+--record`` in the patched copy, with the eco lane of lane-eco-2:
+
+.. code-block:: text
+
+   --- base, placement parasitics: worst slack max -15.0, worst slack min 15.2
+   cells added: 177, base cells removed: 0
+   legalization moved the new cells by at most 8.9 um
+   u_drift_est/u_filter/clamped$_SDFF_PN0_: clock clknet_8_211__leaf_clk_north5541,
+     scan ahead of u_regs/thresh\[2\]$_SDFFE_PN0P_
+   u_regs/clamp_flag$_SDFF_PN0_: clock clknet_8_118__leaf_clk_north5541,
+     scan ahead of u_regs/ren_inc_set\[6\]$_SDFFE_PN0P_
+   nets routed again: 366
+   detailed route: 875, 227, 184, 10, 1, 1, 0 violations; 36 min 45 s, peak 30.8 GB
+   Route check: 0 of 114 markers confirmed, 139 s in all
+   --- clamp routed, extracted: worst slack max 1.8, worst slack min 6.8
+   scan shift: PASS, 20 chains, 12677 flops (7,269 at the top, two more than the base)
+   grid: 119708 supply shapes in build/chasm_asrc/6_final.odb, 119708 in the eco top:
+     the supply wires are the same (and 7,239 alike in the lanes)
+
+No DRT-1231 stop this time. Sign-off's first checks on the eco top:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  crossings    8 of 8 items passed
+   FAIL  parasitics   0 of 3 items passed
+           fail SS: 245 of 53809 loaded nets have no or partial parasitics (unrouted or open?):
+             u_drift_est/u_filter/_0022_, u_drift_est/u_filter/_0023_, ... and 240 more
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+
+The 245 nets are routed in the eco database (none of its signal nets
+lacks a wire, and the DEF gives ``u_drift_est/u_filter/_0022_`` its
+ROUTED section), and the flow's own extraction wrote them to its SPEF.
+They are the nets on the mapped clamp cells, which the script named after
+the mapped netlist with raw brackets and dots
+(``u_drift_est/u_filter/bits[31].operand``), where every other name of the
+database escapes them. Sign-off's extraction has no entry for these nets,
+so its slack on this database leaves the clamp's nets without wire load
+and does not count as the eco top's timing. The script now takes
+brackets and dots out of the new cells' names; the eco top has to be
+routed again with it. The eco revision is therefore not signed off, and
+the rows that this run records are not taken into runs/signoff.csv.

@@ -238,6 +238,15 @@ SRAMs' typical-only view, so all of them are estimates.
      - +2.4 (flow's extraction, FF, after the swaps)
      - 0 router violations, no overflow; router's checker: 0 of 414 markers confirmed
      - not read
+   * - top-route-6
+     - chasm_asrc
+     - f830a66 by make signoff from a clean checkout, 12 threads, nothing by hand
+     - routed, hold stage (one DRT-1231 retry), GDS, full sign-off run
+     - +18.2 (sign-off, SS)
+     - 0
+     - +8.6 (sign-off, FF)
+     - 0 router violations in the main route; router's checker: 0 of 397 confirmed; DRC clean at sign-off
+     - 7,336
    * - lane-eco-1
      - asrc_lane, eco
      - d5593e1, on the lane built in top-route-5 (ebdc6dc)
@@ -256,6 +265,15 @@ SRAMs' typical-only view, so all of them are estimates.
      - +3.2 (sign-off, FF)
      - 0 router violations; 0 DRC beyond stock markers
      - 806
+   * - eco-top-2
+     - chasm_asrc, eco
+     - 87e7407 (scripts of f830a66) on top-route-6's database, with lane-eco-2
+     - routed (366 nets), GDS, sign-off run: parasitics fail on the new cells' names
+     - not counted (245 nets without sign-off parasitics)
+     - 0
+     - +6.8 (flow's extraction, FF)
+     - 0 router violations; router's checker: 0 of 114 confirmed
+     - not read
    * - eco-top-1
      - chasm_asrc, eco
      - the drift clamp script on the top-route-4 database, base lane views

@@ -452,3 +452,100 @@ a watch script meant to pause but did not (it stopped the shell around
 the router, not the router). The known cure is to route the failing
 pin's net again; the stage does not yet find the pin's name, which the
 router gives only in its log.
+
+top-route-6
+-----------
+
+A clean checkout of f830a66, ``make NUM_CORES=12 signoff``, nothing by
+hand (lane at 8 threads, top at 12). The lane came out as in lane-route-4
+and its sign-off run gave SIGNOFF PASS (29 passed, record within 2%).
+The top's flow, stage by stage:
+
+.. code-block:: text
+
+   clock tree:      wide leaves split: 130, leaf buffer copies: 66
+                    mean arrival at the registers 535.9 ps; clk: 1506 tree cells frozen
+                    worst slack max -0.4, worst slack min 13.4
+   global routing:  worst slack max 1.5, worst slack min 10.0
+   detailed route:  elapsed time = 00:42:49, peak = 29727 MB, Number of violations = 0
+                    Route check: 0 of 397 markers confirmed, 803 s in all
+   swap stage:      routed, extracted: setup +18.2, hold +5.0, 1 slew violation;
+                    1 driver swapped, 0 slew violations
+   hold stage:      Found 15 endpoints with hold violations, Inserted 11 hold buffers,
+                    cells added: 15, nets routed again: 30
+                    [ERROR DRT-1231] Pin u_drift_est/u_peak/result\[47\]$_DFF_P_/D does not have access point
+                    Route again: DRT-1231 on 1 pins, attempt 1; wires removed from
+                      clknet_7_9__leaf_u_drift_est\/gclk, scan_enable_leaf_net_106,
+                      u_drift_est/u_peak/_0407_, u_drift_est/u_peak/_0703_, u_drift_est/u_peak/high_sum\[14\]
+                    second attempt: 28 min, ends with 87 router markers (below)
+                    Route check: 0 of 2 markers confirmed
+
+The hold stage's retry on DRT-1231 (f830a66) carried it through: the
+router stopped once on a pin of a cell untouched by the repair, its
+cell's five nets lost their wires, and the second attempt routed. It
+left 87 of its own markers, every one a Metal Spacing between a supply
+rail and an upper net of the clock tree (clknet_0 to clknet_2, which the
+tree builder gives double spacing), at the tree buffers' pins on M1 and
+M2, which no pass changed. The main route's checker, run afresh in tiles
+over the die, confirmed none there, and sign-off's DRC deck passed the
+final GDS (below), so these are the non-default rule's own spacing, not
+the kit's; they are listed as a weakness.
+
+Sign-off of the top (``signoff run signoff/chasm_asrc.toml -j 12``):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row chasm_asrc:electrical: remove the row
+   FAIL  slack        36 of 37 items passed
+           fail pending/*: nothing fails under the pending row chasm_asrc:slack: remove the row
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/TT: 95.509 ps (at most 60), u_ratio_tracker/ren_computed[14]$_SDFFE_PN0P_/CLK; 12 of 7267 pins over
+   OPEN  gatesim      12 of 24 items passed
+           fail final/test=workload: fails from seed3: %Error: asrc_lane.sv:223: Assertion failed in
+             chasm_asrc_tb.dut.u_lane_gen[0].u_lane.tap_write_clash (and the other 11 final runs alike)
+   PASS  drc          3 of 3 items passed
+   OPEN  record       14 of 16 items passed
+           fail cell_area_um2: 7336.2, recorded as 7148.6 (within 143)
+           fail power_mw: 112.67, recorded as 107.56 (within 2.15)
+   figures: ... cell_area_um2=7336.2 wire_length_um=4.6679e+05 power_mw=112.67
+     setup_slack_ns=0.018159 hold_slack_ns=0.008586 timed_endpoints=33406 ...
+   SIGNOFF FAIL chasm_asrc (not signed off): 25 passed; failed: slack, electrical;
+     open: gatesim, clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+What each line means:
+
+- Slack and electrical fail only on their pending rows, which nothing
+  fails under any more: setup at SS +18.2 ps (``u_regs/cap_channel[3]``
+  to ``u_drift_est/pick_sample[13]``), hold at FF +8.6 ps
+  (``u_cap_out/queue[1][284]`` to ``u_cap_out/tdata[116]``), hold at SS
+  +31.2 ps, and no slew, capacitance or fanout miss. The rows are removed.
+- Port skew passes at every corner: 25.8 ps at SS (at most 47.2), 21.5 ps
+  at TT, 19.2 ps at FF over 429 port registers, against 57.1 ps in
+  top-route-4. The port branch's fix holds on the routed top.
+- Clock pin slew fails at 12 registers of one leaf, all in the ratio
+  tracker: ``clknet_8_97__leaf_clk_north5541``, whose BUFx12 stood at
+  (160.8, 152.6) um, 22.9 um east of the box of its 12 registers
+  (133.4 to 138.2 um), with 16.2 fF of routed wire. The buffer drove
+  30.8 ps at its output and the registers saw 96 to 99 ps at SS. Without
+  sink clustering, the tree builder leaves each leaf buffer at its H-tree
+  point, and the split of wide leaves only looked at the registers'
+  spread. Ten other leaves had their driver 6 to 29 um outside their
+  registers' box, with slew under 60 ps. 0f4b8e6 moves every leaf driver
+  that lies more than 3 um outside its registers' box to their centre in
+  the tree stage; on this run's placement it moved 14, left none more
+  than 5 um off, and changed no branch's mean arrival by more than
+  0.1 ps. It has not been routed yet.
+- Every gate-level run of the final netlist failed from start state 3 on
+  the lane's own command check ``tap_write_clash`` at 1 ns, before any
+  reset: the lane's check flag had a declaration value, which the random
+  start state overrides (a weakness the plan listed, which sign-off's
+  start states had not hit before). The flag now starts from an initial
+  block, as the top's does; the lane's netlist is unchanged by it (the
+  synthesized lane is byte-identical). The synthesized netlist's runs
+  passed.
+- The record failed on the larger tree, as expected: 1,506 clock tree
+  cells against 370 cost 187.6 um² and 5.1 mW.
+
+The own scripts on this run are in the closing section of the README
+(scan shift 20 chains and 12,675 flops without a mismatch, and the rest).

@@ -143,6 +143,11 @@ proc add_logic {model prefix inputs} {
         if {[string index $name 0] eq "\$"} {
             set name "clamp_eco_[incr count]"
         }
+        # Brackets and dots of the mapped names (bits[31].operand) are
+        # taken out: written raw into the database, they left 245 nets on
+        # such cells without parasitics in sign-off's extraction of the eco
+        # top (eco-top-2), although the flow had routed and extracted them.
+        set name [string map {[ _ ] _ . _} $name]
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $prefix$name]
         if {$inst eq "NULL"} {
             error "eco: cannot add $prefix$name ($master)"

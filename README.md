@@ -11,7 +11,7 @@ echo canceller stays still. It is built in ASAP7 at 1.06 GHz as the top level
 `chasm_asrc` with eight copies of one hardened MAC lane, `asrc_lane`, and 14
 SRAM macros.
 
-![Routed top (top-route-4): the lane row in the middle, crossed on M7](runs/chasm_asrc_route.png)
+![Routed top (top-route-6, f830a66): the lane row in the middle, crossed on M7](runs/chasm_asrc_route.png)
 
 ![Routed lane (lane-route-4)](runs/asrc_lane_route.png)
 
@@ -21,28 +21,43 @@ The specification is in `doc/` (start with `doc/plan.rst` and
 
 ## Status
 
-Not signed off. The lane is routed, with its GDS and views, and its full
-`signoff run` gives SIGNOFF PASS (lane-route-4; `make signoff` from clean
-checkouts rebuilt it with the same views in top-route-3, top-route-4 and
-top-route-5). The top's last full `signoff run` is top-route-4 (bd1a427):
-SIGNOFF FAIL with 26 checks passed, on hold at FF (-4.1 ps), port skew
-(57.1 ps against 47.2) and clock pin slew (141.9 ps against 60) on the
-port branch, one gate-level run and the recorded power. Since then the
-gate-level miss was traced to the testbench (its sink owed a beat across a
-core reset) and fixed there, the port branch was rebuilt (port registers
-moved into the south band after placement, scan chains ending on them, a
-tree without sink clustering, wide leaves split, trunks to every branch,
-and the tree frozen against later repairs), a hold stage with delay cells
-and incremental routing was added on the routed database, and the
-routing stages now run the router's checker afresh and repair what it
-confirms. `make signoff` from a clean checkout of ebdc6dc (top-route-5)
-stopped in that new hold stage (DRT-1231) after 2 hours 55 minutes; its
-extraction found the root buffer driving every branch across the die
-(628 to 772 ps of slew), which the trunks of 7aea816 address. No run of
-the top has been signed off with these changes (`runs/top_route.rst`,
-`runs/top_cts.rst`). Every timing figure rests on the SRAMs'
-typical-only view (derated 10%), so it is an estimate. Runs are listed in
-`runs/index.rst`, and every open item is in `signoff/pending`.
+Not signed off. `make signoff` from a clean checkout of f830a66
+(top-route-6, 12 threads, nothing by hand) built both levels to GDS in
+3 hours 3 minutes: the lane gives SIGNOFF PASS (29 passed, its record
+within 2%), and the top SIGNOFF FAIL with 25 checks passed. Setup at SS
+(+18.2 ps), hold at FF (+8.6 ps), port skew (25.8 ps at SS against
+47.2), slew and capacitance, DRC, LVS, equivalence, the RTL comparison,
+crossings and IR drop all pass at the top, and so does every own script
+(scan shift, flat timing across the hierarchy in both modes at SS and FF,
+cells and SLVT, drop split, floorplan and scan check, four-state
+simulation, bad inputs). What is left:
+
+- clock pin slew: 95.5 ps at the typical corner (at most 60) at the 12
+  registers of one leaf, whose buffer the tree builder left 22.9 um from
+  them; the tree stage now moves such leaf drivers to their registers
+  (0f4b8e6; on that placement 14 moved and none stays more than 5 um off),
+  not yet routed;
+- gate-level runs of the final netlist: every run from start state 3 hit
+  the lane's own command check at 1 ns, before any reset, because its
+  flag could be set by a spurious low edge of a randomly started reset
+  synchronizer; the flag now waits for four low edges in simulation, as
+  the top's does, and leaves the lane's synthesized netlist byte-identical;
+- the record: the unclustered tree's 1,506 clock cells moved power to
+  112.7 mW and cell area to 7,336 um² (recorded 107.6 mW and 7,149 um²);
+- slack and electrical failed only because their pending rows had
+  nothing left under them; the rows are gone.
+
+The eco revision is not signed off either: the eco lane gives SIGNOFF
+PASS with its rows recorded (lane-eco-2), and the eco top was routed on
+top-route-6 (eco-top-2: 177 cells added, none moved, 366 nets routed
+again, frozen, equivalence, slack and the scan shift pass, the supply
+wires equal the base's), but sign-off's extraction missed the 245 nets on
+the new cells, whose names kept raw brackets and dots; the script now
+cleans the names, and the eco top must be routed again. Release 1.0 is
+not named. Every timing figure rests on the SRAMs' typical-only view
+(derated 10%), so it is an estimate. Runs are listed in `runs/index.rst`
+(top-route-6 in `runs/top_route.rst`, the eco runs in `runs/eco_lane.rst`
+and `runs/eco_top.rst`), and every open item is in `signoff/pending`.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
@@ -51,24 +66,24 @@ typical-only view (derated 10%), so it is an estimate. Runs are listed in
 | coverage 90% of lines and branches | 98.5% lines, 97.1% branches | `signoff run --only coverage` in CI, 7e23234 | met |
 | mutants 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20; the 3 survivors are proved harmless (`tests/formal`) | `signoff run --only mutants` in CI, 7e23234 | met |
 | clk 0.943 ns at SS, 5% OCV, 30 ps uncertainty: lane | setup +54.9 ps, shift +4.73 ns | lane-route-4, ecef2f3 | met (routed, extracted) |
-| the same: top | setup +6.4 ps; flat across the hierarchy +6.4 ps, shift +6.88 ns; top-route-5: +19.2 ps in the flow's extraction, no sign-off run | top-route-4 (11 threshold swaps), sign-off and flat timing, bd1a427; top-route-5, ebdc6dc | met in top-route-4 (routed, extracted) |
-| hold at FF, 8 ps uncertainty | lane +3.6 ps; top -4.1 ps at three endpoints (cap_in_tdata[5] the worst); flat across the hierarchy -5.0 ps in func, +2.6 ps in shift; top-route-5: +2.4 ps in the flow's extraction before its hold stage, which stopped | lane-route-4; top-route-4; top-route-5 | lane met, top open |
-| clock tree | lane: latency 218 ps, skew 27.8 ps, clock pin slew 29.0 ps, port skew 22.4 ps; top: latency 488 ps, skew 133.3 ps, port skew 57.1 ps (limit 47.2), clock pin slew 141.9 ps at typical (limit 60), in six branches; top with trunks, placement estimate at SS: port registers 530 to 549 ps, clock pin slew 43.7 ps at most | lane-route-4; top-route-4 (sign-off); 7aea816 on top-route-5's placement (flow estimate) | lane met, top open |
+| the same: top | setup +18.2 ps (u_regs/cap_channel[3] to u_drift_est/pick_sample[13]); flat across the hierarchy +18.2 ps; shift +6.91 ns | top-route-6, sign-off and flat timing, f830a66 | met (routed, extracted) |
+| hold at FF, 8 ps uncertainty | lane +3.6 ps; top +8.6 ps (+31.2 ps at SS); flat across the hierarchy +2.2 ps in func and +7.0 ps in shift | lane-route-4 (again in top-route-6); top-route-6, f830a66 | met |
+| clock tree | lane: latency 218 ps, skew 27.8 ps, clock pin slew 29.0 ps, port skew 22.4 ps; top: mean arrival 490 ps at SS, port skew 25.8 ps at SS, 21.5 at TT, 19.2 at FF (limit 47.2), clock pin slew 95.5 ps at typical at 12 registers of one leaf (limit 60), 1,506 clk tree cells | lane-route-4; top-route-6 (sign-off), f830a66 | lane met; top port skew met, clock pin slew open |
 | outline about 1.6:1 from 46% starting utilization | die 342.576 x 218.16 um (die_area_um2 74,736), core 338.256 x 213.84 um (72,332.7 um², aspect 1.58) from 46% of 33,260.6 um² | top floorplan; top-route-2 | frozen with the RTL |
-| final netlist against the RTL (sign-off's rtl check) | both levels pass; at the top 2 of 24,086 points (u_ahb_bridge.addr[0..1]) rest on random runs, not a proof | lane-route-4; top-route-4 | met |
+| final netlist against the RTL (sign-off's rtl check) | both levels pass; at the top 7,300 of 7,302 register next states proved, the other 2 (u_ahb_bridge.addr[0..1]) rest on 64 random runs, not a proof | lane-route-4; top-route-6 | met |
 | core at least 191 um tall (bands) | 213.84 um | top floorplan, beb0526 | met |
 | lane block | die 39.312 x 87.21 um, 65.5% utilization | lane-route-4 | met |
 | south-edge pin order, west-edge AHB, clocks and scan | floorplan and scan check passes both levels | `make check-floorplan`, beb0526 (top at placement) | met |
-| signal routing M1 to M7, M8 and M9 power only | lane on M2 to M6; top on M2 to M7 (17,844 um on M7, none on M8 or M9), the global router given M8 at no capacity | lane-route-4; top-route-4 | met |
-| SLVT at most 25% of cells | 0% at both levels | `make check-cells` on both final databases (top-route-4) | met |
-| full scan, chains within one clock, at most 700 flops | lane 676; top 11 clk chains and one hclk chain; all 20 chains (12,675 flops with the lanes) shifted without a mismatch on the final netlists | `make scan-shift-chasm_asrc`, top-route-4 | met |
+| signal routing M1 to M7, M8 and M9 power only | lane on M2 to M6; top on M2 to M7 (18,711 um on M7, none on M8 or M9) | lane-route-4; top-route-6 | met |
+| SLVT at most 25% of cells | 0% at both levels (101,100 cells over the chip) | `make check-cells` on both final databases (top-route-6) | met |
+| full scan, chains within one clock, at most 700 flops | lane 676; top 11 clk chains and one hclk chain; all 20 chains (12,675 flops with the lanes) shifted without a mismatch on the final netlists | `make scan-shift-chasm_asrc`, top-route-6 | met |
 | clock gating with ICG cells | one coarse gate in each lane and one on the drift estimator; enables stay multiplexers | synthesis, 7e23234 | met |
-| static IR drop 3% (top 2%, lane 1%) | lane 0.201%; top 1.223% (8.56 mV) on the denser M8 and M9 mesh (2.263% before); drop split VDD 1.410%, VSS 1.387% | lane-route-4; top-route-4, `make check-ir-split` | met |
-| DRC, LVS, antennas, parasitics, equivalence, crossings | both levels pass (0 DRC beyond stock markers; ASAP7 has no antenna rules); the router's checker, run afresh in tiles after routing, confirmed no marker in top-route-5 (414 candidates) | lane-route-4; top-route-4; top-route-5 | met in top-route-4 |
-| gate-level simulation | lane passes; top: the synthesized netlist passes; the final netlist failed test=resets from the all-ones and seed-3 start states, a testbench fault (fixed), and passes those runs with the fixed bench outside sign-off | lane-route-4; top-route-4 | lane met, top open until sign-off runs it |
-| `signoff run`, every check | lane: SIGNOFF PASS; top: SIGNOFF FAIL, 26 passed, failed gatesim, slack, clocks, record | lane-route-4 (again in top-route-4); top-route-4 | lane met, top open |
-| cells: lane 4,000, top 20,000 (the first estimates, corrected by unit in the plan's Size section) | lane 5,504; top 47,726 from synthesis, 51,743 placed; about 100,200 placed over the chip | synthesis; top-route-4 | within the limits' bars |
-| power at the workload | lane 7.47 mW, of which the SRAM 6.0 mW; top 107.6 mW with its eight lanes, of which macros 94.7 mW | lane-route-4; top-route-4 | recorded |
+| static IR drop 3% (top 2%, lane 1%) | lane 0.201%; top 1.450% on VDD (10.1 mV), 1.196% on VSS; drop split VDD 1.636%, VSS 1.397% | lane-route-4; top-route-6, `make check-ir-split` | met |
+| DRC, LVS, antennas, parasitics, equivalence, crossings | both levels pass (0 DRC beyond stock markers; ASAP7 has no antenna rules); the router's checker, run afresh in tiles after routing, confirmed none of 397 candidates | lane-route-4; top-route-6 | met |
+| gate-level simulation | lane passes; top: the synthesized netlist passes; every final-netlist run failed from start state 3 on the lane's command check before any reset (the check's flag, now fixed in simulation only) | lane-route-4; top-route-6 | lane met, top open |
+| `signoff run`, every check | lane: SIGNOFF PASS (29 passed); top: SIGNOFF FAIL, 25 passed, open clocks (slew), gatesim and record, failed slack and electrical on rows with nothing left under them; eco lane: SIGNOFF PASS (28 passed, recorded); eco top: not signed off (parasitics on the new cells' names) | top-route-6, f830a66; lane-eco-2; eco-top-2 | lane and eco lane met, top and eco top open |
+| cells: lane 4,000, top 20,000 (the first estimates, corrected by unit in the plan's Size section) | lane 5,504; top 47,726 from synthesis, 52,644 placed; 101,100 placed over the chip | synthesis; top-route-6 | within the limits' bars |
+| power at the workload | lane 7.47 mW, of which the SRAM 6.0 mW; top 112.7 mW with its eight lanes, of which macros 94.7 mW and the clock tree 9.4 mW | lane-route-4; top-route-6 | to be recorded again |
 
 RTL freeze: the RTL of fb48bde is frozen, with the outline that 46%
 starting utilization gives (die 342.576 x 218.16 um, die_area_um2
@@ -76,14 +91,21 @@ starting utilization gives (die 342.576 x 218.16 um, die_area_um2
 changes, as ECOs. The RTL comparison at the top failed on the flow's
 synthesis, not on the RTL (see below).
 
+The only RTL change since the freeze is simulation-only: the lane's
+command checks wait for four low edges of its reset before they judge
+(the gate-level miss of top-route-6); under `SYNTHESIS` the lane reads
+the flag's old form, and both synthesized netlists are byte-identical to
+those of f830a66.
+
 The history of the top's runs is in `runs/top_route.rst` and
 `runs/top_signoff.rst`: the global router's wall over the lane row
 (top-grt-1), the comparison with the RTL that failed on synthesis and not
 on the RTL (top-route-3), the hand-made lane PASS of top-route-4, which
-therefore does not count as a clean `make signoff`, and top-route-5, the
-clean checkout that stopped in the hold stage. The lane runs at 8 threads
-and the top at 12 (`make NUM_CORES=12 signoff`), since the routers'
-results depend on the thread count.
+therefore does not count as a clean `make signoff`, top-route-5, the
+clean checkout that stopped in the hold stage, and top-route-6, the first
+clean checkout through to sign-off at both levels. The lane runs at 8
+threads and the top at 12 (`make NUM_CORES=12 signoff`), since the
+routers' results depend on the thread count.
 
 The two late functional changes (round half to even in every lane, and
 the drift correction clamp with its sticky flag) exist as RTL, model and
@@ -91,14 +113,14 @@ testbench patches in `eco/`, applied by make to a copy of the tree, with
 sign-off configurations of their own; their design and bench checks pass
 in the patched copy in CI (`runs/eco_rtl.rst`). Round half to even is a
 script on the routed lane (`flow/scripts/eco_round.tcl`, `make eco-lane`),
-which adds 20 cells and moves none; the eco lane's whole run passes every
-check but the record, which had no row for it yet (lane-eco-1,
-`runs/eco_lane.rst`). The clamp's script on the routed top
-(`flow/scripts/eco_clamp.tcl`, `make eco-top`) adds 177 cells and moves
-none; on top-route-4's database its equivalence, RTL comparison and
-frozen checks pass after legalization, and the scan shift passes with both
-new flops, but it has not been routed (`runs/eco_top.rst`). The eco
-revision is not signed off, and release 1.0 is not named.
+which adds 20 cells and moves none; the eco lane gives SIGNOFF PASS
+(lane-eco-2, `runs/eco_lane.rst`, setup +53.9 ps, hold +3.2 ps). The
+clamp's script on the routed top (`flow/scripts/eco_clamp.tcl`, `make
+eco-top`) adds 177 cells and moves none; on top-route-6 it routed with
+no router violation, and its frozen, equivalence, slack and scan shift
+checks pass, but sign-off's extraction missed the nets on the new cells
+(`runs/eco_top.rst`). `make signoff` now also builds and signs the eco
+revision after the base, but no run has yet gone through that part.
 
 ## Building
 
