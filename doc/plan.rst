@@ -1498,8 +1498,9 @@ Known weaknesses
   and 40 of 40 in a Verilator sweep). Sign-off's start states hit it on
   top-route-6's final netlist (start state 3, every final run failed on
   ``tap_write_clash`` at 1 ns). The lane's flag now starts from an initial
-  block, as the top's does; the change is simulation-only and the
-  synthesized lane is byte-identical, so the frozen lane's layout stands.
+  block and rises after four low edges of its reset in a row, as the
+  top's does. Synthesis drops the checks, but the synthesized lane's cell
+  names and flavours change with them, so the lane is laid out again.
 - Without sink clustering the tree builder leaves each leaf buffer at its
   H-tree point. In top-route-6 eleven leaf buffers stood 6 to 29 um
   outside their registers' box, and one leaf's 12 registers saw 96 to

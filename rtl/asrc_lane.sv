@@ -208,32 +208,19 @@ module asrc_lane (
 
   // Command checks
   // The checks hold from the first reset on, because a simulation may start
-  // the registers anywhere. In simulation the flag rises once rst_n has been
-  // low for four edges in a row, which no start state of the top's reset
-  // synchronizer can fake, and starts from an initial block, because a
-  // declaration value is not kept where simulation starts the registers at
-  // random. With a declaration value and one low edge, the top's gate-level
-  // runs from start state 3 fired tap_write_clash at 1 ns, before any reset
-  // (top-route-6). The top's pin rules use the same flag.
-  // Synthesis drops the checks (chformal -remove) and reads the flag's
-  // original one-edge form, so that the hardened lane's netlist stays
-  // byte-identical to the one it was laid out from.
+  // the registers anywhere. The flag rises once rst_n has been low for four
+  // edges in a row, which no start state of the top's reset synchronizer
+  // can fake, and starts from an initial block, because a declaration value
+  // is not kept where simulation starts the registers at random. With a
+  // declaration value and one low edge, the top's gate-level runs from
+  // start state 3 fired tap_write_clash at 1 ns, before any reset
+  // (top-route-6). The top's pin rules use the same flag. Synthesis drops
+  // the checks with their flag.
   bit reset_seen;
-
-  initial begin
-    reset_seen = 1'b0;
-  end
-
-`ifdef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`else
   int unsigned reset_run;
 
   initial begin
+    reset_seen = 1'b0;
     reset_run = 0;
   end
 
@@ -247,7 +234,6 @@ module asrc_lane (
       reset_run <= 0;
     end
   end
-`endif
 
   always @(posedge clk) begin
     if (rst_n && reset_seen) begin

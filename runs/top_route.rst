@@ -540,10 +540,17 @@ What each line means:
   the lane's own command check ``tap_write_clash`` at 1 ns, before any
   reset: the lane's check flag had a declaration value, which the random
   start state overrides (a weakness the plan listed, which sign-off's
-  start states had not hit before). The flag now starts from an initial
-  block, as the top's does; the lane's netlist is unchanged by it (the
-  synthesized lane is byte-identical). The synthesized netlist's runs
-  passed.
+  start states had not hit before). An initial block alone did not help:
+  the flag rose on one low edge of ``rst_n`` at the first clock edge,
+  which a randomly started reset synchronizer gives. The flag now starts
+  from an initial block and rises after four low edges in a row, as the
+  top's does. ``signoff run --only gatesim`` on this run's netlists with
+  that RTL gave 24 of 24 runs passing; it failed only on the pending row,
+  which is removed. The synthesized netlist's runs passed throughout.
+  The change leaves the lane's function alone but not its synthesized
+  netlist (cell names and flavours differ), and the design check refuses
+  a ``SYNTHESIS`` switch (``rtl/tool_switches``) that would keep the old
+  netlist, so the next run lays the lane out again.
 - The record failed on the larger tree, as expected: 1,506 clock tree
   cells against 370 cost 187.6 um² and 5.1 mW.
 

@@ -40,8 +40,9 @@ simulation, bad inputs). What is left:
 - gate-level runs of the final netlist: every run from start state 3 hit
   the lane's own command check at 1 ns, before any reset, because its
   flag could be set by a spurious low edge of a randomly started reset
-  synchronizer; the flag now waits for four low edges in simulation, as
-  the top's does, and leaves the lane's synthesized netlist byte-identical;
+  synchronizer; the flag now waits for four low edges, as the top's does,
+  and `signoff run --only gatesim` on top-route-6's netlists with that
+  RTL passed 24 of 24 runs (its only fail was the pending row itself);
 - the record: the unclustered tree's 1,506 clock cells moved power to
   112.7 mW and cell area to 7,336 um² (recorded 107.6 mW and 7,149 um²);
 - slack and electrical failed only because their pending rows had
@@ -80,7 +81,7 @@ and `runs/eco_top.rst`), and every open item is in `signoff/pending`.
 | clock gating with ICG cells | one coarse gate in each lane and one on the drift estimator; enables stay multiplexers | synthesis, 7e23234 | met |
 | static IR drop 3% (top 2%, lane 1%) | lane 0.201%; top 1.450% on VDD (10.1 mV), 1.196% on VSS; drop split VDD 1.636%, VSS 1.397% | lane-route-4; top-route-6, `make check-ir-split` | met |
 | DRC, LVS, antennas, parasitics, equivalence, crossings | both levels pass (0 DRC beyond stock markers; ASAP7 has no antenna rules); the router's checker, run afresh in tiles after routing, confirmed none of 397 candidates | lane-route-4; top-route-6 | met |
-| gate-level simulation | lane passes; top: the synthesized netlist passes; every final-netlist run failed from start state 3 on the lane's command check before any reset (the check's flag, now fixed in simulation only) | lane-route-4; top-route-6 | lane met, top open |
+| gate-level simulation | lane passes; top: the synthesized netlist passes; every final-netlist run failed from start state 3 on the lane's command check before any reset; with the check's flag fixed, `--only gatesim` on the same netlists passed 24 of 24 | lane-route-4; top-route-6; ded345c's check on top-route-6 | lane met, top open until a whole run |
 | `signoff run`, every check | lane: SIGNOFF PASS (29 passed); top: SIGNOFF FAIL, 25 passed, open clocks (slew), gatesim and record, failed slack and electrical on rows with nothing left under them; eco lane: SIGNOFF PASS (28 passed, recorded); eco top: not signed off (parasitics on the new cells' names) | top-route-6, f830a66; lane-eco-2; eco-top-2 | lane and eco lane met, top and eco top open |
 | cells: lane 4,000, top 20,000 (the first estimates, corrected by unit in the plan's Size section) | lane 5,504; top 47,726 from synthesis, 52,644 placed; 101,100 placed over the chip | synthesis; top-route-6 | within the limits' bars |
 | power at the workload | lane 7.47 mW, of which the SRAM 6.0 mW; top 112.7 mW with its eight lanes, of which macros 94.7 mW and the clock tree 9.4 mW | lane-route-4; top-route-6 | to be recorded again |
@@ -91,11 +92,13 @@ starting utilization gives (die 342.576 x 218.16 um, die_area_um2
 changes, as ECOs. The RTL comparison at the top failed on the flow's
 synthesis, not on the RTL (see below).
 
-The only RTL change since the freeze is simulation-only: the lane's
-command checks wait for four low edges of its reset before they judge
-(the gate-level miss of top-route-6); under `SYNTHESIS` the lane reads
-the flag's old form, and both synthesized netlists are byte-identical to
-those of f830a66.
+The only RTL change since the freeze is in the lane's command checks,
+which synthesis drops: they now wait for four low edges of the lane's
+reset before they judge (the gate-level miss of top-route-6). The design
+check refuses a `SYNTHESIS` switch that would have kept the old flag for
+synthesis, so the synthesized lane changes in its cell names and
+threshold flavours, and the lane is laid out again in the next run; its
+equivalence with the RTL is checked there.
 
 The history of the top's runs is in `runs/top_route.rst` and
 `runs/top_signoff.rst`: the global router's wall over the lane row
