@@ -27,7 +27,7 @@ asrc_lane.eco,synth_cells,5612
 asrc_lane.eco,timed_endpoints,3114
 asrc_lane.eco,wire_length_um,31307
 chasm_asrc,bench_frame_cycles,24576
-chasm_asrc,cell_area_um2,7148.63
+chasm_asrc,cell_area_um2,7336.17
 chasm_asrc,core_area_um2,72332.7
 chasm_asrc,die_area_um2,74736.4
 chasm_asrc,excepted_endpoints,322
@@ -35,7 +35,7 @@ chasm_asrc,exceptions,8
 chasm_asrc,hold_slack_ns,0.000518
 chasm_asrc,max_delays_ns,23.886
 chasm_asrc,period_ns,0.943
-chasm_asrc,power_mw,107.558
+chasm_asrc,power_mw,112.666
 chasm_asrc,setup_slack_ns,0.014266
 chasm_asrc,synth_cells,47711
 chasm_asrc,timed_endpoints,33330

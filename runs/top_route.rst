@@ -556,3 +556,9 @@ What each line means:
 
 The own scripts on this run are in the closing section of the README
 (scan shift 20 chains and 12,675 flops without a mismatch, and the rest).
+
+The record was renewed from this run's databases with ``signoff run
+signoff/chasm_asrc.toml --only power,placement --record`` (with the
+lane's report of the same run beside it, from which the top takes the
+lanes' power): ``power_mw`` 107.558 to 112.666 and ``cell_area_um2``
+7148.63 to 7336.17 in ``runs/signoff.csv``.

@@ -311,21 +311,27 @@ proc centroid {iterms} {
     return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
+# The driving instance of a net and its sink pins
+proc driver_and_sinks {net} {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return [list $driver $sinks]
+}
+
 if {$level eq "chasm_asrc"} {
     set span 14000
     set split 0
     set copies 0
     foreach net [$block getNets] {
         if {![string match *leaf_* [$net getName]]} continue
-        set driver ""
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } else {
-                lappend sinks $iterm
-            }
-        }
+        lassign [driver_and_sinks $net] driver sinks
         if {$driver eq "" || [llength $sinks] < 2} continue
         set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
         set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
@@ -370,15 +376,7 @@ if {$level eq "chasm_asrc"} {
     set moved 0
     foreach net [$block getNets] {
         if {![string match *leaf_* [$net getName]] && ![string match clknet_split_* [$net getName]]} continue
-        set driver ""
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } else {
-                lappend sinks $iterm
-            }
-        }
+        lassign [driver_and_sinks $net] driver sinks
         if {$driver eq "" || $sinks eq ""} continue
         set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
         set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]

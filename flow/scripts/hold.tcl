@@ -37,6 +37,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
+source flow/scripts/route_check.tcl
 global_route -start_incremental
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5} message]} {
     puts "hold repair stopped: $message"
@@ -63,45 +64,17 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 set added {}
-set status [dict create]
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
         lappend added $inst
-    } else {
-        dict set status $inst [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
     }
 }
 puts "cells added: [llength $added]"
-detailed_placement
-dict for {inst placement} $status {
-    $inst setPlacementStatus $placement
-}
-check_placement
+legalize_new $added
 
 # Touched nets
 # Every net on a new cell loses its wires and is routed again.
-set touched [dict create]
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "nets routed again: [dict size $touched]"
-global_route -end_incremental
-set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
-source flow/scripts/route_check.tcl
-route_again hold_drc
-if {![design_is_routed]} {
-    error "Design has unrouted nets."
-}
+set touched [route_new $added hold_drc]
 
 # The router's checker around the new wires, as after the main route,
 # or over the whole die where they are many

@@ -45,6 +45,8 @@ simulation, bad inputs). What is left:
   RTL passed 24 of 24 runs (its only fail was the pending row itself);
 - the record: the unclustered tree's 1,506 clock cells moved power to
   112.7 mW and cell area to 7,336 um² (recorded 107.6 mW and 7,149 um²);
+  both are now recorded from top-route-6 (`signoff run --only
+  power,placement --record` on its databases, with its lane's report);
 - slack and electrical failed only because their pending rows had
   nothing left under them; the rows are gone.
 
@@ -84,7 +86,7 @@ and `runs/eco_top.rst`), and every open item is in `signoff/pending`.
 | gate-level simulation | lane passes; top: the synthesized netlist passes; every final-netlist run failed from start state 3 on the lane's command check before any reset; with the check's flag fixed, `--only gatesim` on the same netlists passed 24 of 24 | lane-route-4; top-route-6; ded345c's check on top-route-6 | lane met, top open until a whole run |
 | `signoff run`, every check | lane: SIGNOFF PASS (29 passed); top: SIGNOFF FAIL, 25 passed, open clocks (slew), gatesim and record, failed slack and electrical on rows with nothing left under them; eco lane: SIGNOFF PASS (28 passed, recorded); eco top: not signed off (parasitics on the new cells' names) | top-route-6, f830a66; lane-eco-2; eco-top-2 | lane and eco lane met, top and eco top open |
 | cells: lane 4,000, top 20,000 (the first estimates, corrected by unit in the plan's Size section) | lane 5,504; top 47,726 from synthesis, 52,644 placed; 101,100 placed over the chip | synthesis; top-route-6 | within the limits' bars |
-| power at the workload | lane 7.47 mW, of which the SRAM 6.0 mW; top 112.7 mW with its eight lanes, of which macros 94.7 mW and the clock tree 9.4 mW | lane-route-4; top-route-6 | to be recorded again |
+| power at the workload | lane 7.47 mW, of which the SRAM 6.0 mW; top 112.7 mW with its eight lanes, of which macros 94.7 mW and the clock tree 9.4 mW | lane-route-4; top-route-6 | recorded from top-route-6 |
 
 RTL freeze: the RTL of fb48bde is frozen, with the outline that 46%
 starting utilization gives (die 342.576 x 218.16 um, die_area_um2
