@@ -554,8 +554,33 @@ What each line means:
 - The record failed on the larger tree, as expected: 1,506 clock tree
   cells against 370 cost 187.6 um² and 5.1 mW.
 
-The own scripts on this run are in the closing section of the README
-(scan shift 20 chains and 12,675 flops without a mismatch, and the rest).
+The project's own scripts in the same ``make signoff`` all passed:
+
+.. code-block:: text
+
+   scan shift: PASS, 1 chains, 676 flops
+   scan shift: PASS, 20 chains, 12675 flops
+   flat timing: PASS, func setup at SS: worst slack 18.2 ps, TNS 0.0 ps, 0 nets partly annotated
+   flat timing: PASS, func hold at FF: worst slack 2.2 ps, TNS 0.0 ps, 0 nets partly annotated
+   flat timing: PASS, shift setup at SS: worst slack 6919.8 ps, TNS 0.0 ps, 0 nets partly annotated
+   flat timing: PASS, shift hold at FF: worst slack 7.0 ps, TNS 0.0 ps, 0 nets partly annotated
+   whole design (8 lanes)           101100      0    0.0%  45.2% of the core (46% before placement)
+   cell checks: PASS
+   drop split: PASS (VDD 1.636%, VSS 1.397%)
+   === bad_inputs: ok
+   === floorplan_check: ok
+   === xprop: ok
+
+Flat timing's func hold at FF (+2.2 ps, against -5.0 ps in top-route-4)
+is the hold stage's margin of 8 ps at work, less the 4 to 6 ps by which
+the hierarchy reads hold worse than the top alone.
+
+``make signoff`` then went on to the eco revision, which f830a66 added
+to it. That part was stopped by hand eight minutes into the eco top's
+detailed route, since the eco top of the same scripts, routed beside it
+(eco-top-2, ``runs/eco_top.rst``), had shown that their clamp cell names
+leave nets without sign-off parasitics; the eco lane's record rows were
+also not yet in that commit. The base results above are complete.
 
 The record was renewed from this run's databases with ``signoff run
 signoff/chasm_asrc.toml --only power,placement --record`` (with the
