@@ -23,8 +23,9 @@ The specification is in `doc/` (start with `doc/plan.rst` and
 
 Not signed off. `make signoff` from a clean checkout of f830a66
 (top-route-6, 12 threads, nothing by hand) built both levels to GDS in
-3 hours 3 minutes: the lane gives SIGNOFF PASS (29 passed, its record
-within 2%), and the top SIGNOFF FAIL with 25 checks passed. Setup at SS
+about 3 hours, and ran the sign-off command and the own scripts in about
+1 hour 10 minutes more. The lane gives SIGNOFF PASS (29 passed, its
+record within 2%), and the top SIGNOFF FAIL with 25 checks passed. Setup at SS
 (+18.2 ps), hold at FF (+8.6 ps), port skew (25.8 ps at SS against
 47.2), slew and capacitance, DRC, LVS, equivalence, the RTL comparison,
 crossings and IR drop all pass at the top, and so does every own script
