@@ -62,13 +62,15 @@ not named. Every timing figure rests on the SRAMs' typical-only view
 (derated 10%), so it is an estimate. Runs are listed in `runs/index.rst`
 (top-route-6 in `runs/top_route.rst`, the eco runs in `runs/eco_lane.rst`
 and `runs/eco_top.rst`), and every open item is in `signoff/pending`.
+CI (`.ci/run` in a fresh clone with an empty HOME) passed 12 of 12 steps
+at 72ff506 in 1,600 s.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| one frame of 48 instants in at most 24,576 cycles | 24,576 cycles (`FIGURE frame_cycles`) | bench `+test=workload` in CI, 7e23234 | met |
-| bench, 12 runs, bit-exact to the model | 12 of 12 BENCH PASS | `signoff run --only bench` in CI, 7e23234; Verilator, beb0526 | met |
-| coverage 90% of lines and branches | 98.5% lines, 97.1% branches | `signoff run --only coverage` in CI, 7e23234 | met |
-| mutants 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20; the 3 survivors are proved harmless (`tests/formal`) | `signoff run --only mutants` in CI, 7e23234 | met |
+| one frame of 48 instants in at most 24,576 cycles | 24,576 cycles (`FIGURE frame_cycles`) | bench `+test=workload` in CI, 72ff506 | met |
+| bench, 12 runs, bit-exact to the model | 16 of 16 bench items pass | `signoff run --only bench` in CI, 72ff506 | met |
+| coverage 90% of lines and branches | 98.5% lines, 97.2% branches | `signoff run --only coverage` in CI, 72ff506 | met |
+| mutants 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20; the 3 survivors are proved harmless (`tests/formal`) | `signoff run --only mutants` in CI, 72ff506 | met |
 | clk 0.943 ns at SS, 5% OCV, 30 ps uncertainty: lane | setup +54.9 ps, shift +4.73 ns | lane-route-4, ecef2f3 | met (routed, extracted) |
 | the same: top | setup +18.2 ps (u_regs/cap_channel[3] to u_drift_est/pick_sample[13]); flat across the hierarchy +18.2 ps; shift +6.91 ns | top-route-6, sign-off and flat timing, f830a66 | met (routed, extracted) |
 | hold at FF, 8 ps uncertainty | lane +3.6 ps; top +8.6 ps (+31.2 ps at SS); flat across the hierarchy +2.2 ps in func and +7.0 ps in shift | lane-route-4 (again in top-route-6); top-route-6, f830a66 | met |
