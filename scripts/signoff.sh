@@ -31,14 +31,15 @@ up_to_date() {
     [ -z "$(find $(git ls-files) "build/$1"/6_final.* "build/$1"/*.lib "build/$1"/*.lef -newer "$report" 2>/dev/null | head -1)" ]
 }
 
-# Only SIGNOFF PASS counts. OPEN, with every miss on the pending list,
-# still fails here.
+# Only SIGNOFF PASS counts. Each level is run as a release (--release),
+# which runs every check and allows nothing open, so that a passing make
+# signoff is also the release run.
 level() {
     if up_to_date "$1"; then
         echo "SIGNOFF PASS already given on these inputs: build/signoff/$1/report.json"
         return 0
     fi
-    signoff run "signoff/$1.toml" -j "$jobs" --out "build/signoff/$1" || return 1
+    signoff run "signoff/$1.toml" -j "$jobs" --release --out "build/signoff/$1" || return 1
     python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' "build/signoff/$1/report.json"
 }
 
@@ -48,7 +49,7 @@ eco_level() {
     # The copy has no locked limits beside it, so the lock is compared from
     # the checkout.
     signoff run "signoff/$1.eco.toml" --only lock --out "build/signoff/$1.eco.lock" || return 1
-    (cd build/eco/tree && signoff run "signoff/$1.eco.toml" -j "$jobs" --out "build/signoff/$1.eco") || return 1
+    (cd build/eco/tree && signoff run "signoff/$1.eco.toml" -j "$jobs" --release --out "build/signoff/$1.eco") || return 1
     python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
         "build/eco/tree/build/signoff/$1.eco/report.json"
 }
