@@ -1,11 +1,16 @@
 #!/usr/bin/env bash
-# Sign-off of every level of both revisions: the signoff command at the
-# lane and then at the top, then the project's own scripts, first for the
-# base revision and then for the eco revision. Every step runs, and the script
-# fails if any of them failed.
+# Sign-off of every level of both revisions: the signoff command at each
+# level of the base and of the eco revision, and the project's own scripts
+# for each. Every step runs, and the script fails if any of them failed.
+# The eco build needs only the base results that make has built before this
+# script, so it runs beside the lane's sign-off and the own scripts, and the
+# eco lane's sign-off beside the top's. The eco top's routing (12 threads,
+# about 31 GB) overlaps only the lighter steps, whose sign-off runs take
+# light_jobs.
 set -u
 cd "$(dirname "$0")/.."
 jobs=${NUM_CORES:-4}
+light_jobs=4
 mkdir -p build/signoff
 failed=()
 
@@ -19,6 +24,26 @@ run() {
         echo "=== $name: FAILED (build/signoff/$name.log)"
         failed+=("$name")
     fi
+    tail -3 "build/signoff/$name.log"
+}
+
+# A step in the background: its status goes to a file, which collect reads.
+start() {
+    local name=$1
+    shift
+    echo "=== $name (in the background)"
+    rm -f "build/signoff/$name.status"
+    ( if "$@" > "build/signoff/$name.log" 2>&1; then echo ok; else echo FAILED; fi \
+        > "build/signoff/$name.status" ) &
+}
+
+collect() {
+    local name=$1
+    wait "$2"
+    local status
+    status=$(cat "build/signoff/$name.status" 2>/dev/null || echo "FAILED (no status)")
+    echo "=== $name: $status"
+    [ "$status" = ok ] || failed+=("$name")
     tail -3 "build/signoff/$name.log"
 }
 
@@ -39,7 +64,7 @@ level() {
         echo "SIGNOFF PASS already given on these inputs: build/signoff/$1/report.json"
         return 0
     fi
-    signoff run "signoff/$1.toml" -j "$jobs" --release --out "build/signoff/$1" || return 1
+    signoff run "signoff/$1.toml" -j "${2:-$jobs}" --release --out "build/signoff/$1" || return 1
     python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' "build/signoff/$1/report.json"
 }
 
@@ -49,22 +74,27 @@ eco_level() {
     # The copy has no locked limits beside it, so the lock is compared from
     # the checkout.
     signoff run "signoff/$1.eco.toml" --only lock --out "build/signoff/$1.eco.lock" || return 1
-    (cd build/eco/tree && signoff run "signoff/$1.eco.toml" -j "$jobs" --release --out "build/signoff/$1.eco") || return 1
+    (cd build/eco/tree && signoff run "signoff/$1.eco.toml" -j "${2:-$jobs}" --release --out "build/signoff/$1.eco") || return 1
     python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
         "build/eco/tree/build/signoff/$1.eco/report.json"
 }
 
-run asrc_lane level asrc_lane
-run chasm_asrc level chasm_asrc
+# Eco revision: both changes as scripts on the base routed databases
+start eco_build make eco-lane eco-top
+eco_build=$!
+
+run asrc_lane level asrc_lane "$light_jobs"
 run own_checks make -k own-checks
 run bad_inputs make check-bad-inputs
 run floorplan_check make check-floorplan
 run xprop make xprop
+collect eco_build $eco_build
 
-# Eco revision: both changes as scripts on the base routed databases, then
-# the signoff command at each eco level and the eco's own checks
-run eco_build make eco-lane eco-top
-run asrc_lane.eco eco_level asrc_lane
+# The top, and beside it the eco lane, whose report the eco top reads
+start asrc_lane.eco eco_level asrc_lane "$light_jobs"
+eco_lane=$!
+run chasm_asrc level chasm_asrc
+collect asrc_lane.eco $eco_lane
 run chasm_asrc.eco eco_level chasm_asrc
 run eco_own_checks make -k eco-top-scan-shift check-grid-eco bad-grid-moved
 
