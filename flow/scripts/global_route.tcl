@@ -24,7 +24,15 @@ if {$signal_top_layer eq "M7"} {
     set_global_routing_layer_adjustment M8 1.0
 }
 
-pin_access
+# The router's pin access is computed ahead of global routing in the lane
+# only. At the top it registers a callback on every cell move, which
+# stopped the hold repair below with DRT-9419 (an instance moved by the
+# repair's legalization was not in its table, top-route-7); the global
+# router then takes the pins from their shapes, and the detailed router
+# computes its own pin access as before.
+if {$level ne "chasm_asrc"} {
+    pin_access
+}
 global_route -congestion_iterations 30 \
     -congestion_report_file $build/logs/congestion.rpt \
     -allow_congestion
