@@ -587,3 +587,69 @@ signoff/chasm_asrc.toml --only power,placement --record`` (with the
 lane's report of the same run beside it, from which the top takes the
 lanes' power): ``power_mw`` 107.558 to 112.666 and ``cell_area_um2``
 7148.63 to 7336.17 in ``runs/signoff.csv``.
+
+top-route-7
+-----------
+
+A clean checkout of d768d48, ``make NUM_CORES=12 signoff``. It is the
+first run with the tree stage's leaf-driver move (0f4b8e6), the lane's
+four-edge check flag (c67a13e, so the lane is laid out again), the eco
+clamp's cleaned cell names, the eco revision built beside the base
+sign-off, and every sign-off level run with ``--release``.
+
+The lane came out of its new synthesized netlist (5,505 cells in
+synthesis, against 5,504) with 0 router violations, and laid out a second time in the same
+folder gave the same DEF, netlist and views.
+
+The top stopped in its global routing stage, in the hold repair that
+runs inside the incremental global route:
+
+.. code-block:: text
+
+   [ERROR DRT-9419] Inst u_drift_est/_8549_ not found in insts_set_
+   [WARNING EST-0165] Exception during parasitic update: DRT-9419.
+   Error: global_route.tcl, 57 DRT-9419
+
+The stage ran the detailed router's pin access ahead of global routing
+(``pin_access``), which registers a callback on every cell move; the
+hold repair's legalization moved a cell that the callback's table did
+not hold, and the parasitic update stopped. top-route-6 had passed the
+same code on another placement. da0de25 leaves ``pin_access`` out at the
+top (the lane keeps it, and its results stay as they were): the global
+router then takes the pins from their shapes, and the detailed router
+computes its own pin access as before. The same checkout was then
+brought to da0de25 (which changes only that stage) and ``make
+NUM_CORES=12 signoff`` went on from there: the lane's global routing
+stage ran again and gave the same DEF, and the top went on from its
+global routing. So this is not a clean checkout from start to end: every
+stage ran from committed files, nothing was done by hand between stages,
+and the stages before global routing are those of d768d48, whose files
+for them equal da0de25's.
+
+.. code-block:: text
+
+   clock tree:      wide leaves split: 117, leaf buffer copies: 59
+                    far leaf drivers moved to their registers: 13
+                    mean arrival at the registers 534.9 ps, lane insertion 184.6 ps
+                    clk: 1495 tree cells frozen, hclk: 17
+                    worst slack max 1.1, worst slack min 19.3
+   global routing:  worst slack max -12.0, worst slack min 10.2
+   detailed route:  elapsed time = 00:40:08, peak = 29887 MB, Number of violations = 0
+                    Route check: 0 of 427 markers confirmed, 702 s in all
+   swap stage:      routed, extracted: setup +3.5, hold -0.2, 6 slew violations
+                    7 cells swapped for setup, 5 drivers for slew, 2 cells for hold
+                    after the swaps: setup +10.8, hold +4.0, 0 slew violations
+   hold stage:      Found 30 endpoints with hold violations, Inserted 10 hold buffers,
+                    cells added: 31, nets routed again: 62
+                    detailed route: 30 min, 0 violations at its end, no DRT-1231 stop
+                    Route check: 0 of 427 markers confirmed
+   clock report:    7281 clock pins, worst slew 44.9 ps at SS, 38.5 ps at TT, 37.1 ps at FF,
+                    none over 60 ps; 424 port registers, clock arrival 519.3 to 552.1 ps at SS
+
+The leaf that failed clock pin slew in top-route-6 is gone: with its
+driver at its registers, the worst clock pin of the whole top reads
+38.5 ps at TT (95.5 ps in top-route-6). The hold stage's incremental
+route ended with no router marker this time (87 markers of the tree's
+non-default spacing in top-route-6). Hold at FF read on the final
+database in a session of the fast corner alone, with the flow's own
+extraction: +7.9 ps (``u_cap_in/pin_data[43]``).

@@ -14,12 +14,13 @@ detailed_placement
 # The constraints hold scan_en at 0, and the resizer leaves a constant net
 # alone, so the top's scan enable tree kept up to 2 ns of slew at its
 # branch buffers and 530 ps at the drift estimator's flops (top-grt-3,
-# against 320 ps). It is repaired here with scan_en free.
-if {$level eq "chasm_asrc"} {
-    unset_case_analysis [get_ports scan_en]
-    repair_design
-    set_case_analysis 0 [get_ports scan_en]
-}
+# against 320 ps). It is repaired here with scan_en free, at both levels:
+# in the lane, whose tree was left as scan_enable.tcl built it, one leaf
+# buffer drove 85 flops beside the SRAM and read 327.8 ps at SS at sign-off
+# (top-route-7).
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # SRAM and lane clock pins
 # The tree builder puts macros on a tree of their own and pads the

@@ -50,13 +50,11 @@ if {$level eq "chasm_asrc"} {
     set slew_margin 20
     set setup_margin 10
     global_route -start_incremental
-    # With scan_en free, as after the clock tree
-    unset_case_analysis [get_ports scan_en]
 }
+# With scan_en free, as after the clock tree
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
-if {$level eq "chasm_asrc"} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 if {$level eq "chasm_asrc"} {
     # The kit's delay cells, as after the clock tree
