@@ -1537,5 +1537,18 @@ Known weaknesses
   datapath and the drift estimator are gated.
 - The ``req_seen`` clear in ``asrc_regs`` matters at the 8-cycle minimum of
   ``hresetn``, with about one cycle of margin, and only the proof covers it.
+- The scan enable tree is built by location before the resizer sees the
+  net, one leaf buffer for each 12 um square of loads. In the lane, beside
+  the SRAM, one such leaf (BUFx6f) drove 85 flops and read 327.8 ps of
+  slew at SS against 320 at sign-off (top-route-7, the lane's only miss);
+  the lane's repairs never saw the net, since they ran with scan_en held
+  at 0. A leaf now takes at most 48 loads, and the repairs after the tree
+  and at global route run with scan_en free at both levels.
+- At the top the global route stage computes no pin access ahead of the
+  router: with it, the callback that the pin access table registers on
+  cell moves stopped the hold repair with DRT-9419 (an instance moved by
+  the repair's legalization was not in its table, top-route-7). The
+  global router then takes the pins from their shapes, and the detailed
+  router computes its own access, as it did before.
 - The lane meets finding R10 by sign-off's measure (port skew 12.9 ps), but
   the top's port registers have not been measured on a routed top.

@@ -247,6 +247,15 @@ SRAMs' typical-only view, so all of them are estimates.
      - +8.6 (sign-off, FF)
      - 0 router violations in the main route; router's checker: 0 of 397 confirmed; DRC clean at sign-off
      - 7,336
+   * - top-route-7
+     - both levels
+     - d768d48 by make signoff from a clean checkout, 12 threads; stopped at the top's global route (DRT-9419) and continued in the same clone at da0de25
+     - lane: full sign-off run, SIGNOFF FAIL (electrical: scan enable slew); top: routed, hold stage, GDS; its sign-off run was cut off by a machine restart
+     - lane +46.1 (sign-off, SS); top +10.8 (flow's extraction, SS, after the swaps)
+     - 0
+     - lane +6.5 (sign-off, FF); top +4.0 (flow's extraction, FF, before the hold stage's 10 buffers)
+     - 0 router violations; router's checker: 0 of 427 confirmed
+     - not read
    * - lane-eco-1
      - asrc_lane, eco
      - d5593e1, on the lane built in top-route-5 (ebdc6dc)

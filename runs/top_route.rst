@@ -653,3 +653,35 @@ route ended with no router marker this time (87 markers of the tree's
 non-default spacing in top-route-6). Hold at FF read on the final
 database in a session of the fast corner alone, with the flow's own
 extraction: +7.9 ps (``u_cap_in/pin_data[43]``).
+
+The lane's sign-off run in this make gave SIGNOFF FAIL, with 28 checks
+passed and only ``electrical`` failed, at SS in both modes:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 25 pins over the limit, worst
+             history_q[91]$_DFFE_PP_/SE 327.8 ps (limit 320)
+           fail slew/shift/SS: the same 25 pins
+
+The 25 pins are the scan enable inputs of one leaf of the scan enable
+tree, ``scan_enable_leaf_1`` (BUFx6f_ASAP7_75t_L), which drove 85 flops
+(80 to 101 fF) in one 12 um square beside the SRAM. The lane's repairs
+had never seen that net, since they ran with ``scan_en`` held at 0 by
+case analysis, and the resizer leaves a constant net alone; the top's
+repairs already ran with it free. A probe on the routed lane gave
+305 ps with the leaf swapped to BUFx6f_SL and 259 ps with BUFx12f_L.
+3f1450f fixes it at the tree: a leaf takes at most 48 loads, a fuller
+square being cut by x into equal parts, and the repairs after the tree
+and at global route run with ``scan_en`` free at both levels. The
+lane's record was within 2% (synth_cells 5504, cell area 804.61 um²,
+wire length 30,753 um, power 7.465 mW, setup +46.1 ps, hold +6.5 ps).
+
+The top's sign-off run and the eco revision's were cut off by a restart
+of the machine before they ended (the eco lane, 20 cells added and 92
+nets routed again with 0 router violations, and the eco top, 177 cells
+added, none removed, moved by at most 9.0 um, 366 nets, had been
+built), so top-route-7 gives no verdict at the top. Its routed top is
+the picture in ``runs/chasm_asrc_route.png``, and the base hand-off views
+were built from it once (``make handoff``, about 6 minutes at 2
+threads).
