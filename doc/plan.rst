@@ -1550,5 +1550,19 @@ Known weaknesses
   the repair's legalization was not in its table, top-route-7). The
   global router then takes the pins from their shapes, and the detailed
   router computes its own access, as it did before.
+- The swap stage's own report after the swaps is not a reading of the
+  database: in top-route-8 it read -742.7 ps of setup in the session that
+  chose the swaps, where the same swaps replayed in a fresh session, and
+  the hold stage after them, read +13.1 ps. The stage does not act on
+  that report, so a swap that did break setup would be seen only by the
+  next stage's reading and by sign-off.
+- The last readings of the flow's hold and final stages are not
+  sign-off's. After its routing the hold stage times the new nets on
+  global-route estimates, and the final stage extracts in a session with
+  both corners loaded; on top-route-8's final database both read hold at
+  -20.9 ps and the final stage setup at +52.0 ps, where a session of the
+  fast corner alone, reading the same extraction's SPEF, reads hold at
+  +7.3 ps. Only the hold stage's first reading (the SPEF, before any
+  change) steers its repair.
 - The lane meets finding R10 by sign-off's measure (port skew 12.9 ps), but
   the top's port registers have not been measured on a routed top.

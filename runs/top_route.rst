@@ -685,3 +685,53 @@ built), so top-route-7 gives no verdict at the top. Its routed top is
 the picture in ``runs/chasm_asrc_route.png``, and the base hand-off views
 were built from it once (``make handoff``, about 6 minutes at 2
 threads).
+
+top-route-8
+-----------
+
+A clean checkout of 3f1450f, ``make NUM_CORES=12 signoff``, with nothing
+done by hand (started 08:21, the lane at 8 threads and the top at 12).
+It is the first run with the scan enable leaves of at most 48 loads and
+the repairs with ``scan_en`` free at both levels.
+
+.. code-block:: text
+
+   lane:            scan_en tree: 677 loads, 23 leaves (at most 47 loads), 2 branches
+                    clock tree: worst slack max 67.3, worst slack min 10.2
+                    global routing: no slew violation with scan_en free,
+                      worst slack max 30.8, worst slack min 10.2
+   top:             scan_en tree: 7276 loads, 254 leaves (at most 47 loads), 17 branches
+   clock tree:      wide leaves split: 53, leaf buffer copies: 52
+                    far leaf drivers moved to their registers: 12
+                    mean arrival at the registers 534.9 ps, lane insertion 185.5 ps
+                    clk: 1486 tree cells frozen, hclk: 17
+                    worst slack max -0.4, worst slack min 19.4
+   global routing:  worst slack max 3.9, worst slack min 10.2
+   detailed route:  elapsed time = 00:31:44, peak = 29975 MB, Number of violations = 0
+                    Route check: 0 of 417 markers confirmed, 542 s in all
+   swap stage:      routed, extracted: setup +13.1, hold +0.1, 4 slew violations
+                    3 drivers swapped for slew, 8 cells for hold (11 in all)
+   hold stage:      routed, extracted (swaps applied): setup +13.1, hold +3.1
+                    Found 42 endpoints with hold violations, Inserted 20 hold buffers,
+                    cells added: 45, nets routed again: 90
+                    DRT-1231 on u_ren_in/buffer[1][41]/SI, one retry with the wires
+                      of its cell's 5 nets removed; 90 markers at the route's end
+                    Route check: 0 of 417 markers confirmed
+   clock report:    7281 clock pins, worst slew 53.2 ps at SS, 46.3 ps at TT, 45.8 ps at FF,
+                    none over 60 ps; 420 port registers, clock arrival 519.3 to
+                    558.8 ps at SS (mean 533.7 ps)
+
+Two of the flow's own readings were not the timing of the database:
+
+- The swap stage's report after the swaps read setup -742.7 ps at one
+  endpoint in the session that chose them. The same 11 swaps replayed
+  one by one on the routed database and its extraction in a fresh
+  session read +13.1 ps after each, as the hold stage did after applying
+  them. The figure comes from that session's incremental timing, and the
+  stage does not act on it; it is listed as a weakness in the plan.
+- The hold stage's last reading (the new nets on global-route estimates)
+  and the final stage's (extraction in a session with both corners
+  loaded) read hold at -20.9 ps, and the final stage setup at +52.0 ps.
+  Read on the final database in a session of the fast corner alone, with
+  the SPEF of the flow's extraction, hold is +7.3 ps
+  (``u_regs/coef_index[9]`` to ``u_regs/coef_index[11]``).

@@ -84,7 +84,11 @@ start eco_build make eco-lane eco-top
 eco_build=$!
 
 run asrc_lane level asrc_lane "$light_jobs"
-run own_checks make -k own-checks
+# The own scripts that read only the final results run here; flat timing
+# and the drop split read the top's sign-off run (its netlist and report)
+# and follow it. Run before it, they failed for want of those files
+# (top-route-8).
+run own_checks make -k scan-shift-asrc_lane scan-shift-chasm_asrc check-cells
 run bad_inputs make check-bad-inputs
 run floorplan_check make check-floorplan
 run xprop make xprop
@@ -95,6 +99,7 @@ start asrc_lane.eco eco_level asrc_lane "$light_jobs"
 eco_lane=$!
 run chasm_asrc level chasm_asrc
 collect asrc_lane.eco $eco_lane
+run own_checks_top make -k flat-timing check-ir-split
 run chasm_asrc.eco eco_level chasm_asrc
 run eco_own_checks make -k eco-top-scan-shift check-grid-eco bad-grid-moved
 

@@ -272,7 +272,7 @@ proc move_adder_loads {net bit inverted} {
             set name "${filter}clamp_eco_operand_$bit"
             set inverter [$block findInst $name]
             if {$inverter eq "NULL"} {
-                set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] $name]
+                set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_L] $name]
                 lappend added $inverter
                 [$inverter findITerm A] connect $operand
                 [$inverter findITerm Y] connect [odb::dbNet_create $block "${name}_net"]

@@ -1,11 +1,16 @@
-# Clamp logic mapped as the top's synthesis maps it: the same cells, barred
-# cells, ABC script and clock period
+# Clamp logic mapped with the top's synthesis's barred cells, ABC script and
+# clock period, in the low threshold only. Mapped on its own, ABC does not
+# see how late the filter's registers and the integrator's adder inputs
+# arrive, and with the regular threshold allowed it took RVT cells, which
+# put the path from u_filter/step[1] through the new operand to
+# u_filter/total[27] 20.1 ps short of setup at SS on the routed eco top
+# (top-route-8).
 yosys -import
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out $::env(ECO_MAP_DIR)
 
 set lib_args {}
-foreach flavour {LVT RVT} {
+foreach flavour {LVT} {
     foreach lib [list AO_${flavour}_SS_nldm_211120.lib.gz INVBUF_${flavour}_SS_nldm_220122.lib.gz \
             OA_${flavour}_SS_nldm_211120.lib.gz SEQ_${flavour}_SS_nldm_220123.lib SIMPLE_${flavour}_SS_nldm_211120.lib.gz] {
         lappend lib_args -liberty $platform/lib/NLDM/asap7sc7p5t_$lib
