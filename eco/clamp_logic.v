@@ -54,11 +54,14 @@ module clamp_filter_logic (
   wire       force_low = select[7];
   wire       reset_local = select[8];
 
-  NAND2x1_ASAP7_75t_R operand_low (.A(step_n[1]), .B(step_n[0]), .Y(step_low));
-  NOR2x1_ASAP7_75t_R operand_decode (.A(step_n[2]), .B(step_low), .Y(step4_raw));
-  OR2x2_ASAP7_75t_R operand_decode_n (.A(step_n[2]), .B(step_low), .Y(step4_raw_n));
-  BUFx4f_ASAP7_75t_R operand_buffer (.A(step4_raw), .Y(operand_d));
-  BUFx4f_ASAP7_75t_R operand_buffer_n (.A(step4_raw_n), .Y(operand_d_n));
+  // The instantiated gates are LVT: in RVT the operand path from step to
+  // the integrator's adder missed setup by 20.1 ps at SS on the routed eco
+  // top (top-route-8).
+  NAND2x1_ASAP7_75t_L operand_low (.A(step_n[1]), .B(step_n[0]), .Y(step_low));
+  NOR2x1_ASAP7_75t_L operand_decode (.A(step_n[2]), .B(step_low), .Y(step4_raw));
+  OR2x2_ASAP7_75t_L operand_decode_n (.A(step_n[2]), .B(step_low), .Y(step4_raw_n));
+  BUFx4f_ASAP7_75t_L operand_buffer (.A(step4_raw), .Y(operand_d));
+  BUFx4f_ASAP7_75t_L operand_buffer_n (.A(step4_raw_n), .Y(operand_d_n));
 
   assign select_raw[0] = (step == 3'd3);
   assign select_raw[1] = step5 && !high && !low;
@@ -73,30 +76,30 @@ module clamp_filter_logic (
   genvar i;
   generate
     for (i = 0; i < 9; i = i + 1) begin : buffers
-      BUFx4f_ASAP7_75t_R buffer (.A(select_raw[i]), .Y(select[i]));
+      BUFx4f_ASAP7_75t_L buffer (.A(select_raw[i]), .Y(select[i]));
     end
 
     for (i = 0; i < 32; i = i + 1) begin : bits
       // Adder operand: d in step 4, the integrator in step 2
-      AO22x1_ASAP7_75t_R operand (
+      AO22x1_ASAP7_75t_L operand (
         .A1(operand_d), .A2(d_n[i]), .B1(operand_d_n), .B2(integ_n[i]), .Y(addend_n[i]));
 
       // The integrator takes d after an unclamped step 5, and base step 3
       // no longer writes it.
-      AOI221x1_ASAP7_75t_R integrator (
+      AOI221x1_ASAP7_75t_L integrator (
         .A1(update), .A2(d_n[i]), .B1(update_n), .B2(integ_n[i]), .C(reset_local), .Y(integ_d[i]));
 
       // d takes the base integrator update in step 3 and a limit in a
       // clamped step 5. Otherwise the base d update gives the sum or the
       // hold.
       if (i == 0) begin : both
-        AO221x1_ASAP7_75t_R correction (
+        AO221x1_ASAP7_75t_L correction (
           .A1(step3), .A2(integ_next[i]), .B1(keep_all), .B2(d_next[i]), .C(force_high | force_low), .Y(d_d[i]));
       end else if (LIMIT[i]) begin : positive
-        AO221x1_ASAP7_75t_R correction (
+        AO221x1_ASAP7_75t_L correction (
           .A1(step3), .A2(integ_next[i]), .B1(keep_high), .B2(d_next[i]), .C(force_high), .Y(d_d[i]));
       end else begin : negative
-        AO221x1_ASAP7_75t_R correction (
+        AO221x1_ASAP7_75t_L correction (
           .A1(step3), .A2(integ_next[i]), .B1(keep_low), .B2(d_next[i]), .C(force_low), .Y(d_d[i]));
       end
     end

@@ -1,5 +1,6 @@
 # Clamp logic mapped with the top's synthesis's barred cells, ABC script and
-# clock period, in the low threshold only. Mapped on its own, ABC does not
+# clock period, in the low threshold only, as are the cells that
+# eco/clamp_logic.v instantiates. Mapped on its own, ABC does not
 # see how late the filter's registers and the integrator's adder inputs
 # arrive, and with the regular threshold allowed it took RVT cells, which
 # put the path from u_filter/step[1] through the new operand to
@@ -41,7 +42,7 @@ opt -fast
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args -constr $out/abc.constr -D 943
 setundef -zero
 opt_clean -purge
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 check -assert -mapped
 tee -o $out/clamp_logic_stat.txt stat {*}$lib_args
 write_verilog -noattr -nohex -nodec $out/clamp_logic.v
