@@ -114,7 +114,7 @@ two-stage synchronizer or is qualified by one, so the chip needs no
 exception of its own for them.
 
 The block's clock insertion delay, from its clock pins to its registers,
-is given by the Liberty views (top-route-4):
+is given by the Liberty views (top-route-8):
 
 .. list-table::
    :header-rows: 1
@@ -123,19 +123,21 @@ is given by the Liberty views (top-route-4):
      - ``clk``, rising edge
      - ``hclk``, rising edge
    * - SS
-     - 392 to 568 ps
-     - 91 to 108 ps
+     - 388 to 543 ps
+     - 92 to 112 ps
    * - TT
-     - 312 to 452 ps
-     - 71 to 85 ps
+     - 296 to 426 ps
+     - 73 to 89 ps
    * - FF
-     - 263 to 382 ps
-     - 60 to 72 ps
+     - 243 to 357 ps
+     - 61 to 76 ps
 
-At SS the mean arrival of ``clk`` at the registers is 487.8 ps
-(top-route-4). The chip's tree should treat each clock pin as a sink with
-this insertion delay, so that the chip's flops next to the block are
-clocked at about the block's mean arrival.
+At SS the mean arrival of ``clk`` at the registers is 534.9 ps after the
+tree stage, and the 420 port registers are clocked 519.3 to 558.8 ps
+after the pin, 533.7 ps on average (top-route-8's clock report). The
+chip's tree should treat each clock pin as a sink with this insertion
+delay, so that the chip's flops next to the block are clocked at about
+the block's mean arrival.
 
 Resets
 ------
@@ -370,7 +372,7 @@ ICG cells' SE pin), so shift clocks every flop.
      - non-inverting
 
 That is 12,675 flops, and every chain was shifted through without a
-mismatch on the final netlists of top-route-4. An inverting chain gives at
+mismatch on the final netlists of top-route-8. An inverting chain gives at
 ``scan_out`` the complement of the bit that was shifted in. The chain
 order is that of the final netlist.
 

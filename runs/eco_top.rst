@@ -221,3 +221,50 @@ and does not count as the eco top's timing. The script now takes
 brackets and dots out of the new cells' names; the eco top has to be
 routed again with it. The eco revision is therefore not signed off, and
 the rows that this run records are not taken into runs/signoff.csv.
+
+eco-top-3: on top-route-8, missed setup by 20.1 ps
+---------------------------------------------------
+
+``make eco-top`` inside top-route-8's ``make signoff`` (3f1450f), 12
+threads, on its base top and with its eco lane (20 cells added, 92 nets
+routed again, 0 router violations, 0 of 75 checker markers confirmed,
+setup +47.0 ps and hold +6.7 ps on the flow's extraction):
+
+.. code-block:: text
+
+   --- base, placement parasitics: worst slack max -3.9, worst slack min 15.7
+   adder inputs moved to the new operand: 117
+   cells added: 177, base cells removed: 0
+   legalization moved the new cells by at most 10.0 um
+   --- clamp placed, placement parasitics: worst slack max -7.0, worst slack min 14.9
+   nets routed again: 365
+   detailed route: 0 violations, 25 min 8 s, peak 30.6 GB
+   Route check: 0 of 122 markers confirmed, 110 s in all
+   --- clamp routed, extracted: worst slack max -20.1, worst slack min 6.4, tns max -40.1
+
+The base top reads +13.1 ps on the same extraction. In a session of the
+slow corner alone, with the eco lane's views, the worst path is the
+clamp's own:
+
+.. code-block:: text
+
+   u_drift_est/u_filter/step[1]$_SDFFE_PN0P_/QN (SDFHx1_L)   137.7  (16.5 fF)
+   u_drift_est/u_filter/operand_low/Y (NAND2x1_ASAP7_75t_R)     67.8
+   u_drift_est/u_filter/operand_decode/Y (NOR2x1_ASAP7_75t_R)   53.8
+   u_drift_est/u_filter/operand_buffer/Y (BUFx4f_ASAP7_75t_R)   78.0
+   u_drift_est/u_filter/bits_14__operand/Y (AO22x1_ASAP7_75t_R) 80.6
+   ... the integrator's adder ...
+   u_drift_est/u_filter/total[27]$_SDFFE_PN0P_/D        slack -20.1 (VIOLATED)
+
+The new operand (the integrator's addend, zero while the clamp acts)
+sits between the filter's step register and its adder, which had little
+slack to give, and every gate of it was RVT: the instantiated gates of
+``eco/clamp_logic.v`` were written in RVT, and ABC, mapping the logic on
+its own, does not see how late its inputs arrive and took RVT where it
+could. The placement estimate had shown it only as -7.0 ps against the
+base's -3.9 ps, and the script's report of the paths through the new
+cells named only the ``clamp_eco_*`` cells, so the operand cells were not
+in it. 38ba613 and the next commit map the clamp logic in LVT only, the
+instantiated gates and tie cells included; placed, the eco top then reads
+-3.8 ps on placement parasitics, as the base does. The sign-off run of
+this eco top was stopped, since its setup was known to fail.

@@ -256,6 +256,15 @@ SRAMs' typical-only view, so all of them are estimates.
      - lane +6.5 (sign-off, FF); top +4.0 (flow's extraction, FF, before the hold stage's 10 buffers)
      - 0 router violations; router's checker: 0 of 427 confirmed
      - not read
+   * - top-route-8
+     - both levels
+     - 3f1450f by make signoff from a clean checkout, 12 threads (lane 8), nothing by hand
+     - routed, hold stage (one DRT-1231 retry), GDS, full sign-off runs (--release): SIGNOFF PASS at both levels
+     - lane +46.8, top +13.1 (sign-off, SS); flat +13.1
+     - 0
+     - lane +5.3, top +7.3 (sign-off, FF); flat +1.6
+     - 0 router violations; router's checker: 0 of 417 confirmed; DRC clean at sign-off
+     - 7,316.6
    * - lane-eco-1
      - asrc_lane, eco
      - d5593e1, on the lane built in top-route-5 (ebdc6dc)

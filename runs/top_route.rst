@@ -735,3 +735,67 @@ Two of the flow's own readings were not the timing of the database:
   Read on the final database in a session of the fast corner alone, with
   the SPEF of the flow's extraction, hold is +7.3 ps
   (``u_regs/coef_index[9]`` to ``u_regs/coef_index[11]``).
+
+Both levels reached GDS at 10:42, 2 h 21 min after the start. The
+sign-off runs, each ``signoff run --release`` as ``make signoff`` makes
+them:
+
+.. code-block:: text
+
+   asrc_lane (-j 4, 2,406 s):
+   SIGNOFF PASS asrc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: synth_cells=5504 cell_area_um2=803.15 wire_length_um=30523 power_mw=7.4651
+     setup_slack_ns=0.046823 hold_slack_ns=0.005317 timed_endpoints=3114
+   electrical: slew/func/SS 0 pins over; worst u_multiplier/place123/A 0.2228 ns (at most 0.32)
+
+   chasm_asrc (-j 12, 2,608 s, ended 12:18):
+   PASS  clocks       16 of 16 items passed
+           port_skew/func/SS/clk : 0.038376 ns (at most 0.04715), 0 of 429 port registers over
+           slew/func/TT : 46.297 ps (at most 60), u_ahb_bridge.addr[10]$_DFFE_PP_/CLK; 0 of 7267 pins over
+   PASS  slack        36 of 36 items passed
+           setup/func/SS : 0.013124 ns, u_regs/coef_index[0]$_SDFFE_PN0P_/QN to u_regs/rdata[30]$_DFFE_PP_/D
+           hold/func/FF : 0.007271 ns, u_regs/coef_index[9]$_SDFFE_PN0P_/QN to u_regs/coef_index[11]$_SDFFE_PN0P_/D
+   PASS  electrical   13 of 13 items passed (slew/func/SS worst place4293/Y 0.3186 ns, at most 0.32)
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          7 of 7 items passed (7300 of 7302 registers proved; 2 rest on 20000 random cycles)
+   PASS  ir           2 of 2 items passed (VDD 1.2906 %, VSS 1.268 %, at most 2)
+   PASS  drc          3 of 3 items passed (the deck ran on 154 of the die's 770 windows)
+   PASS  record       16 of 16 items passed
+   figures: synth_cells=47726 cell_area_um2=7316.6 wire_length_um=4.6672e+05 power_mw=112.59
+     setup_slack_ns=0.013124 hold_slack_ns=0.007271 timed_endpoints=33406 exceptions=8
+   SIGNOFF PASS chasm_asrc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every class that top-route-4 left open is closed in this run: the port
+branch (port skew 38.4 ps at SS against 47.2, clock pin slew 46.3 ps at
+TT against 60), hold at FF (+7.3 ps), the final netlist's gate-level runs
+(24 of 24), and the record, which the figures meet within 2% of
+top-route-6's rows. The top's worst slew, 318.6 ps at SS against 320,
+has 1.4 ps to spare.
+
+``make signoff`` itself did not end in success. Its own-scripts step ran
+before the top's sign-off, as d768d48 had ordered it, and flat timing
+and the drop split, which read the top's sign-off netlist and report,
+failed for want of them (``flat timing: FAIL,
+build/signoff/chasm_asrc/layout/final.v is missing``). The scan shift of
+both levels and the cell checks passed in that step, and the bad inputs,
+the floorplan and scan check and the four-state simulation passed
+beside it. The two scripts were run afterwards in the same clone by
+``make -k flat-timing check-ir-split``, on the same files:
+
+.. code-block:: text
+
+   flat timing: PASS, func setup at SS: worst slack 13.1 ps, TNS 0.0 ps, 0 nets partly annotated
+   flat timing: PASS, func hold at FF: worst slack 1.6 ps, TNS 0.0 ps, 0 nets partly annotated
+     (lane_gen[3].u_lane/res_data[77] to u_cap_out/queue[1][269], across the lane boundary)
+   flat timing: PASS, shift setup at SS: worst slack 6920.1 ps, TNS 0.0 ps
+   flat timing: PASS, shift hold at FF: worst slack 6.9 ps, TNS 0.0 ps
+   VDD       0.182%  1.291%  1.473%
+   VSS       0.229%  1.268%  1.497%
+   drop split: PASS
+   scan shift: PASS, 1 chains, 676 flops (lane); PASS, 20 chains, 12675 flops (top)
+   cell checks: PASS (0 SLVT in 100,912 cells over the chip; utilization 45.2% of the core)
+
+38ba613 moves flat timing and the drop split after the top's sign-off in
+``make signoff``. Flat hold, whose worst path crosses the lane boundary,
+reads +1.6 ps, 5.7 ps below the top's own worst hold (+7.3 ps) and
+within the 4 to 6 ps that the hold stage's 8 ps margin allows for.
