@@ -355,15 +355,36 @@ puts "cells added: [llength $added], base cells removed: $removed"
 # Each new cell starts at the mean of the cells it connects to, the base
 # ones fixed and the new ones as they move, and is then legalized with
 # every base cell locked. Nets of more than 40 pins (the reset copies) do
-# not pull.
+# not pull. A new cell that drives a base register's D pin starts at that
+# register instead: it follows the base's own next-state logic, which has
+# the least slack, and placed at the mean, the AO21 in front of
+# u_regs/rdata[31] stood away from it and drove 9.5 fF, and with the base
+# gate before it, loaded by the same wire, the path missed setup by 41.7 ps
+# on the routed eco top (eco-top-4).
 remove_fillers
 set dbu [$block getDbUnitsPerMicron]
 set position [dict create]
+set anchored [dict create]
 foreach inst $added {
     dict set position $inst {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set register [$load getInst]
+            if {$register in $added || ![[$register getMaster] isSequential]} continue
+            if {[[$load getMTerm] getName] eq "D"} {
+                dict set anchored $inst [$register getLocation]
+            }
+        }
+    }
+}
+puts "new cells placed at the register whose D pin they drive: [dict size $anchored]"
+dict for {inst point} $anchored {
+    dict set position $inst $point
 }
 for {set pass 0} {$pass < 20} {incr pass} {
     foreach inst $added {
+        if {[dict exists $anchored $inst]} continue
         set x 0.0
         set y 0.0
         set count 0
