@@ -12,12 +12,12 @@ Two revisions are delivered, ``base`` and ``eco``. They have the same
 outline, pins, clock tree and power grid, so a chip floorplan made for one
 serves the other (see Revisions below).
 
-The base views were made from the top-route-4 and lane-route-4 databases.
-The lane is signed off there. The top is not, and its open items that
-reach the boundary are hold at FF on three input paths (the worst -4.1 ps,
-``cap_in_tdata[5]``) and the skew of its port registers (57.1 ps against
-47.2 ps), both in Chasm-ASRC README, section Status. Every timing figure
-rests on the SRAMs' typical-only view, so it is an estimate.
+The base views were made from the databases of top-route-8 (3f1450f),
+a ``make signoff`` from a clean checkout, in which the sign-off command
+gave SIGNOFF PASS at both levels. Every timing figure rests on the SRAMs'
+typical-only view, so it is an estimate. The eco revision is not signed
+off (Chasm-ASRC README, section Status), and no eco view has been made
+from a signed-off eco database.
 
 Views
 -----
@@ -84,10 +84,10 @@ they can be read on their own. They keep the driving cells and loads that
 the block assumes. The reference register is chosen again in that
 session, with the slow and fast corners loaded, and it can differ from
 the one that sign-off chose, which moves the hold slack of input paths by
-a few picoseconds. On top-route-4 the written function mode gives setup
-+6.4 ps at SS, as sign-off does, and hold -3.8 ps at FF where sign-off
-reads -4.1 ps. The lane's gives hold +1.5 ps where sign-off reads
-+3.6 ps.
+a few picoseconds. On top-route-8 the written function mode gives setup
++13.1 ps at SS and hold +6.9 ps at FF, where sign-off reads +13.1 ps and
++7.3 ps. The lane's gives +46.8 ps and +3.3 ps, where sign-off reads
++46.8 ps and +5.3 ps.
 
 Clocks
 ------
@@ -132,12 +132,13 @@ is given by the Liberty views (top-route-8):
      - 243 to 357 ps
      - 61 to 76 ps
 
-At SS the mean arrival of ``clk`` at the registers is 534.9 ps after the
-tree stage, and the 420 port registers are clocked 519.3 to 558.8 ps
-after the pin, 533.7 ps on average (top-route-8's clock report). The
-chip's tree should treat each clock pin as a sink with this insertion
-delay, so that the chip's flops next to the block are clocked at about
-the block's mean arrival.
+At SS sign-off reads the mean arrival of ``clk`` at the 429 port
+registers as 485.1 ps, the latest 523.5 ps (top-route-8). The flow's
+clock report, which reads the late arrival with the block's derates on
+its own extraction, gives 519.3 to 558.8 ps at 420 port registers,
+533.7 ps on average. The chip's tree should treat each clock pin as a
+sink with the insertion delay of the Liberty views, so that the chip's
+flops next to the block are clocked at about the block's mean arrival.
 
 Resets
 ------
@@ -314,16 +315,16 @@ the 256x64. These figures are estimates.
      - top
      - sum (limit 3%)
    * - ``VDD``
-     - 0.187%
-     - 1.223%
-     - 1.410%
+     - 0.182%
+     - 1.291%
+     - 1.473%
    * - ``VSS``
-     - 0.201%
-     - 1.186%
-     - 1.387%
+     - 0.229%
+     - 1.268%
+     - 1.497%
 
-These are from top-route-4 with the lane of lane-route-4. The block
-draws 107.6 mW at that workload (top-route-4, with its eight lanes).
+These are from top-route-8, with its lane. The block draws 112.6 mW at
+that workload (top-route-8, with its eight lanes).
 
 SRAM views
 ----------
@@ -432,7 +433,8 @@ The eco views are made by
 
 which reads the eco databases in the patched copy (``make eco-tree``) and
 writes ``build/handoff/eco/``. The ECO scripts that make those databases
-are not in the flow yet, so no eco view has been made.
+are in the flow (``make eco-lane``, ``make eco-top``), but no eco view has
+been made from a signed-off eco top yet.
 
 What the chip provides
 ----------------------

@@ -318,3 +318,4 @@ Records
    eco_rtl
    eco_lane
    eco_top
+   handoff
