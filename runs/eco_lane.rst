@@ -166,3 +166,39 @@ Every figure equals lane-eco-1's. The copy has no locked limits beside
 it, so its own run reads the lock as not applicable; ``make signoff``
 compares the eco configuration's lock from the checkout
 (``--only lock``: PASS) before it runs the copy.
+
+lane-eco-3: in top-route-8
+--------------------------
+
+``make eco-lane`` inside top-route-8's ``make signoff`` (3f1450f), beside
+the base lane's sign-off, on that run's base lane (scan enable leaves of
+at most 48 loads), 4 threads, then ``signoff run
+signoff/asrc_lane.eco.toml -j 4 --release`` in the patched copy, as
+``make signoff`` runs it (its lock compared from the checkout first):
+
+.. code-block:: text
+
+   --- base, extracted: worst slack max 46.8, worst slack min 5.5
+   cells added: 20
+   carry pins moved to round_up: 16
+   nets routed again: 92
+   detailed route: 0 violations
+   Route check: 0 of 75 markers confirmed, 45 s in all
+   --- eco, extracted: worst slack max 47.0, worst slack min 6.7
+
+   PASS  frozen       7 of 7 items passed (ports, pins, pin_order, outline,
+                      clock_tree, layer/M8, layer/M9: 0 changes)
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        3 of 3 items passed (eco_cells : 20, at most 37)
+   PASS  record       16 of 16 items passed
+   figures: synth_cells=5612 cell_area_um2=805.37 wire_length_um=31217 power_mw=7.4716
+     setup_slack_ns=0.047043 hold_slack_ns=0.006332 eco_cells=20
+   SIGNOFF PASS asrc_lane.eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The eco lane adds 20 cells and moves none, as in lane-eco-1 and -2, on a
+base lane laid out anew; setup went from +46.8 to +47.0 ps and hold from
++5.3 to +6.3 ps at sign-off. Its record is within 2% of lane-eco-2's
+rows.

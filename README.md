@@ -42,7 +42,9 @@ SLVT, floorplan and scan check, four-state simulation, bad inputs) passed
 inside the run.
 
 **Eco revision: not signed off.** The eco lane (round half to even, 20
-cells added) was built in top-route-8 and its sign-off ran there. The eco
+cells added, none moved) was built in top-route-8 and gave **SIGNOFF PASS
+at `asrc_lane.eco`** there (29 passed, release run, record within 2%;
+lane-eco-3 in `runs/eco_lane.rst`). The eco
 top (drift clamp, 177 cells added, none moved) was built there too, but
 missed setup by 20.1 ps on the flow's extraction through the clamp's own
 operand path (RVT cells), so its sign-off run was stopped. The clamp
@@ -71,8 +73,8 @@ unless the row names another source; eco figures are from the runs named.
 | bench, bit-exact to the model | 16 of 16 items (top), 15 of 15 (lane) | 16 of 16 and 15 of 15 on the patched RTL | top-route-8; CI, 3f1450f | met |
 | coverage 90% of lines and branches | 98.5% lines, 97.2% branches (top); 100% and 100% (lane) | not run on the patched RTL outside a whole eco run | top-route-8 | base met |
 | mutants 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20 (top; the 3 survivors proved harmless in `tests/formal`); 96.7% and 95% (lane) | as for coverage | top-route-8 | base met |
-| clk 0.943 ns at SS, 5% OCV, 30 ps uncertainty | lane setup +46.8 ps; top +13.1 ps (u_regs/coef_index[0] to u_regs/rdata[30]); flat across the hierarchy +13.1 ps; shift +4.74 ns (lane), +6.87 ns (top) | eco lane +47.0 ps, eco top see `runs/eco_top.rst` (flow's extraction) | top-route-8; flat timing by `make flat-timing` on its results | base met |
-| hold at FF, 8 ps uncertainty | lane +5.3 ps; top +7.3 ps; flat +1.6 ps in func (across the lane boundary), +6.9 ps in shift | eco lane +6.7 ps, eco top +6.4 ps (flow's extraction) | top-route-8 | base met |
+| clk 0.943 ns at SS, 5% OCV, 30 ps uncertainty | lane setup +46.8 ps; top +13.1 ps (u_regs/coef_index[0] to u_regs/rdata[30]); flat across the hierarchy +13.1 ps; shift +4.74 ns (lane), +6.87 ns (top) | eco lane +47.0 ps (sign-off); eco top see `runs/eco_top.rst` | top-route-8; flat timing by `make flat-timing` on its results | base met |
+| hold at FF, 8 ps uncertainty | lane +5.3 ps; top +7.3 ps; flat +1.6 ps in func (across the lane boundary), +6.9 ps in shift | eco lane +6.3 ps (sign-off); eco top see `runs/eco_top.rst` | top-route-8 | base met |
 | clock tree: port skew at most 47.2 ps, clock pin slew at most 60 ps | lane: latency 221 ps, skew 26.8 ps, port skew 21.9 ps, clock pin slew 17.1 ps; top: mean arrival 485 ps at SS, port skew 38.4 ps at SS (31.7 TT, 27.9 FF), clock pin slew 46.3 ps at TT, 1,486 clk tree cells | frozen against the base | top-route-8 | base met |
 | slew 320 ps, capacitance | no pin over at any corner; worst slew 318.6 ps at SS (top), 222.8 ps (lane) | | top-route-8 | base met |
 | outline about 1.6:1 from 46% starting utilization | die 342.576 x 218.16 um (74,736 um²), core 338.256 x 213.84 um (aspect 1.58); lane 39.312 x 87.21 um | the same (frozen) | top-route-8 | frozen with the RTL |
@@ -83,9 +85,9 @@ unless the row names another source; eco figures are from the runs named.
 | full scan, chains within one clock, at most 700 flops | 20 chains (lanes 676 each; top 10 of 653, one of 651, hclk 86), 12,675 flops shifted without a mismatch on the final netlists | the clamp's 2 flops join existing chains | `make scan-shift-*` in top-route-8 | base met |
 | static IR drop 3% (top 2%, lane 1%) | lane VDD 0.182%, VSS 0.229%; top VDD 1.291% (9.03 mV), VSS 1.268%; split sums 1.473% and 1.497% | | top-route-8, `make check-ir-split` | base met |
 | DRC, LVS, parasitics, equivalence, crossings, gate-level runs | both levels pass (DRC 0 beyond stock markers, the deck on 154 of 770 windows at the top; gate-level 24 of 24 at each level from four start states; ASAP7 has no antenna rules) | | top-route-8 | base met |
-| late change 1: round half to even, at most 300 cells over the chip | | 20 cells added, none moved, 92 nets routed again, 0 router violations | eco lane in top-route-8 | see `runs/eco_lane.rst` |
+| late change 1: round half to even, at most 300 cells over the chip | | 20 cells added a lane (160 over the chip), none moved, 92 nets routed again, 0 router violations; setup +47.0 ps, hold +6.3 ps; SIGNOFF PASS | lane-eco-3 in top-route-8, 3f1450f | met |
 | late change 2: drift clamp with a sticky flag, at most 300 cells | | 177 cells added, none moved, 365 nets routed again | eco-top-3 (3f1450f), eco-top-4/5 | open: setup |
-| `signoff run`, every check | lane SIGNOFF PASS, top SIGNOFF PASS (release runs) | see Status | top-route-8, 3f1450f | base met, eco open |
+| `signoff run`, every check | lane SIGNOFF PASS, top SIGNOFF PASS (release runs) | eco lane SIGNOFF PASS (release run); eco top not signed off | top-route-8, 3f1450f | base met, eco open |
 | cells (the first estimates, lane 4,000 and top 20,000, are corrected by unit in the plan's Size section) | lane 5,504 from synthesis, 6,039 placed; top 47,726 from synthesis, 52,600 placed; 100,912 over the chip | +20 a lane, +177 at the top | top-route-8 | within the limits' bars |
 | power at the workload | lane 7.47 mW (SRAM 6.0 mW); top 112.6 mW with its eight lanes (macros 94.7 mW, clock tree 9.4 mW) | | top-route-8 | recorded |
 
