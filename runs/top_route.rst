@@ -799,3 +799,12 @@ beside it. The two scripts were run afterwards in the same clone by
 ``make signoff``. Flat hold, whose worst path crosses the lane boundary,
 reads +1.6 ps, 5.7 ps below the top's own worst hold (+7.3 ps) and
 within the 4 to 6 ps that the hold stage's 8 ps margin allows for.
+
+The eco lane's sign-off followed beside the top's (lane-eco-3 in
+``runs/eco_lane.rst``: SIGNOFF PASS). The eco top of this run missed
+setup by 20.1 ps on the flow's extraction (eco-top-3 in
+``runs/eco_top.rst``), and its sign-off run was stopped two minutes in,
+by ending that process. The eco scan shift and the comparison of the eco
+levels' supply wires with the base then passed, and ``make signoff``
+ended at 12:55, 4 h 34 min after the start, with ``failed: own_checks
+chasm_asrc.eco``.

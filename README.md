@@ -32,7 +32,8 @@ lane at 8 threads and the top at 12) built both levels to GDS in 2 h
 (`signoff run --release`), gave **SIGNOFF PASS at `asrc_lane`** (29
 passed) and **SIGNOFF PASS at `chasm_asrc`** (30 passed, its record
 within 2%), 3 h 57 min after the start. The `make signoff` command itself
-did not end in success: its step of own scripts ran flat timing and the
+ended after 4 h 34 min without success (`failed: own_checks
+chasm_asrc.eco`): its step of own scripts ran flat timing and the
 drop split before the top's sign-off, whose netlist and report they read,
 so both failed for want of those files. Run afterwards in the same clone
 (`make -k flat-timing check-ir-split`, on the same results) both pass;
