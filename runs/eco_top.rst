@@ -265,6 +265,59 @@ could. The placement estimate had shown it only as -7.0 ps against the
 base's -3.9 ps, and the script's report of the paths through the new
 cells named only the ``clamp_eco_*`` cells, so the operand cells were not
 in it. 38ba613 and the next commit map the clamp logic in LVT only, the
-instantiated gates and tie cells included; placed, the eco top then reads
--3.8 ps on placement parasitics, as the base does. The sign-off run of
-this eco top was stopped, since its setup was known to fail.
+instantiated gates and tie cells included. The sign-off run of this eco
+top was stopped two minutes in, since its setup was known to fail.
+
+eco-top-4: LVT, missed setup by 41.7 ps elsewhere
+-------------------------------------------------
+
+``make eco-top`` at the LVT mapping (the commit after 38ba613), 12
+threads, in a second checkout that holds a copy of top-route-8's build
+folder, so that only the clamp map and the eco top were made again (the
+base top and the eco lane are top-route-8's, byte for byte). The mapped
+clamp logic has 175 cells, all LVT. Placed, the eco top read -3.8 ps on
+placement parasitics (the base -3.9 ps); routed and extracted, -41.7 ps,
+in a session of the slow corner alone on another path of the clamp:
+
+.. code-block:: text
+
+   u_regs/coef_write$_DFFE_PP_/QN ... base read multiplexer ...
+   u_regs/_4090_/Y (OA222x2_ASAP7_75t_L)    142.2  (8.0 fF)
+   u_regs/clamp_eco_8/Y (AO21x1_ASAP7_75t_L)  75.6  (9.5 fF, 123.3 ps slew)
+   u_regs/rdata[31]$_DFFE_PP_/D              7.2   slack -41.7 (VIOLATED)
+
+``clamp_eco_8`` puts the sticky flag into bit 31 of the read word after
+the base's own read multiplexer, whose neighbour ``rdata[30]`` is the
+base top's worst setup path (+13.1 ps). The script started each new cell
+at the mean of the cells it connects to, which put the AO21 well away
+from ``rdata[31]``, so both it and the base gate in front of it drove a
+long wire. With RVT cells the same placement had happened to sit closer
+(eco-top-3's worst path was the operand one). The next commit starts
+every new cell that drives a base register's D pin at that register (65
+cells: the 32 integrator and 32 correction next states and the read
+bit).
+
+eco-top-5: the clamp at its registers
+-------------------------------------
+
+``make eco-top`` at that commit, in the same checkout, 12 threads:
+
+.. code-block:: text
+
+   --- base, placement parasitics: worst slack max -3.9, worst slack min 15.7
+   adder inputs moved to the new operand: 117
+   cells added: 177, base cells removed: 0
+   new cells placed at the register whose D pin they drive: 65
+   legalization moved the new cells by at most 9.9 um
+   u_drift_est/u_filter/clamped$_SDFF_PN0_: clock clknet_8_208__leaf_clk_north5559,
+     scan ahead of u_regs/rdata\[14\]$_DFFE_PP_
+   u_regs/clamp_flag$_SDFF_PN0_: clock clknet_split_46, scan ahead of u_regs/rdata\[15\]$_DFFE_PP_
+   --- clamp placed, placement parasitics: worst slack max -3.8, worst slack min 15.5
+   nets routed again: 366
+   detailed route: 0 violations, 25 min 20 s, peak 30.9 GB
+   Route check: 0 of 125 markers confirmed, 111 s in all
+   --- clamp routed, extracted: worst slack max 6.6, worst slack min 6.0
+
+The placement estimate reads the same for all three eco tops (-3.8 to
+-7.0 ps), so it does not show the routed clamp's paths; only the routed
+and extracted reading does.
