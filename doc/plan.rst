@@ -1564,5 +1564,14 @@ Known weaknesses
   fast corner alone, reading the same extraction's SPEF, reads hold at
   +7.3 ps. Only the hold stage's first reading (the SPEF, before any
   change) steers its repair.
+- The clamp ECO adds a gate after the base's own read multiplexer of
+  ``rdata[31]`` and an operand between the filter's step register and its
+  adder, both on paths with little slack in the base (the neighbouring
+  ``rdata[30]`` is the base top's worst path, +13.1 ps). The eco top's
+  setup therefore hangs on where the script places those gates and in
+  which threshold: -20.1 ps with RVT cells, -41.7 ps in LVT with the read
+  gate at the mean of its pins, +6.6 ps on the flow's extraction with it
+  at its register (eco-top-3 to -5). The placement estimate read -3.8 to
+  -7.0 ps in all three, so only a routed, extracted reading shows it.
 - The lane meets finding R10 by sign-off's measure (port skew 12.9 ps), but
   the top's port registers have not been measured on a routed top.
