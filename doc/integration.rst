@@ -16,8 +16,7 @@ The base views were made from the databases of top-route-8 (3f1450f),
 a ``make signoff`` from a clean checkout, in which the sign-off command
 gave SIGNOFF PASS at both levels. Every timing figure rests on the SRAMs'
 typical-only view, so it is an estimate. The eco revision is not signed
-off (Chasm-ASRC README, section Status), and no eco view has been made
-from a signed-off eco database.
+off by a whole ``make signoff`` (Chasm-ASRC README, section Status).
 
 Views
 -----
@@ -433,8 +432,9 @@ The eco views are made by
 
 which reads the eco databases in the patched copy (``make eco-tree``) and
 writes ``build/handoff/eco/``. The ECO scripts that make those databases
-are in the flow (``make eco-lane``, ``make eco-top``), but no eco view has
-been made from a signed-off eco top yet.
+are in the flow (``make eco-lane``, ``make eco-top``). The eco views were
+made from eco-top-5 (Chasm-ASRC runs, section Hand-off views); their LEF
+files equal the base ones.
 
 What the chip provides
 ----------------------
