@@ -321,3 +321,39 @@ eco-top-5: the clamp at its registers
 The placement estimate reads the same for all three eco tops (-3.8 to
 -7.0 ps), so it does not show the routed clamp's paths; only the routed
 and extracted reading does.
+
+Then the whole sign-off run of this eco top with ``--record``, in the
+patched copy of the same checkout (``signoff run
+signoff/chasm_asrc.eco.toml -j 12 --record``, 2,230 s, its lock compared
+from the checkout first: PASS), with lane-eco-3's report:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed (ports, pins, pin_order, outline, clock_tree,
+                      layer/M8, layer/M9: 0 changes; frozen.except allows 2 changes)
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+           setup/func/SS : 0.006568 ns, u_regs/coef_index[0]$_SDFFE_PN0P_/QN to u_regs/rdata[13]$_DFFE_PP_/D
+   PASS  clocks       16 of 16 items passed (port skew 38.2 ps at SS; 7283 clock pins)
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        4 of 4 items passed (eco_cells : 177, at most 300)
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=48056 cell_area_um2=7340.7 wire_length_um=4.6899e+05 power_mw=112.65
+     setup_slack_ns=0.006568 hold_slack_ns=0.006463 timed_endpoints=33414 eco_cells=177
+   SIGNOFF PASS chasm_asrc.eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+   scan shift: PASS, 20 chains, 12677 flops
+   grid: 119708 supply shapes in the base top, 119708 in the eco top: the supply wires are the same
+     (7239 alike in the lanes); grid-moved: failed as expected (supply wires differ)
+
+The eco top's setup went from +13.1 ps (base) to +6.6 ps, at
+``u_regs/rdata[13]``, a base path beside the read bit that the clamp
+changes; hold from +7.3 to +6.5 ps. Its rows are the first for
+``chasm_asrc.eco`` in ``runs/signoff.csv``, so this run's record check
+wrote them and compared nothing. This eco top was not made by a clean
+``make signoff``: it was built in a second checkout over a copy of
+top-route-8's build folder, so it is the eco revision's best result and
+not its release run.

@@ -40,3 +40,18 @@ chasm_asrc,setup_slack_ns,0.014266
 chasm_asrc,synth_cells,47711
 chasm_asrc,timed_endpoints,33330
 chasm_asrc,wire_length_um,466860
+chasm_asrc.eco,bench_frame_cycles,24576
+chasm_asrc.eco,cell_area_um2,7340.69
+chasm_asrc.eco,core_area_um2,72332.7
+chasm_asrc.eco,die_area_um2,74736.4
+chasm_asrc.eco,eco_cells,177
+chasm_asrc.eco,excepted_endpoints,322
+chasm_asrc.eco,exceptions,8
+chasm_asrc.eco,hold_slack_ns,0.006463
+chasm_asrc.eco,max_delays_ns,23.886
+chasm_asrc.eco,period_ns,0.943
+chasm_asrc.eco,power_mw,112.651
+chasm_asrc.eco,setup_slack_ns,0.006568
+chasm_asrc.eco,synth_cells,48056
+chasm_asrc.eco,timed_endpoints,33414
+chasm_asrc.eco,wire_length_um,468985
