@@ -42,22 +42,28 @@ that order. Every other own script (scan shift at both levels, cells and
 SLVT, floorplan and scan check, four-state simulation, bad inputs) passed
 inside the run.
 
-**Eco revision: not signed off.** The eco lane (round half to even, 20
-cells added, none moved) was built in top-route-8 and gave **SIGNOFF PASS
-at `asrc_lane.eco`** there (29 passed, release run, record within 2%;
-lane-eco-3 in `runs/eco_lane.rst`). The eco
-top (drift clamp, 177 cells added, none moved) was built there too, but
+**Eco revision: both levels give SIGNOFF PASS, but not from one clean
+`make signoff`.** The eco lane (round half to even, 20 cells added, none
+moved) was built in top-route-8 and gave **SIGNOFF PASS at
+`asrc_lane.eco`** there (29 passed, release run, record within 2%;
+lane-eco-3 in `runs/eco_lane.rst`). The eco top built in top-route-8
 missed setup by 20.1 ps on the flow's extraction through the clamp's own
-operand path (RVT cells), so its sign-off run was stopped. The clamp
-logic is now mapped in LVT (38ba613), and its cells that drive a base
-register's D pin start at that register (eco-top-4, eco-top-5 in
-`runs/eco_top.rst`).
+operand path (RVT cells), so its sign-off run was stopped. With the clamp
+logic mapped in LVT (38ba613) and each new gate that drives a base
+register's D pin started at that register, the eco top (eco-top-5,
+177 cells added, none moved, 366 nets routed again) gave **SIGNOFF PASS
+at `chasm_asrc.eco`** (29 passed, setup +6.6 ps, hold +6.5 ps) in a whole
+`signoff run --record`, which wrote its first rows into
+`runs/signoff.csv`. That eco top was built in a second checkout over a
+copy of top-route-8's build folder, so it is not a clean `make signoff`
+(`runs/eco_top.rst`).
 
 **Release 1.0 is not named.** It needs one commit whose `make signoff`
 from a clean checkout gives SIGNOFF PASS at every level of both
-revisions; no such run exists yet, and the eco top has no row in
-`runs/signoff.csv`, so its record check fails until a whole `--record`
-run of a passing eco top has been committed.
+revisions; no such run exists yet. The next clean `make signoff` of the
+current commit (about 5 hours) is the candidate: it includes the fixed
+order of the own scripts, the eco top's mapping and placement fixes, and
+the eco top's recorded rows.
 
 Every timing figure rests on the SRAMs' typical-only view (derated 10%),
 so it is an estimate. CI (`.ci/run` in a fresh clone with an empty HOME)
@@ -72,10 +78,10 @@ unless the row names another source; eco figures are from the runs named.
 |---|---|---|---|---|
 | one frame of 48 instants in at most 24,576 cycles | 24,576 cycles | 24,576 cycles (patched bench) | `signoff` bench in top-route-8; eco bench in CI, 3f1450f | met |
 | bench, bit-exact to the model | 16 of 16 items (top), 15 of 15 (lane) | 16 of 16 and 15 of 15 on the patched RTL | top-route-8; CI, 3f1450f | met |
-| coverage 90% of lines and branches | 98.5% lines, 97.2% branches (top); 100% and 100% (lane) | not run on the patched RTL outside a whole eco run | top-route-8 | base met |
-| mutants 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20 (top; the 3 survivors proved harmless in `tests/formal`); 96.7% and 95% (lane) | as for coverage | top-route-8 | base met |
-| clk 0.943 ns at SS, 5% OCV, 30 ps uncertainty | lane setup +46.8 ps; top +13.1 ps (u_regs/coef_index[0] to u_regs/rdata[30]); flat across the hierarchy +13.1 ps; shift +4.74 ns (lane), +6.87 ns (top) | eco lane +47.0 ps (sign-off); eco top see `runs/eco_top.rst` | top-route-8; flat timing by `make flat-timing` on its results | base met |
-| hold at FF, 8 ps uncertainty | lane +5.3 ps; top +7.3 ps; flat +1.6 ps in func (across the lane boundary), +6.9 ps in shift | eco lane +6.3 ps (sign-off); eco top see `runs/eco_top.rst` | top-route-8 | base met |
+| coverage 90% of lines and branches | 98.5% lines, 97.2% branches (top); 100% and 100% (lane) | passed in the eco levels' whole runs | top-route-8; lane-eco-3; eco-top-5 | met |
+| mutants 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20 (top; the 3 survivors proved harmless in `tests/formal`); 96.7% and 95% (lane) | passed in the eco levels' whole runs | top-route-8; lane-eco-3; eco-top-5 | met |
+| clk 0.943 ns at SS, 5% OCV, 30 ps uncertainty | lane setup +46.8 ps; top +13.1 ps (u_regs/coef_index[0] to u_regs/rdata[30]); flat across the hierarchy +13.1 ps; shift +4.74 ns (lane), +6.87 ns (top) | eco lane +47.0 ps; eco top +6.6 ps (u_regs/coef_index[0] to u_regs/rdata[13]) | top-route-8 (flat timing by `make flat-timing` on its results); lane-eco-3; eco-top-5 | met |
+| hold at FF, 8 ps uncertainty | lane +5.3 ps; top +7.3 ps; flat +1.6 ps in func (across the lane boundary), +6.9 ps in shift | eco lane +6.3 ps; eco top +6.5 ps; flat not run on the eco revision | top-route-8; lane-eco-3; eco-top-5 | met at each level |
 | clock tree: port skew at most 47.2 ps, clock pin slew at most 60 ps | lane: latency 221 ps, skew 26.8 ps, port skew 21.9 ps, clock pin slew 17.1 ps; top: mean arrival 485 ps at SS, port skew 38.4 ps at SS (31.7 TT, 27.9 FF), clock pin slew 46.3 ps at TT, 1,486 clk tree cells | frozen against the base | top-route-8 | base met |
 | slew 320 ps, capacitance | no pin over at any corner; worst slew 318.6 ps at SS (top), 222.8 ps (lane) | | top-route-8 | base met |
 | outline about 1.6:1 from 46% starting utilization | die 342.576 x 218.16 um (74,736 um²), core 338.256 x 213.84 um (aspect 1.58); lane 39.312 x 87.21 um | the same (frozen) | top-route-8 | frozen with the RTL |
@@ -83,12 +89,12 @@ unless the row names another source; eco figures are from the runs named.
 | south-edge pin order, west-edge AHB, clocks and scan | floorplan and scan check passes both levels | frozen against the base | top-route-8 | met |
 | signal routing M1 to M7, M8 and M9 power only | lane on M2 to M6; top on M2 to M7 (18,973 um on M7, none on M8 or M9) | | top-route-8 | met |
 | SLVT at most 25% of cells | 0 of 100,912 cells over the chip | | `make check-cells` in top-route-8 | met |
-| full scan, chains within one clock, at most 700 flops | 20 chains (lanes 676 each; top 10 of 653, one of 651, hclk 86), 12,675 flops shifted without a mismatch on the final netlists | the clamp's 2 flops join existing chains | `make scan-shift-*` in top-route-8 | base met |
+| full scan, chains within one clock, at most 700 flops | 20 chains (lanes 676 each; top 10 of 653, one of 651, hclk 86), 12,675 flops shifted without a mismatch on the final netlists | the clamp's 2 flops join existing chains: 12,677 flops shifted without a mismatch | `make scan-shift-*` in top-route-8; `make eco-top-scan-shift` on eco-top-5 | met |
 | static IR drop 3% (top 2%, lane 1%) | lane VDD 0.182%, VSS 0.229%; top VDD 1.291% (9.03 mV), VSS 1.268%; split sums 1.473% and 1.497% | | top-route-8, `make check-ir-split` | base met |
 | DRC, LVS, parasitics, equivalence, crossings, gate-level runs | both levels pass (DRC 0 beyond stock markers, the deck on 154 of 770 windows at the top; gate-level 24 of 24 at each level from four start states; ASAP7 has no antenna rules) | | top-route-8 | base met |
 | late change 1: round half to even, at most 300 cells over the chip | | 20 cells added a lane (160 over the chip), none moved, 92 nets routed again, 0 router violations; setup +47.0 ps, hold +6.3 ps; SIGNOFF PASS | lane-eco-3 in top-route-8, 3f1450f | met |
-| late change 2: drift clamp with a sticky flag, at most 300 cells | | 177 cells added, none moved, 365 nets routed again | eco-top-3 (3f1450f), eco-top-4/5 | open: setup |
-| `signoff run`, every check | lane SIGNOFF PASS, top SIGNOFF PASS (release runs) | eco lane SIGNOFF PASS (release run); eco top not signed off | top-route-8, 3f1450f | base met, eco open |
+| late change 2: drift clamp with a sticky flag, at most 300 cells | | 177 cells added, none moved, 366 nets routed again, 0 router violations; frozen, equivalence and RTL comparison pass; scan shift 12,677 flops; supply wires equal the base's | eco-top-5 (scripts of the commit after 38ba613 on top-route-8's base) | met, not from a clean make signoff |
+| `signoff run`, every check | lane SIGNOFF PASS, top SIGNOFF PASS (release runs) | eco lane SIGNOFF PASS (release run); eco top SIGNOFF PASS (whole run with --record) | top-route-8, 3f1450f; lane-eco-3; eco-top-5 | met at every level, not from one make signoff |
 | cells (the first estimates, lane 4,000 and top 20,000, are corrected by unit in the plan's Size section) | lane 5,504 from synthesis, 6,039 placed; top 47,726 from synthesis, 52,600 placed; 100,912 over the chip | +20 a lane, +177 at the top | top-route-8 | within the limits' bars |
 | power at the workload | lane 7.47 mW (SRAM 6.0 mW); top 112.6 mW with its eight lanes (macros 94.7 mW, clock tree 9.4 mW) | | top-route-8 | recorded |
 
@@ -126,7 +132,7 @@ project's sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the continuous-integration test: lock, design, bench, mutants and coverage, the model's self-test, the four-state check, the lane through global placement and its routed views, the early checks at both levels, the floorplan and scan check, and the bad inputs of the project's scripts (1,028 s at 3f1450f beside a routing run of the top at 12 threads) |
-| `make signoff` | both levels from synthesis to GDS (the lane at 8 threads, the top at `NUM_CORES`), then `scripts/signoff.sh`: the `signoff` command at every level of both revisions, each as a release run (`signoff run --release`: every check, nothing open), and the project's own scripts. The eco revision (both late changes as scripts on the base routed databases, `make eco-lane eco-top`) is built beside the lane's sign-off and the own scripts, the eco lane is signed off beside the top, then the eco top, then the eco scan shift and the comparison of each eco level's supply wires with its base. The eco configurations run in the patched copy, their lock compared from the checkout. It fails unless every level of both revisions gives SIGNOFF PASS and every script passes. A base level's SIGNOFF PASS that is newer than every tracked file and than the level's final results stands without a new run |
+| `make signoff` | both levels from synthesis to GDS (the lane at 8 threads, the top at `NUM_CORES`), then `scripts/signoff.sh`: the `signoff` command at every level of both revisions, each as a release run (`signoff run --release`: every check, nothing open), and the project's own scripts (flat timing and the drop split after the top's sign-off, whose netlist and report they read). The eco revision (both late changes as scripts on the base routed databases, `make eco-lane eco-top`) is built beside the lane's sign-off and the own scripts, the eco lane is signed off beside the top, then the eco top, then the eco scan shift and the comparison of each eco level's supply wires with its base. The eco configurations run in the patched copy, their lock compared from the checkout. It fails unless every level of both revisions gives SIGNOFF PASS and every script passes. A base level's SIGNOFF PASS that is newer than every tracked file and than the level's final results stands without a new run |
 | `make synth`, `make place`, `make LEVEL-cts`, `make LEVEL-route`, `make LEVEL-final` | the flow by stage, with a database saved after each (`build/LEVEL/STAGE.odb`); `LEVEL-final` also writes the GDS, DEF, netlist and SPEF |
 | `make lane-views` | the lane's LEF and its Liberty at the slow, typical and fast corners, one session a corner |
 | `make handoff` | the views that chip integration takes, of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode, in `build/handoff/base/` (Chasm-ASRC integration notes); with `REVISION=eco REVISION_BUILD=build/eco/tree/build/eco` the same for the eco revision |
