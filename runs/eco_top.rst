@@ -272,7 +272,7 @@ eco-top-4: LVT, missed setup by 41.7 ps elsewhere
 -------------------------------------------------
 
 ``make eco-top`` at the LVT mapping (the commit after 38ba613), 12
-threads, in a second checkout that holds a copy of top-route-8's build
+threads, at 645b328, in a second checkout that holds a copy of top-route-8's build
 folder, so that only the clamp map and the eco top were made again (the
 base top and the eco lane are top-route-8's, byte for byte). The mapped
 clamp logic has 175 cells, all LVT. Placed, the eco top read -3.8 ps on
@@ -300,7 +300,7 @@ bit).
 eco-top-5: the clamp at its registers
 -------------------------------------
 
-``make eco-top`` at that commit, in the same checkout, 12 threads:
+``make eco-top`` at 17a47ba, in the same checkout, 12 threads:
 
 .. code-block:: text
 

@@ -292,6 +292,42 @@ SRAMs' typical-only view, so all of them are estimates.
      - +6.8 (flow's extraction, FF)
      - 0 router violations; router's checker: 0 of 114 confirmed
      - not read
+   * - lane-eco-3
+     - asrc_lane, eco
+     - 3f1450f, inside top-route-8's make signoff
+     - round half to even by script, routed, GDS, full sign-off run (--release): SIGNOFF PASS
+     - +47.0 (sign-off, SS)
+     - 0
+     - +6.3 (sign-off, FF)
+     - 0 router violations; router's checker: 0 of 75 confirmed
+     - 805.4
+   * - eco-top-3
+     - chasm_asrc, eco
+     - 3f1450f, inside top-route-8's make signoff
+     - routed (365 nets), GDS; sign-off stopped
+     - -20.1 (flow's extraction, SS; the clamp's RVT operand path)
+     - -40.1
+     - +6.4 (flow's extraction)
+     - 0 router violations; router's checker: 0 of 122 confirmed
+     - not read
+   * - eco-top-4
+     - chasm_asrc, eco
+     - 645b328 (LVT mapping), on a copy of top-route-8's build
+     - routed, GDS; not signed off
+     - -41.7 (flow's extraction, SS; the read bit's gate far from rdata[31])
+     - -41.7
+     - +6.0 (flow's extraction)
+     - 0 router violations; router's checker: 0 of 117 confirmed
+     - not read
+   * - eco-top-5
+     - chasm_asrc, eco
+     - 17a47ba (new gates at the registers they feed), on a copy of top-route-8's build
+     - routed (366 nets), GDS, full sign-off run with --record: SIGNOFF PASS
+     - +6.6 (sign-off, SS)
+     - 0
+     - +6.5 (sign-off, FF)
+     - 0 router violations; router's checker: 0 of 125 confirmed; DRC clean at sign-off
+     - 7,340.7 (177 cells added)
    * - eco-top-1
      - chasm_asrc, eco
      - the drift clamp script on the top-route-4 database, base lane views

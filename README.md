@@ -93,7 +93,7 @@ unless the row names another source; eco figures are from the runs named.
 | static IR drop 3% (top 2%, lane 1%) | lane VDD 0.182%, VSS 0.229%; top VDD 1.291% (9.03 mV), VSS 1.268%; split sums 1.473% and 1.497% | | top-route-8, `make check-ir-split` | base met |
 | DRC, LVS, parasitics, equivalence, crossings, gate-level runs | both levels pass (DRC 0 beyond stock markers, the deck on 154 of 770 windows at the top; gate-level 24 of 24 at each level from four start states; ASAP7 has no antenna rules) | | top-route-8 | base met |
 | late change 1: round half to even, at most 300 cells over the chip | | 20 cells added a lane (160 over the chip), none moved, 92 nets routed again, 0 router violations; setup +47.0 ps, hold +6.3 ps; SIGNOFF PASS | lane-eco-3 in top-route-8, 3f1450f | met |
-| late change 2: drift clamp with a sticky flag, at most 300 cells | | 177 cells added, none moved, 366 nets routed again, 0 router violations; frozen, equivalence and RTL comparison pass; scan shift 12,677 flops; supply wires equal the base's | eco-top-5 (scripts of the commit after 38ba613 on top-route-8's base) | met, not from a clean make signoff |
+| late change 2: drift clamp with a sticky flag, at most 300 cells | | 177 cells added, none moved, 366 nets routed again, 0 router violations; frozen, equivalence and RTL comparison pass; scan shift 12,677 flops; supply wires equal the base's | eco-top-5 (17a47ba's scripts on top-route-8's base) | met, not from a clean make signoff |
 | `signoff run`, every check | lane SIGNOFF PASS, top SIGNOFF PASS (release runs) | eco lane SIGNOFF PASS (release run); eco top SIGNOFF PASS (whole run with --record) | top-route-8, 3f1450f; lane-eco-3; eco-top-5 | met at every level, not from one make signoff |
 | cells (the first estimates, lane 4,000 and top 20,000, are corrected by unit in the plan's Size section) | lane 5,504 from synthesis, 6,039 placed; top 47,726 from synthesis, 52,600 placed; 100,912 over the chip | +20 a lane, +177 at the top | top-route-8 | within the limits' bars |
 | power at the workload | lane 7.47 mW (SRAM 6.0 mW); top 112.6 mW with its eight lanes (macros 94.7 mW, clock tree 9.4 mW) | | top-route-8 | recorded |
