@@ -49,8 +49,8 @@ moved) was built in top-route-8 and gave **SIGNOFF PASS at
 lane-eco-3 in `runs/eco_lane.rst`). The eco top built in top-route-8
 missed setup by 20.1 ps on the flow's extraction through the clamp's own
 operand path (RVT cells), so its sign-off run was stopped. With the clamp
-logic mapped in LVT (38ba613) and each new gate that drives a base
-register's D pin started at that register, the eco top (eco-top-5,
+logic mapped in LVT (38ba613, 645b328) and each new gate that drives a base
+register's D pin started at that register (17a47ba), the eco top (eco-top-5,
 177 cells added, none moved, 366 nets routed again) gave **SIGNOFF PASS
 at `chasm_asrc.eco`** (29 passed, setup +6.6 ps, hold +6.5 ps) in a whole
 `signoff run --record`, which wrote its first rows into
@@ -67,7 +67,7 @@ the eco top's recorded rows.
 
 Every timing figure rests on the SRAMs' typical-only view (derated 10%),
 so it is an estimate. CI (`.ci/run` in a fresh clone with an empty HOME)
-passed 12 of 12 steps at 3f1450f in 1,028 s. `signoff/pending` is empty.
+passed 12 of 12 steps at 3f1450f in 1,028 s and at 2f5d82f in 1,090 s. `signoff/pending` is empty.
 
 ## Targets and results
 
