@@ -105,9 +105,10 @@ First review
        skew among them eats the budget
      - minor
      - port registers hang on one early, ungated branch
-     - sign-off ``clocks`` check (port register skew), not run yet; the
-       lane's first clock tree pads the ungated pin registers instead
-       (runs record "Lane clock tree"), so this finding is open
+     - sign-off ``clocks`` check (port register skew): in top-route-9,
+       21.9 ps at SS in the lane and 38.4 ps at SS at the top, against
+       47.2 ps (the top's port branch as the tree stage builds it: runs
+       record "Top clock tree")
    * - R11
      - The render reference leads the capture by a frame, so the top lags
        would read reference samples not yet in the delay line

@@ -12,11 +12,13 @@ Two revisions are delivered, ``base`` and ``eco``. They have the same
 outline, pins, clock tree and power grid, so a chip floorplan made for one
 serves the other (see Revisions below).
 
-The base views were made from the databases of top-route-8 (3f1450f),
-a ``make signoff`` from a clean checkout, in which the sign-off command
-gave SIGNOFF PASS at both levels. Every timing figure rests on the SRAMs'
-typical-only view, so it is an estimate. The eco revision is not signed
-off by a whole ``make signoff`` (Chasm-ASRC README, section Status).
+The views of both revisions were made from the databases of
+top-route-9, release 1.0 (35132ea): a ``make signoff`` from a clean
+checkout, in which the sign-off command gave SIGNOFF PASS at both levels
+of both revisions (Chasm-ASRC README, section Status). Its base databases
+are the same, byte for byte, as top-route-8's (3f1450f), so the figures
+below that name top-route-8 hold for it. Every timing figure rests on the
+SRAMs' typical-only view, so it is an estimate.
 
 Views
 -----
@@ -433,8 +435,9 @@ The eco views are made by
 which reads the eco databases in the patched copy (``make eco-tree``) and
 writes ``build/handoff/eco/``. The ECO scripts that make those databases
 are in the flow (``make eco-lane``, ``make eco-top``). The eco views were
-made from eco-top-5 (Chasm-ASRC runs, section Hand-off views); their LEF
-files equal the base ones.
+made from eco-top-6, the eco top of top-route-9, whose database equals
+eco-top-5's (Chasm-ASRC runs, section Hand-off views); their LEF files
+equal the base ones.
 
 What the chip provides
 ----------------------

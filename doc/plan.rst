@@ -1573,5 +1573,19 @@ Known weaknesses
   gate at the mean of its pins, +6.6 ps on the flow's extraction with it
   at its register (eco-top-3 to -5). The placement estimate read -3.8 to
   -7.0 ps in all three, so only a routed, extracted reading shows it.
-- The lane meets finding R10 by sign-off's measure (port skew 12.9 ps), but
-  the top's port registers have not been measured on a routed top.
+- Finding R10 is met at both levels by sign-off's measure, with little to
+  spare at the top: in top-route-9 port skew is 21.9 ps at SS in the lane
+  (242 port registers) and 38.4 ps at SS at the top (429 port registers),
+  against 47.2 ps. A change to the top's port branch can use up the
+  remaining 8.8 ps.
+- Limits of what release 1.0 (top-route-9) measured. The SRAMs have only
+  a typical timing view, derated 10% at the slow and fast corners, so every
+  path that touches them, and so every slack, is an estimate. The margins
+  are thin where they bind: eco top setup +6.6 ps, flat hold across the
+  lane boundary +1.6 ps, the top's worst slew 318.6 ps against 320 ps.
+  The sign-off DRC deck ran on 154 of the top's 770 windows, a sample. Flat
+  timing across the hierarchy (``make flat-timing``) was run on the base
+  revision only, so the eco revision's boundary paths are read only
+  through the eco lane's views. ASAP7 has no LVS deck and no antenna
+  rules: sign-off traced the GDS's metal and vias to the cells' pins and
+  extracted no device, and no antenna ratio was checked.

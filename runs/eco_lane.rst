@@ -202,3 +202,28 @@ The eco lane adds 20 cells and moves none, as in lane-eco-1 and -2, on a
 base lane laid out anew; setup went from +46.8 to +47.0 ps and hold from
 +5.3 to +6.3 ps at sign-off. Its record is within 2% of lane-eco-2's
 rows.
+
+lane-eco-4: in top-route-9, the release run
+-------------------------------------------
+
+``make eco-lane`` inside top-route-9's ``make signoff`` (35132ea), on the
+base lane of that run, 4 threads, then ``signoff run
+signoff/asrc_lane.eco.toml -j 4 --release`` in the patched copy beside
+the top's sign-off (its lock compared from the checkout first: PASS). The
+base lane is top-route-8's byte for byte, and so is the eco lane: its
+final DEF has lane-eco-3's MD5 sum.
+
+.. code-block:: text
+
+   --- eco, extracted: worst slack max 47.0, worst slack min 6.7
+   detailed route: 0 violations
+   Route check: 0 of 75 markers confirmed, 28 s in all
+
+   PASS  frozen       7 of 7 items passed (0 changes)
+   PASS  goals        3 of 3 items passed (eco_cells : 20, at most 37)
+   PASS  record       16 of 16 items passed
+   figures: synth_cells=5612 cell_area_um2=805.37 wire_length_um=31217 power_mw=7.4716
+     setup_slack_ns=0.047043 hold_slack_ns=0.006332 eco_cells=20
+   SIGNOFF PASS asrc_lane.eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The eco lane's sign-off ran from 17:13 to 17:51.

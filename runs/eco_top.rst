@@ -357,3 +357,51 @@ wrote them and compared nothing. This eco top was not made by a clean
 ``make signoff``: it was built in a second checkout over a copy of
 top-route-8's build folder, so it is the eco revision's best result and
 not its release run.
+
+eco-top-6: in top-route-9, the release run
+------------------------------------------
+
+``make eco-top`` inside top-route-9's ``make signoff`` (35132ea), 12
+threads, on that run's base top and lane-eco-4, beside the lane's
+sign-off; then ``signoff run signoff/chasm_asrc.eco.toml -j 12
+--release`` in the patched copy (its lock compared from the checkout
+first: PASS), with lane-eco-4's report. The scripts are eco-top-5's and
+the base is top-route-8's byte for byte, so the eco top came out the same:
+its final DEF has eco-top-5's MD5 sum.
+
+.. code-block:: text
+
+   u_drift_est/u_filter/clamped$_SDFF_PN0_: clock clknet_8_208__leaf_clk_north5559,
+     scan ahead of u_regs/rdata\[14\]$_DFFE_PP_
+   u_regs/clamp_flag$_SDFF_PN0_: clock clknet_split_46, scan ahead of u_regs/rdata\[15\]$_DFFE_PP_
+   --- clamp placed, placement parasitics: worst slack max -3.8, worst slack min 15.5
+   nets routed again: 366
+   detailed route: 0 violations, 17 min 17 s, peak 30.8 GB
+   Route check: 0 of 125 markers confirmed, 75 s in all
+   --- clamp routed, extracted: worst slack max 6.6, worst slack min 6.0
+
+   PASS  frozen       8 of 8 items passed (ports, pins, pin_order, outline, clock_tree,
+                      layer/M8, layer/M9: 0 changes)
+   PASS  slack        36 of 36 items passed
+           setup/func/SS : 0.006568 ns, u_regs/coef_index[0]$_SDFFE_PN0P_/QN to u_regs/rdata[13]$_DFFE_PP_/D
+           hold/func/FF : 0.006463 ns, u_regs/coef_index[9]$_SDFFE_PN0P_/QN to u_regs/coef_index[11]$_SDFFE_PN0P_/D
+   PASS  clocks       16 of 16 items passed (port skew 38.2 ps at SS; clock pin slew 46.3 ps at TT,
+                      0 of 7269 pins over)
+   PASS  ir           2 of 2 items passed (VDD 1.2906 %, VSS 1.2687 %, at most 2)
+   PASS  gatesim      24 of 24 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        4 of 4 items passed (eco_cells : 177, at most 300)
+   PASS  record       17 of 17 items passed
+   figures: synth_cells=48056 cell_area_um2=7340.7 wire_length_um=4.6899e+05 power_mw=112.65
+     setup_slack_ns=0.006568 hold_slack_ns=0.006463 timed_endpoints=33414 eco_cells=177
+   SIGNOFF PASS chasm_asrc.eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+   scan shift: PASS, 20 chains, 12677 flops
+   grid: 119708 supply shapes in the base top, 119708 in the eco top: the supply wires are the same
+
+The sign-off ran from 17:55 to 18:19. Its record, the first compared for
+this configuration, is within 2% of eco-top-5's rows (the figures are
+the same). This is the eco top of release 1.0: 177 cells added, none
+moved, setup +6.6 ps at SS and hold +6.5 ps at FF.

@@ -265,6 +265,15 @@ SRAMs' typical-only view, so all of them are estimates.
      - lane +5.3, top +7.3 (sign-off, FF); flat +1.6
      - 0 router violations; router's checker: 0 of 417 confirmed; DRC clean at sign-off
      - 7,316.6
+   * - top-route-9
+     - both levels and the eco revision
+     - 35132ea by make signoff from a clean checkout, 12 threads (lane 8, eco lane 4), nothing by hand; release 1.0
+     - routed, hold stage, GDS, eco lane and eco top by script, full sign-off runs (--release) of all four configurations: SIGNOFF PASS at each, every own script passed
+     - lane +46.8, top +13.1, eco lane +47.0, eco top +6.6 (sign-off, SS); flat +13.1
+     - 0
+     - lane +5.3, top +7.3, eco lane +6.3, eco top +6.5 (sign-off, FF); flat +1.6
+     - 0 router violations; router's checker: 0 of 417 confirmed; DRC clean at sign-off; databases equal top-route-8's
+     - 7,316.6 (eco top 7,340.7)
    * - lane-eco-1
      - asrc_lane, eco
      - d5593e1, on the lane built in top-route-5 (ebdc6dc)
@@ -301,6 +310,15 @@ SRAMs' typical-only view, so all of them are estimates.
      - +6.3 (sign-off, FF)
      - 0 router violations; router's checker: 0 of 75 confirmed
      - 805.4
+   * - lane-eco-4
+     - asrc_lane, eco
+     - 35132ea, inside top-route-9's make signoff
+     - round half to even by script, routed, GDS, full sign-off run (--release): SIGNOFF PASS
+     - +47.0 (sign-off, SS)
+     - 0
+     - +6.3 (sign-off, FF)
+     - 0 router violations; router's checker: 0 of 75 confirmed; database equals lane-eco-3's
+     - 805.4
    * - eco-top-3
      - chasm_asrc, eco
      - 3f1450f, inside top-route-8's make signoff
@@ -327,6 +345,15 @@ SRAMs' typical-only view, so all of them are estimates.
      - 0
      - +6.5 (sign-off, FF)
      - 0 router violations; router's checker: 0 of 125 confirmed; DRC clean at sign-off
+     - 7,340.7 (177 cells added)
+   * - eco-top-6
+     - chasm_asrc, eco
+     - 35132ea, inside top-route-9's make signoff
+     - routed (366 nets), GDS, full sign-off run (--release): SIGNOFF PASS
+     - +6.6 (sign-off, SS)
+     - 0
+     - +6.5 (sign-off, FF)
+     - 0 router violations; router's checker: 0 of 125 confirmed; DRC clean at sign-off; database equals eco-top-5's
      - 7,340.7 (177 cells added)
    * - eco-top-1
      - chasm_asrc, eco

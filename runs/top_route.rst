@@ -808,3 +808,81 @@ by ending that process. The eco scan shift and the comparison of the eco
 levels' supply wires with the base then passed, and ``make signoff``
 ended at 12:55, 4 h 34 min after the start, with ``failed: own_checks
 chasm_asrc.eco``.
+
+top-route-9: the release run
+----------------------------
+
+A clean checkout of 35132ea, ``make NUM_CORES=12 signoff``, with nothing
+done by hand (started 14:40:52, the lane at 8 threads, the top at 12, the
+eco lane at 4 and the eco top at 12). Its base flow files equal
+3f1450f's; since top-route-8 only the order of the own scripts in
+``make signoff`` (38ba613) and the eco top's scripts (645b328, 17a47ba)
+changed.
+
+Both levels came out byte for byte as in top-route-8: the lane's
+synthesized and final netlists, DEF, LEF and Liberty, and the top's
+global-route database and final DEF have the same MD5 sums in both runs,
+and the flow's readings are the same (clock tree worst slack max -0.4,
+min 19.4; detailed route 0 violations, 27 min 18 s, peak 29.5 GB; final
+stage's mixed-corner reading max 52.0, min -20.9, as explained under
+top-route-8). The lane reached GDS at 14:49 and the top at 16:36, 1 h
+56 min after the start.
+
+``scripts/signoff.sh`` then ran every step; the times are the steps' end:
+
+.. code-block:: text
+
+   17:07  eco_build: ok (eco lane and eco top built beside the lane's sign-off)
+   17:07  asrc_lane (-j 4, --release): SIGNOFF PASS asrc_lane: 29 passed;
+            not applicable: frozen, antenna, rebuilt, levels, faults
+            setup_slack_ns=0.046823 hold_slack_ns=0.005317 synth_cells=5504
+   17:13  own_checks: ok   scan shift: PASS, 1 chains, 676 flops (lane)
+                           scan shift: PASS, 20 chains, 12675 flops (top)
+                           cell checks: PASS
+   17:13  bad_inputs: ok, floorplan_check: ok, xprop: ok
+   17:35  chasm_asrc (-j 12, --release): SIGNOFF PASS chasm_asrc: 30 passed;
+            not applicable: frozen, antenna, rebuilt, faults
+            setup/func/SS : 0.013124 ns, u_regs/coef_index[0] to u_regs/rdata[30]
+            hold/func/FF  : 0.007271 ns, u_regs/coef_index[9] to u_regs/coef_index[11]
+            port_skew/func/SS/clk : 0.038376 ns (at most 0.04715), 0 of 429 port registers over
+            slew/func/TT : 46.297 ps (at most 60); 0 of 7267 pins over
+            electrical slew/func/SS: worst place4293/Y 0.3186 ns (at most 0.32)
+            gatesim 24 of 24 (synth and final netlists, from seed1, seed2, seed3, ones)
+            ir drop/VDD 1.2906 %, drop/VSS 1.268 % (at most 2)
+            record 16 of 16 items passed
+   17:51  asrc_lane.eco (-j 4, --release, beside the top): SIGNOFF PASS asrc_lane.eco:
+            29 passed; setup_slack_ns=0.047043 hold_slack_ns=0.006332 eco_cells=20
+   17:55  own_checks_top: ok
+            flat timing: PASS, func setup at SS: worst slack 13.1 ps
+            flat timing: PASS, func hold at FF: worst slack 1.6 ps
+            flat timing: PASS, shift setup at SS: worst slack 6920.1 ps
+            flat timing: PASS, shift hold at FF: worst slack 6.9 ps
+            VDD 0.182% + 1.291% = 1.473%, VSS 0.229% + 1.268% = 1.497%: drop split: PASS
+   18:19  chasm_asrc.eco (-j 12, --release): SIGNOFF PASS chasm_asrc.eco: 30 passed;
+            not applicable: lock, antenna, rebuilt, faults
+            setup/func/SS : 0.006568 ns, u_regs/coef_index[0] to u_regs/rdata[13]
+            hold/func/FF  : 0.006463 ns, u_regs/coef_index[9] to u_regs/coef_index[11]
+            frozen 8 of 8 (0 changes), goals eco_cells : 177 (at most 300)
+            record 17 of 17 items passed (against eco-top-5's rows)
+   18:23  eco_own_checks: ok
+            scan shift: PASS, 20 chains, 12677 flops
+            grid: the supply wires are the same (lane 7239 shapes, top 119708)
+            grid-moved: failed as expected (supply wires differ)
+   18:23  every step passed
+
+``make signoff`` ended at 18:23:33 with ``every step passed``, 3 h 42 min
+41 s after the start. This is the first ``make signoff`` from a clean
+checkout that gives SIGNOFF PASS at every level of both revisions, each
+as a release run, with every own script passing inside it: 35132ea is
+release 1.0.
+
+The eco revision inside it (lane-eco-4 in ``runs/eco_lane.rst``,
+eco-top-6 in ``runs/eco_top.rst``) was built from this run's base
+databases beside the lane's sign-off (eco lane GDS at 16:44, eco top GDS
+at 17:07, its detailed route 17 min 17 s at a peak of 30.8 GB) and came
+out the same as lane-eco-3's and eco-top-5's: the eco lane's and the eco
+top's final DEFs have their MD5 sums, and both eco levels' flow readings
+are the same
+(eco lane +47.0 / +6.7 ps, eco top +6.6 / +6.0 ps on the flow's
+extraction). The top's sign-off run took 21 minutes here, against 43 in
+top-route-8, on the same inputs and job count.

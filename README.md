@@ -15,9 +15,10 @@ a drift correction clamp with a sticky flag) as ECOs on the routed databases.
 
 <img src="runs/chasm_asrc_route.png" width="440" alt="Routed top of top-route-8 (3f1450f)">
 
-Routed top, top-route-8 (3f1450f): the eight hardened lanes across the
-middle, crossed by signal wires on M7, with the top's logic and SRAMs
-above and below them.
+Routed top, drawn from top-route-8 (3f1450f), whose database the release
+run top-route-9 (35132ea) reproduced byte for byte: the eight hardened
+lanes across the middle, crossed by signal wires on M7, with the top's
+logic and SRAMs above and below them.
 
 The specification is in `doc/` (start with `doc/plan.rst` and
 `doc/interface.rst`), chip integration in `doc/integration.rst`, and the
@@ -25,78 +26,82 @@ review findings with their tests in `doc/design_review.rst`.
 
 ## Status
 
-**Base revision: signed off at both levels.** `make NUM_CORES=12 signoff`
-from a clean checkout of 3f1450f (top-route-8, nothing done by hand, the
-lane at 8 threads and the top at 12) built both levels to GDS in 2 h
-21 min, and the `signoff` command, run as a release at each level
-(`signoff run --release`), gave **SIGNOFF PASS at `asrc_lane`** (29
-passed) and **SIGNOFF PASS at `chasm_asrc`** (30 passed, its record
-within 2%), 3 h 57 min after the start. The `make signoff` command itself
-ended after 4 h 34 min without success (`failed: own_checks
-chasm_asrc.eco`): its step of own scripts ran flat timing and the
-drop split before the top's sign-off, whose netlist and report they read,
-so both failed for want of those files. Run afterwards in the same clone
-(`make -k flat-timing check-ir-split`, on the same results) both pass;
-the order is fixed in 38ba613, and no `make signoff` has run since with
-that order. Every other own script (scan shift at both levels, cells and
-SLVT, floorplan and scan check, four-state simulation, bad inputs) passed
-inside the run.
+**Release 1.0 is 35132ea, signed off at every level of both revisions.**
+`make NUM_CORES=12 signoff` from a clean checkout of 35132ea
+(top-route-9, nothing done by hand; the lane at 8 threads, the top and the
+eco top at 12, the eco lane at 4) ran in 3 h 42 min (14:40 to 18:23) and
+ended with `every step passed`. The `signoff` command, run as a release
+at every level (`signoff run --release`: every check, nothing open),
+gave:
 
-**Eco revision: both levels give SIGNOFF PASS, but not from one clean
-`make signoff`.** The eco lane (round half to even, 20 cells added, none
-moved) was built in top-route-8 and gave **SIGNOFF PASS at
-`asrc_lane.eco`** there (29 passed, release run, record within 2%;
-lane-eco-3 in `runs/eco_lane.rst`). The eco top built in top-route-8
-missed setup by 20.1 ps on the flow's extraction through the clamp's own
-operand path (RVT cells), so its sign-off run was stopped. With the clamp
-logic mapped in LVT (38ba613, 645b328) and each new gate that drives a base
-register's D pin started at that register (17a47ba), the eco top (eco-top-5,
-177 cells added, none moved, 366 nets routed again) gave **SIGNOFF PASS
-at `chasm_asrc.eco`** (29 passed, setup +6.6 ps, hold +6.5 ps) in a whole
-`signoff run --record`, which wrote its first rows into
-`runs/signoff.csv`. That eco top was built in a second checkout over a
-copy of top-route-8's build folder, so it is not a clean `make signoff`
-(`runs/eco_top.rst`).
+| configuration | verdict | setup (SS) | hold (FF) | cells added / moved | ended |
+|---|---|---|---|---|---|
+| `asrc_lane` | SIGNOFF PASS, 29 passed | +46.8 ps | +5.3 ps | | 17:07 |
+| `chasm_asrc` | SIGNOFF PASS, 30 passed | +13.1 ps | +7.3 ps | | 17:35 |
+| `asrc_lane.eco` | SIGNOFF PASS, 29 passed | +47.0 ps | +6.3 ps | 20 / 0 (160 over the chip) | 17:51 |
+| `chasm_asrc.eco` | SIGNOFF PASS, 30 passed | +6.6 ps | +6.5 ps | 177 / 0 | 18:19 |
 
-**Release 1.0 is not named.** It needs one commit whose `make signoff`
-from a clean checkout gives SIGNOFF PASS at every level of both
-revisions; no such run exists yet. The next clean `make signoff` of the
-current commit (about 5 hours) is the candidate: it includes the fixed
-order of the own scripts, the eco top's mapping and placement fixes, and
-the eco top's recorded rows.
+Every own script passed inside the same run: scan shift at both levels
+(676 flops in the lane, 12,675 in the top) and on the eco netlists (12,677),
+cells and SLVT, the floorplan and scan check, the four-state simulation,
+the bad inputs, flat timing across the hierarchy (func setup +13.1 ps at
+SS, func hold +1.6 ps at FF, shift hold +6.9 ps), the drop split (VDD
+1.473%, VSS 1.497% of the 3% budget) and the comparison of each eco level's
+supply wires with its base. The base databases are the same, byte for
+byte, as those of top-route-8 (3f1450f), and the eco top the same as
+eco-top-5's; the hand-off views of both revisions were made from this run
+(`runs/handoff.rst`).
 
-Every timing figure rests on the SRAMs' typical-only view (derated 10%),
-so it is an estimate. CI (`.ci/run` in a fresh clone with an empty HOME)
-passed 12 of 12 steps at 3f1450f in 1,028 s and at 2f5d82f in 1,090 s. `signoff/pending` is empty.
+**Closed:** every target of the table below, at every level of both
+revisions, in that one run; `signoff/pending` is empty and no check is
+waived. **Open, as limits of what was measured** (each listed in the
+plan's Known weaknesses section): every timing figure rests on the SRAMs'
+typical-only view (derated 10%), so it is an estimate; the margins are
+thin where they bind (eco top setup +6.6 ps, flat hold across the lane
+boundary +1.6 ps, the top's worst slew 318.6 ps against 320, port skew
+38.4 ps against 47.2); two of the top's registers (`u_ahb_bridge.addr[0..1]`)
+are compared with the RTL by 64 random runs, not proved; the DRC deck ran
+on 154 of the top's 770 windows; flat timing across the hierarchy was run
+on the base revision only; ASAP7 has no LVS deck and no antenna rules, so
+the layout was traced to the cells' pins and no device was extracted.
+
+CI (`.ci/run` in a fresh clone with an empty HOME) passed 12 of 12 steps
+at 3f1450f in 1,028 s and at 2f5d82f in 1,090 s.
 
 ## Targets and results
 
-Base figures are the sign-off command's own from top-route-8 (3f1450f)
-unless the row names another source; eco figures are from the runs named.
+Every figure is from top-route-9 (35132ea), the release run: the sign-off
+command's own at each of the four configurations, and the own scripts'
+inside the same `make signoff`, unless the row names another source. The
+few figures that neither prints (the lane's clock latency and skew, the
+top's tree cells and its cells' arrival spread by corner, the M7 wire
+length, placed cell counts, power by group) were read on top-route-8's
+databases, which top-route-9 reproduced byte for byte. lane-eco-4 and
+eco-top-6 are the eco lane and eco top of top-route-9.
 
 | target (specification) | base | eco | run, commit | state |
 |---|---|---|---|---|
-| one frame of 48 instants in at most 24,576 cycles | 24,576 cycles | 24,576 cycles (patched bench) | `signoff` bench in top-route-8; eco bench in CI, 3f1450f | met |
-| bench, bit-exact to the model | 16 of 16 items (top), 15 of 15 (lane) | 16 of 16 and 15 of 15 on the patched RTL | top-route-8; CI, 3f1450f | met |
-| coverage 90% of lines and branches | 98.5% lines, 97.2% branches (top); 100% and 100% (lane) | passed in the eco levels' whole runs | top-route-8; lane-eco-3; eco-top-5 | met |
-| mutants 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20 (top; the 3 survivors proved harmless in `tests/formal`); 96.7% and 95% (lane) | passed in the eco levels' whole runs | top-route-8; lane-eco-3; eco-top-5 | met |
-| clk 0.943 ns at SS, 5% OCV, 30 ps uncertainty | lane setup +46.8 ps; top +13.1 ps (u_regs/coef_index[0] to u_regs/rdata[30]); flat across the hierarchy +13.1 ps; shift +4.74 ns (lane), +6.87 ns (top) | eco lane +47.0 ps; eco top +6.6 ps (u_regs/coef_index[0] to u_regs/rdata[13]) | top-route-8 (flat timing by `make flat-timing` on its results); lane-eco-3; eco-top-5 | met |
-| hold at FF, 8 ps uncertainty | lane +5.3 ps; top +7.3 ps; flat +1.6 ps in func (across the lane boundary), +6.9 ps in shift | eco lane +6.3 ps; eco top +6.5 ps; flat not run on the eco revision | top-route-8; lane-eco-3; eco-top-5 | met at each level |
-| clock tree: port skew at most 47.2 ps, clock pin slew at most 60 ps | lane: latency 221 ps, skew 26.8 ps, port skew 21.9 ps, clock pin slew 17.1 ps; top: mean arrival 485 ps at SS, port skew 38.4 ps at SS (31.7 TT, 27.9 FF), clock pin slew 46.3 ps at TT, 1,486 clk tree cells | frozen against the base | top-route-8 | base met |
-| slew 320 ps, capacitance | no pin over at any corner; worst slew 318.6 ps at SS (top), 222.8 ps (lane) | | top-route-8 | base met |
-| outline about 1.6:1 from 46% starting utilization | die 342.576 x 218.16 um (74,736 um²), core 338.256 x 213.84 um (aspect 1.58); lane 39.312 x 87.21 um | the same (frozen) | top-route-8 | frozen with the RTL |
-| final netlist against the RTL (sign-off's rtl check) | both levels pass; at the top 7,300 of 7,302 register next states proved, the other 2 (u_ahb_bridge.addr[0..1]) rest on 64 random runs, not a proof | | top-route-8 | base met |
-| south-edge pin order, west-edge AHB, clocks and scan | floorplan and scan check passes both levels | frozen against the base | top-route-8 | met |
-| signal routing M1 to M7, M8 and M9 power only | lane on M2 to M6; top on M2 to M7 (18,973 um on M7, none on M8 or M9) | | top-route-8 | met |
-| SLVT at most 25% of cells | 0 of 100,912 cells over the chip | | `make check-cells` in top-route-8 | met |
-| full scan, chains within one clock, at most 700 flops | 20 chains (lanes 676 each; top 10 of 653, one of 651, hclk 86), 12,675 flops shifted without a mismatch on the final netlists | the clamp's 2 flops join existing chains: 12,677 flops shifted without a mismatch | `make scan-shift-*` in top-route-8; `make eco-top-scan-shift` on eco-top-5 | met |
-| static IR drop 3% (top 2%, lane 1%) | lane VDD 0.182%, VSS 0.229%; top VDD 1.291% (9.03 mV), VSS 1.268%; split sums 1.473% and 1.497% | | top-route-8, `make check-ir-split` | base met |
-| DRC, LVS, parasitics, equivalence, crossings, gate-level runs | both levels pass (DRC 0 beyond stock markers, the deck on 154 of 770 windows at the top; gate-level 24 of 24 at each level from four start states; ASAP7 has no antenna rules) | | top-route-8 | base met |
-| late change 1: round half to even, at most 300 cells over the chip | | 20 cells added a lane (160 over the chip), none moved, 92 nets routed again, 0 router violations; setup +47.0 ps, hold +6.3 ps; SIGNOFF PASS | lane-eco-3 in top-route-8, 3f1450f | met |
-| late change 2: drift clamp with a sticky flag, at most 300 cells | | 177 cells added, none moved, 366 nets routed again, 0 router violations; frozen, equivalence and RTL comparison pass; scan shift 12,677 flops; supply wires equal the base's | eco-top-5 (17a47ba's scripts on top-route-8's base) | met, not from a clean make signoff |
-| `signoff run`, every check | lane SIGNOFF PASS, top SIGNOFF PASS (release runs) | eco lane SIGNOFF PASS (release run); eco top SIGNOFF PASS (whole run with --record) | top-route-8, 3f1450f; lane-eco-3; eco-top-5 | met at every level, not from one make signoff |
-| cells (the first estimates, lane 4,000 and top 20,000, are corrected by unit in the plan's Size section) | lane 5,504 from synthesis, 6,039 placed; top 47,726 from synthesis, 52,600 placed; 100,912 over the chip | +20 a lane, +177 at the top | top-route-8 | within the limits' bars |
-| power at the workload | lane 7.47 mW (SRAM 6.0 mW); top 112.6 mW with its eight lanes (macros 94.7 mW, clock tree 9.4 mW) | | top-route-8 | recorded |
+| one frame of 48 instants in at most 24,576 cycles | 24,576 cycles | 24,576 cycles (patched bench) | `signoff` bench in top-route-9; eco bench in CI, 3f1450f | met |
+| bench, bit-exact to the model | 16 of 16 items (top), 15 of 15 (lane) | 16 of 16 and 15 of 15 on the patched RTL | top-route-9; CI, 3f1450f | met |
+| coverage 90% of lines and branches | 98.5% lines, 97.2% branches (top); 100% and 100% (lane) | passed in the eco levels' whole runs | top-route-9; lane-eco-4; eco-top-6 | met |
+| mutants 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20 (top; the 3 survivors proved harmless in `tests/formal`); 96.7% and 95% (lane) | passed in the eco levels' whole runs | top-route-9; lane-eco-4; eco-top-6 | met |
+| clk 0.943 ns at SS, 5% OCV, 30 ps uncertainty | lane setup +46.8 ps; top +13.1 ps (u_regs/coef_index[0] to u_regs/rdata[30]); flat across the hierarchy +13.1 ps; shift +4.74 ns (lane), +6.87 ns (top) | eco lane +47.0 ps; eco top +6.6 ps (u_regs/coef_index[0] to u_regs/rdata[13]) | top-route-9 (flat timing inside its make signoff); lane-eco-4; eco-top-6 | met |
+| hold at FF, 8 ps uncertainty | lane +5.3 ps; top +7.3 ps; flat +1.6 ps in func (across the lane boundary), +6.9 ps in shift | eco lane +6.3 ps; eco top +6.5 ps; flat not run on the eco revision | top-route-9; lane-eco-4; eco-top-6 | met at each level |
+| clock tree: port skew at most 47.2 ps, clock pin slew at most 60 ps | lane: latency 221 ps, skew 26.8 ps, port skew 21.9 ps, clock pin slew 17.1 ps; top: mean arrival 485 ps at SS, port skew 38.4 ps at SS (31.7 TT, 27.9 FF), clock pin slew 46.3 ps at TT, 1,486 clk tree cells | frozen against the base | top-route-9 | base met |
+| slew 320 ps, capacitance | no pin over at any corner; worst slew 318.6 ps at SS (top), 222.8 ps (lane) | | top-route-9 | base met |
+| outline about 1.6:1 from 46% starting utilization | die 342.576 x 218.16 um (74,736 um²), core 338.256 x 213.84 um (aspect 1.58); lane 39.312 x 87.21 um | the same (frozen) | top-route-9 | frozen with the RTL |
+| final netlist against the RTL (sign-off's rtl check) | both levels pass; at the top 7,300 of 7,302 register next states proved, the other 2 (u_ahb_bridge.addr[0..1]) rest on 64 random runs, not a proof | | top-route-9 | base met |
+| south-edge pin order, west-edge AHB, clocks and scan | floorplan and scan check passes both levels | frozen against the base | top-route-9 | met |
+| signal routing M1 to M7, M8 and M9 power only | lane on M2 to M6; top on M2 to M7 (18,973 um on M7, none on M8 or M9) | | top-route-9 | met |
+| SLVT at most 25% of cells | 0 of 100,912 cells over the chip | | `make check-cells` in top-route-9 | met |
+| full scan, chains within one clock, at most 700 flops | 20 chains (lanes 676 each; top 10 of 653, one of 651, hclk 86), 12,675 flops shifted without a mismatch on the final netlists | the clamp's 2 flops join existing chains: 12,677 flops shifted without a mismatch | `make scan-shift-*` and `make eco-top-scan-shift` in top-route-9 | met |
+| static IR drop 3% (top 2%, lane 1%) | lane VDD 0.182%, VSS 0.229%; top VDD 1.291% (9.03 mV), VSS 1.268%; split sums 1.473% and 1.497% | | top-route-9, `make check-ir-split` | base met |
+| DRC, LVS, parasitics, equivalence, crossings, gate-level runs | both levels pass (DRC 0 beyond stock markers, the deck on 154 of 770 windows at the top; gate-level 24 of 24 at each level from four start states; ASAP7 has no antenna rules) | | top-route-9 | base met |
+| late change 1: round half to even, at most 300 cells over the chip | | 20 cells added a lane (160 over the chip), none moved, 92 nets routed again, 0 router violations; setup +47.0 ps, hold +6.3 ps; SIGNOFF PASS | lane-eco-4 in top-route-9, 35132ea | met |
+| late change 2: drift clamp with a sticky flag, at most 300 cells | | 177 cells added, none moved, 366 nets routed again, 0 router violations; frozen, equivalence and RTL comparison pass; scan shift 12,677 flops; supply wires equal the base's | eco-top-6 in top-route-9, 35132ea | met |
+| `signoff run`, every check | lane SIGNOFF PASS, top SIGNOFF PASS (release runs) | eco lane SIGNOFF PASS, eco top SIGNOFF PASS (release runs) | top-route-9, 35132ea; lane-eco-4; eco-top-6 | met at every level in one make signoff |
+| cells (the first estimates, lane 4,000 and top 20,000, are corrected by unit in the plan's Size section) | lane 5,504 from synthesis, 6,039 placed; top 47,726 from synthesis, 52,600 placed; 100,912 over the chip | +20 a lane, +177 at the top | top-route-9 | within the limits' bars |
+| power at the workload | lane 7.47 mW (SRAM 6.0 mW); top 112.6 mW with its eight lanes (macros 94.7 mW, clock tree 9.4 mW) | | top-route-9 | recorded |
 
 RTL freeze: the RTL of fb48bde is frozen, with the outline that 46%
 starting utilization gives. Since then the RTL has changed only in the
@@ -110,7 +115,9 @@ The history of the runs is in `runs/index.rst`, `runs/top_route.rst` and
 (top-route-3), the hand-made lane PASS of top-route-4, which does not
 count as a clean `make signoff`, top-route-5 and -6, and top-route-7,
 whose only lane miss (scan enable slew) 3f1450f fixed and whose top run
-a machine restart cut off. The known weaknesses are listed in the plan's
+a machine restart cut off, top-route-8, whose own-scripts step ran too
+early and whose eco top missed setup, and top-route-9, the release run.
+The known weaknesses are listed in the plan's
 Known weaknesses section.
 
 The two late changes exist as RTL, model and testbench patches in `eco/`,
