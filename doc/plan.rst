@@ -1425,7 +1425,8 @@ Known weaknesses
   whether the stream sources draw random data at a falling edge at time 0,
   and every simulation model orders the sources' draws in its own way, so
   each netlist and start state gets one of two reset schedules. The
-  sign-off gate-level runs have not been repeated since.
+  sign-off gate-level runs pass 24 of 24 at each level since top-route-8,
+  and in the release run top-route-9 at all four configurations.
 - Up to top-route-4 the top's port branch spanned the stream registers on
   the south edge and the ratio tracker's timestamp registers 90 to 127 um
   north of them, and the tree's long-wire repair put a BUFx24 on it that

@@ -886,3 +886,26 @@ are the same
 (eco lane +47.0 / +6.7 ps, eco top +6.6 / +6.0 ps on the flow's
 extraction). The top's sign-off run took 21 minutes here, against 43 in
 top-route-8, on the same inputs and job count.
+
+After the run, the record was renewed from top-route-9's results, so
+that ``runs/signoff.csv`` holds the release run's figures and not
+top-route-6's (for the base levels) or lane-eco-2's (for the eco lane).
+Each was a whole ``signoff run ... --record`` on top-route-9's build
+folder, run side by side at 4, 6 and 4 jobs with separate output folders,
+each in its own tree so that no two wrote the same file, and the written
+rows were copied into the committed file:
+
+.. code-block:: text
+
+   asrc_lane      (-j 4, 18:25 to 18:53): SIGNOFF PASS asrc_lane: 28 passed;
+                  record: 13 figures were written to runs/signoff.csv, not compared
+   chasm_asrc     (-j 6, 18:25 to 19:04): SIGNOFF PASS chasm_asrc: 29 passed;
+                  record: 14 figures were written to runs/signoff.csv, not compared
+   asrc_lane.eco  (-j 4, 18:25 to 19:03, in the patched copy):
+                  SIGNOFF PASS asrc_lane.eco: 28 passed;
+                  record: 14 figures were written to runs/signoff.csv, not compared
+
+The rows of ``chasm_asrc.eco`` stay eco-top-5's, which equal this run's.
+The figures are those of the release runs above (for instance the top's
+setup 0.013124 ns and hold 0.007271 ns, against top-route-6's 0.014266 and
+0.000518 ns); the record runs compared nothing, since they wrote the rows.

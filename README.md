@@ -26,7 +26,8 @@ review findings with their tests in `doc/design_review.rst`.
 
 ## Status
 
-**Release 1.0 is 35132ea, signed off at every level of both revisions.**
+**Release 1.0 is 35132ea (tag `release-1.0`), signed off at every level
+of both revisions.**
 `make NUM_CORES=12 signoff` from a clean checkout of 35132ea
 (top-route-9, nothing done by hand; the lane at 8 threads, the top and the
 eco top at 12, the eco lane at 4) ran in 3 h 42 min (14:40 to 18:23) and
@@ -50,7 +51,9 @@ SS, func hold +1.6 ps at FF, shift hold +6.9 ps), the drop split (VDD
 supply wires with its base. The base databases are the same, byte for
 byte, as those of top-route-8 (3f1450f), and the eco top the same as
 eco-top-5's; the hand-off views of both revisions were made from this run
-(`runs/handoff.rst`).
+(`runs/handoff.rst`). After it, `runs/signoff.csv` was renewed from its
+results by whole `signoff run --record` runs of the lane, the top and the
+eco lane (each SIGNOFF PASS; `runs/top_route.rst`, top-route-9).
 
 **Closed:** every target of the table below, at every level of both
 revisions, in that one run; `signoff/pending` is empty and no check is
