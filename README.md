@@ -69,7 +69,8 @@ on the base revision only; ASAP7 has no LVS deck and no antenna rules, so
 the layout was traced to the cells' pins and no device was extracted.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 12 of 12 steps
-at 3f1450f in 1,028 s and at 2f5d82f in 1,090 s.
+at 3f1450f in 1,028 s, at 2f5d82f in 1,090 s, and at abc34e1 (release 1.0's
+records) in 825 s.
 
 ## Targets and results
 
