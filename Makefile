@@ -76,11 +76,18 @@ build/%/3_timing.txt: build/%/3_2_place.odb flow/scripts/report_timing.tcl $(set
 	done
 	cat build/$*/logs/report_timing_slow.log build/$*/logs/report_timing_fast.log > $@
 
+# Pictures: the placed cells by unit, the clock tree, and the routed level
+image = LEVEL=$(1) IMAGE_STAGE=$(2) $(3) QT_QPA_PLATFORM=offscreen \
+  $(OPENROAD) -no_init -gui -exit -threads $(NUM_CORES) flow/scripts/images.tcl
+
 build/%/3_2_place.png: build/%/3_2_place.odb flow/scripts/images.tcl
-	LEVEL=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit flow/scripts/images.tcl
+	$(call image,$*,3_2_place)
+
+build/%/4_cts_clock.png: build/%/4_cts.odb flow/scripts/images.tcl
+	$(call image,$*,4_cts,IMAGE_VIEW=clock)
 
 build/%/6_final.png: build/%/6_final.odb flow/scripts/images.tcl
-	LEVEL=$* IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit flow/scripts/images.tcl
+	$(call image,$*,6_final)
 
 # The top floorplan reads the lane's early abstract.
 build/chasm_asrc/2_1_floorplan.odb: $(lane_views)
@@ -178,7 +185,7 @@ synth: $(foreach level,$(levels),build/$(level)/1_synth.v)
 floorplan: $(foreach level,$(levels),build/$(level)/2_5_pdn.odb)
 place: $(foreach level,$(levels),build/$(level)/3_2_place.odb)
 timing: $(foreach level,$(levels),build/$(level)/3_timing.txt)
-images: $(foreach level,$(levels),build/$(level)/3_2_place.png build/$(level)/6_final.png)
+images: $(foreach level,$(levels),build/$(level)/3_2_place.png build/$(level)/4_cts_clock.png build/$(level)/6_final.png)
 lane-views: $(lane_views)
 
 $(foreach level,$(levels),$(eval .PHONY: $(level)-synth $(level)-floorplan $(level)-place $(level)-timing))

@@ -35,12 +35,31 @@ build/eco/tree.done: build/eco/tree.sum
 	rm -rf build/eco/stage
 	touch $@
 
-# Sign-off groups on sources for continuous integration. The lock compares
-# with the locked limits from this checkout, and design and bench run on the
-# patched sources in the copy.
-eco-ci: build/eco/tree.done
+# Lock of each eco configuration
+# The copy has no locked limits beside it, so the lock is compared from this
+# checkout. In a checkout without them, as chip integration clones it, the
+# lock is N/A and a lock-only run ends in SIGNOFF FAIL for judging nothing.
+# The status of the lock check in the report decides instead. A pass, or N/A
+# with the command's note, goes on, and anything else fails.
+eco_lock_levels := $(addprefix eco-lock-,$(eco_levels))
+eco_lock_status = $(PYTHON) -c 'import json, sys; \
+  lock = json.load(open(sys.argv[1]))["checks"]["lock"]; \
+  print("eco lock of", sys.argv[2] + ":", lock["status"].upper(), *lock["notes"]); \
+  sys.exit(lock["status"] not in ("pass", "n/a"))'
+
+.PHONY: eco-lock $(eco_lock_levels)
+eco-lock: $(eco_lock_levels)
+
+$(eco_lock_levels): eco-lock-%:
+	rm -rf build/signoff/$*.eco.lock
+	$(SIGNOFF) run signoff/$*.eco.toml --only lock --out build/signoff/$*.eco.lock; \
+	  test -f build/signoff/$*.eco.lock/report.json || { echo "eco lock of $*: no report"; exit 1; }; \
+	  $(eco_lock_status) build/signoff/$*.eco.lock/report.json $*
+
+# Sign-off groups on sources for continuous integration: design and bench
+# on the patched sources in the copy, after the lock
+eco-ci: eco-lock build/eco/tree.done
 	for level in $(eco_levels); do \
-	  $(SIGNOFF) run signoff/$$level.eco.toml --only lock --out build/eco/ci/$$level.lock || exit 1; \
 	  (cd $(eco_tree) && $(SIGNOFF) run signoff/$$level.eco.toml --only lock,design,bench \
 	    -j $(ECO_JOBS) --out build/signoff/$$level.eco.ci) || exit 1; \
 	done
@@ -144,6 +163,23 @@ $(eco_top)/6_final.gds: $(eco_top)/6_final.odb $(eco_top_lane)/6_final.gds flow/
 eco-top-scan-shift: $(eco_top)/6_final.odb
 	SCAN_NETLIST=$(eco_top)/6_final.v SCAN_LANE_NETLIST=$(eco_top_lane)/6_final.v \
 	  $(MAKE) --no-print-directory scan-shift-chasm_asrc checks_build=build/checks/eco
+
+# Flat timing of the eco revision, on the netlists and extraction of the
+# eco levels' sign-off runs in the copy, as for the base. Nothing here
+# builds them, so a missing result fails.
+flat_eco = FLAT_TOP_RUN=$(eco_tree)/build/signoff/chasm_asrc.eco FLAT_LANE_RUN=$(eco_tree)/build/signoff/asrc_lane.eco
+flat_eco_runs := $(addprefix flat-timing-eco-,$(flat_runs))
+
+.PHONY: flat-timing-eco $(flat_eco_runs) bad-flat-eco
+flat-timing-eco: $(flat_eco_runs)
+
+$(flat_eco_runs): flat-timing-eco-%:
+	$(flat_eco) $(MAKE) --no-print-directory flat-timing-$* checks_build=$(checks_build)/eco
+
+# The eco netlists at a 300 ps clock must fail.
+bad-flat-eco:
+	$(call refused,flat-eco,setup at SS: worst slack -,$(flat_eco) FLAT_SDC=tests/cases/checks/flat_short_period.sdc \
+	  $(STA) -no_init -exit scripts/flat_timing.tcl)
 
 # The eco top's whole sign-off run, in the copy
 eco-top-signoff: eco-top

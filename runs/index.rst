@@ -382,3 +382,4 @@ Records
    eco_lane
    eco_top
    handoff
+   signoff_script

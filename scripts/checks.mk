@@ -82,6 +82,14 @@ bad-flat-slack: $(estimate_netlists)
 	$(call refused,flat-slack,setup at SS: worst slack -,$(placed) FLAT_SDC=tests/cases/checks/flat_short_period.sdc \
 	  $(STA) -no_init -exit scripts/flat_timing.tcl)
 
+# Flat timing on the routed levels' sign-off netlists and parasitics at a
+# 300 ps clock must fail too. It reads the top's sign-off run, so make
+# signoff runs it after that, outside check-bad-inputs.
+.PHONY: bad-flat-final
+bad-flat-final:
+	$(call refused,flat-final,setup at SS: worst slack -,FLAT_SDC=tests/cases/checks/flat_short_period.sdc \
+	  $(STA) -no_init -exit scripts/flat_timing.tcl)
+
 $(checks_build)/slvt_over.odb: tests/cases/checks/slvt_over.def
 	mkdir -p $(@D)
 	printf '%s\n' 'set lef $(FLOW_HOME)/platforms/asap7/lef' 'read_lef $$lef/asap7_tech_1x_201209.lef' \

@@ -24,12 +24,14 @@ if {$corner ni {slow fast} || $mode ni {func shift}} {
 set process [dict get {slow SS fast FF} $corner]
 set side [dict get {slow max fast min} $corner]
 set check [dict get {max setup min hold} $side]
-set signoff build/signoff
-set top_netlist [need [setting FLAT_TOP_NETLIST $signoff/chasm_asrc/layout/final.v]]
-set lane_netlist [need [setting FLAT_LANE_NETLIST $signoff/asrc_lane/layout/final.v]]
+# The sign-off runs whose netlists and extraction are read
+set top_run [setting FLAT_TOP_RUN build/signoff/chasm_asrc]
+set lane_run [setting FLAT_LANE_RUN build/signoff/asrc_lane]
+set top_netlist [need [setting FLAT_TOP_NETLIST $top_run/layout/final.v]]
+set lane_netlist [need [setting FLAT_LANE_NETLIST $lane_run/layout/final.v]]
 set sdc [need [setting FLAT_SDC constraints/chasm_asrc.$mode.sdc]]
-set top_spef [setting FLAT_TOP_SPEF [expr {$estimate ? "" : "$signoff/chasm_asrc/parasitics/$process.spef"}]]
-set lane_spef [setting FLAT_LANE_SPEF [expr {$estimate ? "" : "$signoff/asrc_lane/parasitics/$process.spef"}]]
+set top_spef [setting FLAT_TOP_SPEF [expr {$estimate ? "" : "$top_run/parasitics/$process.spef"}]]
+set lane_spef [setting FLAT_LANE_SPEF [expr {$estimate ? "" : "$lane_run/parasitics/$process.spef"}]]
 foreach path [list $top_spef $lane_spef] {
     if {$path ne ""} {
         need $path

@@ -47,23 +47,10 @@ collect() {
     tail -3 "build/signoff/$name.log"
 }
 
-# A level's PASS stands while no tracked file and none of the level's
-# final results is newer than its report, as make would judge it.
-up_to_date() {
-    local report=build/signoff/$1/report.json
-    [ -f "$report" ] || return 1
-    python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' "$report" || return 1
-    [ -z "$(find $(git ls-files) "build/$1"/6_final.* "build/$1"/*.lib "build/$1"/*.lef -newer "$report" 2>/dev/null | head -1)" ]
-}
-
 # Only SIGNOFF PASS counts. Each level is run as a release (--release),
 # which runs every check and allows nothing open, so that a passing make
 # signoff is also the release run.
 level() {
-    if up_to_date "$1"; then
-        echo "SIGNOFF PASS already given on these inputs: build/signoff/$1/report.json"
-        return 0
-    fi
     signoff run "signoff/$1.toml" -j "${2:-$jobs}" --release --out "build/signoff/$1" || return 1
     python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' "build/signoff/$1/report.json"
 }
@@ -71,9 +58,7 @@ level() {
 # The eco revision's levels run in the patched copy (make eco-tree), where
 # their configurations read the eco results and the base databases.
 eco_level() {
-    # The copy has no locked limits beside it, so the lock is compared from
-    # the checkout.
-    signoff run "signoff/$1.eco.toml" --only lock --out "build/signoff/$1.eco.lock" || return 1
+    make --no-print-directory "eco-lock-$1" || return 1
     (cd build/eco/tree && signoff run "signoff/$1.eco.toml" -j "${2:-$jobs}" --release --out "build/signoff/$1.eco") || return 1
     python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
         "build/eco/tree/build/signoff/$1.eco/report.json"
@@ -99,8 +84,9 @@ start asrc_lane.eco eco_level asrc_lane "$light_jobs"
 eco_lane=$!
 run chasm_asrc level chasm_asrc
 collect asrc_lane.eco $eco_lane
-run own_checks_top make -k flat-timing check-ir-split
+run own_checks_top make -k flat-timing bad-flat-final check-ir-split
 run chasm_asrc.eco eco_level chasm_asrc
+run eco_flat_timing make -k flat-timing-eco bad-flat-eco
 run eco_own_checks make -k eco-top-scan-shift check-grid-eco bad-grid-moved
 
 if [ ${#failed[@]} -gt 0 ]; then
