@@ -198,3 +198,112 @@ a review. The change to the plan is listed in the same form.
      - eleven clk chains at the top, ``scan_in`` and ``scan_out`` widened
        from 17 to 20 bits, the hclk chain moved to bit 19
      - floorplan and scan check; scan shift simulation
+
+Release 1.1 review
+------------------
+
+The clock gating at the top, the leaf-by-leaf clk tree and the chains
+stitched by leaf change the clocking architecture, so the plan's changed
+sections (Clock tree, Test, Size and the gated units) were reviewed again
+from the requirements and the plan alone, before the layout work. The
+review worked a gated leaf against its free neighbour at FF, a gate's
+enable path at SS, a scan hop across gates in shift, the port branch and
+a reset while gated, with the kit's Liberty figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The gate copy's size was not stated. An ICGx1, as synthesis places
+       it, takes 69.6 ps at SS for 16 flops against 51.7 ps for the
+       slowest leaf buffer, and its clock slew at TT is 83.1 ps against
+       60; a free flop to its gated neighbour then keeps 2.6 ps of hold at
+       FF
+     - moderate
+     - gate copies are ICGx4 and free leaves BUFx8, within 1 ps of each
+       other at SS and FF; the tree script places only these
+     - tree stage report (leaf cell delay of each kind) in top-cts-12;
+       sign-off ``electrical`` (clock pin slew) and hold
+   * - G2
+     - A gate copy's clock pin (2.13 fF) loads its parent more than a leaf
+       buffer's (0.82 fF), so a parent that drives only copies is later;
+       with DC gates and BUFx6f leaves two cousins came 27.9 ps apart at SS
+       and 14.5 ps at FF, -4.3 ps of hold across them
+     - moderate
+     - no DC gates; each branch's spread is reported by the tree stage, and
+       hold repair covers what is left
+     - tree stage report (arrival spread by branch) in top-cts-12;
+       sign-off hold at FF
+   * - G3
+     - A gate's clock pin comes one leaf cell before its flops and its ENA
+       setup is 57 ps (ICGx4) or 96 ps (DC types), so an enable has 70 to
+       110 ps less than a D pin, and the budget had no row for it
+     - moderate
+     - budget row for gate enables (about 715 ps of logic and wire), no DC
+       gates; every ENA pin is a timed endpoint of the flow's repair
+     - setup at SS in the flow and in sign-off (clock gating checks)
+   * - G4
+     - Only the output streams' pin registers were kept off the gates; any
+       other port register with an enable group of eight would sit behind
+       a gate on the port branch
+     - moderate
+     - the tree stage reports every port register behind a gate; none is
+       (all 426 port registers of the trial are on the free clock)
+     - tree stage report in top-cts-9 to -12; sign-off port skew
+   * - G5
+     - Branches split at the root, so a path between two top branches, or
+       between a top branch and a lane, has about 350 ps of unshared
+       clock and pays 32 to 37 ps of derate, not the 15 ps of R9
+     - moderate
+     - budget row for paths between branches (about 755 ps)
+     - setup at SS in sign-off and flat timing
+   * - G6
+     - Each chain starts and ends on a port-branch register, so its first
+       and last hops cross from the port branch to another branch, against
+       the plan's statement that only leaf-to-leaf hops cross a skew
+     - minor
+     - statement corrected; 22 such hops are counted in the shift-path
+       hold buffers
+     - hold buffer count by kind after the tree stage
+   * - G7
+     - The upper-level cell BUFx8f is not in the kit
+     - minor
+     - upper levels are BUFx12f, and BUFx16f over 150 um
+     - tree stage (the script names only kit cells)
+   * - G8
+     - Yosys's clockgate converts no flop whose synchronous reset
+       overrides its enable (0 of 16 on a test register), which is every
+       control register here
+     - minor
+     - synthesis first rewrites such flops with (enable or reset) as the
+       enable over the reset, so their gate opens for a reset
+     - synthesis stat before and after gating; sign-off ``equiv`` of the
+       netlist with the RTL; bench run ``resets`` on the final netlist
+   * - G9
+     - The clamp's flag and strobe could join a gated leaf, whose clock is
+       off in the cycle of a clamp
+     - minor
+     - the clamp script joins only a free leaf
+     - eco run's log (leaf driver of each new flop); eco bench cases
+   * - G10
+     - 448 placed cells drive nothing, most of them the render output's
+       copy of the estimator tap
+     - minor
+     - the render output builds no tap, and other open unit outputs are
+       not built
+     - cell count of the release 1.1 synthesis; equivalence of the 1.1
+       with the 1.0 RTL
+   * - G11
+     - The plan contradicted itself on gates, flop counts, the port skew
+       limit and its reference point, and the lane pins' spread
+     - minor
+     - the Clock tree, Test and Size sections were brought to the 1.1
+       design, and the limit is given once (47.2 ps from the port
+       registers' mean)
+     - reading of the plan

@@ -638,11 +638,17 @@ Where the units grew, and what the cells do:
 - The register file's 32-bit read multiplexer over every register takes
   979 cells, and the 32-bit configuration registers about 140 each.
 
-Every register enable is a multiplexer and every reset a gate, because
-the top infers no clock gates (see Clock tree), and synthesis buffers the
-nets that fan out, 6,243 buffers at the top (13% of its cells) and 459
-in a lane. The layout flow takes out most of these buffers and adds its
-own, so the top's units place 6,129 fewer cells than they synthesize.
+Up to release 1.0 every register enable was a multiplexer and every
+reset a gate, because the top inferred no clock gates, and synthesis
+buffers the nets that fan out, 6,243 buffers at the top (13% of its
+cells) and 459 in a lane. The layout flow takes out most of these buffers
+and adds its own, so the top's units placed 6,129 fewer cells than they
+synthesized. The figures above are release 1.0's. In release 1.1 the
+enables of eight or more flops become clock gates (see Clock tree), and
+the top synthesizes to 39,639 cells against 47,726. Of its 7,181 clk
+flops, 4,604 (64%) sit behind 95 inferred gates and 1,663 (23%) behind
+the drift estimator's coarse gate, and 914 stay on the free clock. The
+bridge's three inferred gates hold 77 of its 86 hclk flops.
 
 Lane
 ~~~~
@@ -954,6 +960,18 @@ wire:
      - -15
    * - logic and wire, across the lane boundary
      - about 775
+   * - derate on 350 ps of unshared clock between two top branches, or
+       between a top branch and a lane from release 1.1 (G5)
+     - about -35
+   * - logic and wire, between branches or across the lane boundary,
+       release 1.1
+     - about 755
+   * - a clock gate's enable, whose clock pin is one leaf cell (about
+       40 ps at SS) ahead of its flops and whose ENA setup is about 57 ps
+       (ICGx4), against the flop's setup (G3)
+     - about -75
+   * - logic and wire into a gate's enable
+     - about 715
 
 Each port budget is what the outside uses of the cycle, counted from the
 mean clock arrival at the block's port registers (``at_mean_arrival`` in
@@ -1008,33 +1026,33 @@ hold buffers.
 Clock tree
 ----------
 
-Each clock gets one tree. The clk tree drives about 5,300 of the top's
-flops, the six SRAMs and the eight lane clock pins, and we plan for about
-300 ps of insertion delay, routed on M5 and above. The hclk tree drives
+Each clock gets one tree. The clk tree drives the top's 7,374 clk flops
+(release 1.1 synthesis), the six SRAMs and the eight lane clock pins, and
+it is routed on M5 and above. Release 1.0 planned 300 ps of insertion and
+measured 485 ps at SS; release 1.1 aims at 400 ps. The hclk tree drives
 only the bridge and its synchronizers.
 
-- The port budgets count from the mean arrival at all registers of the
-  clock, and sign-off holds every register on a port path within 30 ps
-  or 5% of the period of that mean. The tree builder therefore pads the
-  free branch to the latency of the gated ones, and every gated register
-  sits behind exactly one gate, so that the branches stay close.
+- The port budgets count from the mean arrival at the port registers,
+  and sign-off holds every register on a port path within 47.2 ps (5% of
+  the period) of that mean. The port branch is therefore one free branch
+  of its own, early in the sense that no gate stands in it, and it is
+  padded to the same mean as the other register branches. Every gated
+  register sits behind exactly one gate.
 - In a lane, the SRAM's clock pin is disconnected before the tree is
   built and hung on a buffer of the free clock afterwards, about one
   stage ahead of the flops that drive it. Left to the tree builder it
   gets a macro tree of its own, and the free branch is padded to it.
   Being early, the SRAM needs fewer hold buffers for its 50 ps input hold.
 - At the top, the clock gets a BUFx16f at its pin and is split into
-  branches that the tree builder builds one at a time: the port registers
-  of the streams and timestamps (the early, ungated branch), the other
-  registers south of the lanes, those north of them, the drift
-  estimator's gate, the eight lanes and the six SRAMs, each macro clock
-  pin with a BUFx12 beside it. One tree over both bands put its root in
-  the lane row, crossed the row with unbuffered wires, and spread the
-  registers over 446 ps (``runs/top_cts.rst``). After the tree, clock
-  buffers in front of each branch bring the registers' branches to one
-  mean arrival, the SRAMs' 40 ps ahead of it and the lanes' their
-  insertion delay and 25 ps ahead of it, so that the lanes' registers
-  lead the top's.
+  branches: the port registers of the streams and timestamps (the early,
+  ungated branch), the other registers south of the lanes, those north of
+  them, the eight lanes and the six SRAMs, each macro clock pin with a
+  BUFx12 beside it. One tree over both bands put its root in the lane row,
+  crossed the row with unbuffered wires, and spread the registers over
+  446 ps (``runs/top_cts.rst``). After the tree, clock buffers in front of
+  each branch bring the registers' branches to one mean arrival, the
+  SRAMs' 40 ps ahead of it and the lanes' their insertion delay and 25 ps
+  ahead of it, so that the lanes' registers lead the top's.
 - The port registers are the ones that the stream and timestamp ports
   reach through at most five gates. They must sit in the south band for
   their branch to stay short, so after global placement any of them that
@@ -1042,14 +1060,50 @@ only the bridge and its synchronizers.
   127 um from their pins in top-route-4) is moved under its pins, and
   each clk scan chain starts and ends on one of them, since a chain's end
   registers are on port paths too.
-- At the top the tree builder makes its leaves from the H-tree's own
-  regions, without sink clustering, whose clusters came out up to 144 um
-  wide along the south band. A leaf that is still wider than 20 um, where
-  registers are sparse, is split into groups at most 14 um across, each
-  driven by a copy of the leaf buffer from the same net. This costs about
-  four times the clock buffers of a clustered tree (about 1,480 against
-  370) and a few milliwatts of clock power, which we take for the port
-  registers' spread (13 ps at placement) and clock pin slew under 60 ps.
+- Release 1.0 built the top's leaves from the tree builder's H-tree
+  regions, split afterwards into groups at most 14 um across. That cost
+  1,486 tree cells, about four times a clustered tree, and every register
+  was padded to the lane pins' arrival (485 ps mean at SS in sign-off's
+  reading). From release 1.1 the top's clk tree is built by our own
+  script, and the tree builder builds hclk only.
+- Leaves. The registers of each register branch are grouped by clock
+  domain (the free clock, each inferred gate, the drift estimator's
+  coarse gate), and each domain is cut by location, halving the longer
+  side of its box, until a group holds at most 24 clock pins inside a box
+  of at most 30 um half-perimeter. A free group is driven by a leaf
+  buffer at its centre. A gated group is driven by its own copy of the
+  gate, an ICG with the original's enable and ``scan_en`` on SE, placed
+  at its centre. Every register therefore has exactly one leaf cell
+  between the tree and its clock pin, a buffer or a gate, and no register
+  sits behind two gates. The gate copy is an ICGx4 (not a DC type, whose
+  ENA setup is about 96 ps against 57) and the leaf buffer a BUFx8, which
+  differ by under 1 ps at SS and FF for a leaf of 16 flops (G1). An ICGx1,
+  as synthesis places it, would be 18 ps slower and break the 60 ps clock
+  slew limit at ten flops. Their input pins differ (2.13 fF against
+  0.82 fF), so a parent that drives only gate copies is slower than one
+  that drives only buffers (G2); the tree report gives each branch's
+  spread.
+- Upper levels. Each register branch is built top down over its leaf
+  cells' clock inputs by the same halving, into at most eight groups a
+  level, with a BUFx12f (BUFx16f over 150 um) at the centre of each
+  group, so that every leaf of a branch is at the same depth. A buffer that would fall in the lane row
+  is moved to its nearer edge. Tree nets are routed on M5 and above.
+- The lanes' clock pins sit on the row's north edge, 39.3 um apart over
+  275 um. Their branch is a trunk of its own: a BUFx16f above the middle
+  of the row and a balanced tree along the row's north edge, two inputs a
+  level, whose last BUFx12f stands between two lane pins, routed on M5
+  and above. The lanes must lead the registers' mean by 210 ps (the
+  lane's 185 ps insertion at SS and the 25 ps lead), so the lanes'
+  arrival sets the registers' mean, and the register branches are padded
+  to it.
+- Every branch starts at a BUFx16f beside the root buffer, so that the
+  root drives five short wires, and reaches its head by a trunk of
+  BUFx16f at most 120 um apart.
+- Targets for the top's tree at SS: a mean arrival at the top's registers
+  of 400 ps or less and at most 750 tree cells (buffers and delay cells,
+  the gate copies counted apart), with port skew at most 47.2 ps and
+  clock pin slew at most 60 ps at TT, read at SS and FF as well. The
+  figures before and after are in ``runs/top_cts.rst``.
 - Once the tree and the branch balance are built, every clock net and
   tree cell is marked dont_touch, so that no later repair buffers a clock
   net or sizes a tree cell (in top-route-4, global routing's long-wire
@@ -1058,15 +1112,22 @@ only the bridge and its synchronizers.
 - A lane's clock pin is a sink with the latency that the lane's views
   give. The top's final tree is built on the routed lane's views, because
   an earlier abstract carries a different latency.
-- Clock gates are ASAP7 ICG cells behind ``asrc_clock_gate``, with SE
-  driven by ``scan_en`` so that shift clocks all flops. Register enables
-  stay as multiplexers. The first trees with the gates that synthesis
-  infers for enables spread the lane's registers from 66 to 395 ps (the
-  gates nested behind the lane's coarse gate) and the top's from 235 to
-  710 ps (39 gates), and hold repair at the top ran out at 10,116
-  buffers. The flow can still infer them where no coarse gate is in
-  front (``SYNTH_COARSE_GATED``, ``SYNTH_INFER_CLOCK_GATES``), and it is
-  switched off at the top.
+- Clock gates are ASAP7 ICG cells, with SE driven by ``scan_en`` so that
+  shift clocks every flop. The RTL's coarse gates sit behind
+  ``asrc_clock_gate``. In the lane, register enables stay multiplexers.
+  At the top, from release 1.1, synthesis infers a gate for each group of
+  eight or more flops on one enable (power reduction after release 1.0's
+  power report). Yosys's clockgate passes over a flop whose synchronous
+  reset overrides its enable, which is every control register here, so
+  synthesis first rewrites such a flop with its enable over its reset and
+  (enable or reset) as the enable (G8). Its gate then opens for a reset
+  while the enable is low. The output streams' pin registers keep their enable
+  multiplexers on the free clock, because the port budgets count from
+  their arrival, and the drift estimator's correlation and peak units,
+  which sit behind its coarse gate, get no second gate. The first trial
+  of inferred gates at the top (39 gates on release 1.0's stock tree)
+  spread the registers from 235 to 710 ps, and hold repair ran out at
+  10,116 buffers, which the leaf-by-leaf tree above answers.
 - Two coarse gates cut the clock of blocks that are idle most of the
   time. Each lane's datapath clock is off while no tap is in flight, and
   the drift estimator's clock is off between its sweeps, which take about
@@ -1153,6 +1214,21 @@ Within a chain, the flops behind one clock gate are stitched together.
 The gated branches of the tree arrive up to 330 ps after the free one in
 a lane, and a shift path between branches needs hold buffers.
 
+At the top, release 1.0 stitched the chains by location after global
+placement, and 4,596 hold buffers sat on shift paths (a flop's output to
+the next flop's scan input), against 1,695 on functional paths. From
+release 1.1 the top's clk chains are stitched again after the tree, leaf
+by leaf: the leaves are taken in the upper tree's depth-first order, so
+that consecutive leaves share a parent buffer, and the flops of one leaf
+(one leaf buffer or one gate copy) follow each other. Each chain still
+starts and ends on a port-branch register, stays within clk, holds at
+most 700 flops and keeps its ports. Within a leaf a hop has no clock
+skew. The hop from one leaf to the next crosses the skew between them,
+and the hops to and from a chain's end registers cross from the port
+branch to another branch, which shares only the root with it, so those
+22 hops take hold buffers (G6). The aim is 500 shift-path hold buffers
+or fewer.
+
 Late changes
 ------------
 
@@ -1207,7 +1283,9 @@ the core's state alone. Its clear is decoded in the cycle in which the
 other writes are applied, so it needs no select flop. ``DRIFT_CORR`` shows
 the clamped value. The change adds two flops on clk leaves that the tree
 already has, the flag (``u_regs/clamp_flag``) and the filter's one-cycle
-clamp strobe (``u_drift_est/u_filter/clamped``). Two comparisons against
+clamp strobe (``u_drift_est/u_filter/clamped``). Both can change in any
+cycle, so from release 1.1 each joins the nearest free leaf (a leaf
+buffer, never a gate copy) among its unit's (G9). Two comparisons against
 constants, the select on the adder's input, a 32-bit select between the
 sum and the two limits, the flag and its decode come to well under 300
 cells.
@@ -1322,7 +1400,7 @@ Short scripts of ours cover what the command does not measure:
    * - four-state simulation (Icarus)
      - no control output is unknown after reset
    * - scan shift simulation
-     - a pattern shifts through each of the 17 chains on the final
+     - a pattern shifts through each of the 20 chains on the final
        netlist
    * - flat timing
      - setup and hold meet at SS and FF with both levels' netlists and
@@ -1533,9 +1611,12 @@ Known weaknesses
   delay) each new d replaces the pending one before it is used, while the
   model queues every update. The benches avoid one-sample windows where
   they read ``DRIFT_CORR``; no directed case checks it against the model.
-- No clock gates are inferred for register enables, so every enable costs
-  a multiplexer and its flops are clocked in every cycle. Only the lanes'
-  datapath and the drift estimator are gated.
+- Up to release 1.0 no clock gates were inferred for register enables at
+  the top, so every enable cost a multiplexer and its flops were clocked
+  in every cycle. From release 1.1 the top's enables of eight or more
+  flops are gated; the lane's stay multiplexers, because its inference
+  selection named a module that synthesis had renamed and matched
+  nothing, so the released lane has only its coarse gate.
 - The ``req_seen`` clear in ``asrc_regs`` matters at the 8-cycle minimum of
   ``hresetn``, with about one cycle of margin, and only the proof covers it.
 - The scan enable tree is built by location before the resizer sees the

@@ -81,3 +81,14 @@ max = 24576
 figure = "die_area_um2"
 min = 74736
 max = 74737
+
+# Power and area recovery at the top (release 1.1): about 6% below
+# release 1.0's 112.59 mW at the same workload, and about 7% below its
+# 7,316.6 um2 of standard cells
+[[goal]]
+figure = "power_mw"
+max = 106.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6800
