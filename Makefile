@@ -95,6 +95,12 @@ build/chasm_asrc/2_1_floorplan.odb: $(lane_views)
 build/%/4_cts.odb: build/%/3_2_place.odb flow/scripts/cts.tcl $(setup)
 	$(call stage,$*,cts)
 
+# The top's clk tree is built by its own script, leaf by leaf, and its
+# scan chains are stitched again in the tree's order.
+build/chasm_asrc/4_cts.odb: build/chasm_asrc/3_2_place.odb flow/scripts/cts_top.tcl flow/scripts/scan_order.tcl flow/scripts/hold_report.tcl \
+  $(subst %,chasm_asrc,$(setup))
+	$(call stage,chasm_asrc,cts_top)
+
 build/%/5_1_grt.odb: build/%/4_cts.odb flow/scripts/global_route.tcl $(setup)
 	$(call stage,$*,global_route)
 

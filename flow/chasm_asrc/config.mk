@@ -29,11 +29,18 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(project)/flow/scripts/synth.tcl
 export SYNTH_BLACKBOXES = asrc_lane
 export SYNTH_HIERARCHICAL = 1
-# No clock gates are inferred at the top. With the 39 that synthesis made,
-# the tree builder spread the top's registers from 235 to 710 ps, and hold
-# repair ran out at 10,116 buffers. The drift estimator keeps its coarse
-# gate from the RTL.
-export SYNTH_INFER_CLOCK_GATES = 0
+# Clock gates for register enables of eight or more flops. With the 39
+# gates of the first trial, the stock tree spread the top's registers from
+# 235 to 710 ps and hold repair ran out at 10,116 buffers. The tree is now
+# built leaf by leaf with a copy of the gate in each gated leaf (cts.tcl).
+# The drift estimator's correlation and peak units sit behind its coarse
+# gate from the RTL, and the output streams' pin registers stay on the
+# free clock, because the port budgets count from their arrival.
+export SYNTH_INFER_CLOCK_GATES = 1
+export SYNTH_GATE_RESET_REGISTERS = 1
+export SYNTH_CLOCK_GATE_MIN = 8
+export SYNTH_COARSE_GATED = asrc_drift_corr*/* asrc_drift_peak*/* %u
+export SYNTH_UNGATED = asrc_stream_out*/w:tdata asrc_stream_out*/w:tvalid %u asrc_stream_out*/w:tlast %u %ci1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
 # Registers stay one for one with the RTL's and keep its encoding, so that
 # the RTL comparison still pairs them by name once the scan chains are

@@ -432,7 +432,9 @@ puts [format "legalization moved the new cells by at most %.1f um" $worst]
 # A new register joins the clock leaf, among those of its unit's own
 # registers, whose driver is nearest, and enters the scan chain just ahead
 # of the nearest register on that leaf. Both then share the leaf, so the
-# new shift path needs no hold buffer.
+# new shift path needs no hold buffer. Only a leaf on the free clock (a
+# buffer, not a gate copy) is taken, since the new registers can change in
+# any cycle.
 proc distance {a b} {
     lassign [$a getLocation] ax ay
     lassign [$b getLocation] bx by
@@ -451,6 +453,7 @@ proc join_tree {register prefix} {
     set best ""
     foreach leaf [dict keys $leaves] {
         set driver [[$leaf getFirstOutput] getInst]
+        if {[string match ICG* [[$driver getMaster] getName]]} continue
         if {$best eq "" || [distance $register $driver] < [distance $register $best_driver]} {
             set best $leaf
             set best_driver $driver

@@ -41,9 +41,30 @@ opt -purge
 # selection) get no second gate, because a nested gate puts its flops
 # hundreds of ps after the free branch, beyond the skew that the port
 # registers may have.
+#
+# clockgate takes whole modules only and passes over a flop whose
+# synchronous reset overrides its enable. Where SYNTH_GATE_RESET_REGISTERS
+# is 1, the flops of SYNTH_UNGATED and SYNTH_COARSE_GATED (cell selections)
+# first get their enable back as a multiplexer, and every other flop with
+# a reset over its enable is rewritten with the enable over the reset and
+# (enable | reset) as its enable, so that its gate opens for a reset too.
+# Groups then need SYNTH_CLOCK_GATE_MIN flops.
 set coarse_gated [env_var_or_empty SYNTH_COARSE_GATED]
 if {[env_var_equals SYNTH_INFER_CLOCK_GATES 0]} {
   log "No clock gates are inferred."
+} elseif {[env_var_equals SYNTH_GATE_RESET_REGISTERS 1]} {
+  foreach excluded {SYNTH_UNGATED SYNTH_COARSE_GATED} {
+    if {[llength [env_var_or_empty $excluded]]} {
+      dffunmap -ce-only {*}[env_var_or_empty $excluded]
+    }
+  }
+  dfflegalize -cell {$_DFF_?_} 01 -cell {$_DFF_???_} 01 -cell {$_DFFE_??_} 01 -cell {$_DFFE_????_} 01 \
+    -cell {$_SDFF_???_} 01 -cell {$_SDFFCE_????_} 01
+  opt_merge
+  opt_clean
+  tee -o $::env(REPORTS_DIR)/synth_flops_before_gating.txt stat
+  clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(SYNTH_CLOCK_GATE_MIN)
+  tee -o $::env(REPORTS_DIR)/synth_flops_after_gating.txt stat
 } elseif {[llength $coarse_gated]} {
   clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4 * {*}$coarse_gated %d
 } else {
