@@ -1,9 +1,12 @@
 // Each output stream keeps a queue of two instants of its lanes' results. The sequencer
 // reserves a slot when it starts an instant, and the lanes' result registers are sampled
 // straight into that slot. A full slot leaves as BEATS beats with the samples sign-extended
-// to 32 bits, and it is released when its last beat enters the pin registers.
+// to 32 bits, and it is released when its last beat enters the pin registers. Only the
+// capture output feeds the drift estimator, so the filled slot is tapped with DRIFT_TAP.
 module asrc_stream_out #(
-  parameter int BEATS = 6
+  parameter int BEATS     = 6,
+  parameter bit DRIFT_TAP = 1'b1,
+  localparam int TAP_BITS = DRIFT_TAP ? BEATS * 96 : 1
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -19,7 +22,7 @@ module asrc_stream_out #(
 
   // results as they enter the queue
   output logic                queued_valid,
-  output logic [BEATS*96-1:0] queued_data,
+  output logic [TAP_BITS-1:0] queued_data,
 
   // stream pins
   output logic [127:0]        tdata,
@@ -72,10 +75,17 @@ module asrc_stream_out #(
 
   assign queued_valid = arrived;
 
-  always_comb begin
-    for (int b = 0; b < BEATS; b++) begin
-      queued_data[96*b +: 96] = queue[fill_ptr][b];
+  // drift tap
+  // SystemVerilog cannot leave a port out, so without the tap queued_data
+  // shrinks to one tied bit.
+  if (DRIFT_TAP) begin : drift_tap
+    always_comb begin
+      for (int b = 0; b < BEATS; b++) begin
+        queued_data[96*b +: 96] = queue[fill_ptr][b];
+      end
     end
+  end else begin : no_drift_tap
+    assign queued_data = 1'b0;
   end
 
   // beat formatting

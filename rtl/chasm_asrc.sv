@@ -470,7 +470,8 @@ module chasm_asrc (
   );
 
   asrc_stream_out #(
-    .BEATS (CAP_LANES)
+    .BEATS     (CAP_LANES),
+    .DRIFT_TAP (1'b1)
   ) u_cap_out (
     .clk          (clk),
     .rst_n        (unit_rst_n[14]),
@@ -561,7 +562,8 @@ module chasm_asrc (
   );
 
   asrc_stream_out #(
-    .BEATS (REN_LANES)
+    .BEATS     (REN_LANES),
+    .DRIFT_TAP (1'b0)
   ) u_ren_out (
     .clk          (clk),
     .rst_n        (unit_rst_n[17]),
