@@ -4,8 +4,9 @@
 // instants take 512 cycles. The next position is computed during the instant, and the
 // occupancy guard may move it by one sample just before it is used.
 module asrc_sequencer #(
-  parameter int SLOT   = 0,
-  parameter bit RENDER = 1'b0
+  parameter int SLOT       = 0,
+  parameter bit RENDER     = 1'b0,
+  localparam int CORR_BITS = RENDER ? 1 : 32
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -38,7 +39,7 @@ module asrc_sequencer #(
   input  logic               d_update,
   input  logic [31:0]        d_value,
   input  logic [15:0]        d_index,
-  output logic [31:0]        d_cur,
+  output logic [CORR_BITS-1:0] d_cur,
 
   // status
   output logic [31:0]        phase,
@@ -269,7 +270,7 @@ module asrc_sequencer #(
       if (RENDER) begin
         corr <= (trim_shift == 5'd0) ? 32'd0 : (trim_base << trim_shift);
       end else begin
-        corr <= drift_enable ? d_cur : 32'd0;
+        corr <= drift_enable ? 32'(d_cur) : 32'd0;
       end
     end
   end
@@ -323,7 +324,9 @@ module asrc_sequencer #(
   assign occ   = occ_next[7:0];
 
   // drift correction in use
-  // A new d waits until the position it first applies to is computed.
+  // A new d waits until the position it first applies to is computed. Only
+  // capture builds it. A port cannot be left out by a parameter, so the
+  // render sequencer's d_cur is a single bit that keeps its reset value.
   assign d_distance = j_next - d_pending_index;
   assign d_reached  = (signed'(d_distance) >= 16'sd0);
 
@@ -341,7 +344,7 @@ module asrc_sequencer #(
         d_pending_value <= d_value;
         d_pending_index <= d_index;
       end else if (update[0] && d_pending && d_reached) begin
-        d_cur     <= d_pending_value;
+        d_cur     <= d_pending_value[CORR_BITS-1:0];
         d_pending <= 1'b0;
       end
     end
