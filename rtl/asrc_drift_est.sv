@@ -26,7 +26,6 @@ module asrc_drift_est (
   input  logic [2:0]   ren_beat_index,
   input  logic [95:0]  ren_beat_data,
   input  logic         ren_instant_done,
-  input  logic         ren_instant_drop,
   input  logic         cap_res_valid,
   input  logic [575:0] cap_res_data,
   input  logic         cap_slip,
@@ -104,8 +103,8 @@ module asrc_drift_est (
     endcase
   end
 
-  // A dropped instant (ren_instant_drop) needs nothing here, because the next
-  // complete instant writes its reference beat again before its done.
+  // A dropped instant needs nothing here, because the next complete instant
+  // writes its reference beat again before its done.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ref_hold <= '0;

@@ -1,9 +1,12 @@
 // Each input stream passes pin registers and a four-entry skid buffer to a write stage.
 // The write stage writes beat b of an instant to lane b at word W, counts W when the last
 // beat of a complete instant is written, and drops malformed instants. It also runs the
-// bank clear and keeps off the cycles in which tap commands reach the lanes.
+// bank clear and keeps off the cycles in which tap commands reach the lanes. Only the
+// render input feeds the drift estimator, so its beat events are built with DRIFT_TAP.
 module asrc_stream_in #(
-  parameter int BEATS = 6
+  parameter int BEATS      = 6,
+  parameter bit DRIFT_TAP  = 1'b1,
+  localparam int TAP_INDEX = DRIFT_TAP ? 3 : 1
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -29,12 +32,10 @@ module asrc_stream_in #(
   output logic [7:0]          wr_addr,
   output logic [95:0]         wr_data,
 
-  // beats and instants for the drift estimator
+  // beat events for the drift estimator, whose data is wr_data
   output logic                beat_valid,
-  output logic [2:0]          beat_index,
-  output logic [95:0]         beat_data,
+  output logic [TAP_INDEX-1:0] beat_index,
   output logic                instant_done,
-  output logic                instant_drop,
 
   // error events
   output logic                early_last,
@@ -222,29 +223,41 @@ module asrc_stream_in #(
     end
   end
 
-  // estimator beats and events
+  // error events
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_valid_reg <= 1'b0;
-      beat_index   <= '0;
-      instant_done <= 1'b0;
-      instant_drop <= 1'b0;
       early_last   <= 1'b0;
       missing_last <= 1'b0;
     end else begin
-      wr_valid_reg <= write_now;
-      if (write_now) begin
-        beat_index <= beat;
-      end
-      instant_done <= write_now && head_final;
-      instant_drop <= pop && (head_early || head_missing);
       early_last   <= pop && head_early;
       missing_last <= pop && head_missing;
     end
   end
 
-  assign beat_valid = wr_valid_reg;
-  assign beat_data  = wr_data;
+  // estimator beat events
+  // SystemVerilog cannot leave a port out, so without the tap each event
+  // port is one tied bit.
+  if (DRIFT_TAP) begin : drift_tap
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        wr_valid_reg <= 1'b0;
+        beat_index   <= '0;
+        instant_done <= 1'b0;
+      end else begin
+        wr_valid_reg <= write_now;
+        if (write_now) begin
+          beat_index <= beat;
+        end
+        instant_done <= write_now && head_final;
+      end
+    end
+
+    assign beat_valid = wr_valid_reg;
+  end else begin : no_drift_tap
+    assign beat_valid   = 1'b0;
+    assign beat_index   = 1'b0;
+    assign instant_done = 1'b0;
+  end
 
   assign count = written;
   assign busy  = begun_now || pin_take || (fill != 3'd0) || (beat != 3'd0) || discarding;

@@ -189,9 +189,7 @@ module chasm_asrc (
   logic [REN_LANES*96-1:0] ren_res_data;
   logic        ren_beat_valid;
   logic [2:0]  ren_beat_index;
-  logic [95:0] ren_beat_data;
   logic        ren_instant_done;
-  logic        ren_instant_drop;
   logic        ren_early_last;
   logic        ren_missing_last;
 
@@ -376,9 +374,8 @@ module chasm_asrc (
     .ren_running      (ren_running),
     .ren_beat_valid   (ren_beat_valid),
     .ren_beat_index   (ren_beat_index),
-    .ren_beat_data    (ren_beat_data),
+    .ren_beat_data    (ren_wr_data),
     .ren_instant_done (ren_instant_done),
-    .ren_instant_drop (ren_instant_drop),
     .cap_res_valid    (cap_queued_valid),
     .cap_res_data     (cap_queued_data),
     .cap_slip         (cap_slip),
@@ -398,7 +395,8 @@ module chasm_asrc (
 
   // capture path
   asrc_stream_in #(
-    .BEATS (CAP_LANES)
+    .BEATS     (CAP_LANES),
+    .DRIFT_TAP (1'b0)
   ) u_cap_in (
     .clk          (clk),
     .rst_n        (unit_rst_n[12]),
@@ -419,9 +417,7 @@ module chasm_asrc (
     .wr_data      (cap_wr_data),
     .beat_valid   (),
     .beat_index   (),
-    .beat_data    (),
     .instant_done (),
-    .instant_drop (),
     .early_last   (cap_early_last),
     .missing_last (cap_missing_last)
   );
@@ -490,7 +486,8 @@ module chasm_asrc (
 
   // render path
   asrc_stream_in #(
-    .BEATS (REN_LANES)
+    .BEATS     (REN_LANES),
+    .DRIFT_TAP (1'b1)
   ) u_ren_in (
     .clk          (clk),
     .rst_n        (unit_rst_n[15]),
@@ -511,9 +508,7 @@ module chasm_asrc (
     .wr_data      (ren_wr_data),
     .beat_valid   (ren_beat_valid),
     .beat_index   (ren_beat_index),
-    .beat_data    (ren_beat_data),
     .instant_done (ren_instant_done),
-    .instant_drop (ren_instant_drop),
     .early_last   (ren_early_last),
     .missing_last (ren_missing_last)
   );
