@@ -17,7 +17,7 @@ module asrc_ahb_bridge (
   output logic        ahb_hreadyout,
   output logic        ahb_hresp,
   output logic        req,
-  output logic [11:0] addr,
+  output logic [11:2] addr,
   output logic        write,
   output logic [31:0] wdata,
   input  logic        ack,
@@ -144,9 +144,10 @@ module asrc_ahb_bridge (
   end
 
   // Held access, no reset
+  // A legal transfer is word-aligned, so only the word address is held.
   always_ff @(posedge hclk) begin
     if (start) begin
-      addr <= ahb_haddr;
+      addr <= ahb_haddr[11:2];
       write <= ahb_hwrite;
     end
   end

@@ -11,7 +11,7 @@ module asrc_regs (
   // bus handshake
   input  logic        hresetn,
   input  logic        req,
-  input  logic [11:0] addr,
+  input  logic [11:2] addr,
   input  logic        write,
   input  logic [31:0] wdata,
   output logic        ack,
@@ -245,7 +245,7 @@ module asrc_regs (
   // Held access copy, no reset
   always_ff @(posedge clk) begin
     if (start) begin
-      access_word <= addr[11:2];
+      access_word <= addr;
       access_write <= write;
       access_wdata <= wdata;
     end

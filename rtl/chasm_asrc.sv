@@ -61,7 +61,7 @@ module chasm_asrc (
 
   // bridge handshake
   logic        bus_req;
-  logic [11:0] bus_addr;
+  logic [11:2] bus_addr;
   logic        bus_write;
   logic [31:0] bus_wdata;
   logic        bus_ack;

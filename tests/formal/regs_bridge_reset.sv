@@ -6,7 +6,7 @@ module regs_bridge_reset #(
   input logic        rst_n,
   input logic        hresetn,
   input logic        req,
-  input logic [11:0] addr,
+  input logic [11:2] addr,
   input logic        write,
   input logic [31:0] wdata,
   input logic        core_busy,
