@@ -18,7 +18,7 @@ module asrc_drift_est (
   input  logic [4:0]   ki,
   input  logic [31:0]  thresh,
   input  logic         target_wr,
-  input  logic [31:0]  target_wdata,
+  input  logic [17:0]  target_wdata,
 
   input  logic         cap_running,
   input  logic         ren_running,

@@ -15,7 +15,7 @@ module asrc_drift_filter (
   input  logic [4:0]         kp,
   input  logic [4:0]         ki,
   input  logic               target_wr,
-  input  logic [31:0]        target_wdata,
+  input  logic [17:0]        target_wdata,
   output logic [16:0]        target,
   output logic               target_valid,
   output logic signed [31:0] integ,
@@ -122,7 +122,7 @@ module asrc_drift_filter (
 
       if (target_wr) begin
         target       <= target_wdata[16:0];
-        target_valid <= target_wdata[31];
+        target_valid <= target_wdata[17];
       end
     end
   end

@@ -40,7 +40,7 @@ module asrc_regs (
   output logic [4:0]  ki,
   output logic [31:0] thresh,
   output logic        target_wr,
-  output logic [31:0] target_wdata,
+  output logic [17:0] target_wdata,
 
   // coefficient window
   output logic        coef_req,
@@ -373,9 +373,9 @@ module asrc_regs (
   end
 
   // The target itself lives in the estimator, which applies the bus write
-  // after its own update.
+  // after its own update. It takes only the valid bit and the lag.
   assign target_wr = write_select[DRIFT_TARGET_SEL];
-  assign target_wdata = access_wdata;
+  assign target_wdata = {access_wdata[31], access_wdata[16:0]};
 
   // Coefficient window
   always_ff @(posedge clk) begin

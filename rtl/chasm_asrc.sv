@@ -89,7 +89,7 @@ module chasm_asrc (
   logic [4:0]  ki;
   logic [31:0] thresh;
   logic        target_wr;
-  logic [31:0] target_wdata;
+  logic [17:0] target_wdata;
 
   // coefficient window
   logic        coef_req;
