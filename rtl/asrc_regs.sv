@@ -11,7 +11,7 @@ module asrc_regs (
   // bus handshake
   input  logic        hresetn,
   input  logic        req,
-  input  logic [11:0] addr,
+  input  logic [11:2] addr,
   input  logic        write,
   input  logic [31:0] wdata,
   output logic        ack,
@@ -40,7 +40,7 @@ module asrc_regs (
   output logic [4:0]  ki,
   output logic [31:0] thresh,
   output logic        target_wr,
-  output logic [31:0] target_wdata,
+  output logic [17:0] target_wdata,
 
   // coefficient window
   output logic        coef_req,
@@ -245,7 +245,7 @@ module asrc_regs (
   // Held access copy, no reset
   always_ff @(posedge clk) begin
     if (start) begin
-      access_word <= addr[11:2];
+      access_word <= addr;
       access_write <= write;
       access_wdata <= wdata;
     end
@@ -373,9 +373,9 @@ module asrc_regs (
   end
 
   // The target itself lives in the estimator, which applies the bus write
-  // after its own update.
+  // after its own update. It takes only the valid bit and the lag.
   assign target_wr = write_select[DRIFT_TARGET_SEL];
-  assign target_wdata = access_wdata;
+  assign target_wdata = {access_wdata[31], access_wdata[16:0]};
 
   // Coefficient window
   always_ff @(posedge clk) begin
