@@ -183,6 +183,7 @@ ci:
 
 include tests/xprop/xprop.mk
 include scripts/checks.mk
+include tests/equiv_1_0/equiv.mk
 include eco/eco.mk
 
 # Targets by level

@@ -73,8 +73,8 @@ run asrc_lane level asrc_lane "$light_jobs"
 # and the drop split read the top's sign-off run (its netlist and report)
 # and follow it. Run before it, they failed for want of those files
 # (top-route-8).
-run own_checks make -k scan-shift-asrc_lane scan-shift-chasm_asrc check-cells
-run bad_inputs make check-bad-inputs
+run own_checks make -k scan-shift-asrc_lane scan-shift-chasm_asrc check-cells equiv-1-0
+run bad_inputs make check-bad-inputs bad-equiv-1-0
 run floorplan_check make check-floorplan
 run xprop make xprop
 collect eco_build $eco_build

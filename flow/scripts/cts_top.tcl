@@ -1,5 +1,6 @@
 # Clock tree of the top, built leaf by leaf, and timing repair after it
 source flow/scripts/setup.tcl
+source flow/scripts/clock_tree.tcl
 load_stage 3_2_place
 estimate_parasitics -placement
 set block [ord::get_db_block]
@@ -50,9 +51,6 @@ puts "port registers: [dict size $port_regs]"
 # The free clock's registers go to the port branch or to the band they
 # stand in. A gate's registers form a domain of their own, which its
 # copies split by location below.
-proc is_register_cell {inst} {
-    return [regexp {^(SDF|DFF|ASYNC|DHL|DLL)} [[$inst getMaster] getName]]
-}
 set free [dict create ports {} south {} north {}]
 set gates {}
 set lane_pins {}
@@ -353,27 +351,6 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc arrival {pin} {
-    set time [get_property $pin arrival_max_rise]
-    if {[string is double -strict $time]} {
-        return $time
-    }
-    return ""
-}
-
-proc mean_arrival {pins} {
-    set times {}
-    foreach pin $pins {
-        set time [arrival $pin]
-        if {$time ne ""} {
-            lappend times $time
-        }
-    }
-    if {$times eq {}} {
-        error "no clock arrival at any of [llength $pins] pins"
-    }
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
 
 proc iterm_names {iterms} {
     return [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
@@ -476,27 +453,9 @@ puts [format "clk tree: %d cells, %d gate copies; registers' arrival mean %.1f p
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 
 # Tree frozen
-# No repair after this point may buffer a clock net or size a tree cell.
 # The supplies are connected first, because global_connect skips a
 # dont_touch cell.
 global_connect
-proc freeze_clock_network {net} {
-    set count 0
-    $net setDoNotTouch 1
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock] || [is_register_cell $inst]} continue
-        $inst setDoNotTouch 1
-        incr count
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                incr count [freeze_clock_network [$output getNet]]
-            }
-        }
-    }
-    return $count
-}
 foreach port {clk hclk} {
     puts "$port: [freeze_clock_network [[$block findBTerm $port] getNet]] tree cells frozen"
 }

@@ -434,7 +434,8 @@ puts [format "legalization moved the new cells by at most %.1f um" $worst]
 # of the nearest register on that leaf. Both then share the leaf, so the
 # new shift path needs no hold buffer. Only a leaf on the free clock (a
 # buffer, not a gate copy) is taken, since the new registers can change in
-# any cycle.
+# any cycle, and where the unit has none, the nearest free leaf of any
+# unit.
 proc distance {a b} {
     lassign [$a getLocation] ax ay
     lassign [$b getLocation] bx by
@@ -444,20 +445,26 @@ proc distance {a b} {
 set opened_leaves {}
 proc join_tree {register prefix} {
     global registers opened_leaves
-    set leaves [dict create]
-    dict for {name inst} $registers {
-        if {[string match "${prefix}*" $name]} {
-            dict set leaves [pin_net $inst CLK] 1
-        }
-    }
     set best ""
-    foreach leaf [dict keys $leaves] {
-        set driver [[$leaf getFirstOutput] getInst]
-        if {[string match ICG* [[$driver getMaster] getName]]} continue
-        if {$best eq "" || [distance $register $driver] < [distance $register $best_driver]} {
-            set best $leaf
-            set best_driver $driver
+    foreach owner [list $prefix ""] {
+        set leaves [dict create]
+        dict for {name inst} $registers {
+            if {[string match "${owner}*" $name]} {
+                dict set leaves [pin_net $inst CLK] 1
+            }
         }
+        foreach leaf [dict keys $leaves] {
+            set driver [[$leaf getFirstOutput] getInst]
+            if {[string match ICG* [[$driver getMaster] getName]]} continue
+            if {$best eq "" || [distance $register $driver] < [distance $register $best_driver]} {
+                set best $leaf
+                set best_driver $driver
+            }
+        }
+        if {$best ne ""} break
+    }
+    if {$best eq ""} {
+        error "no free clock leaf for [$register getName]"
     }
     # The clock tree stage marks every tree net dont_touch, which refuses
     # a new pin, so the leaf stays open until it is routed again.

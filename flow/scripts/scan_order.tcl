@@ -1,4 +1,6 @@
 # Top clk chains stitched again leaf by leaf, after the clock tree
+source flow/scripts/scan_chains.tcl
+
 # The leaves are cut into the chains by location from west to east, whole
 # leaves to a chain. Within a chain they follow the tree's depth-first
 # order (leaf_order), so that consecutive leaves share a parent buffer,
@@ -98,38 +100,18 @@ set i 0
 foreach leaf $leaf_order {
     dict set position $leaf [incr i]
 }
-set paired [dict values $second_stages]
+set port_names $port_regs
 set index 8
 foreach leaves $chain_leaves {
     set leaves [lsort -command {apply {{a b} {
         global position
         expr {[dict get $position $a] - [dict get $position $b]}
     }}} $leaves]
-    set order {}
+    set walked {}
     foreach leaf $leaves {
-        foreach inst [leaf_walk [dict get $leaf_flops $leaf]] {
-            if {$inst in $paired} continue
-            lappend order $inst
-            if {[regexp {^(.*)\.meta\$} [$inst getName] -> prefix]} {
-                if {![dict exists $second_stages $prefix]} {
-                    error "[$inst getName] has no second stage"
-                }
-                lappend order [dict get $second_stages $prefix]
-            }
-        }
+        lappend walked {*}[leaf_walk [dict get $leaf_flops $leaf]]
     }
-    set ends {}
-    foreach inst $order {
-        if {[dict exists $port_regs [$inst getName]] && ![regexp {\.(meta|q)\$} [$inst getName]]} {
-            lappend ends $inst
-        }
-    }
-    if {[llength $ends] < 2} {
-        error "chain $index has [llength $ends] port registers to start and end on"
-    }
-    set head [lindex $ends 0]
-    set tail [lindex $ends end]
-    set order [concat [list $head] [lmap inst $order {expr {$inst eq $head || $inst eq $tail ? [continue] : $inst}}] [list $tail]]
+    set order [ends_on_ports [with_second_stages $walked]]
 
     set previous [scan_in_net "scan_in\[$index\]"]
     foreach inst $order {

@@ -5,6 +5,7 @@
 # synchronizer is followed straight by its second stage, so that it feeds
 # nothing else and no chain ends on it. SDFH has only QN, so each chain
 # inverts at every flop.
+source flow/scripts/scan_chains.tcl
 set block [ord::get_db_block]
 set longest_chain 700
 set band 10000
@@ -145,8 +146,6 @@ proc gate_of {inst} {
 # branches of the tree arrive up to 300 ps apart and every shift path that
 # crosses between them needs hold buffers.
 proc chain_order {flops} {
-    global second_stages
-    set paired [dict values $second_stages]
     set groups {}
     foreach inst $flops {
         dict lappend groups [gate_of $inst] $inst
@@ -155,18 +154,7 @@ proc chain_order {flops} {
     foreach gate [lsort [dict keys $groups]] {
         lappend walked {*}[walk [dict get $groups $gate]]
     }
-    set order {}
-    foreach inst $walked {
-        if {$inst in $paired} continue
-        lappend order $inst
-        if {[regexp {^(.*)\.meta\$} [$inst getName] -> prefix]} {
-            if {![dict exists $second_stages $prefix]} {
-                error "[$inst getName] has no second stage"
-            }
-            lappend order [dict get $second_stages $prefix]
-        }
-    }
-    return $order
+    return [with_second_stages $walked]
 }
 
 proc slices {flops count} {
@@ -177,29 +165,6 @@ proc slices {flops count} {
         lappend result [lrange $sorted [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
     }
     return $result
-}
-
-# Chain ends on port registers
-# A chain's first and last flops sit on port paths (scan_in to SI, QN to
-# scan_out), so sign-off holds them to the port registers' mean arrival.
-# On the register branches one came 62 ps late against 47.2 ps allowed
-# (top-route-3). At the top each clk chain therefore starts and ends on a
-# register of the port branch, taken from its own slice.
-proc ends_on_ports {order} {
-    global port_names
-    set ends {}
-    foreach inst $order {
-        if {[dict exists $port_names [$inst getName]] && ![regexp {\.(meta|q)\$} [$inst getName]]} {
-            lappend ends $inst
-        }
-    }
-    if {[llength $ends] < 2} {
-        error "a chain has [llength $ends] port registers to start and end on"
-    }
-    set head [lindex $ends 0]
-    set tail [lindex $ends end]
-    set middle [lmap inst $order {expr {$inst eq $head || $inst eq $tail ? [continue] : $inst}}]
-    return [concat [list $head] $middle [list $tail]]
 }
 
 set chains {}
