@@ -167,6 +167,16 @@ check-floorplan: build/asrc_lane/3_2_place.odb build/chasm_asrc/3_2_place.odb sc
 ci-flow: build/asrc_lane/3_1_gplace.odb flow/scripts/ci_checks.tcl
 	$(call stage,asrc_lane,ci_checks)
 
+# The top's chains are stitched again after its tree, so they are checked
+# once more on the final database. The lane before stitching must fail.
+.PHONY: check-chains-final bad-chains-unstitched
+check-chains-final: build/chasm_asrc/6_final.odb scripts/check_final_chains.tcl scripts/check_chains.tcl
+	LEVEL=chasm_asrc $(OPENROAD) -no_init -exit scripts/check_final_chains.tcl 2>&1 | tee build/chasm_asrc/logs/check_chains_final.log
+
+bad-chains-unstitched: build/asrc_lane/2_5_pdn.odb
+	$(call refused,chains-unstitched,scan chain checks failed,LEVEL=asrc_lane CHECK_DESIGN=$< \
+	  $(OPENROAD) -no_init -exit scripts/check_final_chains.tcl)
+
 check-floorplan-%: build/%/3_2_place.odb scripts/check_floorplan.tcl
 	LEVEL=$* $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl \
 	  2>&1 | tee build/$*/logs/check_floorplan.log

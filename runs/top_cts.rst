@@ -253,3 +253,130 @@ at SS with default activities the clock group's power went from 4.1 to
 9.3 mW in the flow's estimate; we take that for a port spread of 19 ps
 and slew under 45 ps. Its routed figures are in ``runs/top_route.rst``
 (top-route-5).
+
+Release 1.1: the leaf-by-leaf tree
+----------------------------------
+
+Release 1.1 infers clock gates for the top's register enables and builds
+the top's clk tree with its own script (``flow/scripts/cts_top.tcl``).
+The trials top-cts-9 to -13 ran on release 1.0's RTL synthesized with the
+gates (the flow of e725c56: 95 inferred gates and the drift estimator's
+coarse gate over 6,267 of 7,181 clk flops). The trials below
+ran the stage by hand from the same placed database, the first three
+with ``CTS_TREE_ONLY=1``, which saves the tree before any repair. Figures
+are the stage's own, at SS on placement parasitics, with the clock wires
+estimated on M5. The flow's estimate read 750 ps for release 1.0's tree
+where sign-off read 485 ps, so these are comparisons between trials, not
+sign-off figures.
+
+top-cts-9 put up to 16 clock pins in a leaf, drove the lanes' branch from
+a head south of the row, and spaced the trunks' BUFx12f 50 um apart. The
+lanes' pins sit on the row's north edge, so the branch crossed the row
+twice, and the trunk alone took 4 stages of about 27 ps:
+
+.. code-block:: text
+
+   leaves: 122 free, 578 gate copies of 96 gates over 6267 flops
+   branch lanes  mean arrival 285.6 ps after the tree
+   clk_root4471           BUFx16f  (   4.2, 125.8) arr   46.2
+   clktrunk_lanes_875     BUFx12f  (  44.4, 126.4) arr   83.4
+   clktrunk_lanes_874     BUFx12f  (  82.2, 126.4) arr  110.4
+   clktrunk_lanes_873     BUFx12f  ( 119.9, 126.4) arr  137.1
+   clklanes_846           BUFx16f  ( 157.7, 126.4) arr  171.9
+
+Most gated leaves held 12 or 13 flops, and 60 held 1 to 4 where a
+gate's flops were spread. top-cts-10 took leaves of up to 24 pins within
+30 um (434 gate copies instead of 578), a starter buffer beside the root
+for each branch, so that the root drives five short wires (its delay fell
+from 46.2 to 37.7 ps), and trunks of BUFx16f at most 120 um apart. Its
+lanes' branch still stood on the south side, moved there by the rule that
+keeps cells out of the lane row, and came out at 363.7 ps. top-cts-11
+placed it on the side of the lane pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - free leaves / gate copies
+     - lanes' pins (ps)
+     - register branches after the tree (ps)
+     - registers' mean after balance (ps)
+     - tree cells
+   * - top-cts-9
+     - 122 / 578
+     - 285.6
+     - 364.8 to 374.3
+     - 496
+     - not counted
+   * - top-cts-10
+     - 110 / 434
+     - 363.7
+     - 330.0 to 355.4
+     - 585.1
+     - 290
+   * - top-cts-11
+     - 110 / 434
+     - 246.9
+     - 330.0 to 355.4
+     - 455.6
+     - 270
+
+The lanes set the registers' mean: their pins must lead it by the lane's
+185 ps insertion and 25 ps, so the register branches, which come out at
+330 to 355 ps, are padded with four or five BUFx4 each to about 457 ps.
+The balanced tree along the row takes six stages from the root to a lane
+pin, each about 40 ps at SS with 75 um of M5 wire. Leaf cells matched
+well: the gate copies (ICGx4) took 38.0 ps and the leaf buffers (BUFx8)
+32.9 ps on average. No port register sits behind a gate. Within the
+register branches the arrivals spread from 403 to 521 ps, most in the
+north band (427.6 to 520.7 ps), which hold repair covers.
+
+top-cts-12 ran the whole stage. Its first attempt stopped in the repair
+after the tree, because the gate copies were marked dont_touch with the
+rest of the tree and the resizer could not buffer their enable nets:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'clkgate_440/ENA' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_cap_sequencer/_0331_
+
+The copies are now left free after the freeze (no ICG may be chosen by
+the resizer, so none is sized). The rerun ended at -2.1 ps of setup and
++19.7 ps of hold, with 3,949 hold buffers, 3,360 of them on shift paths.
+A shift hop inside a leaf has about 17 ps of hold at FF, below the 20 ps
+that the stage keeps for every endpoint. top-cts-13 repairs the scan
+inputs in a second pass with 8 ps (the first pass holds them false for
+hold), since a hop inside a leaf shares its clock up to the leaf cell:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 1791 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 216 hold buffers.
+   [INFO RSZ-0046] Found 20 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 21 hold buffers.
+   worst slack max -1.8
+   worst slack min 8.1
+   hold buffers: 266, 21 on shift paths, 245 on functional paths
+
+Release 1.0's tree stage, by comparison, left the top with 1,486 clk tree
+cells, and its final database held 4,596 hold buffers on shift paths and
+1,695 on functional paths (``doc/plan.rst``, Size).
+
+top-cts-14 is the same stage on the release 1.1 RTL (without the dead
+logic, 2251746), from its own synthesis and placement:
+
+.. code-block:: text
+
+   leaves: 108 free, 423 gate copies of 96 gates over 6267 flops
+   leaf cell delay at SS: gate copies 38.2 ps mean of 423, leaf buffers 33.1 ps mean of 108
+   branch ports  mean arrival 456.9 ps (424.1 to 470.9), 5 delay buffers, target 457.5 ps
+   branch south  mean arrival 452.4 ps (406.0 to 474.1), 4 delay buffers, target 457.5 ps
+   branch north  mean arrival 461.9 ps (426.1 to 517.3), 4 delay buffers, target 457.5 ps
+   branch lanes  mean arrival 243.1 ps (242.4 to 243.7), 0 delay buffers, target 246.9 ps
+   branch rams   mean arrival 414.2 ps (397.1 to 436.2), 3 delay buffers, target 417.5 ps
+   clk tree: 268 cells, 423 gate copies; registers' arrival mean 457.2 ps, from 241.4 to 516.9 ps at SS
+   worst slack max -0.6
+   worst slack min 8.4
+   hold buffers: 280, 30 on shift paths, 250 on functional paths
+
+The eleven clk chains hold 642 to 660 flops in 41 to 60 leaves each.

@@ -75,7 +75,7 @@ run asrc_lane level asrc_lane "$light_jobs"
 # (top-route-8).
 run own_checks make -k scan-shift-asrc_lane scan-shift-chasm_asrc check-cells equiv-1-0
 run bad_inputs make check-bad-inputs bad-equiv-1-0
-run floorplan_check make check-floorplan
+run floorplan_check make check-floorplan check-chains-final bad-chains-unstitched
 run xprop make xprop
 collect eco_build $eco_build
 
