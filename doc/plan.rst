@@ -610,11 +610,25 @@ Where the units grew, and what the cells do:
   The 12-to-1 beat selection into the 96-bit pin register takes 2,467
   cells, and the 576-bit tap that hands each instant to the drift
   estimator 1,518.
-- The render output repeats the queue for two lanes. Its copy of the tap
-  to the estimator has nothing to drive, but the kept module boundary
-  leaves it in place. It accounts for most of the 448 placed cells of the
-  top that drive nothing, and the render sequencer's copy of the drift
-  correction for 33 more.
+- The render output repeats the queue for two lanes. In release 1.0 it
+  also built the tap that hands each filled slot to the estimator,
+  although only the capture output's tap is read. Top synthesis keeps
+  every unit as a module, so it cannot prune logic behind an output that
+  the top leaves open, and that tap made up 392 of the 448 placed cells of
+  the top that drove nothing. The render sequencer's unused ``d_cur`` (a
+  tie cell and 32 buffers) added 33 more. The rest came from the capture
+  input's beat events for the estimator, the bridge's two address bits
+  below the word (always zero for a legal transfer) and bits 30:17 of the
+  ``DRIFT_TARGET`` write, which the loop filter never reads. From release
+  1.1 the stream units build their estimator taps only where ``DRIFT_TAP``
+  is set (the capture output and the render input), the render sequencer
+  builds no drift correction, the bridge holds the word address only, and
+  the target write carries only its valid bit and lag (a change after
+  freeze, for the dead logic that release 1.0's power and area review
+  found). Without the gates, synthesis gives 47,053 cells and 7,257 flops
+  at the top instead of 47,726 and 7,267. A SystemVerilog port cannot be
+  left out by a parameter, so a unit built without its tap keeps each tap
+  port as one tied bit, at the cost of a tie cell and a buffer.
 - A sequencer spends 549 cells on the 32-bit phase update (carry-save
   stage and prefix adder), and most of the rest on the drift correction in
   use and the one pending (two 32-bit registers and their index), the
@@ -645,10 +659,16 @@ cells) and 459 in a lane. The layout flow takes out most of these buffers
 and adds its own, so the top's units placed 6,129 fewer cells than they
 synthesized. The figures above are release 1.0's. In release 1.1 the
 enables of eight or more flops become clock gates (see Clock tree), and
-the top synthesizes to 39,639 cells against 47,726. Of its 7,181 clk
-flops, 4,604 (64%) sit behind 95 inferred gates and 1,663 (23%) behind
-the drift estimator's coarse gate, and 914 stay on the free clock. The
-bridge's three inferred gates hold 77 of its 86 hclk flops.
+the top synthesizes to 38,931 cells against 47,053 without gates. Of its
+7,173 clk flops, 4,604 (64%) sit behind 95 inferred gates and 1,663 (23%)
+behind the drift estimator's coarse gate, and 906 stay on the free clock.
+The bridge's three inferred gates hold 75 of its 84 hclk flops. The
+clk flops left on the free clock are the 426 port registers (the output
+streams' pin registers keep their enables as multiplexers, because the
+port budgets count from the port registers' arrival), 94 flops in enable
+groups of fewer than eight, where the gate would cost more than the
+multiplexers it saves, and flops that load in every cycle, such as
+pipeline stages and counters, which no gate can stop.
 
 Lane
 ~~~~
@@ -1602,10 +1622,12 @@ Known weaknesses
   state's value and each simulation model orders the stream sources'
   draws differently. Separate random streams for the sources and sinks
   would make every run see one schedule.
-- Top synthesis keeps each unit as a module, so unit outputs that the top
-  leaves open are not pruned: 448 placed cells drive nothing, 392 of them
-  the render output's copy of the queue tap to the drift estimator, which
-  only the capture instance uses.
+- Eleven synthesized cells of the top still drive nothing. Eight are the
+  tie cells and buffers behind the one-bit tap ports that the capture
+  input, the render output and the render sequencer keep without their
+  taps. Three are inverters that give the kept strobe copies ``pick_low``
+  and ``first_copy[1:0]`` of ``u_drift_est.u_corr`` a Q net that nothing
+  reads. The count comes from the release 1.1 synthesis.
 - The sequencers hold one pending drift correction. With windows of one
   decimated sample (16 instants, shorter than the 32-instant apply
   delay) each new d replaces the pending one before it is used, while the

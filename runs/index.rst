@@ -364,6 +364,42 @@ SRAMs' typical-only view, so all of them are estimates.
      - -24.9 (placement parasitics, as the base)
      - not read
      - 7,173 (177 cells, 24 um² added)
+   * - top-cts-9 to -11
+     - chasm_asrc
+     - be7cfc4 with inferred gates and cts_top.tcl in development, CTS_TREE_ONLY=1
+     - clock tree, no repair
+     - not read
+     - not read
+     - not read
+     - not reached
+     - not read
+   * - top-cts-12
+     - chasm_asrc
+     - as top-cts-11, whole stage (the first attempt stopped on RSZ-3006, gate copies dont_touch)
+     - clock tree and repair
+     - -2.1 (placement parasitics)
+     - -3.5
+     - +19.7 (3,949 hold buffers, 3,360 on shift paths)
+     - not reached
+     - not read
+   * - top-cts-13
+     - chasm_asrc
+     - e725c56 (scan inputs repaired with 8 ps)
+     - clock tree and repair
+     - -1.8 (placement parasitics)
+     - -2.5
+     - +8.1 (266 hold buffers, 21 on shift paths)
+     - not reached
+     - not read
+   * - top-cts-14
+     - chasm_asrc
+     - 2251746 (release 1.1 RTL), own synthesis and placement
+     - clock tree and repair
+     - -0.6 (placement parasitics)
+     - -0.6
+     - +8.4 (280 hold buffers, 30 on shift paths)
+     - not reached
+     - not read
 
 Records
 -------
