@@ -45,6 +45,31 @@ set root_net [[$root_buffer findITerm Y] getNet]
 
 source flow/scripts/port_registers.tcl
 set port_regs [port_registers]
+
+# Registers on port paths
+# Sign-off holds every register that a clk port reaches, through any
+# number of gates, within 47.2 ps of the mean arrival. The five-gate set
+# misses those behind repair buffers (u_ren_in/tready at six, and the
+# reset synchronizer, 60 ps off the mean in top-route-10), so they join
+# the port branch too.
+set clk_ports {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    if {![string match ahb_* $name] && $name ni {hresetn scan_in[19] scan_out[19]}} {
+        lappend clk_ports $port
+    }
+}
+# Each search frees the paths of the one before, so each is read at once.
+foreach {side end} {-from endpoint -to startpoint} {
+    foreach path [find_timing_paths $side $clk_ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set cell [get_cells -quiet -of_objects [get_property $path $end]]
+        if {$cell eq ""} continue
+        set inst [sta::sta_to_db_inst $cell]
+        if {![[$inst getMaster] isBlock]} {
+            dict set port_regs [$inst getName] {}
+        }
+    }
+}
 puts "port registers: [dict size $port_regs]"
 
 # Sinks by domain
@@ -374,6 +399,45 @@ proc sinks_below {inst} {
     return $found
 }
 
+# Port leaves
+# The port branch's leaves spread over 55 ps at global route in
+# top-route-10, against the 47.2 ps that every register on a port path may
+# stand off the mean. Each port leaf that arrives more than 8 ps before
+# the branch's latest gets BUFx2 in front of its driver, about 16 ps each.
+proc leaf_mean {input} {
+    set inst [$input getInst]
+    set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+    set pins {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return [mean_arrival $pins]
+}
+set padded 0
+for {set round 0} {$round < 2} {incr round} {
+    set means [lmap input [dict get $leaves ports] {leaf_mean $input}]
+    set latest [tcl::mathfunc::max {*}$means]
+    foreach input [dict get $leaves ports] mean $means {
+        set count [expr {int(round(($latest - $mean) / 16.0))}]
+        if {$latest - $mean < 8.0} continue
+        for {set i 0} {$i < max(1, $count)} {incr i} {
+            set net [$input getNet]
+            lassign [[$input getInst] getLocation] x y
+            set pad [drive [new_cell BUFx2_ASAP7_75t_L clkpad $x $y south] Y [list $input]]
+            set input [$pad findITerm A]
+            $input connect $net
+            incr padded
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+set means [lmap input [dict get $leaves ports] {leaf_mean $input}]
+puts [format "port leaves padded with %d buffers, from %.1f to %.1f ps" $padded \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+
 set branch_pins [dict create]
 dict for {branch head} $heads {
     dict set branch_pins $branch [iterm_names [sinks_below $head]]
@@ -444,7 +508,7 @@ set times [lmap pin $registers {arrival $pin}]
 set times [lsearch -all -inline -not -exact $times ""]
 set tree_cells 0
 foreach inst [$block getInsts] {
-    if {[regexp {^clk(leaf|ports|south|north|lanes|rams|pin|trunk|delay)_|^clk_root$} [$inst getName]]} {
+    if {[regexp {^clk(leaf|ports|south|north|lanes|rams|pin|trunk|delay|pad)_|^clk_root$} [$inst getName]]} {
         incr tree_cells
     }
 }
