@@ -1079,7 +1079,13 @@ only the bridge and its synchronizers.
   the placer drew north (the ratio tracker's timestamp registers, up to
   127 um from their pins in top-route-4) is moved under its pins, and
   each clk scan chain starts and ends on one of them, since a chain's end
-  registers are on port paths too.
+  registers are on port paths too. Sign-off holds every register on a
+  clk port path to the mean, at any depth, and repair buffers put some
+  beyond five gates (``u_ren_in/tready`` at six, the reset synchronizer's
+  first stage), so from release 1.1 the tree stage takes the port branch
+  from the timing paths that start or end at a clk port (430 registers in
+  top-cts-15), and pads each port leaf that arrives more than 8 ps before
+  the branch's latest with BUFx2.
 - Release 1.0 built the top's leaves from the tree builder's H-tree
   regions, split afterwards into groups at most 14 um across. That cost
   1,486 tree cells, about four times a clustered tree, and every register

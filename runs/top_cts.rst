@@ -380,3 +380,20 @@ logic, 2251746), from its own synthesis and placement:
    hold buffers: 280, 30 on shift paths, 250 on functional paths
 
 The eleven clk chains hold 642 to 660 flops in 41 to 60 leaves each.
+
+top-cts-15 followed top-route-10's global route (``runs/top_route.rst``),
+which put 12 registers on clk port paths outside the port branch, behind
+repair buffers beyond the five gates that placement counts, up to 60 ps
+off the mean arrival at SS. The port branch is now taken from the timing
+paths that start or end at a clk port (430 registers), and its early
+leaves are padded (tree only, on top-cts-14's placed database):
+
+.. code-block:: text
+
+   port registers: 430
+   port leaves padded with 154 buffers, from 358.2 to 381.5 ps
+   branch ports  mean arrival 449.8 ps (437.5 to 461.6), 3 delay buffers, target 457.5 ps
+   clk tree: 434 cells, 423 gate copies; registers' arrival mean 455.2 ps, from 241.5 to 513.2 ps at SS
+
+The padding costs 154 BUFx2, which brings the tree to 434 cells against
+the aim of 750 at most.

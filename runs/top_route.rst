@@ -909,3 +909,37 @@ The rows of ``chasm_asrc.eco`` stay eco-top-5's, which equal this run's.
 The figures are those of the release runs above (for instance the top's
 setup 0.013124 ns and hold 0.007271 ns, against top-route-6's 0.014266 and
 0.000518 ns); the record runs compared nothing, since they wrote the rows.
+
+Release 1.1 attempts
+--------------------
+
+top-route-10 was ``make NUM_CORES=12 signoff`` in a fresh clone of
+0e98511, with no locked limits beside it, started at 04:26. The lane
+rebuilt to the same databases as release 1.0's, and the top's tree stage
+gave what top-cts-14 gave. Global routing ended at -29.1 ps of setup and
++7.2 ps of hold in the flow's session, which loads both corners:
+
+.. code-block:: text
+
+   final |      95 |     147 |       47 |      9 |    60 |    -0.0% |  -29.095 |   -90014.0 |      -97.5 |     36 | u_ren_in/tready$_SDFF_PN0_/D
+   [INFO RSZ-0032] Inserted 232 hold buffers.
+
+Read again at SS alone on its global-route database, the registers'
+mean arrival was 486.8 ps (30 ps over the placement estimate, leaf by
+leaf between 7 and 58 ps more), the north band's registers spread from
+453.6 to 565.4 ps and the south band's from 421.1 to 495.1 ps. Twelve
+registers on clk port paths were not on the port branch, because repair
+buffers put them beyond the five gates that the placement stage counts;
+``u_cap_out/reserved[1]`` stood 60.1 ps and the reset synchronizer's
+first stage 59.8 ps off the mean, against the 47.2 ps that sign-off
+allows. The run was stopped by hand at the end of its detailed route
+(21 min 30 s, 0 violations, 27.1 GB at peak) and its results were not
+kept. The flow's two-corner session also chose a reference register in
+the north band for the port budgets (559.5 ps at SS), which made the
+input paths read about 70 ps worse than at SS alone.
+
+a7c25f6 takes the port branch from the timing paths instead
+(top-cts-15), and top-route-11 runs the same command on it from 05:22.
+Its sign-off can pass every check but ``record``, whose rows for
+``chasm_asrc`` and ``chasm_asrc.eco`` are release 1.0's; cell area,
+power and synthesized cells moved by more than 2%.
