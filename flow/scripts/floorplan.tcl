@@ -94,7 +94,16 @@ if {$level eq "asrc_lane"} {
     set core_width [snap_up [expr {$core_area / $core_height}] 0.432]
     puts [format "top cells %.1f um2, %d lanes of %.1f um2 cells and %.1f um2 macro, top macros %.1f um2" \
         $cells $lanes $lane_cells $lane_macros $rams]
-    puts [format "whole design %.1f um2 at %.0f%% gives a core of %.1f um2" $flat [expr {100 * $start_utilization}] $core_area]
+    puts [format "whole design %.1f um2 at %.0f%% gives a core of %.1f um2 (%.3f x %.3f um)" $flat \
+        [expr {100 * $start_utilization}] $core_area $core_width $core_height]
+
+    # Frozen outline
+    # The outline was fixed at RTL freeze from that netlist (core 338.256 x
+    # 213.84 um), and the specification holds the die to it. The later
+    # netlists are smaller (release 1.1's gates gave 336.96 x 216.0 um of
+    # die in top-route-11), so the frozen core is kept.
+    set core_width 338.256
+    set core_height 213.84
 
     # Height needed by the bands: the lane row, the north macros with a
     # 4 um channel for the lanes' north-edge nets, and a south port band of
