@@ -364,19 +364,22 @@ ICG cells' SE pin), so shift clocks every flop.
      - non-inverting
    * - 8 to 18
      - clk
-     - the top's clk flops
-     - 653 (chain 18: 651)
-     - inverting
+     - the top's clk flops, leaf by leaf in the clock tree's order
+     - 654, 660, 649, 653, 662, 648, 647, 644, 652, 660, 644
+     - inverting where the count is odd (chains 10, 11 and 14)
    * - 19
      - hclk
      - the AHB bridge
-     - 86
+     - 84
      - non-inverting
 
-That is 12,675 flops, and every chain was shifted through without a
-mismatch on the final netlists of top-route-8. An inverting chain gives at
-``scan_out`` the complement of the bit that was shifted in. The chain
-order is that of the final netlist.
+That is 12,665 flops in the release 1.1 layout of top-route-11. Release
+1.0 stitched the top's chains by location, with 653 flops each (chain 18:
+651, all inverting) and 86 on chain 19, 12,675 in all, and every chain
+was shifted through without a mismatch on its final netlists. Each SDFH
+flop passes its bit on inverted, so a chain of an odd number of flops
+gives at ``scan_out`` the complement of the bit that was shifted in. The
+chain order is that of the final netlist.
 
 .. list-table::
    :header-rows: 1

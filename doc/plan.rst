@@ -1634,6 +1634,31 @@ Known weaknesses
   taps. Three are inverters that give the kept strobe copies ``pick_low``
   and ``first_copy[1:0]`` of ``u_drift_est.u_corr`` a Q net that nothing
   reads. The count comes from the release 1.1 synthesis.
+- Release 1.1 is not signed off. Its first whole run with the gates and
+  the new tree (top-route-11, a7c25f6) missed the frozen outline, because
+  the floorplan derived it from the smaller netlist (fixed, not yet run),
+  and the record still holds release 1.0's rows. It left thinner margins
+  than release 1.0 in two places: hold at FF +0.8 ps against +7.3 (a lane
+  output into the capture queue, behind a gate copy) and clock pin slew
+  58.9 ps at TT against 46.3 (the capture queue's widest gated leaf, 24
+  flops on one ICGx4). Its worst data slew was 319.2 ps against 318.6.
+- The lanes set the top's clock latency: their pins must lead the
+  registers' mean by 210 ps, and their branch along the row takes six
+  stages of about 40 ps at SS, so the registers are padded to a mean of
+  423 ps at SS in sign-off's reading (the aim was 400).
+- The flow's stages load the slow and the fast corner in one session. In
+  top-route-11 the final hold stage read -28.7 ps of hold where FF alone
+  read +0.8 ps, and the swap stage printed -566.6 ps of setup after its
+  swaps where SS alone read +19.1 ps; the port budgets' reference register
+  is also chosen across both corners. The flow's last hold repair works on
+  those readings.
+- The port branch's leaves are padded with 154 BUFx2 to bring them within
+  25 ps of each other, a third of the top's 434 clk tree cells. The upper
+  levels are balanced by depth, not by delay, so the north band's
+  registers spread over about 110 ps at global route.
+- The top's floorplan and scan check reads the placed database, whose
+  chains the tree stage stitches again; the final chains are checked by
+  ``make check-chains-final`` and the scan shift simulation.
 - The sequencers hold one pending drift correction. With windows of one
   decimated sample (16 instants, shorter than the 32-instant apply
   delay) each new d replaces the pending one before it is used, while the

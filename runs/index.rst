@@ -400,6 +400,24 @@ SRAMs' typical-only view, so all of them are estimates.
      - +8.4 (280 hold buffers, 30 on shift paths)
      - not reached
      - not read
+   * - top-route-10
+     - chasm_asrc
+     - 0e98511, make NUM_CORES=12 signoff in a fresh clone without locked limits
+     - global route (-29.1 / +7.2 in the flow's two-corner session), detailed route 0 violations; stopped by hand
+     - not read
+     - not read
+     - not read
+     - 0 router violations
+     - not read
+   * - top-route-11
+     - chasm_asrc
+     - a7c25f6, make NUM_CORES=12 signoff in a fresh clone without locked limits
+     - GDS; the top's sign-off beside the run (timing, layout, project): goals (die area) and record fail
+     - +16.5 (sign-off, SS)
+     - 0
+     - +0.8 (sign-off, FF; 368 hold buffers, 53 on shift paths)
+     - 0 router violations
+     - 6,141.9
 
 Records
 -------

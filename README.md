@@ -26,6 +26,84 @@ review findings with their tests in `doc/design_review.rst`.
 
 ## Status
 
+**Release 1.0 (35132ea, tag `release-1.0`) is the signed-off release.
+Main holds release 1.1, power and area recovery at the top, which is not
+signed off.** The tag stays on 35132ea, whose checkout builds as released.
+
+### Release 1.1 on main
+
+Release 1.1 changes the top only; the lane is as released, and its
+databases come out the same byte for byte.
+
+- Synthesis infers a clock gate for every register enable of eight or
+  more flops at the top (95 gates; a flop whose synchronous reset
+  overrides its enable is gated with enable or reset). With the drift
+  estimator's coarse gate, 6,267 of the 7,173 clk flops (87%) are gated.
+  The output streams' pin registers, groups under eight flops and flops
+  that load every cycle stay on the free clock (`doc/plan.rst`, Size).
+- The top's clk tree is built by our own stage (`flow/scripts/cts_top.tcl`)
+  leaf by leaf: leaves of at most 24 flops within 30 um, a copy of the
+  gate (ICGx4) beside each gated leaf and a BUFx8 at each free one, upper
+  levels by halving, trunks from a starter beside the root, the lanes on
+  a trunk of their own along the row, and every register on a clk port
+  path on the port branch (`doc/plan.rst`, Clock tree).
+- The top's scan chains are stitched again after the tree, leaf by leaf,
+  and scan inputs are repaired for hold with 8 ps instead of 20.
+- The RTL builds no dead logic (the render output's estimator tap and the
+  other unit outputs that the top leaves open), and it is proved equal to
+  release 1.0's RTL at the top's ports by EQY (`make equiv-1-0`, all 2,466
+  partitions, with a bad input that must fail).
+- `make signoff` signs off both revisions in a checkout without locked
+  limits beside it, runs the command at every level every time, and runs
+  flat timing on the eco revision too.
+
+The whole run on main so far is top-route-11 (a7c25f6, `make
+NUM_CORES=12 signoff` in a fresh clone without locked limits, from
+05:22): both levels reached GDS at 06:45. The top's sign-off, run beside
+it with `--only timing,layout,project`, passed timing, clocks,
+electrical, power, drop and routing, and failed two items
+(`runs/top_route.rst`): the die was 72,783 um² against the frozen 74,736,
+because the floorplan derived the outline from the smaller netlist
+(fixed in the flow since, not yet run), and the record, which still holds
+release 1.0's rows. Both stand in `signoff/pending`. The eco revision and
+the remaining sign-off steps of that run had not ended when this was
+written. Release 1.1's goals read 6,141.9 um² of cell area (at most
+6,800) and 41.2 mW without the lanes' own power, about 101.0 mW with
+release 1.0's lane figure (at most 106; an estimate until a whole run
+gives it).
+
+| figure | release 1.0 (top-route-9, 35132ea) | main (top-route-11, a7c25f6) |
+|---|---|---|
+| power at the workload, TT | 112.59 mW with the eight lanes (lanes, SRAMs and other macros 94.7 mW, clock tree 9.4 mW) | 41.16 mW without the lanes' power: clock 3.74, sequential 1.54, combinational 0.94, leakage 0.81, SRAMs and macros 34.94 mW; about 101.0 mW with 7.47 mW a lane (estimate) |
+| standard-cell area | 7,316.6 um² | 6,141.9 um² |
+| cells from synthesis | 47,726 | 38,931 |
+| clk tree cells (buffers and delay cells) | 1,486 | 434, of them 154 BUFx2 that pad the port leaves |
+| clock gates at the top | the drift estimator's coarse gate and its 1,663 flops (23%) | 95 inferred gates and the coarse gate, 423 gate copies at the leaves, 6,267 flops (87%); enable high 0.81% of the time, weighted by flops |
+| hold buffers | 4,596 on shift paths, 1,695 on functional paths | 53 on shift paths, 315 on functional paths |
+| mean clock arrival at the registers, SS | 485 ps | 423 ps (aim 400) |
+| port skew (at most 47.2 ps) | 38.4 ps SS, 31.7 TT, 27.9 FF | 21.1 ps SS, 23.5 TT, 24.0 FF |
+| clock pin slew at TT (at most 60 ps) | 46.3 ps | 58.9 ps |
+| setup, top, SS | +13.1 ps | +16.5 ps (a gate copy's enable) |
+| hold, top, FF | +7.3 ps | +0.8 ps (a lane output into the capture queue) |
+| worst data slew, SS (at most 320 ps) | 318.6 ps | 319.2 ps |
+| static drop, top, VDD / VSS | 1.291% / 1.268% | 1.410% / 0.992% |
+| setup and hold, lane | +46.8 / +5.3 ps | the same lane, not run again |
+| eco top, flat timing | +6.6 / +6.5 ps; flat +13.1 / +1.6 ps (base only) | not yet measured |
+
+<img src="runs/chasm_asrc_1_1_clock.png" width="440" alt="Clock tree of top-route-11 (a7c25f6)">
+
+The top's clock tree in top-route-11 (a7c25f6): tree cells and nets
+highlighted over the placed cells, the lanes and SRAMs as outlines. The
+placed cells by unit and the routed top of the same run are in
+`runs/chasm_asrc_1_1_place.png` and `runs/chasm_asrc_1_1_route.png`.
+
+Two margins are thinner than release 1.0's (hold at FF and clock pin
+slew), and the port branch's padding takes a third of the tree's cells;
+the plan's Known weaknesses section lists them with the flow's two-corner
+readings that misled its last hold repair.
+
+### Release 1.0
+
 **Release 1.0 is 35132ea (tag `release-1.0`), signed off at every level
 of both revisions.**
 `make NUM_CORES=12 signoff` from a clean checkout of 35132ea
@@ -69,12 +147,13 @@ on the base revision only; ASAP7 has no LVS deck and no antenna rules, so
 the layout was traced to the cells' pins and no device was extracted.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 12 of 12 steps
-at 3f1450f in 1,028 s, at 2f5d82f in 1,090 s, and at abc34e1 (release 1.0's
-records) in 825 s.
+at 3f1450f in 1,028 s, at 2f5d82f in 1,090 s, at abc34e1 (release 1.0's
+records) in 825 s, and on main at 7d8807f (release 1.1's flow) in 1,157 s
+beside a routing run.
 
 ## Targets and results
 
-Every figure is from top-route-9 (35132ea), the release run: the sign-off
+This table is release 1.0's. Every figure is from top-route-9 (35132ea), the release run: the sign-off
 command's own at each of the four configurations, and the own scripts'
 inside the same `make signoff`, unless the row names another source. The
 few figures that neither prints (the lane's clock latency and skew, the
@@ -143,14 +222,16 @@ project's sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the continuous-integration test: lock, design, bench, mutants and coverage, the model's self-test, the four-state check, the lane through global placement and its routed views, the early checks at both levels, the floorplan and scan check, and the bad inputs of the project's scripts (1,028 s at 3f1450f beside a routing run of the top at 12 threads) |
-| `make signoff` | both levels from synthesis to GDS (the lane at 8 threads, the top at `NUM_CORES`), then `scripts/signoff.sh`: the `signoff` command at every level of both revisions, each as a release run (`signoff run --release`: every check, nothing open), and the project's own scripts (flat timing and the drop split after the top's sign-off, whose netlist and report they read). The eco revision (both late changes as scripts on the base routed databases, `make eco-lane eco-top`) is built beside the lane's sign-off and the own scripts, the eco lane is signed off beside the top, then the eco top, then the eco scan shift and the comparison of each eco level's supply wires with its base. The eco configurations run in the patched copy, their lock compared from the checkout. It fails unless every level of both revisions gives SIGNOFF PASS and every script passes. A base level's SIGNOFF PASS that is newer than every tracked file and than the level's final results stands without a new run |
+| `make signoff` | both levels from synthesis to GDS (the lane at 8 threads, the top at `NUM_CORES`), then `scripts/signoff.sh`: the `signoff` command at every level of both revisions, each as a release run (`signoff run --release`: every check, nothing open), and the project's own scripts (flat timing and the drop split after the top's sign-off, whose netlist and report they read). The eco revision (both late changes as scripts on the base routed databases, `make eco-lane eco-top`) is built beside the lane's sign-off and the own scripts, the eco lane is signed off beside the top, then the eco top, then the eco scan shift and the comparison of each eco level's supply wires with its base. The eco configurations run in the patched copy, their lock compared from the checkout where the locked limits lie beside it (`make eco-lock`; N/A elsewhere). Flat timing runs on both revisions, and the RTL is compared with release 1.0's. It fails unless every level of both revisions gives SIGNOFF PASS and every script passes, and it runs the command at every level every time |
 | `make synth`, `make place`, `make LEVEL-cts`, `make LEVEL-route`, `make LEVEL-final` | the flow by stage, with a database saved after each (`build/LEVEL/STAGE.odb`); `LEVEL-final` also writes the GDS, DEF, netlist and SPEF |
 | `make lane-views` | the lane's LEF and its Liberty at the slow, typical and fast corners, one session a corner |
 | `make handoff` | the views that chip integration takes, of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode, in `build/handoff/base/` (Chasm-ASRC integration notes); with `REVISION=eco REVISION_BUILD=build/eco/tree/build/eco` the same for the eco revision |
 | `make own-checks`, `make check-bad-inputs` | scan shift simulation, flat timing, SLVT share and utilization, and the drop split; and each of them on its bad input |
 | `make check-floorplan`, `make xprop` | the floorplan and scan check, and the four-state simulation |
 | `make -C tests/formal` | SBY proofs for the mutant survivors that cannot change an output |
-| `make images` | pictures of the placed and routed levels |
+| `make images` | pictures of the placed levels (cells by unit), of the clock trees and of the routed levels |
+| `make equiv-1-0`, `make bad-equiv-1-0` | the RTL against release 1.0's (35132ea) at the top's ports by EQY, and the same with one register bit changed, which must fail |
+| `make check-chains-final`, `make bad-chains-unstitched` | the top's scan chains on its final database, which the tree stage stitches again, and the unstitched lane, which must fail |
 | `make eco-tree`, `make eco-ci` | the eco revision's patched copy in `build/eco/tree`, and the lock, design and bench checks of its sign-off configurations there |
 | `make eco-lane`, `make eco-lane-signoff` | the eco lane from the base lane's final database (database, GDS, DEF, netlist, SPEF, LEF and Liberty in `build/eco/tree/build/eco/asrc_lane`), and its whole sign-off run in the copy |
 | `make eco-top`, `make eco-top-signoff`, `make eco-top-scan-shift` | the eco top from the base top's final database with the eco lane (`build/eco/tree/build/eco/chasm_asrc`), its whole sign-off run in the copy, and the scan shift on the eco netlists |
