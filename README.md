@@ -65,8 +65,11 @@ electrical, power, drop and routing, and failed two items
 (`runs/top_route.rst`): the die was 72,783 um² against the frozen 74,736,
 because the floorplan derived the outline from the smaller netlist
 (fixed in the flow since, not yet run), and the record, which still holds
-release 1.0's rows. Both stand in `signoff/pending`. The eco revision and
-the remaining sign-off steps of that run had not ended when this was
+release 1.0's rows. Both stand in `signoff/pending`. In the same run the
+lane gave SIGNOFF PASS as a release run, and the own scripts passed the
+scan shift through all 20 chains (12,665 flops), the cell checks and the
+RTL equivalence with release 1.0 (2,466 partitions proved); the eco
+revision and the remaining sign-off steps had not ended when this was
 written. Release 1.1's goals read 6,141.9 um² of cell area (at most
 6,800) and 41.2 mW without the lanes' own power, about 101.0 mW with
 release 1.0's lane figure (at most 106; an estimate until a whole run
@@ -87,7 +90,7 @@ gives it).
 | hold, top, FF | +7.3 ps | +0.8 ps (a lane output into the capture queue) |
 | worst data slew, SS (at most 320 ps) | 318.6 ps | 319.2 ps |
 | static drop, top, VDD / VSS | 1.291% / 1.268% | 1.410% / 0.992% |
-| setup and hold, lane | +46.8 / +5.3 ps | the same lane, not run again |
+| lane sign-off | SIGNOFF PASS, setup +46.8 ps, hold +5.3 ps, 7.47 mW | the same lane: SIGNOFF PASS (release run, 28 passed), +46.8 / +5.3 ps, 7.47 mW |
 | eco top, flat timing | +6.6 / +6.5 ps; flat +13.1 / +1.6 ps (base only) | not yet measured |
 
 <img src="runs/chasm_asrc_1_1_clock.png" width="440" alt="Clock tree of top-route-11 (a7c25f6)">
@@ -149,7 +152,7 @@ the layout was traced to the cells' pins and no device was extracted.
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 12 of 12 steps
 at 3f1450f in 1,028 s, at 2f5d82f in 1,090 s, at abc34e1 (release 1.0's
 records) in 825 s, and on main at 7d8807f (release 1.1's flow) in 1,157 s
-beside a routing run.
+and at c2fa16f in 1,215 s, each beside a flow run.
 
 ## Targets and results
 
