@@ -70,14 +70,15 @@ lane gave SIGNOFF PASS as a release run, and the own scripts passed the
 scan shift through all 20 chains (12,665 flops), the cell checks and the
 RTL equivalence with release 1.0 (2,466 partitions proved); the eco
 revision and the remaining sign-off steps had not ended when this was
-written. Release 1.1's goals read 6,141.9 um² of cell area (at most
-6,800) and 41.2 mW without the lanes' own power, about 101.0 mW with
-release 1.0's lane figure (at most 106; an estimate until a whole run
-gives it).
+written. The top's own release run in make signoff then gave `SIGNOFF
+FAIL chasm_asrc: 27 passed; failed: goals, record`, the same two items:
+every other check passed, the goals of 100.88 mW (at most 106) and
+6,141.9 um² of cell area (at most 6,800) among them, and the die area
+missed. The eco levels were still running when this landed.
 
 | figure | release 1.0 (top-route-9, 35132ea) | main (top-route-11, a7c25f6) |
 |---|---|---|
-| power at the workload, TT | 112.59 mW with the eight lanes (lanes, SRAMs and other macros 94.7 mW, clock tree 9.4 mW) | 41.16 mW without the lanes' power: clock 3.74, sequential 1.54, combinational 0.94, leakage 0.81, SRAMs and macros 34.94 mW; about 101.0 mW with 7.47 mW a lane (estimate) |
+| power at the workload, TT | 112.59 mW with the eight lanes (lanes, SRAMs and other macros 94.7 mW, clock tree 9.4 mW) | 100.88 mW with the eight lanes (release run); without them 41.16 mW: clock 3.74, sequential 1.54, combinational 0.94, leakage 0.81, SRAMs and macros 34.94 mW |
 | standard-cell area | 7,316.6 um² | 6,141.9 um² |
 | cells from synthesis | 47,726 | 38,931 |
 | clk tree cells (buffers and delay cells) | 1,486 | 434, of them 154 BUFx2 that pad the port leaves |
