@@ -2,11 +2,21 @@
 # Sign-off of every level of both revisions: the signoff command at each
 # level of the base and of the eco revision, and the project's own scripts
 # for each. Every step runs, and the script fails if any of them failed.
-# The eco build needs only the base results that make has built before this
-# script, so it runs beside the lane's sign-off and the own scripts, and the
-# eco lane's sign-off beside the top's. The eco top's routing (12 threads,
-# about 31 GB) overlaps only the lighter steps, whose sign-off runs take
-# light_jobs.
+# Steps run side by side where their inputs allow, so that the run ends
+# about two hours after both levels reach GDS rather than three
+# (top-route-11 took 3 h after GDS in the order one after the other). The
+# order follows the inputs and memory:
+#   1. the top's sign-off, the lane's, the eco lane's build and then its
+#      sign-off, beside the own scripts that read only final results, and
+#      the eco top's synthesis;
+#   2. after the top's sign-off, the eco top's routing (12 threads, about
+#      31 GB), which overlaps only the lane-sized sign-off runs;
+#   3. the eco top's sign-off beside flat timing and the drop split of the
+#      base (which read the top's and the lane's sign-off runs) and the eco
+#      scan shift and grid checks; then flat timing of the eco revision,
+#      which reads the eco sign-off runs.
+# The thread count of each sign-off run is as before (4 for a lane, 12 for
+# a top), so that its figures repeat.
 set -u
 cd "$(dirname "$0")/.."
 jobs=${NUM_CORES:-4}
@@ -17,11 +27,11 @@ failed=()
 run() {
     local name=$1
     shift
-    echo "=== $name"
+    echo "=== $name ($(date +%H:%M:%S))"
     if "$@" > "build/signoff/$name.log" 2>&1; then
-        echo "=== $name: ok"
+        echo "=== $name: ok ($(date +%H:%M:%S))"
     else
-        echo "=== $name: FAILED (build/signoff/$name.log)"
+        echo "=== $name: FAILED (build/signoff/$name.log, $(date +%H:%M:%S))"
         failed+=("$name")
     fi
     tail -3 "build/signoff/$name.log"
@@ -31,7 +41,7 @@ run() {
 start() {
     local name=$1
     shift
-    echo "=== $name (in the background)"
+    echo "=== $name (in the background, $(date +%H:%M:%S))"
     rm -f "build/signoff/$name.status"
     ( if "$@" > "build/signoff/$name.log" 2>&1; then echo ok; else echo FAILED; fi \
         > "build/signoff/$name.status" ) &
@@ -42,7 +52,7 @@ collect() {
     wait "$2"
     local status
     status=$(cat "build/signoff/$name.status" 2>/dev/null || echo "FAILED (no status)")
-    echo "=== $name: $status"
+    echo "=== $name: $status ($(date +%H:%M:%S))"
     [ "$status" = ok ] || failed+=("$name")
     tail -3 "build/signoff/$name.log"
 }
@@ -64,30 +74,43 @@ eco_level() {
         "build/eco/tree/build/signoff/$1.eco/report.json"
 }
 
-# Eco revision: both changes as scripts on the base routed databases
-start eco_build make eco-lane eco-top
-eco_build=$!
+# The eco lane's build, then its sign-off
+eco_lane_step() {
+    make --no-print-directory eco-lane || return 1
+    eco_level asrc_lane "$light_jobs"
+}
 
-run asrc_lane level asrc_lane "$light_jobs"
-# The own scripts that read only the final results run here; flat timing
-# and the drop split read the top's sign-off run (its netlist and report)
-# and follow it. Run before it, they failed for want of those files
-# (top-route-8).
+# 1. The top's and the lane's sign-off, and the eco lane: its build, then
+# its sign-off, whose report the eco top's reads
+start chasm_asrc level chasm_asrc
+top=$!
+start asrc_lane level asrc_lane "$light_jobs"
+lane=$!
+start asrc_lane.eco eco_lane_step
+eco_lane=$!
+# The own scripts that read only the final results, and the eco top's
+# synthesis and clamp mapping, which its routing needs
 run own_checks make -k scan-shift-asrc_lane scan-shift-chasm_asrc check-cells equiv-1-0
 run bad_inputs make check-bad-inputs bad-equiv-1-0
 run floorplan_check make check-floorplan check-chains-final bad-chains-unstitched
 run xprop make xprop
-collect eco_build $eco_build
+run eco_synth make build/eco/tree/build/eco/chasm_asrc/1_synth.v build/eco/clamp/clamp_logic.blif
+collect chasm_asrc $top
 
-# The top, and beside it the eco lane, whose report the eco top reads
-start asrc_lane.eco eco_level asrc_lane "$light_jobs"
-eco_lane=$!
-run chasm_asrc level chasm_asrc
+# 2. The eco top's routing
+run eco_top_build make eco-top
+collect asrc_lane $lane
 collect asrc_lane.eco $eco_lane
+
+# 3. The eco top's sign-off, beside the base's flat timing and drop split
+# and the eco scan shift and grid checks; then the eco revision's flat
+# timing
+start chasm_asrc.eco eco_level chasm_asrc
+eco_top=$!
 run own_checks_top make -k flat-timing bad-flat-final check-ir-split
-run chasm_asrc.eco eco_level chasm_asrc
-run eco_flat_timing make -k flat-timing-eco bad-flat-eco
 run eco_own_checks make -k eco-top-scan-shift check-grid-eco bad-grid-moved
+collect chasm_asrc.eco $eco_top
+run eco_flat_timing make -k flat-timing-eco bad-flat-eco
 
 if [ ${#failed[@]} -gt 0 ]; then
     echo "failed: ${failed[*]}"
