@@ -114,9 +114,12 @@ build/chasm_asrc/5_3_eco.odb: build/chasm_asrc/5_2_route.odb flow/scripts/eco.tc
 	$(call stage,chasm_asrc,eco_apply)
 
 # Hold at the top is repaired last on the routed database, by delay cells
-# whose nets are routed again.
-build/chasm_asrc/5_4_hold.odb: build/chasm_asrc/5_3_eco.odb flow/scripts/hold.tcl $(subst %,chasm_asrc,$(setup))
-	$(call stage,chasm_asrc,hold)
+# whose nets are routed again: setup slack at SS in a session of SS alone,
+# then the repair at FF alone, as sign-off times one corner a session.
+build/chasm_asrc/5_4_hold.odb: build/chasm_asrc/5_3_eco.odb flow/scripts/hold_setup.tcl flow/scripts/hold.tcl \
+  flow/scripts/route_check.tcl $(subst %,chasm_asrc,$(setup))
+	export VIEW_CORNER=slow && $(call stage,chasm_asrc,hold_setup)
+	export VIEW_CORNER=fast && $(call stage,chasm_asrc,hold)
 
 # The final stage also writes 6_final.def, 6_final.v and 6_final.spef. At
 # the top it starts from the hold repair.

@@ -1,6 +1,12 @@
-# Hold repair on the routed database: delay cells on the failing paths,
-# then the touched nets routed again
+# Hold repair on the routed database, second session: delay cells on the
+# failing paths at FF, then the touched nets routed again
+# FF is timed alone (VIEW_CORNER=fast), as sign-off times it, and setup at
+# SS is kept by the slacks that hold_setup.tcl wrote in a session of SS
+# alone (see there for why one corner a session).
 source flow/scripts/setup.tcl
+if {[llength [dict keys $corners]] != 1 || [lindex $corners 0] ne "fast"} {
+    error "hold.tcl times FF alone: run it with VIEW_CORNER=fast"
+}
 # Port budgets count from the tree's mean arrival from here on.
 set ::clock_tree_built 1
 load_stage 5_3_eco
@@ -15,6 +21,19 @@ read_constraints
 set_propagated_clock [all_clocks]
 read_spef $build/5_3_eco_routed.spef
 
+# Setup slack at SS of the endpoints near failing; the rest have 250 ps or
+# more.
+set setup_ss [dict create]
+set file [open $build/5_4_setup_slack.txt]
+while {[gets $file line] >= 0} {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+        error "5_4_setup_slack.txt: unparsed line: $line"
+    }
+    dict set setup_ss {*}$line
+}
+close $file
+puts "setup slack at SS read for [dict size $setup_ss] endpoints"
+
 proc report_state {when} {
     puts "--- $when"
     report_worst_slack -max -digits 1
@@ -24,14 +43,19 @@ proc report_state {when} {
 report_state "routed, extracted"
 
 # Hold margin
-# Flat timing read hold inside a block 4 to 6 ps worse than the block's
-# own run, and top-route-4's extraction 0.3 ps better than sign-off's, so
-# the top's hold is repaired to 8 ps.
-set hold_margin 8.0
+# Flat timing read the lane outputs into the top's queues 4 ps worse than
+# the top's run with the lane's view (top-route-11: -3.3 ps flat against
+# +0.8 ps at sign-off), and this extraction reads the port paths up to
+# 11 ps worse than sign-off's, so hold at FF is repaired to 10 ps.
+set hold_margin 10.0
 
 # Delay cells
-# The kit's delay cells, as in the earlier repairs. Unchanged cells are
-# locked, so that only the new ones are legalized.
+# The kit's delay cells, one in front of each short endpoint a round,
+# beside its cell, so that no other endpoint of the net is delayed. An
+# endpoint takes one only while its setup slack at SS stays 60 ps above
+# the cell's delay there (HB1xp67: 22 to 34 ps at SS at the loads of
+# these pins, counted as 35), counting the cells that it already took. Unchanged cells are locked, so that only the new
+# ones are legalized.
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -39,28 +63,42 @@ foreach inst [$block getInsts] {
 }
 source flow/scripts/route_check.tcl
 global_route -start_incremental
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5} message]} {
-    puts "hold repair stopped: $message"
-}
-
-# An endpoint that the repair left short gets a delay cell in front of its
-# pin, where it has 60 ps of setup slack to give.
 set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
-for {set round 0} {$round < 3} {incr round} {
+set taken [dict create]
+set refused [dict create]
+for {set round 0} {$round < 6} {incr round} {
     set count 0
-    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
             -slack_max $hold_margin] {
         set pin [get_property $path endpoint]
-        if {[get_property $pin slack_max] < 60.0} continue
-        set cell [get_cells -of_objects $pin]
-        lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+        set name [get_full_name $pin]
+        if {[$pin is_top_level_port]} {
+            dict set refused $name "an output port"
+            continue
+        }
+        set cells [expr {[dict exists $taken $name] ? [dict get $taken $name] : 0}]
+        set slack [expr {[dict exists $setup_ss $name] ? [dict get $setup_ss $name] : 250.0}]
+        if {$slack - 35.0 * ($cells + 1) < 60.0} {
+            dict set refused $name "setup slack at SS $slack ps with $cells delay cells"
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        if {!$found} {
+            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        }
         insert_buffer -buffer_cell $delay_cell -load_pins $pin \
             -location [list [expr {$x * 1e-3}] [expr {$y * 1e-3}]] \
             -buffer_name hold_eco -net_name hold_eco_net
+        dict set taken $name [expr {$cells + 1}]
+        dict unset refused $name
         incr count
     }
     puts "delay cell round $round: $count inserted"
     if {$count == 0} break
+}
+puts "endpoints with delay cells: [dict size $taken]"
+dict for {name reason} $refused {
+    puts "left short: $name ($reason)"
 }
 
 set added {}
