@@ -1311,7 +1311,19 @@ the clamped value. The change adds two flops on clk leaves that the tree
 already has, the flag (``u_regs/clamp_flag``) and the filter's one-cycle
 clamp strobe (``u_drift_est/u_filter/clamped``). Both can change in any
 cycle, so from release 1.1 each joins the nearest free leaf (a leaf
-buffer, never a gate copy) among its unit's (G9). Two comparisons against
+buffer, never a gate copy) among its unit's (G9). From release 1.1 the
+base's ``d`` and integrator each sit behind a clock gate of their own,
+open in step 5 and step 3 and in a reset, and their D pins carry the
+saturated sum without a hold. The clamp moves the writes (``d`` in steps 3
+and 5, the integrator after an unclamped step 5), so the script gives every
+copy of the two gates a new enable from the clamp logic, and stops if a
+copy also clocks another register. Run on top-route-11's base without
+them, the eco top's proof found 64 registers whose next states differ and
+the bench's clamp and drift cases failed. The clamp's read decode takes
+the register file's state, ``access_word`` and held write bits through one
+buffer each, placed at its register: loaded with the new logic's wire,
+``access_word[7]`` alone put ``rdata[16]`` at -37.1 ps in the same run,
+against +25.5 ps in its base. Two comparisons against
 constants, the select on the adder's input, a 32-bit select between the
 sum and the two limits, the flag and its decode come to well under 300
 cells.

@@ -1,6 +1,10 @@
 // Drift clamp as logic around the routed base netlist. Inputs ending in _n
 // are the QN outputs of the base registers, and integ_next and d_next are
-// the nets that drove the D pins of integ and d in the base.
+// the nets that drove the D pins of integ and d in the base. From release
+// 1.1 integ and d sit behind clock gates of their own, so both nets carry
+// the saturated sum (zero in a reset) without a hold, and the gates' new
+// enables are outputs here: d is written in steps 3 and 5, the integrator
+// after an unclamped step 5, and both in a reset.
 
 module clamp_filter_logic (
   input  wire        clk,
@@ -16,6 +20,8 @@ module clamp_filter_logic (
   output wire [31:0] addend_n,
   output wire [31:0] integ_d,
   output wire [31:0] d_d,
+  output wire        d_enable,
+  output wire        integ_enable,
   output wire        clamped_n
 );
 
@@ -73,6 +79,11 @@ module clamp_filter_logic (
   assign select_raw[7] = step5 && low && !reset;
   assign select_raw[8] = reset;
 
+  // Enables of the gates of d and of the integrator. While a gate is
+  // closed, its registers hold whatever their D pins carry.
+  assign d_enable = (step == 3'd3) || step5 || reset;
+  assign integ_enable = (step5 && !high && !low) || reset;
+
   genvar i;
   generate
     for (i = 0; i < 9; i = i + 1) begin : buffers
@@ -85,13 +96,16 @@ module clamp_filter_logic (
         .A1(operand_d), .A2(d_n[i]), .B1(operand_d_n), .B2(integ_n[i]), .Y(addend_n[i]));
 
       // The integrator takes d after an unclamped step 5, and base step 3
-      // no longer writes it.
+      // no longer writes it. Its gate opens only then and in a reset, so
+      // the hold term is not needed behind it; it stays, so that the next
+      // state is right whatever the gate does.
       AOI221x1_ASAP7_75t_L integrator (
         .A1(update), .A2(d_n[i]), .B1(update_n), .B2(integ_n[i]), .C(reset_local), .Y(integ_d[i]));
 
       // d takes the base integrator update in step 3 and a limit in a
-      // clamped step 5. Otherwise the base d update gives the sum or the
-      // hold.
+      // clamped step 5. Otherwise the base d update gives the sum (step 5
+      // unclamped, or zero in a reset); in the other steps d's gate is
+      // closed.
       if (i == 0) begin : both
         AO221x1_ASAP7_75t_L correction (
           .A1(step3), .A2(integ_next[i]), .B1(keep_all), .B2(d_next[i]), .C(force_high | force_low), .Y(d_d[i]));

@@ -208,6 +208,62 @@ for {set bit 0} {$bit < 32} {incr bit} {
     }
 }
 
+# Clock gates of d and of the integrator
+# From release 1.1 synthesis puts each of the two behind a gate of its own,
+# open in step 5 (d) or step 3 (integ) and in a reset, and the tree copies
+# each gate per leaf. Without new enables the eco's d missed its step 3
+# write and the integrator its step 5 write (64 registers' next states
+# differ in sign-off's proof, top-route-11's eco top). Every copy that
+# clocks the group takes the new enable, and a copy that also clocks any
+# other register stops the change, since that register's enable would
+# change with it. The old enable nets join the replaced ones, so that
+# logic left without a load goes.
+proc register_gates {name width} {
+    set gates [dict create]
+    for {set bit 0} {$bit < $width} {incr bit} {
+        set register [register "$name\[$bit\]"]
+        set gate [[[pin_net $register CLK] getFirstOutput] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            error "eco: $name\[$bit\] is clocked by [$gate getName], not by a clock gate"
+        }
+        dict set gates $gate 1
+    }
+    foreach gate [dict keys $gates] {
+        foreach iterm [[pin_net $gate GCLK] getITerms] {
+            set sink [$iterm getInst]
+            if {$sink eq $gate} continue
+            regsub {\$.*$} [string map {\\ {}} [$sink getName]] {} sink_name
+            if {![string match "${name}\\\[*" $sink_name]} {
+                error "eco: gate [$gate getName] of $name also clocks $sink_name"
+            }
+        }
+    }
+    return [dict keys $gates]
+}
+
+set rewired {}
+proc gate_enable {gates enable} {
+    global replaced rewired
+    foreach gate $gates {
+        set pin [$gate findITerm ENA]
+        set old [$pin getNet]
+        set touch [$gate isDoNotTouch]
+        $gate setDoNotTouch 0
+        $pin disconnect
+        $pin connect $enable
+        $gate setDoNotTouch $touch
+        if {$old ne "NULL"} {
+            lappend replaced $old
+            lappend rewired [$old getName]
+        }
+    }
+}
+set d_gates [register_gates ${filter}d 32]
+set integ_gates [register_gates ${filter}integ 32]
+gate_enable $d_gates [dict get $filter_out d_enable]
+gate_enable $integ_gates [dict get $filter_out integ_enable]
+puts "clock gates given a new enable: [llength $d_gates] of d, [llength $integ_gates] of integ"
+
 # Every other register that the patched filter reaches through its
 # cones is unchanged, so a base gate on integ belongs to the adder exactly
 # when all it reaches is total.
@@ -299,13 +355,33 @@ puts "adder inputs moved to the new operand: $operands"
 # Register file
 set regs u_regs/
 set rdata_pin [[register "${regs}rdata\[31\]"] findITerm D]
+# Taps on the register file's registers
+# The new decode reads the state, ten access_word bits and two held write
+# copies, which also start the base read multiplexer's paths, the top's
+# thinnest. Loaded with the new logic's wire, access_word[7] alone lost
+# 62 ps to rdata[16], -37.1 ps at SS in sign-off of top-route-11's eco top
+# against +25.5 ps in its base. Each tap therefore goes through one buffer
+# that is placed at its register, so that the base path sees one pin.
+set taps [dict create]
+proc tap {net} {
+    global block added taps regs
+    set register [[$net getFirstOutput] getInst]
+    set name "${regs}clamp_eco_tap_[dict size $taps]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+    lappend added $buffer
+    [$buffer findITerm A] connect $net
+    set copy [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm Y] connect $copy
+    dict set taps $buffer [$register getLocation]
+    return $copy
+}
 set inputs [dict merge \
-    [bus state_n 2 [register_nets ${regs}state 2 QN]] \
-    [bus access_word_n 10 [register_nets ${regs}access_word 10 QN]]]
+    [bus state_n 2 [lmap net [register_nets ${regs}state 2 QN] {tap $net}]] \
+    [bus access_word_n 10 [lmap net [register_nets ${regs}access_word 10 QN] {tap $net}]]]
 # Synthesis names the held access copies after the coefficient port
 # outputs that they drive as well.
-dict set inputs access_write_n [pin_net [register ${regs}coef_write] QN]
-dict set inputs access_wdata_31_n [pin_net [register "${regs}coef_wdata\[31\]"] QN]
+dict set inputs access_write_n [tap [pin_net [register ${regs}coef_write] QN]]
+dict set inputs access_wdata_31_n [tap [pin_net [register "${regs}coef_wdata\[31\]"] QN]]
 dict set inputs clamped_n [dict get $filter_out clamped_n]
 dict set inputs rdata_31_next [$rdata_pin getNet]
 dict set inputs reset [unit_reset {unit_rst_n[8]} $regs]
@@ -324,12 +400,15 @@ global_connect
 # Dead gates
 # A base gate whose output lost its last load goes, and so do gates that
 # fed only it.
+# The queue holds names, since a net may stand in it twice (integ and d
+# share their base D nets, and gate copies their enable) and is gone after
+# its first visit.
 set removed 0
-set queue $replaced
+set queue [lmap net $replaced {$net getName}]
 while {[llength $queue]} {
-    set net [lindex $queue 0]
+    set net [$block findNet [lindex $queue 0]]
     set queue [lrange $queue 1 end]
-    if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
     set driver ""
     set loads 0
     foreach iterm [$net getITerms] {
@@ -342,7 +421,7 @@ while {[llength $queue]} {
     if {$loads > 0 || $driver eq "" || [[$driver getMaster] isSequential]} continue
     foreach iterm [$driver getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend queue [$iterm getNet]
+            lappend queue [[$iterm getNet] getName]
         }
     }
     odb::dbInst_destroy $driver
@@ -379,6 +458,10 @@ foreach inst $added {
     }
 }
 puts "new cells placed at the register whose D pin they drive: [dict size $anchored]"
+dict for {inst point} $taps {
+    dict set anchored $inst $point
+}
+puts "tap buffers placed at their registers: [dict size $taps]"
 dict for {inst point} $anchored {
     dict set position $inst $point
 }
@@ -503,7 +586,17 @@ write_db $build/5_clamp_placed.odb
 # Incremental routing
 # Every net on a new cell loses its wires and is routed again, the clock
 # leaves and scan nets that the new registers joined among them.
-set touched [route_new $added clamp_drc]
+# The old gate enables that still drive a load lost a pin, and are routed
+# again with them.
+set kept {}
+foreach name $rewired {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        lappend kept $net
+    }
+}
+puts "old gate enables kept, routed again: [llength $kept]"
+set touched [route_new $added clamp_drc $kept]
 
 # The router's checker around the new wires, as after the main route
 set region {Inf Inf -Inf -Inf}

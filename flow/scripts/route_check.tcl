@@ -283,10 +283,10 @@ proc legalize_new {added} {
 }
 
 # Incremental routing after an edit inside global_route -start_incremental:
-# every net on a new cell loses its wires, global routing ends, and the
-# detailed router routes them (route_again). Returns the touched nets by
-# name.
-proc route_new {added report} {
+# every net on a new cell, and every net given, loses its wires, global
+# routing ends, and the detailed router routes them (route_again). Returns
+# the touched nets by name.
+proc route_new {added report {nets {}}} {
     global signal_top_layer
     set touched [dict create]
     foreach inst $added {
@@ -295,6 +295,9 @@ proc route_new {added report} {
             if {$net eq "NULL" || [$net isSpecial]} continue
             dict set touched [$net getName] $net
         }
+    }
+    foreach net $nets {
+        dict set touched [$net getName] $net
     }
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} {
