@@ -108,9 +108,12 @@ build/%/5_2_route.odb: build/%/5_1_grt.odb flow/scripts/detail_route.tcl $(setup
 	$(call stage,$*,detail_route)
 
 # The top's last setup and slew misses are fixed by threshold swaps on the
-# routed database, which change no wire.
-build/chasm_asrc/5_3_eco.odb: build/chasm_asrc/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_apply.tcl $(subst %,chasm_asrc,$(setup))
+# routed database, which change no wire, and so are clock pins over 57 ps
+# at TT, in a session of TT alone.
+build/chasm_asrc/5_3_eco.odb: build/chasm_asrc/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_clock.tcl \
+  flow/scripts/eco_apply.tcl $(subst %,chasm_asrc,$(setup))
 	$(call stage,chasm_asrc,eco)
+	export VIEW_CORNER=typical && $(call stage,chasm_asrc,eco_clock)
 	$(call stage,chasm_asrc,eco_apply)
 
 # Hold at the top is repaired last on the routed database, by delay cells

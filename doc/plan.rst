@@ -1567,6 +1567,12 @@ Known weaknesses
   applied in a second session on the routed database. The port budgets
   are read again on the extracted arrivals there, since read before
   extraction they hid a -3.9 ps input hold (top-route-3).
+  A third session, at TT alone, gives the leaf driver of every clock pin
+  over 57 ps the next lower threshold (a gate copy LVT to SLVT), with the
+  same footprint: in top-route-14 two gate copies of the capture queue's
+  24-flop leaves put 12 clock pins at up to 62.9 ps at TT on their routed
+  wires (sign-off 62.948 ps, over the 60 ps limit), and their SLVT
+  variants read 58.4 ps on the same database.
 - The first and last register of each of the top's scan chains are on
   port paths (scan_in to SI, QN to scan_out), so sign-off holds them to
   the port registers' mean arrival: one came 62 ps late against 47.2 ps
@@ -1654,6 +1660,12 @@ Known weaknesses
   output into the capture queue, behind a gate copy) and clock pin slew
   58.9 ps at TT against 46.3 (the capture queue's widest gated leaf, 24
   flops on one ICGx4). Its worst data slew was 319.2 ps against 318.6.
+  In top-route-14 (9a054ae, the frozen outline) the same leaves of the
+  capture queue read 62.9 ps, over the limit, and the threshold swap of
+  their gate copies leaves 58.4 ps: the limit is met by 1.6 ps, not by
+  design. The tree stage sizes every gate copy as an ICGx4 from the flop
+  count alone; sizing each copy to its leaf's load and wire (an ICGx5
+  read 56.4 ps in LVT and 53.7 ps in SLVT there) is not done.
 - The lanes set the top's clock latency: their pins must lead the
   registers' mean by 210 ps, and their branch along the row takes six
   stages of about 40 ps at SS, so the registers are padded to a mean of

@@ -418,6 +418,33 @@ SRAMs' typical-only view, so all of them are estimates.
      - +0.8 (sign-off, FF; 368 hold buffers, 53 on shift paths)
      - 0 router violations
      - 6,141.9
+   * - eco-top-6
+     - chasm_asrc, eco
+     - a7c25f6, by hand on top-route-11's results, sign-off run (--release) in the copy
+     - eco lane SIGNOFF PASS (29 passed); eco top SIGNOFF FAIL: equiv (64 registers of d and integ), rtl, gatesim (clamp, drift_step), slack, goals, record
+     - eco lane +47.0, eco top -37.1 (sign-off, SS)
+     - -37.1
+     - eco lane +6.3, eco top +1.8 (sign-off, FF)
+     - 0 router violations
+     - 6,165.9
+   * - top-route-12
+     - chasm_asrc
+     - 8ac2cac, make NUM_CORES=12 signoff in a fresh clone without locked limits
+     - killed for want of memory in the top's detailed route; nothing kept
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - top-route-13
+     - both levels
+     - a6282fe, make NUM_CORES=12 signoff in a fresh clone without locked limits
+     - stopped by hand in the lane's detailed route to carry the eco fix; nothing kept
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
 
 Records
 -------
