@@ -3,18 +3,23 @@
 # level of the base and of the eco revision, and the project's own scripts
 # for each. Every step runs, and the script fails if any of them failed.
 # Steps run side by side where their inputs allow, so that the run ends
-# about two hours after both levels reach GDS rather than three
-# (top-route-11 took 3 h after GDS in the order one after the other). The
-# order follows the inputs and memory:
-#   1. the top's sign-off, the lane's, the eco lane's build and then its
-#      sign-off, beside the own scripts that read only final results, and
-#      the eco top's synthesis;
-#   2. after the top's sign-off, the eco top's routing (12 threads, about
-#      31 GB), which overlaps only the lane-sized sign-off runs;
-#   3. the eco top's sign-off beside flat timing and the drop split of the
-#      base (which read the top's and the lane's sign-off runs) and the eco
-#      scan shift and grid checks; then flat timing of the eco revision,
-#      which reads the eco sign-off runs.
+# about two hours and a quarter after both levels reach GDS rather than
+# three (top-route-11 took 3 h after GDS in the order one after the other).
+# A top's sign-off judges its lanes by their own sign-off run, which must
+# therefore have ended before the top's run ends: in top-route-14 the top's
+# run beside the lane's ended first and failed its levels check (no run of
+# the lane had judged its GDS yet) and counted no lane power. The order
+# follows the inputs and memory:
+#   1. the lane's sign-off, and the eco lane's build and then its
+#      sign-off, beside the eco top's synthesis and routing (12 threads,
+#      about 31 GB), which overlaps only these lane-sized runs;
+#   2. after the lane's sign-off, the top's, beside the own scripts that
+#      read only final results;
+#   3. after the top's and the eco lane's sign-off, the eco top's, beside
+#      flat timing and the drop split of the base (which read the top's and
+#      the lane's sign-off runs) and the eco scan shift and grid checks;
+#      then flat timing of the eco revision, which reads the eco sign-off
+#      runs.
 # The thread count of each sign-off run is as before (4 for a lane, 12 for
 # a top), so that its figures repeat.
 set -u
@@ -80,26 +85,25 @@ eco_lane_step() {
     eco_level asrc_lane "$light_jobs"
 }
 
-# 1. The top's and the lane's sign-off, and the eco lane: its build, then
-# its sign-off, whose report the eco top's reads
-start chasm_asrc level chasm_asrc
-top=$!
+# 1. The lane's sign-off and the eco lane (its build, then its sign-off,
+# whose report the eco top's reads), beside the eco top's build
 start asrc_lane level asrc_lane "$light_jobs"
 lane=$!
 start asrc_lane.eco eco_lane_step
 eco_lane=$!
-# The own scripts that read only the final results, and the eco top's
-# synthesis and clamp mapping, which its routing needs
+run eco_synth make build/eco/tree/build/eco/chasm_asrc/1_synth.v build/eco/clamp/clamp_logic.blif
+run eco_top_build make eco-top
+collect asrc_lane $lane
+
+# 2. The top's sign-off, beside the own scripts that read only the final
+# results
+start chasm_asrc level chasm_asrc
+top=$!
 run own_checks make -k scan-shift-asrc_lane scan-shift-chasm_asrc check-cells equiv-1-0
 run bad_inputs make check-bad-inputs bad-equiv-1-0
 run floorplan_check make check-floorplan check-chains-final bad-chains-unstitched
 run xprop make xprop
-run eco_synth make build/eco/tree/build/eco/chasm_asrc/1_synth.v build/eco/clamp/clamp_logic.blif
 collect chasm_asrc $top
-
-# 2. The eco top's routing
-run eco_top_build make eco-top
-collect asrc_lane $lane
 collect asrc_lane.eco $eco_lane
 
 # 3. The eco top's sign-off, beside the base's flat timing and drop split

@@ -226,7 +226,7 @@ project's sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the continuous-integration test: lock, design, bench, mutants and coverage, the model's self-test, the four-state check, the lane through global placement and its routed views, the early checks at both levels, the floorplan and scan check, and the bad inputs of the project's scripts (1,028 s at 3f1450f beside a routing run of the top at 12 threads) |
-| `make signoff` | both levels from synthesis to GDS (the lane at 8 threads, the top at `NUM_CORES`), then `scripts/signoff.sh`: the `signoff` command at every level of both revisions, each as a release run (`signoff run --release`: every check, nothing open), and the project's own scripts (flat timing and the drop split after the top's sign-off, whose netlist and report they read). The eco revision is both late changes as scripts on the base routed databases (`make eco-lane eco-top`). Steps run side by side where their inputs and memory allow: the top's, the lane's and the eco lane's sign-off (after its build) beside the own scripts that read only final results; after the top's sign-off, the eco top's routing; then the eco top's sign-off beside flat timing, the drop split, the eco scan shift and the comparison of each eco level's supply wires with its base; then flat timing of the eco revision. The eco configurations run in the patched copy, their lock compared from the checkout where the locked limits lie beside it (`make eco-lock`; N/A elsewhere). Flat timing runs on both revisions, and the RTL is compared with release 1.0's. It fails unless every level of both revisions gives SIGNOFF PASS and every script passes, and it runs the command at every level every time |
+| `make signoff` | both levels from synthesis to GDS (the lane at 8 threads, the top at `NUM_CORES`), then `scripts/signoff.sh`: the `signoff` command at every level of both revisions, each as a release run (`signoff run --release`: every check, nothing open), and the project's own scripts (flat timing and the drop split after the top's sign-off, whose netlist and report they read). The eco revision is both late changes as scripts on the base routed databases (`make eco-lane eco-top`). Steps run side by side where their inputs and memory allow: the lane's sign-off and the eco lane's build and sign-off beside the eco top's routing; after the lane's sign-off (which the top's judges its lanes by), the top's beside the own scripts that read only final results; then the eco top's sign-off beside flat timing, the drop split, the eco scan shift and the comparison of each eco level's supply wires with its base; then flat timing of the eco revision. The eco configurations run in the patched copy, their lock compared from the checkout where the locked limits lie beside it (`make eco-lock`; N/A elsewhere). Flat timing runs on both revisions, and the RTL is compared with release 1.0's. It fails unless every level of both revisions gives SIGNOFF PASS and every script passes, and it runs the command at every level every time |
 | `make synth`, `make place`, `make LEVEL-cts`, `make LEVEL-route`, `make LEVEL-final` | the flow by stage, with a database saved after each (`build/LEVEL/STAGE.odb`); `LEVEL-final` also writes the GDS, DEF, netlist and SPEF |
 | `make lane-views` | the lane's LEF and its Liberty at the slow, typical and fast corners, one session a corner |
 | `make handoff` | the views that chip integration takes, of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode, in `build/handoff/base/` (Chasm-ASRC integration notes); with `REVISION=eco REVISION_BUILD=build/eco/tree/build/eco` the same for the eco revision |
