@@ -445,6 +445,15 @@ SRAMs' typical-only view, so all of them are estimates.
      - not read
      - not read
      - not read
+   * - top-route-14
+     - both levels
+     - 9a054ae, make NUM_CORES=12 signoff in a fresh clone without locked limits
+     - GDS; the top's release run fails clocks (pin slew 62.9 ps at TT), levels (the lane's run not ended), goals (pending row met) and record; stopped in the eco top's routing
+     - +15.9 (sign-off, SS)
+     - 0
+     - +7.9 (sign-off, FF; 11 delay cells in the hold stage)
+     - 0 router violations
+     - 6,163.0
 
 Records
 -------
