@@ -85,6 +85,11 @@ eco_lane_step() {
     eco_level asrc_lane "$light_jobs"
 }
 
+# The patched copy first: the eco lane's and the eco top's builds both
+# need it, and two makes that remade it at once broke each other's
+# patching (top-route-14b: eco_synth failed on a file renamed away).
+run eco_tree make eco-tree
+
 # 1. The lane's sign-off and the eco lane (its build, then its sign-off,
 # whose report the eco top's reads), beside the eco top's build
 start asrc_lane level asrc_lane "$light_jobs"
