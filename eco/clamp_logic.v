@@ -145,6 +145,12 @@ module clamp_regs_logic (
   output wire       clamp_flag_n
 );
 
+  // The strobe comes from a register on another leaf, and the path to the
+  // flag is short: without a delay cell it missed hold at FF by 0.3 ps in
+  // sign-off of top-route-14b's eco top.
+  wire       clamped_n_late;
+  HB1xp67_ASAP7_75t_L clamped_delay (.A(clamped_n), .Y(clamped_n_late));
+
   wire [1:0] state = ~state_n;
   wire       status_word = (~access_word_n == 10'h013);
   wire       execute = (state == 2'd1);
@@ -155,7 +161,7 @@ module clamp_regs_logic (
   // Sticky flag
   SDFHx1_ASAP7_75t_L clamp_flag (
     .CLK (clk),
-    .D   (!reset && ((flag && !clear) || !clamped_n)),
+    .D   (!reset && ((flag && !clear) || !clamped_n_late)),
     .SE  (scan_en),
     .SI  (scan_in),
     .QN  (clamp_flag_n)

@@ -27,19 +27,19 @@ asrc_lane.eco,synth_cells,5612
 asrc_lane.eco,timed_endpoints,3114
 asrc_lane.eco,wire_length_um,31217.2
 chasm_asrc,bench_frame_cycles,24576
-chasm_asrc,cell_area_um2,7316.64
+chasm_asrc,cell_area_um2,6162.98
 chasm_asrc,core_area_um2,72332.7
 chasm_asrc,die_area_um2,74736.4
 chasm_asrc,excepted_endpoints,322
 chasm_asrc,exceptions,8
-chasm_asrc,hold_slack_ns,0.007271
+chasm_asrc,hold_slack_ns,0.007923
 chasm_asrc,max_delays_ns,23.886
 chasm_asrc,period_ns,0.943
-chasm_asrc,power_mw,112.593
-chasm_asrc,setup_slack_ns,0.013124
-chasm_asrc,synth_cells,47726
-chasm_asrc,timed_endpoints,33406
-chasm_asrc,wire_length_um,466722
+chasm_asrc,power_mw,100.919
+chasm_asrc,setup_slack_ns,0.015944
+chasm_asrc,synth_cells,38917
+chasm_asrc,timed_endpoints,34216
+chasm_asrc,wire_length_um,415690
 chasm_asrc.eco,bench_frame_cycles,24576
 chasm_asrc.eco,cell_area_um2,7340.69
 chasm_asrc.eco,core_area_um2,72332.7

@@ -362,17 +362,33 @@ set rdata_pin [[register "${regs}rdata\[31\]"] findITerm D]
 # 62 ps to rdata[16], -37.1 ps at SS in sign-off of top-route-11's eco top
 # against +25.5 ps in its base. Each tap therefore goes through one buffer
 # that is placed at its register, so that the base path sees one pin.
+#
+# Where the register's output already drives a base buffer, the tap is
+# taken at that buffer's output instead, and the register's own net is
+# left as it was: every net on a new cell is routed again, and in
+# top-route-14b the rerouted output of u_regs/coef_write, with its tap,
+# read 345 ps of slew at SS, over the 320 ps limit.
 set taps [dict create]
 proc tap {net} {
     global block added taps regs
-    set register [[$net getFirstOutput] getInst]
+    set source [[$net getFirstOutput] getInst]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[regexp {^BUFx[0-9]+f?_ASAP7} [[$load getMaster] getName]] && [[$load findITerm Y] getNet] ne "NULL"} {
+            set source $load
+            set net [[$load findITerm Y] getNet]
+            break
+        }
+    }
     set name "${regs}clamp_eco_tap_[dict size $taps]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
     lappend added $buffer
     [$buffer findITerm A] connect $net
     set copy [odb::dbNet_create $block "${name}_net"]
     [$buffer findITerm Y] connect $copy
-    dict set taps $buffer [$register getLocation]
+    dict set taps $buffer [$source getLocation]
+    puts "tap $name on [$net getName], beside [$source getName]"
     return $copy
 }
 set inputs [dict merge \
