@@ -1666,6 +1666,19 @@ Known weaknesses
   design. The tree stage sizes every gate copy as an ICGx4 from the flop
   count alone; sizing each copy to its leaf's load and wire (an ICGx5
   read 56.4 ps in LVT and 53.7 ps in SLVT there) is not done.
+- Flat timing of top-route-14b misses shift hold at FF by 0.6 ps on the
+  hclk chain's scan input (``scan_in[19]`` to ``u_ahb_bridge.state[0]/SI``),
+  a path that the top's own sign-off passes. The port budgets count from
+  a reference register chosen at the mean clock arrival of the macros'
+  clock pins; the lanes are macros in the top's session and flattened in
+  the flat one, so the two sessions choose different registers
+  (``u_ahb_bridge.addr[10]`` and ``u_ahb_bridge.reset_held``, 9 ps apart
+  at FF). The top keeps 8 ps of hold at its scan inputs, less than that
+  difference; release 1.0 kept 20 ps and passed at +6.9 ps. Not yet fixed.
+- Port skew at SS is 40.6 ps in top-route-14b against 38.4 ps at
+  release 1.0 and 21.1 ps in top-route-11 (old outline): the frozen
+  outline moved the port registers' leaves, and the tree stage does not
+  yet balance the port branch against the routed wires.
 - The lanes set the top's clock latency: their pins must lead the
   registers' mean by 210 ps, and their branch along the row takes six
   stages of about 40 ps at SS, so the registers are padded to a mean of

@@ -405,3 +405,35 @@ The sign-off ran from 17:55 to 18:19. Its record, the first compared for
 this configuration, is within 2% of eco-top-5's rows (the figures are
 the same). This is the eco top of release 1.0: 177 cells added, none
 moved, setup +6.6 ps at SS and hold +6.5 ps at FF.
+
+eco-top-7 is the eco top of top-route-14b (1181c5d): the clamp script
+on the base top of release 1.1 with the new gate enables and the
+buffered taps (9a054ae). It gave two copies of each of the gates of
+``d`` and the integrator the new enables, added 196 cells, removed the 2
+cells of the old enables and routed 353 nets again (0 violations). Its
+release run (18:04, 12 jobs):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  frozen       8 of 8 items passed
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 5 pins over; worst u_regs/_1354_/A 0.3451 ns (at most 0.32)
+   FAIL  slack        34 of 36 items passed
+           fail hold/func/FF: -0.000291 ns, u_drift_est/u_filter/clamped$_SDFF_PN0_/QN
+                to u_regs/clamp_flag$_SDFF_PN0_/D
+   figures: cell_area_um2=6187.8 power_mw=100.98 setup_slack_ns=0.015944 wire_length_um=4.1865e+05
+
+The function is right on the gated base: the proof pairs every register
+and the bench's clamp and drift cases pass at gate level. Two misses
+remain. The tap on ``u_regs/coef_write`` put a new pin on the register's
+own output net, which was routed again and read 345 ps of slew at SS;
+and the clamp strobe reaches the sticky flag on a short path between two
+leaves, 0.3 ps short of hold at FF. f72f1b4 takes a tap from a base
+buffer's output where the register drives one (10 of the 14 taps on
+top-route-14b's base, ``coef_write`` among them), so that the register's
+net is not touched, and puts a delay cell (HB1xp67, LVT) on the strobe
+into the flag, 197 cells in all; placed on the same base, the flag's D
+pin read +35.1 ps of hold on placement parasitics. Not yet routed or
+signed off.

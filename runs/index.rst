@@ -454,6 +454,15 @@ SRAMs' typical-only view, so all of them are estimates.
      - +7.9 (sign-off, FF; 11 delay cells in the hold stage)
      - 0 router violations
      - 6,163.0
+   * - top-route-14b
+     - both levels and the eco revision
+     - 1181c5d, make NUM_CORES=12 signoff in top-route-14's clone, from the threshold swap stage
+     - lane, eco lane SIGNOFF PASS; top SIGNOFF FAIL on the record only (28 passed); eco top (eco-top-7) fails electrical (slew 345 ps) and slack (hold -0.3 ps); flat shift hold -0.6 ps
+     - lane +46.8, top +15.9, eco lane +47.0, eco top +15.9 (sign-off, SS); flat +15.9
+     - 0
+     - lane +5.3, top +7.9, eco lane +6.3, eco top -0.3 (sign-off, FF); flat func +7.9, shift -0.6
+     - 0 router violations
+     - 6,163.0 (eco top 6,187.8)
 
 Records
 -------

@@ -57,54 +57,66 @@ databases come out the same byte for byte.
   limits beside it, runs the command at every level every time, and runs
   flat timing on the eco revision too.
 
-The whole run on main so far is top-route-11 (a7c25f6, `make
-NUM_CORES=12 signoff` in a fresh clone without locked limits, from
-05:22): both levels reached GDS at 06:45. The top's sign-off, run beside
-it with `--only timing,layout,project`, passed timing, clocks,
-electrical, power, drop and routing, and failed two items
-(`runs/top_route.rst`): the die was 72,783 um² against the frozen 74,736,
-because the floorplan derived the outline from the smaller netlist
-(fixed in the flow since, not yet run), and the record, which still holds
-release 1.0's rows. Both stand in `signoff/pending`. In the same run the
-lane gave SIGNOFF PASS as a release run, and the own scripts passed the
-scan shift through all 20 chains (12,665 flops), the cell checks and the
-RTL equivalence with release 1.0 (2,466 partitions proved); the eco
-revision and the remaining sign-off steps had not ended when this was
-written. The top's own release run in make signoff then gave `SIGNOFF
-FAIL chasm_asrc: 27 passed; failed: goals, record`, the same two items:
-every other check passed, the goals of 100.88 mW (at most 106) and
-6,141.9 um² of cell area (at most 6,800) among them, and the die area
-missed. The eco levels were still running when this landed.
+The latest whole run on main is top-route-14b (1181c5d, `make
+NUM_CORES=12 signoff` in a fresh clone without locked limits, started as
+top-route-14 on 9a054ae and restarted in the same clone at the threshold
+swap stage; `runs/top_route.rst`). Its verdicts:
 
-| figure | release 1.0 (top-route-9, 35132ea) | main (top-route-11, a7c25f6) |
+| configuration | verdict | setup (SS) | hold (FF) |
+|---|---|---|---|
+| `asrc_lane` | SIGNOFF PASS, 28 passed | +46.8 ps | +5.3 ps |
+| `chasm_asrc` | SIGNOFF FAIL, 28 passed; failed: record (release 1.0's rows, renewed since from this run in f72f1b4) | +15.9 ps | +7.9 ps |
+| `asrc_lane.eco` | SIGNOFF PASS, 29 passed | +47.0 ps | +6.3 ps |
+| `chasm_asrc.eco` | SIGNOFF FAIL: electrical (slew 345 ps at SS on a rerouted register net, limit 320) and slack (hold -0.3 ps at FF into the new sticky flag); equivalence, gate-level runs and frozen pass | +15.9 ps | -0.3 ps |
+
+Both release 1.1 goals are met at the top: 100.92 mW (at most 106) and
+6,163.0 um² of cell area (at most 6,800), in the frozen outline. Of the
+own scripts, flat timing missed shift hold at FF by 0.6 ps on the hclk
+chain's scan input (`scan_in[19]` to `u_ahb_bridge.state[0]/SI`), which the
+top's sign-off passes: the flat session takes a different reference
+register for that port's budget (the lanes are flattened there), and the
+top keeps only 8 ps of hold at its scan inputs. Every other own script
+passed. f72f1b4 fixes both eco top misses in the clamp script (the
+register file's taps move onto existing buffer outputs, and a delay cell
+goes on the strobe into the flag), which is placed but not yet routed or
+signed off. **Release 1.1 is therefore not signed off:** open are the eco
+top's two misses (fixed, not yet run), the flat shift hold miss (not yet
+fixed), the eco top's record row (`signoff/pending`), and the release
+run itself.
+
+| figure | release 1.0 (top-route-9, 35132ea) | main (top-route-14b, 1181c5d) |
 |---|---|---|
-| power at the workload, TT | 112.59 mW with the eight lanes (lanes, SRAMs and other macros 94.7 mW, clock tree 9.4 mW) | 100.88 mW with the eight lanes (release run); without them 41.16 mW: clock 3.74, sequential 1.54, combinational 0.94, leakage 0.81, SRAMs and macros 34.94 mW |
-| standard-cell area | 7,316.6 um² | 6,141.9 um² |
-| cells from synthesis | 47,726 | 38,931 |
-| clk tree cells (buffers and delay cells) | 1,486 | 434, of them 154 BUFx2 that pad the port leaves |
-| clock gates at the top | the drift estimator's coarse gate and its 1,663 flops (23%) | 95 inferred gates and the coarse gate, 423 gate copies at the leaves, 6,267 flops (87%); enable high 0.81% of the time, weighted by flops |
-| hold buffers | 4,596 on shift paths, 1,695 on functional paths | 53 on shift paths, 315 on functional paths |
-| mean clock arrival at the registers, SS | 485 ps | 423 ps (aim 400) |
-| port skew (at most 47.2 ps) | 38.4 ps SS, 31.7 TT, 27.9 FF | 21.1 ps SS, 23.5 TT, 24.0 FF |
-| clock pin slew at TT (at most 60 ps) | 46.3 ps | 58.9 ps |
-| setup, top, SS | +13.1 ps | +16.5 ps (a gate copy's enable) |
-| hold, top, FF | +7.3 ps | +0.8 ps (a lane output into the capture queue) |
-| worst data slew, SS (at most 320 ps) | 318.6 ps | 319.2 ps |
-| static drop, top, VDD / VSS | 1.291% / 1.268% | 1.410% / 0.992% |
-| lane sign-off | SIGNOFF PASS, setup +46.8 ps, hold +5.3 ps, 7.47 mW | the same lane: SIGNOFF PASS (release run, 28 passed), +46.8 / +5.3 ps, 7.47 mW |
-| eco top, flat timing | +6.6 / +6.5 ps; flat +13.1 / +1.6 ps (base only) | not yet measured |
+| power at the workload, TT | 112.59 mW with the eight lanes (lanes, SRAMs and other macros 94.7 mW, clock tree 9.4 mW) | 100.92 mW with the eight lanes: clock 3.73, sequential 1.55, combinational 0.98, leakage 0.81, lanes, SRAMs and macros 94.67 mW |
+| standard-cell area | 7,316.6 um² | 6,163.0 um² |
+| cells from synthesis | 47,726 | 38,917 |
+| clk tree cells (buffers and delay cells) | 1,486 | 421 |
+| clock gates at the top | the drift estimator's coarse gate and its 1,663 flops (23%) | 96 gates (95 inferred and the coarse gate), 424 gate copies at the leaves (2 of them SLVT for clock pin slew), 6,267 of 7,173 clk flops (87%); enable high 0.81% of the time, weighted by flops (top-route-11) |
+| hold buffers | 4,596 on shift paths, 1,695 on functional paths | 48 on shift paths, 257 on functional paths |
+| mean clock arrival at the port registers, SS | 485 ps | 427 ps (aim 400) |
+| port skew (at most 47.2 ps) | 38.4 ps SS, 31.7 TT, 27.9 FF | 40.6 ps SS, 35.5 TT, 31.5 FF |
+| clock pin slew at TT (at most 60 ps) | 46.3 ps | 58.4 ps |
+| setup, top, SS | +13.1 ps | +15.9 ps |
+| hold, top, FF | +7.3 ps | +7.9 ps |
+| worst data slew, SS (at most 320 ps) | 318.6 ps | 308.1 ps |
+| static drop, top, VDD / VSS | 1.291% / 1.268% | 1.369% / 1.189% |
+| flat timing, func setup / func hold / shift hold | +13.1 / +1.6 / +6.9 ps | +15.9 / +7.9 / -0.6 ps |
+| lane sign-off | SIGNOFF PASS, +46.8 / +5.3 ps, 7.47 mW | the same lane, SIGNOFF PASS (28 passed) |
+| eco top, setup / hold | +6.6 / +6.5 ps, SIGNOFF PASS | +15.9 / -0.3 ps, SIGNOFF FAIL (eco-top-7, fixed in f72f1b4, not yet run) |
 
 <img src="runs/chasm_asrc_1_1_clock.png" width="440" alt="Clock tree of top-route-11 (a7c25f6)">
 
-The top's clock tree in top-route-11 (a7c25f6): tree cells and nets
-highlighted over the placed cells, the lanes and SRAMs as outlines. The
-placed cells by unit and the routed top of the same run are in
-`runs/chasm_asrc_1_1_place.png` and `runs/chasm_asrc_1_1_route.png`.
+The top's clock tree in top-route-11 (a7c25f6), the same tree stage as
+top-route-14b's: tree cells and nets highlighted over the placed cells,
+the lanes and SRAMs as outlines. The placed cells by unit and the routed
+top of the same run are in `runs/chasm_asrc_1_1_place.png` and
+`runs/chasm_asrc_1_1_route.png`; no picture of top-route-14b is
+committed yet.
 
-Two margins are thinner than release 1.0's (hold at FF and clock pin
-slew), and the port branch's padding takes a third of the tree's cells;
-the plan's Known weaknesses section lists them with the flow's two-corner
-readings that misled its last hold repair.
+Traded against release 1.0: port skew at SS is 2.2 ps wider (40.6
+against 38.4 ps) and the clock pin slew at TT 12.1 ps higher (58.4
+against 46.3 ps, met by swapping two gate copies to SLVT on the routed
+database, not by the tree's design); setup, hold, worst data slew and
+flat func hold are wider. The plan's Known weaknesses section lists these.
 
 ### Release 1.0
 
@@ -153,7 +165,7 @@ the layout was traced to the cells' pins and no device was extracted.
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 12 of 12 steps
 at 3f1450f in 1,028 s, at 2f5d82f in 1,090 s, at abc34e1 (release 1.0's
 records) in 825 s, and on main at 7d8807f (release 1.1's flow) in 1,157 s
-and at c2fa16f in 1,215 s, each beside a flow run.
+at c2fa16f in 1,215 s and at 9a054ae in 1,001 s, each beside a flow run.
 
 ## Targets and results
 
