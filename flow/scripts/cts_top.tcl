@@ -576,6 +576,46 @@ unset_path_exceptions -hold -to $shift_pins
 if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 20} message]} {
     puts "hold repair stopped: $message"
 }
+
+# Scan input ports
+# A chain's first register takes its scan input from a port, whose budget
+# counts from a reference register at the mean clock arrival of the
+# macros' clock pins. The top's sign-off, where the lanes are macros, and
+# the flat timing across the hierarchy, where they are flattened, choose
+# different registers: for hclk 9 ps apart at FF in top-route-14b, whose
+# flat reading missed shift hold on scan_in[19] by 0.6 ps with the 8 ps
+# kept above. Each scan input port's path therefore takes one delay cell
+# in front of its first register's SI, about 20 ps at FF; shift setup has
+# about 7 ns to spare.
+set scan_delays 0
+foreach bterm [$block getBTerms] {
+    if {![string match {scan_in*} [$bterm getName]]} continue
+    set pending [list [$bterm getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[regexp {^(BUF|HB)} $master]} {
+                lappend pending [[$load findITerm Y] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+                set name "scan_in_delay_[incr scan_delays]"
+                set delay [odb::dbInst_create $block [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R] $name]
+                $iterm disconnect
+                [$delay findITerm A] connect $net
+                set copy [odb::dbNet_create $block "${name}_net"]
+                [$delay findITerm Y] connect $copy
+                $iterm connect $copy
+                $delay setLocation {*}[$load getLocation]
+                $delay setPlacementStatus PLACED
+                puts "$name in front of [$load getName]/SI, from [$bterm getName]"
+            }
+        }
+    }
+}
+puts "scan input delay cells: $scan_delays"
 detailed_placement
 check_placement
 
