@@ -1674,7 +1674,7 @@ Known weaknesses
   the flat one, so the two sessions choose different registers
   (``u_ahb_bridge.addr[10]`` and ``u_ahb_bridge.reset_held``, 9 ps apart
   at FF). The top keeps 8 ps of hold at its scan inputs, less than that
-  difference; release 1.0 kept 20 ps and passed at +6.9 ps. From 0b0b0b0
+  difference; release 1.0 kept 20 ps and passed at +6.9 ps. From a27773c
   the tree stage puts one delay cell (HB1xp67) in front of the SI pin that
   each scan input port feeds, 12 at the top; tried on top-route-14b's
   placed database, the stage placed them and ended normally, but no run
