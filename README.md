@@ -56,6 +56,14 @@ databases come out the same byte for byte.
 - `make signoff` signs off both revisions in a checkout without locked
   limits beside it, runs the command at every level every time, and runs
   flat timing on the eco revision too.
+- The routed top's threshold swap stage also swaps the leaf driver of any
+  clock pin over 57 ps at TT to its lower-threshold twin, in a session of
+  TT alone; the hold stage reads setup at SS alone and repairs hold at FF
+  alone (delay cells to 10 ps, each endpoint kept 60 ps above setup); and
+  the tree stage puts a delay cell in front of each scan input port's first
+  register (a27773c, not yet in a routed run).
+- The eco clamp script gives the gates of the filter's `d` and integrator
+  their new enables, and takes its register-file inputs through buffers.
 
 The latest whole run on main is top-route-14b (1181c5d, `make
 NUM_CORES=12 signoff` in a fresh clone without locked limits, started as
