@@ -152,7 +152,12 @@ module clamp_regs_logic (
   HB1xp67_ASAP7_75t_L clamped_delay (.A(clamped_n), .Y(clamped_n_late));
 
   wire [1:0] state = ~state_n;
-  wire       status_word = (~access_word_n == 10'h013);
+  // The decode feeds the flag's clear and the read, which stand apart: from
+  // one AND5x1 it reached them with 333.6 ps of slew at SS in sign-off of
+  // eco-top-8 (limit 320), so a buffer drives both.
+  wire       status_word_raw = (~access_word_n == 10'h013);
+  wire       status_word;
+  BUFx4f_ASAP7_75t_L status_buffer (.A(status_word_raw), .Y(status_word));
   wire       execute = (state == 2'd1);
   wire       respond = (state == 2'd3);
   wire       flag = ~clamp_flag_n;
