@@ -41,17 +41,17 @@ chasm_asrc,synth_cells,38917
 chasm_asrc,timed_endpoints,34216
 chasm_asrc,wire_length_um,415690
 chasm_asrc.eco,bench_frame_cycles,24576
-chasm_asrc.eco,cell_area_um2,7340.69
+chasm_asrc.eco,cell_area_um2,6187.9
 chasm_asrc.eco,core_area_um2,72332.7
 chasm_asrc.eco,die_area_um2,74736.4
 chasm_asrc.eco,eco_cells,177
 chasm_asrc.eco,excepted_endpoints,322
 chasm_asrc.eco,exceptions,8
-chasm_asrc.eco,hold_slack_ns,0.006463
+chasm_asrc.eco,hold_slack_ns,0.007867
 chasm_asrc.eco,max_delays_ns,23.886
 chasm_asrc.eco,period_ns,0.943
-chasm_asrc.eco,power_mw,112.651
-chasm_asrc.eco,setup_slack_ns,0.006568
-chasm_asrc.eco,synth_cells,48056
-chasm_asrc.eco,timed_endpoints,33414
-chasm_asrc.eco,wire_length_um,468985
+chasm_asrc.eco,power_mw,100.98
+chasm_asrc.eco,setup_slack_ns,0.015944
+chasm_asrc.eco,synth_cells,39208
+chasm_asrc.eco,timed_endpoints,34224
+chasm_asrc.eco,wire_length_um,418455
