@@ -437,3 +437,39 @@ net is not touched, and puts a delay cell (HB1xp67, LVT) on the strobe
 into the flag, 197 cells in all; placed on the same base, the flag's D
 pin read +35.1 ps of hold on placement parasitics. Not yet routed or
 signed off.
+
+eco-top-8 is the clamp script of f72f1b4 on top-route-14b's base, run by
+hand in its clone (``make eco-top``, 18:51 to 19:21), then the eco top's
+release run (12 jobs) and a ``--record`` run of placement, routing,
+power, slack, size, constrained and exceptions beside it, which wrote the
+eco top's rows of ``runs/signoff.csv`` (84193a2). 10 of the 14 taps sat
+on a base buffer's output; 197 cells were added, the 2 cells of the old
+gate enables removed, and 354 nets routed again (0 violations).
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed (setup +15.9 ps at SS, hold +7.9 ps at FF)
+   PASS  equiv, rtl, gatesim, frozen, bench, coverage, mutants, power, routing, ir, drc,
+         clocks, lvs, macros, sdc, constrained, exceptions
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst u_regs/clamp_eco_8/A2 0.3336 ns (at most 0.32),
+                u_regs/clamp_eco_13/B1 0.3226 ns
+   FAIL  record       release 1.0's rows in that clone (renewed since)
+   figures: cell_area_um2=6187.9 wire_length_um=4.1845e+05 power_mw=100.98
+            setup_slack_ns=0.015944 hold_slack_ns=0.007867 eco_cells=197
+   SIGNOFF FAIL chasm_asrc.eco (not signed off): 28 passed; failed: electrical, record
+
+The eco_cells row was written by a further ``--record`` run of the frozen
+table and the goals on the same results, in the copy.
+
+Both misses of eco-top-7 are gone. The one left is inside the new
+logic: one AND5x1 decodes the status word for the flag's clear and for
+the read, which stand apart. c9593fd puts a BUFx4f after the decode
+(mapped: 16 cells in the register file's part, 198 in all); it has not
+been routed or signed off.
+
+Flat timing of the eco revision on eco-top-8 and the eco lane
+(``make flat-timing-eco``): func setup +15.9 ps at SS, func hold +6.8 ps
+at FF, shift setup +6.95 ns, shift hold -0.6 ps at FF on the same hclk
+scan input path as the base (``scan_in[19]`` to
+``u_ahb_bridge.state[0]/SI``).

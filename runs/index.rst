@@ -463,6 +463,15 @@ SRAMs' typical-only view, so all of them are estimates.
      - lane +5.3, top +7.9, eco lane +6.3, eco top -0.3 (sign-off, FF); flat func +7.9, shift -0.6
      - 0 router violations
      - 6,163.0 (eco top 6,187.8)
+   * - eco-top-8
+     - chasm_asrc, eco
+     - f72f1b4, by hand on top-route-14b's base, release run and record run
+     - eco top SIGNOFF FAIL on electrical only (slew 333.6 ps inside the new logic); the record rows written
+     - +15.9 (sign-off, SS)
+     - 0
+     - +7.9 (sign-off, FF)
+     - 0 router violations
+     - 6,187.9
 
 Records
 -------

@@ -76,21 +76,27 @@ swap stage; `runs/top_route.rst`). Its verdicts:
 | `chasm_asrc` | SIGNOFF FAIL, 28 passed; failed: record (release 1.0's rows, renewed since from this run in f72f1b4) | +15.9 ps | +7.9 ps |
 | `asrc_lane.eco` | SIGNOFF PASS, 29 passed | +47.0 ps | +6.3 ps |
 | `chasm_asrc.eco` | SIGNOFF FAIL: electrical (slew 345 ps at SS on a rerouted register net, limit 320) and slack (hold -0.3 ps at FF into the new sticky flag); equivalence, gate-level runs and frozen pass | +15.9 ps | -0.3 ps |
+| `chasm_asrc.eco`, eco-top-8 (f72f1b4's clamp script on the same base, by hand) | SIGNOFF FAIL, 28 passed; failed: electrical (333.6 ps at SS inside the new logic) and record (release 1.0's rows in that clone, renewed since) | +15.9 ps | +7.9 ps |
 
 Both release 1.1 goals are met at the top: 100.92 mW (at most 106) and
-6,163.0 um² of cell area (at most 6,800), in the frozen outline. Of the
-own scripts, flat timing missed shift hold at FF by 0.6 ps on the hclk
+6,163.0 um² of cell area (at most 6,800), in the frozen outline. Flat
+timing missed shift hold at FF by 0.6 ps on both revisions, on the hclk
 chain's scan input (`scan_in[19]` to `u_ahb_bridge.state[0]/SI`), which the
 top's sign-off passes: the flat session takes a different reference
 register for that port's budget (the lanes are flattened there), and the
-top keeps only 8 ps of hold at its scan inputs. Every other own script
-passed. f72f1b4 fixes both eco top misses in the clamp script (the
-register file's taps move onto existing buffer outputs, and a delay cell
-goes on the strobe into the flag), which is placed but not yet routed or
-signed off. **Release 1.1 is therefore not signed off:** open are the eco
-top's two misses (fixed, not yet run), the flat shift hold miss (not yet
-fixed), the eco top's record row (`signoff/pending`), and the release
-run itself.
+top kept only 8 ps of hold at its scan inputs. The eco synthesis step
+failed on a race between two makes of the patched copy (fixed in
+9ef81a4; the copy came out complete). Every other own script passed
+(flat func hold +7.9 ps on the base, +6.8 ps on eco-top-8). `runs/signoff.csv`
+now holds release 1.1's rows of the top (top-route-14b) and of the eco
+top (eco-top-8), and `signoff/pending` is empty.
+
+**Release 1.1 is therefore not signed off.** Main carries the fixes of
+the last misses, neither yet in a routed run: a buffer on the clamp's
+status word decode (c9593fd, for eco-top-8's slew) and a delay cell at
+each scan input port's first register (a27773c, for the flat shift
+hold). Open: a run of both, and the release run (`make signoff` in a
+clean checkout).
 
 | figure | release 1.0 (top-route-9, 35132ea) | main (top-route-14b, 1181c5d) |
 |---|---|---|
@@ -109,7 +115,8 @@ run itself.
 | static drop, top, VDD / VSS | 1.291% / 1.268% | 1.369% / 1.189% |
 | flat timing, func setup / func hold / shift hold | +13.1 / +1.6 / +6.9 ps | +15.9 / +7.9 / -0.6 ps |
 | lane sign-off | SIGNOFF PASS, +46.8 / +5.3 ps, 7.47 mW | the same lane, SIGNOFF PASS (28 passed) |
-| eco top, setup / hold | +6.6 / +6.5 ps, SIGNOFF PASS | +15.9 / -0.3 ps, SIGNOFF FAIL (eco-top-7, fixed in f72f1b4, not yet run) |
+| eco top, setup / hold | +6.6 / +6.5 ps, SIGNOFF PASS | +15.9 / +7.9 ps (eco-top-8, f72f1b4), SIGNOFF FAIL on slew inside the new logic (fixed in c9593fd, not yet run) |
+| eco top, cells added | 177 | 197 (198 with c9593fd) |
 
 <img src="runs/chasm_asrc_1_1_clock.png" width="440" alt="Clock tree of top-route-11 (a7c25f6)">
 
