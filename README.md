@@ -180,7 +180,7 @@ the layout was traced to the cells' pins and no device was extracted.
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 12 of 12 steps
 at 3f1450f in 1,028 s, at 2f5d82f in 1,090 s, at abc34e1 (release 1.0's
 records) in 825 s, and on main at 7d8807f (release 1.1's flow) in 1,157 s
-at c2fa16f in 1,215 s, at 9a054ae in 1,001 s and at e6f5b54 in 1,515 s, each beside a flow run.
+at c2fa16f in 1,215 s, at 9a054ae in 1,001 s at e6f5b54 in 1,515 s and at f5b6509 in 1,237 s, each beside a flow run.
 
 ## Targets and results
 
