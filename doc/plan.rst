@@ -1682,7 +1682,9 @@ Known weaknesses
 - Port skew at SS is 40.6 ps in top-route-14b against 38.4 ps at
   release 1.0 and 21.1 ps in top-route-11 (old outline): the frozen
   outline moved the port registers' leaves, and the tree stage does not
-  yet balance the port branch against the routed wires.
+  yet balance the port branch against the routed wires. In top-route-14c, where 12
+  scan input delay cells moved the legalized placement, it read 47.5 ps,
+  over the 47.2 ps limit.
 - The lanes set the top's clock latency: their pins must lead the
   registers' mean by 210 ps, and their branch along the row takes six
   stages of about 40 ps at SS, so the registers are padded to a mean of

@@ -472,6 +472,15 @@ SRAMs' typical-only view, so all of them are estimates.
      - +7.9 (sign-off, FF)
      - 0 router violations
      - 6,187.9
+   * - top-route-14c
+     - chasm_asrc
+     - 92c5fbf, by hand in top-route-14's clone from the tree stage; sign-off with --only timing,layout
+     - GDS; slack passes, clocks fails on port skew (47.5 ps at SS, limit 47.2); flat shift hold +8.5 ps
+     - +20.2 (sign-off, SS)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 0 router violations
+     - not read
 
 Records
 -------

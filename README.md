@@ -95,8 +95,13 @@ top (eco-top-8), and `signoff/pending` is empty.
 the last misses, neither yet in a routed run: a buffer on the clamp's
 status word decode (c9593fd, for eco-top-8's slew) and a delay cell at
 each scan input port's first register (a27773c, for the flat shift
-hold). Open: a run of both, and the release run (`make signoff` in a
-clean checkout).
+hold). The second was tried in top-route-14c (the top only, by hand,
+sign-off with `--only timing,layout`): flat shift hold came to +8.5 ps,
+setup +20.2 ps and hold +9.5 ps, but port skew at SS read 47.5 ps, 0.3 ps
+over its limit, because the tree stage balances the port branch on
+placement estimates and the routes moved. Open: the port branch's
+balance against routed wires, a whole run of both fixes, and the release
+run (`make signoff` in a clean checkout).
 
 | figure | release 1.0 (top-route-9, 35132ea) | main (top-route-14b, 1181c5d) |
 |---|---|---|
