@@ -1052,11 +1052,16 @@ it is routed on M5 and above. Release 1.0 planned 300 ps of insertion and
 measured 485 ps at SS; release 1.1 aims at 400 ps. The hclk tree drives
 only the bridge and its synchronizers.
 
-- The port budgets count from the mean arrival at the port registers,
-  and sign-off holds every register on a port path within 47.2 ps (5% of
-  the period) of that mean. The port branch is therefore one free branch
-  of its own, early in the sense that no gate stands in it, and it is
-  padded to the same mean as the other register branches. Every gated
+- The port budgets count from the mean arrival at all the clock's flops
+  (the SDC's reference register is the one nearest that mean), and
+  sign-off holds every register on a port path within 47.2 ps (5% of the
+  period) of that same mean, not of the port registers' own mean. The
+  port branch is therefore one free branch of its own, early in the sense
+  that no gate stands in it, and from release 1.1 it is balanced last, to
+  the flops' mean less 10 ps, trimmed to within 8 ps by a BUFx4 chain and
+  a last BUFx2 (top-route-14c balanced it like the other branches: it
+  read 10.2 ps after the flops' mean at the tree stage and 21.5 ps after
+  it routed, and its latest register 47.5 ps off). Every gated
   register sits behind exactly one gate.
 - In a lane, the SRAM's clock pin is disconnected before the tree is
   built and hung on a buffer of the free clock afterwards, about one

@@ -468,6 +468,16 @@ puts "leaf cell delay at SS: gate copies [leaf_delay clkgate], leaf buffers [lea
 # Every register branch is brought to the latest one's mean arrival by
 # delay buffers in front of its trunk, the lanes' branch to the lane lead
 # ahead of that, and the SRAMs' to 40 ps ahead of it.
+# The port branch comes last. Sign-off holds each port register within
+# 47.2 ps of the mean arrival at all the clock's flops (the mean that the
+# port budgets count from), not of the port branch's own mean. In
+# top-route-14c the port branch was balanced like the others, landed
+# 10.2 ps after that mean on this stage's estimate and 21.5 ps after it
+# routed, and its latest register read 47.5 ps off. So its target is the
+# flops' mean less the 10 ps by which the routed branch read later than
+# its estimate there, and it is trimmed to within 8 ps of it, with BUFx4
+# steps (about 26 ps) and a last BUFx2 (about 16 ps).
+set port_offset 10.0
 set means {}
 dict for {branch names} $branch_pins {
     dict set means $branch [mean_arrival [lmap name $names {get_pins $name}]]
@@ -475,7 +485,9 @@ dict for {branch names} $branch_pins {
 }
 set latest [tcl::mathfunc::max {*}[dict values [dict remove $means lanes rams]]]
 set latest [expr {max($latest, [dict get $means lanes] + $lane_lead, [dict get $means rams] + 40.0)}]
-dict for {branch head} $heads {
+set flop_pins [lmap name [concat {*}[lmap branch {ports south north} {dict get $branch_pins $branch}]] {get_pins $name}]
+foreach branch [concat [dict keys [dict remove $heads ports]] ports] {
+    set head [dict get $heads $branch]
     set names [dict get $branch_pins $branch]
     set target $latest
     if {$branch eq "lanes"} {
@@ -486,10 +498,17 @@ dict for {branch head} $heads {
     set count 0
     while {$count < 20} {
         set mean [mean_arrival [lmap name $names {get_pins $name}]]
-        if {$target - $mean < 12.0} break
+        if {$branch eq "ports"} {
+            set target [expr {[mean_arrival $flop_pins] - $port_offset}]
+            if {$target - $mean < 8.0} break
+            set master [expr {$target - $mean >= 21.0 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+        } else {
+            if {$target - $mean < 12.0} break
+            set master BUFx4_ASAP7_75t_L
+        }
         incr count
         lassign [$head getLocation] x y
-        set head [drive [new_cell BUFx4_ASAP7_75t_L clkdelay_$branch $x $y \
+        set head [drive [new_cell $master clkdelay_$branch $x $y \
             [expr {$y > $lane_middle ? "north" : "south"}]] Y [list [$head findITerm A]]]
         [$head findITerm A] connect $root_net
         estimate_parasitics -placement
@@ -499,6 +518,8 @@ dict for {branch head} $heads {
         $branch [mean_arrival [lmap name $names {get_pins $name}]] [tcl::mathfunc::min {*}$times] \
         [tcl::mathfunc::max {*}$times] $count $target]
 }
+puts [format "clk flops' mean arrival %.1f ps; port branch %+.1f ps from it" [mean_arrival $flop_pins] \
+    [expr {[mean_arrival [lmap name [dict get $branch_pins ports] {get_pins $name}]] - [mean_arrival $flop_pins]}]]
 detailed_placement
 estimate_parasitics -placement
 
