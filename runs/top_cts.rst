@@ -397,3 +397,35 @@ leaves are padded (tree only, on top-cts-14's placed database):
 
 The padding costs 154 BUFx2, which brings the tree to 434 cells against
 the aim of 750 at most.
+
+top-cts-16 follows top-route-14c's port skew miss (``runs/top_route.rst``).
+Sign-off measures each port register against the mean arrival at all
+7,173 clk flops (423.5 ps at SS there), the mean that the port budgets
+count from, not against the port registers' own mean (445.0 ps). The
+tree stage had balanced the port branch like the other branches, to the
+latest branch's mean, so it stood 10.2 ps after the flops' mean at this
+stage and 21.5 ps after it routed; its registers spread from 423.4 to
+471.0 ps, all at or after the mean. The port branch is now balanced
+last, to the flops' mean less 10 ps, with BUFx4 steps and a last BUFx2
+(19895bc; tree stage only, in top-route-14's clone on its placed
+database, four threads):
+
+.. code-block:: text
+
+   port leaves padded with 146 buffers, from 381.2 to 399.7 ps
+   branch south  mean arrival 456.0 ps (404.7 to 477.5), 4 delay buffers, target 458.4 ps
+   branch north  mean arrival 460.9 ps (429.7 to 509.2), 4 delay buffers, target 458.4 ps
+   branch lanes  mean arrival 245.2 ps (244.6 to 245.9), 0 delay buffers, target 247.8 ps
+   branch rams   mean arrival 418.8 ps (401.3 to 441.5), 3 delay buffers, target 418.4 ps
+   branch ports  mean arrival 438.1 ps (431.6 to 450.5), 2 delay buffers, target 444.9 ps
+   clk flops' mean arrival 454.9 ps; port branch -16.9 ps from it
+   clk tree: 420 cells, 424 gate copies; registers' arrival mean 455.5 ps, from 242.2 to 507.3 ps at SS
+   worst slack max 2.8
+   worst slack min 8.5
+   hold buffers: 264, 22 on shift paths, 242 on functional paths
+
+The port branch lands 6.8 ps under its target (the stop rule allows 8),
+16.9 ps before the flops' mean on this stage's estimate. If routing moves
+it by the same 11 ps as in top-route-14c, it reads about 6 ps before the
+mean routed, and the port registers' routed spread there (48 ps) leaves
+about 17 ps to the limit at SS.
