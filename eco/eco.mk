@@ -11,11 +11,16 @@ eco-tree: build/eco/tree.done
 
 # Content of every tracked file, the patches among them. The list keeps its
 # date while nothing changes, so the copy is not remade for a new checkout.
+# make signoff runs several makes of the eco revision at once, each of which
+# remakes this list: each writes its own temporary file and renames it into
+# place only on a change. With one shared temporary file, one make removed
+# it under another (release run rel15 on 19895bc: eco_synth failed with
+# "cannot stat build/eco/tree.sum.new", and the list was deleted as a failed
+# target, which remade the patched copy under the other makes).
 build/eco/tree.sum: eco-force
 	mkdir -p build/eco
-	git ls-files -z | xargs -0 sha1sum > $@.new
-	cmp -s $@.new $@ || cp $@.new $@
-	rm -f $@.new
+	tmp=$@.new.$$$$; git ls-files -z | xargs -0 sha1sum > $$tmp && \
+	  { cmp -s $$tmp $@ && rm -f $$tmp || mv -f $$tmp $@; }
 
 # Patched copy
 # The tracked files are staged and patched afresh, then synced into the copy
