@@ -527,6 +527,49 @@ dict for {inst point} $position {
 }
 puts [format "legalization moved the new cells by at most %.1f um" $worst]
 
+# Long nets from new cells
+# A new cell starts at the mean of its connections, so it can stand far
+# from a load that is anchored at its register: in the eco top of the
+# release run top-route-16, an AND4x1 drove an AO21 113 um away, with
+# 341.4 ps of slew at SS (limit 320). Each net that a new cell drives
+# over more than 60 um (half perimeter of its pins) gets a BUFx4f beside
+# that driver, unless the driver is a strong buffer already.
+set drive_buffers {}
+foreach inst $added {
+    if {[regexp {^BUFx([4-9]|1[0-9]|2[0-9])f?_ASAP7} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+        set xs {}
+        set ys {}
+        foreach other [$net getITerms] {
+            lassign [[$other getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        if {$span <= 60.0} continue
+        regexp {^(.*/)?[^/]*$} [$inst getName] all prefix
+        set name "${prefix}clamp_eco_drive_[llength $drive_buffers]"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
+        set inner [odb::dbNet_create $block "${name}_net"]
+        $iterm disconnect
+        $iterm connect $inner
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        lappend drive_buffers $buffer
+        puts [format "%s drives %s from %s over %.1f um" $name [$net getName] [$inst getName] $span]
+    }
+}
+if {$drive_buffers ne {}} {
+    lappend added {*}$drive_buffers
+    legalize_new $drive_buffers
+}
+puts "drive buffers on long new nets: [llength $drive_buffers]"
+
 # Clock leaf and scan chain
 # A new register joins the clock leaf, among those of its unit's own
 # registers, whose driver is nearest, and enters the scan chain just ahead
