@@ -473,3 +473,30 @@ Flat timing of the eco revision on eco-top-8 and the eco lane
 at FF, shift setup +6.95 ns, shift hold -0.6 ps at FF on the same hclk
 scan input path as the base (``scan_in[19]`` to
 ``u_ahb_bridge.state[0]/SI``).
+
+The eco top of top-route-16 (343e60b, inside its release run) is
+c9593fd's clamp script on top-route-16's base: 198 cells added, 2
+removed, none moved or resized, 397 nets routed again, 0 router
+violations. Its sign-off:
+
+.. code-block:: text
+
+   PASS  slack (setup +10.3 ps at SS, hold +7.8 ps at FF), equiv, rtl, gatesim, frozen,
+         bench, coverage, mutants, power (100.96 mW), routing, ir, drc, clocks, lvs,
+         macros, sdc, constrained, exceptions, goals, record (17 of 17)
+   FAIL  electrical   slew/func/SS and slew/shift/SS: 1 pin over;
+                      worst u_regs/clamp_eco_4/A2 0.3414 ns (at most 0.32)
+   figures: cell_area_um2=6142.7 wire_length_um=4.1901e+05 eco_cells=198
+   SIGNOFF FAIL chasm_asrc.eco (not signed off): 29 passed; failed: electrical
+
+c9593fd's buffer cleared eco-top-8's two pins; the pin over now is
+another long net inside the register file's part: the AND4x1
+``u_regs/clamp_eco_3``, placed at the mean of its connections
+(x = 139 um), drives the AO21 ``u_regs/clamp_eco_4``, anchored at the
+register it feeds (x = 26 um). Flat timing of the eco revision passed
+(func setup +10.3 ps, func hold +3.7 ps, shift hold +4.2 ps).
+
+eco-top-9 is 524c5f4's clamp script (a BUFx4f beside the driver of every
+new net whose pins span more than 60 um) on the same base, run by hand in
+top-route-16's clone (``make NUM_CORES=12 eco-top``, then the eco top's
+release sign-off at 12 jobs), started at 02:30.

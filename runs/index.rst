@@ -481,6 +481,24 @@ SRAMs' typical-only view, so all of them are estimates.
      - +9.5 (sign-off, FF)
      - 0 router violations
      - not read
+   * - top-route-15
+     - both levels
+     - 19895bc, make NUM_CORES=12 signoff in a fresh clone; stopped after the eco synthesis step failed on a race between makes (fixed in 343e60b)
+     - GDS; the top's timing read by hand: slack, clocks (port skew 27.1 ps at SS) pass
+     - +10.2 (sign-off, SS)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0 router violations
+     - not read
+   * - top-route-16
+     - both levels, both revisions
+     - 343e60b, the release run (make NUM_CORES=12 signoff in a fresh clone, nothing by hand, 2 h 59 min)
+     - lane, top and eco lane SIGNOFF PASS; eco top SIGNOFF FAIL on one slew pin (341.4 ps at SS in the new logic); every own script passed
+     - +10.2 (top), +10.3 (eco top)
+     - 0
+     - +10.1 (top), +7.8 (eco top)
+     - 0 router violations
+     - 6,117.7 (top), 6,142.7 (eco top)
 
 Records
 -------
