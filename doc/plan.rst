@@ -1684,12 +1684,26 @@ Known weaknesses
   each scan input port feeds, 12 at the top; tried on top-route-14b's
   placed database, the stage placed them and ended normally, but no run
   has routed or timed them yet.
-- Port skew at SS is 40.6 ps in top-route-14b against 38.4 ps at
-  release 1.0 and 21.1 ps in top-route-11 (old outline): the frozen
-  outline moved the port registers' leaves, and the tree stage does not
-  yet balance the port branch against the routed wires. In top-route-14c, where 12
-  scan input delay cells moved the legalized placement, it read 47.5 ps,
-  over the 47.2 ps limit.
+- Port skew at SS was 40.6 ps in top-route-14b and 47.5 ps in
+  top-route-14c (limit 47.2), because the tree stage balanced the port
+  branch to the other branches' mean, not to the mean arrival at all the
+  clk flops that sign-off measures from; the branch sat 21.5 ps after
+  that mean routed. From 19895bc the port branch is balanced to the
+  flops' mean less 10 ps, an offset taken from top-route-14c's one
+  reading of how much later the routed branch reads than the tree
+  stage's estimate; in top-route-16 port skew is 27.1 ps at SS, 29.3 ps
+  at TT and 31.2 ps at FF.
+- In top-route-16 the top's setup is +10.2 ps, 2.9 ps under release
+  1.0's +13.1 ps, on a gate enable path (``u_cap_in/fill[0]`` to
+  ``clkgate_433/ENA``), and its worst data slew is 319.9 ps against the
+  320 ps limit (``u_cap_in/_2407_/Y``, release 1.0: 318.6 ps). Both pass,
+  but with less margin than release 1.0 kept; neither was worked on.
+- The eco clamp places each new cell at the mean of its connections, so
+  a new net can run long between a cell so placed and one anchored at a
+  base register: in top-route-16's eco top an AND4x1 drove an AO21 over
+  113 um with 341.4 ps of slew at SS, the eco top's one sign-off miss.
+  524c5f4 buffers every new net over 60 um; it has been run by hand only
+  (eco-top-9), not in a release run.
 - The lanes set the top's clock latency: their pins must lead the
   registers' mean by 210 ps, and their branch along the row takes six
   stages of about 40 ps at SS, so the registers are padded to a mean of

@@ -61,82 +61,77 @@ databases come out the same byte for byte.
   TT alone; the hold stage reads setup at SS alone and repairs hold at FF
   alone (delay cells to 10 ps, each endpoint kept 60 ps above setup); and
   the tree stage puts a delay cell in front of each scan input port's first
-  register (a27773c, not yet in a routed run).
+  register.
+- The port branch of the top's tree is balanced to the mean arrival at all
+  the clk flops (less 10 ps), the mean that sign-off's port skew and the
+  port budgets count from (19895bc).
 - The eco clamp script gives the gates of the filter's `d` and integrator
-  their new enables, and takes its register-file inputs through buffers.
+  their new enables, takes its register-file inputs through buffers, and
+  puts a BUFx4f beside the driver of every new net longer than 60 um
+  (524c5f4, after the release run).
 
-The latest whole run on main is top-route-14b (1181c5d, `make
-NUM_CORES=12 signoff` in a fresh clone without locked limits, started as
-top-route-14 on 9a054ae and restarted in the same clone at the threshold
-swap stage; `runs/top_route.rst`). Its verdicts:
+The release run of release 1.1 is top-route-16: `make NUM_CORES=12
+signoff` in a fresh clone of 343e60b without locked limits beside it,
+nothing done by hand, 23:27:54 to 02:27:02 (2 h 59 min;
+`runs/top_route.rst`). It failed at one configuration:
 
 | configuration | verdict | setup (SS) | hold (FF) |
 |---|---|---|---|
 | `asrc_lane` | SIGNOFF PASS, 28 passed | +46.8 ps | +5.3 ps |
-| `chasm_asrc` | SIGNOFF FAIL, 28 passed; failed: record (release 1.0's rows, renewed since from this run in f72f1b4) | +15.9 ps | +7.9 ps |
-| `asrc_lane.eco` | SIGNOFF PASS, 29 passed | +47.0 ps | +6.3 ps |
-| `chasm_asrc.eco` | SIGNOFF FAIL: electrical (slew 345 ps at SS on a rerouted register net, limit 320) and slack (hold -0.3 ps at FF into the new sticky flag); equivalence, gate-level runs and frozen pass | +15.9 ps | -0.3 ps |
-| `chasm_asrc.eco`, eco-top-8 (f72f1b4's clamp script on the same base, by hand) | SIGNOFF FAIL, 28 passed; failed: electrical (333.6 ps at SS inside the new logic) and record (release 1.0's rows in that clone, renewed since) | +15.9 ps | +7.9 ps |
+| `chasm_asrc` | SIGNOFF PASS, 29 passed (goals and record pass) | +10.2 ps | +10.1 ps |
+| `asrc_lane.eco` | SIGNOFF PASS | +47.0 ps | +6.3 ps |
+| `chasm_asrc.eco` | SIGNOFF FAIL, 29 passed; failed: electrical (slew 341.4 ps at SS on `u_regs/clamp_eco_4/A2`, limit 320, a 113 um net inside the clamp's new logic) | +10.3 ps | +7.8 ps |
 
-Both release 1.1 goals are met at the top: 100.92 mW (at most 106) and
-6,163.0 um² of cell area (at most 6,800), in the frozen outline. Flat
-timing missed shift hold at FF by 0.6 ps on both revisions, on the hclk
-chain's scan input (`scan_in[19]` to `u_ahb_bridge.state[0]/SI`), which the
-top's sign-off passes: the flat session takes a different reference
-register for that port's budget (the lanes are flattened there), and the
-top kept only 8 ps of hold at its scan inputs. The eco synthesis step
-failed on a race between two makes of the patched copy (fixed in
-9ef81a4; the copy came out complete). Every other own script passed
-(flat func hold +7.9 ps on the base, +6.8 ps on eco-top-8). `runs/signoff.csv`
-now holds release 1.1's rows of the top (top-route-14b) and of the eco
-top (eco-top-8), and `signoff/pending` is empty.
+Every own script passed inside the same run, flat timing on both
+revisions among them (base: func setup +10.2 ps, func hold +3.4 ps, shift
+hold +5.0 ps; eco: +10.3, +3.7 and +4.2 ps). Both release 1.1 goals are
+met at the top: 100.89 mW (at most 106) and 6,117.7 um² of cell area (at
+most 6,800).
 
-**Release 1.1 is therefore not signed off.** Main carries the fixes of
-the last misses, neither yet in a routed run: a buffer on the clamp's
-status word decode (c9593fd, for eco-top-8's slew) and a delay cell at
-each scan input port's first register (a27773c, for the flat shift
-hold). The second was tried in top-route-14c (the top only, by hand,
-sign-off with `--only timing,layout`): flat shift hold came to +8.5 ps,
-setup +20.2 ps and hold +9.5 ps, but port skew at SS read 47.5 ps, 0.3 ps
-over its limit, because the tree stage balances the port branch on
-placement estimates and the routes moved. Open: the port branch's
-balance against routed wires, a whole run of both fixes, and the release
-run (`make signoff` in a clean checkout).
+**Release 1.1 is therefore not signed off.** The eco top's one miss is
+fixed on main by 524c5f4 (a buffer beside the driver of each long new
+net), which eco-top-9 was run by hand to try (`runs/eco_top.rst`); a new
+release run of main is still to be made, and `release-1.1` is not tagged.
+CI passed at 19895bc (900 s).
 
-| figure | release 1.0 (top-route-9, 35132ea) | main (top-route-14b, 1181c5d) |
+| figure | release 1.0 (top-route-9, 35132ea) | release 1.1 candidate (top-route-16, 343e60b) |
 |---|---|---|
-| power at the workload, TT | 112.59 mW with the eight lanes (lanes, SRAMs and other macros 94.7 mW, clock tree 9.4 mW) | 100.92 mW with the eight lanes: clock 3.73, sequential 1.55, combinational 0.98, leakage 0.81, lanes, SRAMs and macros 94.67 mW |
-| standard-cell area | 7,316.6 um² | 6,163.0 um² |
-| cells from synthesis | 47,726 | 38,917 |
-| clk tree cells (buffers and delay cells) | 1,486 | 421 |
-| clock gates at the top | the drift estimator's coarse gate and its 1,663 flops (23%) | 96 gates (95 inferred and the coarse gate), 424 gate copies at the leaves (2 of them SLVT for clock pin slew), 6,267 of 7,173 clk flops (87%); enable high 0.81% of the time, weighted by flops (top-route-11) |
-| hold buffers | 4,596 on shift paths, 1,695 on functional paths | 48 on shift paths, 257 on functional paths |
-| mean clock arrival at the port registers, SS | 485 ps | 427 ps (aim 400) |
-| port skew (at most 47.2 ps) | 38.4 ps SS, 31.7 TT, 27.9 FF | 40.6 ps SS, 35.5 TT, 31.5 FF |
-| clock pin slew at TT (at most 60 ps) | 46.3 ps | 58.4 ps |
-| setup, top, SS | +13.1 ps | +15.9 ps |
-| hold, top, FF | +7.3 ps | +7.9 ps |
-| worst data slew, SS (at most 320 ps) | 318.6 ps | 308.1 ps |
-| static drop, top, VDD / VSS | 1.291% / 1.268% | 1.369% / 1.189% |
-| flat timing, func setup / func hold / shift hold | +13.1 / +1.6 / +6.9 ps | +15.9 / +7.9 / -0.6 ps |
-| lane sign-off | SIGNOFF PASS, +46.8 / +5.3 ps, 7.47 mW | the same lane, SIGNOFF PASS (28 passed) |
-| eco top, setup / hold | +6.6 / +6.5 ps, SIGNOFF PASS | +15.9 / +7.9 ps (eco-top-8, f72f1b4), SIGNOFF FAIL on slew inside the new logic (fixed in c9593fd, not yet run) |
-| eco top, cells added | 177 | 197 (198 with c9593fd) |
+| power at the workload, TT | 112.59 mW with the eight lanes (lanes, SRAMs and other macros 94.7 mW, clock tree 9.4 mW; the other groups were not kept) | 100.89 mW with the eight lanes: clock 3.73, sequential 1.54, combinational 0.96, leakage 0.81, lanes, SRAMs and macros 94.67 mW |
+| standard-cell area | 7,316.6 um² | 6,117.7 um² |
+| cells from synthesis / placed | 47,726 / 52,600 | 38,917 / 40,710 |
+| clk tree cells (buffers and delay cells) | 1,486 | 420 |
+| clock gates at the top | the drift estimator's coarse gate and its 1,663 flops (23%) | 96 gates (95 inferred and the coarse gate), 424 gate copies at the leaves, 6,267 of 7,173 clk flops (87%); enable high 0.81% of the time, weighted by flops (top-route-11) |
+| hold buffers | 4,596 on shift paths, 1,695 on functional paths | 47 on shift paths, 394 on functional paths |
+| mean clock arrival at the clk flops, SS | 485 ps | 425.6 ps (aim 400) |
+| clock skew, SS | not kept | 108.9 ps |
+| port skew (at most 47.2 ps) | 38.4 ps SS, 31.7 TT, 27.9 FF | 27.1 ps SS, 29.3 TT, 31.2 FF |
+| clock pin slew (at most 60 ps at TT) | 46.3 ps TT | 55.3 ps TT (78.7 SS, 48.3 FF in the flow's reading) |
+| setup, top, SS | +13.1 ps | +10.2 ps |
+| hold, top, FF | +7.3 ps | +10.1 ps |
+| worst data slew, SS (at most 320 ps) | 318.6 ps | 319.9 ps |
+| static drop, top, VDD / VSS | 1.291% / 1.268% | 1.363% / 1.189% |
+| flat timing, func setup / func hold / shift hold | +13.1 / +1.6 / +6.9 ps | +10.2 / +3.4 / +5.0 ps |
+| lane, setup / hold | +46.8 / +5.3 ps, SIGNOFF PASS | the same lane, +46.8 / +5.3 ps, SIGNOFF PASS |
+| eco lane, setup / hold | +47.0 / +6.3 ps, SIGNOFF PASS | +47.0 / +6.3 ps, SIGNOFF PASS |
+| eco top, setup / hold | +6.6 / +6.5 ps, SIGNOFF PASS | +10.3 / +7.8 ps, SIGNOFF FAIL on one slew pin |
+| eco flat timing, func setup / func hold / shift hold | not run | +10.3 / +3.7 / +4.2 ps |
+| eco top, cells added | 177 | 198 |
 
 <img src="runs/chasm_asrc_1_1_clock.png" width="440" alt="Clock tree of top-route-11 (a7c25f6)">
 
 The top's clock tree in top-route-11 (a7c25f6), the same tree stage as
-top-route-14b's: tree cells and nets highlighted over the placed cells,
-the lanes and SRAMs as outlines. The placed cells by unit and the routed
-top of the same run are in `runs/chasm_asrc_1_1_place.png` and
-`runs/chasm_asrc_1_1_route.png`; no picture of top-route-14b is
-committed yet.
+top-route-16's but for the port branch's balance: tree cells and nets
+highlighted over the placed cells, the lanes and SRAMs as outlines. The
+placed cells by unit and the routed top of the same run are in
+`runs/chasm_asrc_1_1_place.png` and `runs/chasm_asrc_1_1_route.png`; no
+picture of top-route-16 is committed.
 
-Traded against release 1.0: port skew at SS is 2.2 ps wider (40.6
-against 38.4 ps) and the clock pin slew at TT 12.1 ps higher (58.4
-against 46.3 ps, met by swapping two gate copies to SLVT on the routed
-database, not by the tree's design); setup, hold, worst data slew and
-flat func hold are wider. The plan's Known weaknesses section lists these.
+Traded against release 1.0 (each in the plan's Known weaknesses
+section): the top's setup is 2.9 ps thinner (+10.2 against +13.1 ps, on
+a gate enable path, `u_cap_in/fill[0]` to `clkgate_433/ENA`), the worst
+data slew 1.3 ps nearer its limit (319.9 against 318.6 ps), and the clock
+pin slew at TT 9.0 ps higher (55.3 against 46.3 ps); port skew, hold at
+every level and flat func hold are wider than release 1.0's.
 
 ### Release 1.0
 
@@ -185,7 +180,7 @@ the layout was traced to the cells' pins and no device was extracted.
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 12 of 12 steps
 at 3f1450f in 1,028 s, at 2f5d82f in 1,090 s, at abc34e1 (release 1.0's
 records) in 825 s, and on main at 7d8807f (release 1.1's flow) in 1,157 s
-at c2fa16f in 1,215 s, at 9a054ae in 1,001 s at e6f5b54 in 1,515 s and at f5b6509 in 1,237 s, each beside a flow run.
+at c2fa16f in 1,215 s, at 9a054ae in 1,001 s, at e6f5b54 in 1,515 s, at f5b6509 in 1,237 s and at 19895bc in 900 s, each beside a flow run.
 
 ## Targets and results
 
