@@ -117,14 +117,13 @@ CI passed at 19895bc (900 s).
 | eco flat timing, func setup / func hold / shift hold | not run | +10.3 / +3.7 / +4.2 ps |
 | eco top, cells added | 177 | 198 |
 
-<img src="runs/chasm_asrc_1_1_clock.png" width="440" alt="Clock tree of top-route-11 (a7c25f6)">
+<img src="runs/chasm_asrc_1_1_clock.png" width="440" alt="Clock tree of top-route-16 (343e60b)">
 
-The top's clock tree in top-route-11 (a7c25f6), the same tree stage as
-top-route-16's but for the port branch's balance: tree cells and nets
-highlighted over the placed cells, the lanes and SRAMs as outlines. The
-placed cells by unit and the routed top of the same run are in
-`runs/chasm_asrc_1_1_place.png` and `runs/chasm_asrc_1_1_route.png`; no
-picture of top-route-16 is committed.
+The top's clock tree in top-route-16 (343e60b), the release run of
+release 1.1: tree cells and nets highlighted over the placed cells, the
+lanes and SRAMs as outlines. The placed cells by unit and the routed top
+of the same run are in `runs/chasm_asrc_1_1_place.png` and
+`runs/chasm_asrc_1_1_route.png` (`make images`).
 
 Traded against release 1.0 (each in the plan's Known weaknesses
 section): the top's setup is 2.9 ps thinner (+10.2 against +13.1 ps, on
