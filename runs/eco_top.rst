@@ -500,3 +500,24 @@ eco-top-9 is 524c5f4's clamp script (a BUFx4f beside the driver of every
 new net whose pins span more than 60 um) on the same base, run by hand in
 top-route-16's clone (``make NUM_CORES=12 eco-top``, then the eco top's
 release sign-off at 12 jobs), started at 02:30.
+The script put five BUFx4f on new nets of 60.7 to 115.5 um (the one that
+failed, 115.5 um from ``u_regs/clamp_eco_3``, among them): 203 cells
+added, 2 removed, none moved or resized, 400 nets routed again, 0 router
+violations. Its release sign-off (02:48 to 03:21):
+
+.. code-block:: text
+
+   PASS  electrical (13 of 13; worst slew 319.9 ps at SS on the base's u_cap_in/_2407_/Y),
+         slack (setup +10.3 ps at SS, hold +8.1 ps at FF), frozen, equiv, rtl, gatesim,
+         bench, coverage, mutants, power (100.96 mW), routing, ir, drc, clocks, lvs,
+         macros, sdc, constrained, exceptions, goals (6 of 6)
+   FAIL  record       16 of 17 items passed
+           fail eco_cells: 203, recorded as 197 (within 3.94)
+   figures: cell_area_um2=6143.3 eco_cells=203
+   SIGNOFF FAIL chasm_asrc.eco (not signed off): 29 passed; failed: record
+
+The slew miss is gone. The record's eco_cells row (eco-top-8's 197) was
+renewed to 203 by a ``--record --only frozen,goals`` run on the same
+results in the copy. Being run by hand on top-route-16's clone, eco-top-9
+does not count as a release run; a release run of main is still to be
+made.

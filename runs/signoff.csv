@@ -44,7 +44,7 @@ chasm_asrc.eco,bench_frame_cycles,24576
 chasm_asrc.eco,cell_area_um2,6187.9
 chasm_asrc.eco,core_area_um2,72332.7
 chasm_asrc.eco,die_area_um2,74736.4
-chasm_asrc.eco,eco_cells,197
+chasm_asrc.eco,eco_cells,203
 chasm_asrc.eco,excepted_endpoints,322
 chasm_asrc.eco,exceptions,8
 chasm_asrc.eco,hold_slack_ns,0.007867

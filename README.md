@@ -90,9 +90,13 @@ most 6,800).
 
 **Release 1.1 is therefore not signed off.** The eco top's one miss is
 fixed on main by 524c5f4 (a buffer beside the driver of each long new
-net), which eco-top-9 was run by hand to try (`runs/eco_top.rst`); a new
-release run of main is still to be made, and `release-1.1` is not tagged.
-CI passed at 19895bc (900 s).
+net). eco-top-9, run by hand on top-route-16's clone, tried it: its
+release sign-off passed every check but record (electrical passes, setup
++10.3 ps, hold +8.1 ps, 203 cells added), whose eco_cells row (197) has
+since been renewed to 203 (`runs/eco_top.rst`). Run by hand, it does not
+count: a new release run of main is still to be made, and `release-1.1`
+is not tagged.
+CI passed at 19895bc (900 s) and at f0f0c04 (1,034 s).
 
 | figure | release 1.0 (top-route-9, 35132ea) | release 1.1 candidate (top-route-16, 343e60b) |
 |---|---|---|
@@ -179,7 +183,7 @@ the layout was traced to the cells' pins and no device was extracted.
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 12 of 12 steps
 at 3f1450f in 1,028 s, at 2f5d82f in 1,090 s, at abc34e1 (release 1.0's
 records) in 825 s, and on main at 7d8807f (release 1.1's flow) in 1,157 s
-at c2fa16f in 1,215 s, at 9a054ae in 1,001 s, at e6f5b54 in 1,515 s, at f5b6509 in 1,237 s and at 19895bc in 900 s, each beside a flow run.
+at c2fa16f in 1,215 s, at 9a054ae in 1,001 s, at e6f5b54 in 1,515 s, at f5b6509 in 1,237 s, at 19895bc in 900 s and at f0f0c04 in 1,034 s, each beside a flow run.
 
 ## Targets and results
 
