@@ -499,6 +499,15 @@ SRAMs' typical-only view, so all of them are estimates.
      - +10.1 (top), +7.8 (eco top)
      - 0 router violations
      - 6,117.7 (top), 6,142.7 (eco top)
+   * - eco-top-9
+     - chasm_asrc.eco
+     - 524c5f4's clamp script by hand on top-route-16's base; release sign-off at 12 jobs
+     - GDS; every check passes but record (eco_cells 203 against 197, renewed since)
+     - +10.3 (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0 router violations
+     - 6,143.3
 
 Records
 -------
