@@ -509,6 +509,16 @@ SRAMs' typical-only view, so all of them are estimates.
      - 0 router violations
      - 6,143.3
 
+   * - top-route-17
+     - both levels, both revisions
+     - eef6d09, the release run of release 1.1 (make NUM_CORES=12 signoff in a fresh clone without locked limits, nothing by hand, 3 h 11 min); tagged release-1.1
+     - SIGNOFF PASS at asrc_lane, chasm_asrc, asrc_lane.eco and chasm_asrc.eco; every own script passed, flat timing on both revisions
+     - +10.2 (top), +10.3 (eco top)
+     - 0
+     - +10.1 (top), +8.1 (eco top)
+     - 0 router violations
+     - 6,117.7 (top), 6,143.3 (eco top)
+
 Records
 -------
 

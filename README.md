@@ -13,12 +13,12 @@ SRAM macros, and is delivered in two revisions: `base`, and `eco`, which adds
 the specification's two late changes (round half to even in every lane, and
 a drift correction clamp with a sticky flag) as ECOs on the routed databases.
 
-<img src="runs/chasm_asrc_route.png" width="440" alt="Routed top of top-route-8 (3f1450f)">
+<img src="runs/chasm_asrc_1_1_route.png" width="440" alt="Routed top of top-route-16 (343e60b)">
 
-Routed top, drawn from top-route-8 (3f1450f), whose database the release
-run top-route-9 (35132ea) reproduced byte for byte: the eight hardened
-lanes across the middle, crossed by signal wires on M7, with the top's
-logic and SRAMs above and below them.
+Routed top of release 1.1, drawn from top-route-16 (343e60b), whose
+database the release run top-route-17 (eef6d09) reproduced byte for
+byte: the eight hardened lanes across the middle, with the top's logic
+and SRAMs above and below them.
 
 The specification is in `doc/` (start with `doc/plan.rst` and
 `doc/interface.rst`), chip integration in `doc/integration.rst`, and the
@@ -26,11 +26,38 @@ review findings with their tests in `doc/design_review.rst`.
 
 ## Status
 
-**Release 1.0 (35132ea, tag `release-1.0`) is the signed-off release.
-Main holds release 1.1, power and area recovery at the top, which is not
-signed off.** The tag stays on 35132ea, whose checkout builds as released.
+**Release 1.1 (eef6d09, tag `release-1.1`) is the signed-off release:
+power and area recovery at the top, signed off at every level of both
+revisions with both of its goals met.** Release 1.0 (35132ea, tag
+`release-1.0`) stays where it was and its checkout builds as released.
 
-### Release 1.1 on main
+The release run of release 1.1 is top-route-17: `make NUM_CORES=12
+signoff` in a fresh clone of eef6d09 without locked limits beside it,
+nothing done by hand (the lane at 8 threads, the top and the eco top at
+12, the eco lane at 4), 03:41:45 to 06:52:54 (3 h 11 min), ended with
+`every step passed` (`runs/top_route.rst`). The `signoff` command, run as
+a release at every level (`signoff run --release`), gave:
+
+| configuration | verdict | setup (SS) | hold (FF) | cells added / moved |
+|---|---|---|---|---|
+| `asrc_lane` | SIGNOFF PASS, 28 passed | +46.8 ps | +5.3 ps | |
+| `chasm_asrc` | SIGNOFF PASS, 29 passed (goals 5 of 5, record 16 of 16) | +10.2 ps | +10.1 ps | |
+| `asrc_lane.eco` | SIGNOFF PASS, 29 passed | +47.0 ps | +6.3 ps | 20 / 0 a lane |
+| `chasm_asrc.eco` | SIGNOFF PASS, 30 passed (goals 6 of 6, record 17 of 17) | +10.3 ps | +8.1 ps | 203 / 0 (2 removed) |
+
+Each eco level's log first shows the lock-only run, which in a checkout
+without locked limits beside it judges nothing and is read as N/A; the
+whole run follows it. Every own script passed inside the same run: scan
+shift at both levels and on the eco netlists, cells and SLVT, the
+comparison of the RTL with release 1.0's by EQY (2,466 partitions), the
+bad inputs, the floorplan and chains, the four-state simulation, the
+drop split, the eco levels' supply wires against the base's, and flat
+timing on both revisions (base: func setup +10.2 ps at SS, func hold
++3.4 ps at FF, shift hold +5.0 ps; eco: +10.3, +3.7 and +4.2 ps). Both
+goals are met at the top: 100.89 mW (at most 106) and 6,117.7 um² of
+cell area (at most 6,800). The lane's and the top's final databases are
+the same, byte for byte, as those of top-route-16 (343e60b), whose
+pictures and clock figures below therefore stand for this run too.
 
 Release 1.1 changes the top only; the lane is as released, and its
 databases come out the same byte for byte.
@@ -46,7 +73,8 @@ databases come out the same byte for byte.
   gate (ICGx4) beside each gated leaf and a BUFx8 at each free one, upper
   levels by halving, trunks from a starter beside the root, the lanes on
   a trunk of their own along the row, and every register on a clk port
-  path on the port branch (`doc/plan.rst`, Clock tree).
+  path on the port branch, balanced to the mean arrival at all the clk
+  flops less 10 ps (`doc/plan.rst`, Clock tree).
 - The top's scan chains are stitched again after the tree, leaf by leaf,
   and scan inputs are repaired for hold with 8 ps instead of 20.
 - The RTL builds no dead logic (the render output's estimator tap and the
@@ -62,45 +90,19 @@ databases come out the same byte for byte.
   alone (delay cells to 10 ps, each endpoint kept 60 ps above setup); and
   the tree stage puts a delay cell in front of each scan input port's first
   register.
-- The port branch of the top's tree is balanced to the mean arrival at all
-  the clk flops (less 10 ps), the mean that sign-off's port skew and the
-  port budgets count from (19895bc).
 - The eco clamp script gives the gates of the filter's `d` and integrator
   their new enables, takes its register-file inputs through buffers, and
-  puts a BUFx4f beside the driver of every new net longer than 60 um
-  (524c5f4, after the release run).
+  puts a BUFx4f beside the driver of every new net longer than 60 um.
 
-The release run of release 1.1 is top-route-16: `make NUM_CORES=12
-signoff` in a fresh clone of 343e60b without locked limits beside it,
-nothing done by hand, 23:27:54 to 02:27:02 (2 h 59 min;
-`runs/top_route.rst`). It failed at one configuration:
+Earlier attempts at release 1.1 are kept in `runs/top_route.rst`:
+top-route-14c missed port skew (47.5 ps), top-route-15 stopped on a race
+between the eco revision's makes, and top-route-16 (343e60b) failed the
+eco top on one slew pin inside the clamp's new logic (341.4 ps at SS),
+which the clamp script's drive buffers fixed.
 
-| configuration | verdict | setup (SS) | hold (FF) |
-|---|---|---|---|
-| `asrc_lane` | SIGNOFF PASS, 28 passed | +46.8 ps | +5.3 ps |
-| `chasm_asrc` | SIGNOFF PASS, 29 passed (goals and record pass) | +10.2 ps | +10.1 ps |
-| `asrc_lane.eco` | SIGNOFF PASS | +47.0 ps | +6.3 ps |
-| `chasm_asrc.eco` | SIGNOFF FAIL, 29 passed; failed: electrical (slew 341.4 ps at SS on `u_regs/clamp_eco_4/A2`, limit 320, a 113 um net inside the clamp's new logic) | +10.3 ps | +7.8 ps |
-
-Every own script passed inside the same run, flat timing on both
-revisions among them (base: func setup +10.2 ps, func hold +3.4 ps, shift
-hold +5.0 ps; eco: +10.3, +3.7 and +4.2 ps). Both release 1.1 goals are
-met at the top: 100.89 mW (at most 106) and 6,117.7 um² of cell area (at
-most 6,800).
-
-**Release 1.1 is therefore not signed off.** The eco top's one miss is
-fixed on main by 524c5f4 (a buffer beside the driver of each long new
-net). eco-top-9, run by hand on top-route-16's clone, tried it: its
-release sign-off passed every check but record (electrical passes, setup
-+10.3 ps, hold +8.1 ps, 203 cells added), whose eco_cells row (197) has
-since been renewed to 203 (`runs/eco_top.rst`). Run by hand, it does not
-count: a new release run of main is still to be made, and `release-1.1`
-is not tagged.
-CI passed at 19895bc (900 s) and at f0f0c04 (1,034 s).
-
-| figure | release 1.0 (top-route-9, 35132ea) | release 1.1 candidate (top-route-16, 343e60b) |
+| figure | release 1.0 (top-route-9, 35132ea) | release 1.1 (top-route-17, eef6d09) |
 |---|---|---|
-| power at the workload, TT | 112.59 mW with the eight lanes (lanes, SRAMs and other macros 94.7 mW, clock tree 9.4 mW; the other groups were not kept) | 100.89 mW with the eight lanes: clock 3.73, sequential 1.54, combinational 0.96, leakage 0.81, lanes, SRAMs and macros 94.67 mW |
+| power at the workload, TT | 112.59 mW with the eight lanes (lanes, SRAMs and other macros 94.7 mW, clock tree 9.4 mW; the other groups were not kept) | 100.89 mW with the eight lanes: clock 3.73, sequential 1.54, combinational 0.96, leakage 0.81, lanes, SRAMs and macros 94.67 mW (split read on top-route-16's identical database) |
 | standard-cell area | 7,316.6 um² | 6,117.7 um² |
 | cells from synthesis / placed | 47,726 / 52,600 | 38,917 / 40,710 |
 | clk tree cells (buffers and delay cells) | 1,486 | 420 |
@@ -117,24 +119,40 @@ CI passed at 19895bc (900 s) and at f0f0c04 (1,034 s).
 | flat timing, func setup / func hold / shift hold | +13.1 / +1.6 / +6.9 ps | +10.2 / +3.4 / +5.0 ps |
 | lane, setup / hold | +46.8 / +5.3 ps, SIGNOFF PASS | the same lane, +46.8 / +5.3 ps, SIGNOFF PASS |
 | eco lane, setup / hold | +47.0 / +6.3 ps, SIGNOFF PASS | +47.0 / +6.3 ps, SIGNOFF PASS |
-| eco top, setup / hold | +6.6 / +6.5 ps, SIGNOFF PASS | +10.3 / +7.8 ps, SIGNOFF FAIL on one slew pin |
+| eco top, setup / hold | +6.6 / +6.5 ps, SIGNOFF PASS | +10.3 / +8.1 ps, SIGNOFF PASS |
+| eco top, cell area / power | not kept beside the base's | 6,143.3 um² / 100.96 mW |
 | eco flat timing, func setup / func hold / shift hold | not run | +10.3 / +3.7 / +4.2 ps |
-| eco top, cells added | 177 | 198 |
+| eco top, cells added | 177 | 203 (none moved, 2 removed) |
+
+Figures from the sign-off command and the own scripts are top-route-17's;
+the tree, gate, hold buffer, arrival, skew, clock pin slew, worst slew,
+drop and power split figures were read on top-route-16's databases,
+which top-route-17 reproduced byte for byte (`runs/top_route.rst`).
 
 <img src="runs/chasm_asrc_1_1_clock.png" width="440" alt="Clock tree of top-route-16 (343e60b)">
 
-The top's clock tree in top-route-16 (343e60b), the release run of
-release 1.1: tree cells and nets highlighted over the placed cells, the
-lanes and SRAMs as outlines. The placed cells by unit and the routed top
-of the same run are in `runs/chasm_asrc_1_1_place.png` and
-`runs/chasm_asrc_1_1_route.png` (`make images`).
+The top's clock tree of release 1.1, drawn from top-route-16 (343e60b),
+whose database the release run reproduced: tree cells and nets
+highlighted over the placed cells, the lanes and SRAMs as outlines. The
+placed cells by unit and the routed top of the same run are in
+`runs/chasm_asrc_1_1_place.png` and `runs/chasm_asrc_1_1_route.png`
+(`make images`).
 
-Traded against release 1.0 (each in the plan's Known weaknesses
-section): the top's setup is 2.9 ps thinner (+10.2 against +13.1 ps, on
-a gate enable path, `u_cap_in/fill[0]` to `clkgate_433/ENA`), the worst
-data slew 1.3 ps nearer its limit (319.9 against 318.6 ps), and the clock
-pin slew at TT 9.0 ps higher (55.3 against 46.3 ps); port skew, hold at
-every level and flat func hold are wider than release 1.0's.
+**Traded against release 1.0** (each in the plan's Known weaknesses
+section): the top's setup is 2.9 ps thinner (+10.2 against +13.1 ps, on a
+gate enable path, `u_cap_in/fill[0]` to `clkgate_433/ENA`), the worst data
+slew 1.3 ps nearer its limit (319.9 against 318.6 ps), and the clock pin
+slew at TT 9.0 ps higher (55.3 against 46.3 ps); port skew, hold at every
+level and flat func hold are wider than release 1.0's. **Open:** the
+mean arrival at SS (425.6 ps) misses the aim of 400 ps; the port branch's
+10 ps offset below the flops' mean rests on one run's reading; and the
+limits of what was measured that release 1.0 listed (the SRAMs'
+typical-only view, the DRC deck on part of the top's windows, no LVS deck
+or antenna rules in ASAP7) still hold. `signoff/pending` is empty.
+
+CI (`.ci/run` in a fresh clone with an empty HOME) passed at 19895bc
+(900 s) and at f0f0c04 (1,034 s) beside flow runs; the run on release
+1.1's records is given in `runs/index.rst`.
 
 ### Release 1.0
 
@@ -187,7 +205,7 @@ at c2fa16f in 1,215 s, at 9a054ae in 1,001 s, at e6f5b54 in 1,515 s, at f5b6509 
 
 ## Targets and results
 
-This table is release 1.0's. Every figure is from top-route-9 (35132ea), the release run: the sign-off
+This table is release 1.0's; release 1.1's figures, the same targets met, are in the before and after table above. Every figure is from top-route-9 (35132ea), the release run: the sign-off
 command's own at each of the four configurations, and the own scripts'
 inside the same `make signoff`, unless the row names another source. The
 few figures that neither prints (the lane's clock latency and skew, the
