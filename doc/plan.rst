@@ -1657,10 +1657,12 @@ Known weaknesses
   taps. Three are inverters that give the kept strobe copies ``pick_low``
   and ``first_copy[1:0]`` of ``u_drift_est.u_corr`` a Q net that nothing
   reads. The count comes from the release 1.1 synthesis.
-- Release 1.1 is not signed off. Its first whole run with the gates and
+- Release 1.1 is signed off by its release run top-route-17 (eef6d09,
+  tag ``release-1.1``), every level of both revisions. Its first whole run with the gates and
   the new tree (top-route-11, a7c25f6) missed the frozen outline, because
-  the floorplan derived it from the smaller netlist (fixed, not yet run),
-  and the record still holds release 1.0's rows. It left thinner margins
+  the floorplan derived it from the smaller netlist (fixed in the flow
+  and met from top-route-14 on), and the record held release 1.0's rows
+  (renewed since). It left thinner margins
   than release 1.0 in two places: hold at FF +0.8 ps against +7.3 (a lane
   output into the capture queue, behind a gate copy) and clock pin slew
   58.9 ps at TT against 46.3 (the capture queue's widest gated leaf, 24
@@ -1702,8 +1704,9 @@ Known weaknesses
   a new net can run long between a cell so placed and one anchored at a
   base register: in top-route-16's eco top an AND4x1 drove an AO21 over
   113 um with 341.4 ps of slew at SS, the eco top's one sign-off miss.
-  524c5f4 buffers every new net over 60 um; it has been run by hand only
-  (eco-top-9), not in a release run.
+  524c5f4 buffers every new net over 60 um (eco-top-9 by hand, then the
+  release run top-route-17: electrical passes). The placement of new
+  cells at the mean of their connections is unchanged.
 - The lanes set the top's clock latency: their pins must lead the
   registers' mean by 210 ps, and their branch along the row takes six
   stages of about 40 ps at SS, so the registers are padded to a mean of

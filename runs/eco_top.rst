@@ -521,3 +521,15 @@ renewed to 203 by a ``--record --only frozen,goals`` run on the same
 results in the copy. Being run by hand on top-route-16's clone, eco-top-9
 does not count as a release run; a release run of main is still to be
 made.
+
+eco-top-10 is the eco top of the release run top-route-17 (eef6d09),
+the same clamp script as eco-top-9 on the same base database (MD5 equal
+to top-route-16's), made and signed off by ``make signoff`` with nothing
+done by hand:
+
+.. code-block:: text
+
+   figures: cell_area_um2=6143.3 power_mw=100.96 setup_slack_ns=0.010343
+            hold_slack_ns=0.008104 eco_cells=203
+   frozen: 203 cells added, 2 removed, none moved
+   SIGNOFF PASS chasm_asrc.eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
