@@ -151,8 +151,8 @@ typical-only view, the DRC deck on part of the top's windows, no LVS deck
 or antenna rules in ASAP7) still hold. `signoff/pending` is empty.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed at 19895bc
-(900 s) and at f0f0c04 (1,034 s) beside flow runs; the run on release
-1.1's records is given in `runs/index.rst`.
+(900 s) and at f0f0c04 (1,034 s) beside flow runs, and at b31a73c
+(release 1.1's records) in 1,011 s, 12 of 12 steps.
 
 ### Release 1.0
 
