@@ -75,7 +75,9 @@
    "+test=streams +seed=5",
    "+test=coef +case=fold_swap",
    "+test=tracker",
-   "+test=enable"
+   "+test=enable",
+   "+test=stop_sweep",
+   "+test=window0"
   ]
  },
  "spec": "doc/interface.rst",

@@ -410,6 +410,150 @@ def drift_ratio(words, coef, delta):
     return case
 
 
+# windows of one decimated sample
+# With W = 0 a window ends every 16 capture instants and its d is due 32
+# instants on, so two corrections wait at once. A window of one sample
+# peaks at the oldest large reference sample in the line, so the bursts
+# come every three decimated samples and grow, and the echo is 20 samples
+# late. The lag then reads 0 or 357 against a manual target of 128, which
+# moves d at every window. Kp and Ki are kept low enough that no d reaches
+# the eco revision's clamp, so that the case holds in both revisions.
+
+WINDOW0_SETTINGS = dict(DRIFT_SETTINGS, window=0, kp=8, ki=4, threshold=0, target=128)
+WINDOW0_PULSES = [(3 * k, "A", 0.2 + 0.06 * k) for k in range(12)]
+WINDOW0_INSTANTS = 160
+WINDOW0_STOP = 112
+ECO_CLAMP = 85899
+
+
+def from_beats(beats, beats_per_instant):
+    """Samples of every instant from 128-bit beats, the inverse of to_beats."""
+    values = [[(beat >> (32 * slot)) & 0xFFFFFF for slot in range(4)] for beat in beats]
+    samples = np.array(values, dtype=np.int64).reshape(-1, 4 * beats_per_instant)
+    return np.where(samples >> 23, samples - (1 << 24), samples)
+
+
+def exact_halves(run):
+    """Result of run() and the count of sums that end in exactly half an LSB,
+    where the two revisions round apart."""
+    finish = model.finish
+    count = [0]
+
+    def watched(acc):
+        count[0] += int(np.count_nonzero((np.asarray(acc) & 0x1FFFF) == 0x10000))
+        return finish(acc)
+
+    model.finish = watched
+    try:
+        result = run()
+    finally:
+        model.finish = finish
+    return result, count[0]
+
+
+def check_window0(case, first_d=0):
+    """The bench takes the window of record w to end at instant 16w + 15 and
+    one output instant per input instant, and the case must hold in both
+    revisions."""
+    for w, record in enumerate(case.drift):
+        if record["index"] != 16 * w + 15 or not record["valid"] or abs(record["d"]) > ECO_CLAMP:
+            raise ValueError(f"{case.name}: window {w} {record}")
+    used = [first_d] + [record["d"] for record in case.drift]
+    if any(a == b for a, b in zip(used, used[1:])):
+        raise ValueError(f"{case.name}: a window leaves d as it was {used}")
+    if len(case.cap_in) != len(case.cap_out):
+        raise ValueError(f"{case.name}: {len(case.cap_in) // 6} inputs give {len(case.cap_out) // 6} outputs")
+
+
+def drift_window0(words, coef, delta):
+    def run():
+        return drift_case("drift_window0", words, coef, delta, WINDOW0_PULSES, lambda m: 20.0,
+                          CAP_INC_NOMINAL, WINDOW0_SETTINGS, WINDOW0_INSTANTS)
+
+    case, halves = exact_halves(run)
+    if halves:
+        raise ValueError(f"drift_window0: {halves} sums at exactly half an LSB")
+    check_window0(case)
+    case.note = "W = 0, Kp 8, Ki 4, manual target 128, every window valid, d moves at each window"
+    return case
+
+
+class RestartedEstimator(model.DriftEstimator):
+    """Estimator of a capture path started again: the integrator and the
+    loop's d stay, and the d in use is handed to the path as an update due
+    at once, because the phase updates keep it."""
+
+    def __init__(self, integ, d, in_use, **settings):
+        super().__init__(**settings)
+        self.integ = integ
+        self.d = d
+        self.handed = (in_use, 1)
+
+    def capture(self, sample, index):
+        update = super().capture(sample, index)
+        if self.handed is not None and update is None:
+            update, self.handed = self.handed, None
+        return update
+
+
+def drift_window0_restart(words, coef, delta):
+    # The first run stops after WINDOW0_STOP instants, with the d of two
+    # windows still waiting. The capture path then starts again on the same
+    # inputs and drops them, keeping the d in use and the integrator. The
+    # render path runs on, so the case gives no render outputs.
+    first = drift_window0(words, coef, delta)
+    closed = [record for record in first.drift if record["index"] < WINDOW0_STOP]
+    due = [record for record in closed if record["index"] + model.APPLY_DELAY <= WINDOW0_STOP]
+    waiting = len(closed) - len(due)
+    if waiting != 2:
+        raise ValueError(f"drift_window0_restart: {waiting} corrections wait at the stop")
+    in_use = due[-1]["d"]
+
+    settings = WINDOW0_SETTINGS
+    cap_x = from_beats(first.cap_in, model.CAPTURE_BEATS)
+    ref = from_beats(first.ren_in, model.RENDER_BEATS)[:, settings["ref_channel"]]
+    loop = RestartedEstimator(
+        closed[-1]["integ"], closed[-1]["d"], in_use,
+        window=settings["window"], kp=settings["kp"], ki=settings["ki"], threshold=settings["threshold"],
+        target=settings["target"], target_valid=True, target_manual=True,
+        cap_channel=settings["cap_channel"], ref_channel=settings["ref_channel"])
+    (cap_y, _), halves = exact_halves(lambda: model.capture_with_drift(
+        cap_x, CAP_INC_NOMINAL, coef, delta, ref, loop, first.lead))
+    if halves or loop.sync_lost:
+        raise ValueError(f"drift_window0_restart: {halves} sums at half an LSB, sync lost {loop.sync_lost}")
+
+    case = Case("drift_window0_restart", words)
+    case.regs = first.regs
+    case.cap_in = first.cap_in
+    case.ren_in = first.ren_in
+    case.cap_out = model.to_beats(cap_y, model.CAPTURE_BEATS)
+    case.lead = first.lead
+    case.drift = loop.records
+    check_window0(case, in_use)
+    case.note = (f"drift_window0 stopped after {WINDOW0_STOP} instants and started again, "
+                 f"d in use {in_use}, integrator {closed[-1]['integ']}")
+    return case
+
+
+# path stops against an offered instant
+# Both ratios are a little fast, so that every input instant gives exactly
+# one output instant and the bench can run a path dry after a few.
+
+def stop_sweep(words, coef, delta):
+    rng = np.random.default_rng(31)
+    count = 8
+    cap = to_samples(rng.uniform(-0.9, 0.9, (count, 24)))
+    ren = to_samples(rng.uniform(-0.9, 0.9, (count, 8)))
+    case, halves = exact_halves(lambda: plain_case("stop_sweep", words, coef, delta, cap, ren, 37 * 4295, 37 * 4295))
+    if halves or len(case.cap_out) != len(case.cap_in) or len(case.ren_out) != len(case.ren_in):
+        raise ValueError(f"stop_sweep: {halves} sums at half an LSB, outputs {len(case.cap_out)}, {len(case.ren_out)}")
+    case.note = "noise on every channel, one output instant per input instant on both paths"
+    return case
+
+
+SEQUENCE_BUILDERS = ["drift_window0", "drift_window0_restart", "stop_sweep"]
+
+
 def drift_step(words, coef, delta):
     settings = dict(DRIFT_SETTINGS, kp=20, ki=16)
     pulses = [(0, "A", 0.5), (5, "A", 0.6)]
@@ -428,6 +572,12 @@ def build(names):
     for name in names:
         if name == "workload":
             made.append(workload(words, coef, delta))
+        elif name == "drift_window0":
+            made.append(drift_window0(words, coef, delta))
+        elif name == "drift_window0_restart":
+            made.append(drift_window0_restart(words, coef, delta))
+        elif name == "stop_sweep":
+            made.append(stop_sweep(words, coef, delta))
         elif name == "fold":
             made.append(fold("fold", words, coef, delta, 31 << 26, (31 << 26) - 1, 13))
         elif name == "fold_swap":
@@ -449,7 +599,7 @@ def build(names):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("cases", nargs="*", default=BUILDERS)
+    parser.add_argument("cases", nargs="*", default=BUILDERS + SEQUENCE_BUILDERS)
     parser.add_argument("--out", default=CASES)
     args = parser.parse_args()
     for case in build(args.cases):

@@ -2471,6 +2471,505 @@ module chasm_asrc_tb;
     ahb_expect(ADDR_STATUS, 32'h20, 32'h60, "enable: estimator running, target cleared");
   endtask
 
+  // Path stop against the first beat of an offered instant
+  // The tested path has run dry, so it has no instant in flight and an empty
+  // output queue, while the other path converts without a break. The CTRL
+  // write that clears the tested enable is issued a fixed number of hclk
+  // cycles ahead, so that the first beat of instant 0 can be offered at any
+  // clk cycle from before its address phase to well after the stop.
+  localparam int SWEEP_FIRST = -12;
+  localparam int SWEEP_LAST = 30;
+  localparam int SWEEP_LEAD_HCLK = 8;
+  localparam int SWEEP_INSTANTS = 3;
+
+  bit     sweep_watch;
+  bit     sweep_capture;
+  longint sweep_write_cycle;
+  longint sweep_offer_cycle;
+
+  initial sweep_watch = 0;
+
+  always @(posedge hclk) begin
+    if (sweep_watch && ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hwrite && ahb_haddr == ADDR_CTRL)
+      sweep_write_cycle = clk_cycle;
+  end
+
+  always @(posedge clk) begin
+    if (sweep_watch && sweep_offer_cycle < 0 && (sweep_capture ? cap_in_tvalid : ren_in_tvalid))
+      sweep_offer_cycle = clk_cycle;
+  end
+
+  // Run the tested path dry on its first instants, the other path on repeats
+  task automatic sweep_setup(input bit capture, input logic [31:0] ctrl);
+    int beats;
+    longint start;
+    bit done;
+
+    beats = capture ? 6 : 2;
+    write_reg(ADDR_CTRL, 32'h0);
+    wait_status(32'h1E, 32'h0, 200000, "stop sweep: paths stop");
+    wait_drained(100);
+    streams_stop();
+    rewind_source(1);
+    rewind_source(0);
+    @(posedge clk);
+    cap_source.wrap = !capture;
+    ren_source.wrap = capture;
+    cap_source.limit = capture ? 6 * SWEEP_INSTANTS : DEPTH;
+    ren_source.limit = capture ? DEPTH : 2 * SWEEP_INSTANTS;
+    cap_source.run = 1;
+    ren_source.run = 1;
+    cap_sink.restart();
+    ren_sink.restart();
+    cap_sink.compare = capture;
+    ren_sink.compare = !capture;
+    set_quiet(0);
+    write_reg(ADDR_CTRL, ctrl);
+    start = clk_cycle;
+    done = 0;
+    while (!done && clk_cycle - start < 12000) begin
+      @(posedge clk);
+      done = capture ? (cap_sink.position == beats * SWEEP_INSTANTS) : (ren_sink.position == beats * SWEEP_INSTANTS);
+    end
+    if (!done)
+      fail($sformatf("stop sweep %s: %0d output beats after the start, expected %0d", capture ? "capture" : "render",
+                     capture ? cap_sink.position : ren_sink.position, beats * SWEEP_INSTANTS));
+    wait_clk(600);
+  endtask
+
+  task automatic sweep_trial(input bit capture, input int offset, input logic [31:0] ctrl, output int taken,
+                             output longint actual);
+    string what;
+    logic [31:0] ctrl_stop;
+    int beats;
+    longint planned;
+    longint start;
+    bit done;
+
+    beats = capture ? 6 : 2;
+    ctrl_stop = ctrl & ~(capture ? 32'h1 : 32'h2);
+    what = $sformatf("stop sweep %s, offset %0d", capture ? "capture" : "render", offset);
+
+    // Back to beat 0 of the case with nothing offered
+    write_reg(ADDR_ERROR, 32'hFF);
+    @(posedge clk);
+    if (capture) begin
+      if (cap_in_tvalid)
+        fail({what, ": a capture beat is still offered before the trial"});
+      cap_source.limit = 0;
+      cap_source.position = 0;
+      cap_source.accepted = 0;
+      cap_sink.compare = 0;
+    end else begin
+      if (ren_in_tvalid)
+        fail({what, ": a render beat is still offered before the trial"});
+      ren_source.limit = 0;
+      ren_source.position = 0;
+      ren_source.accepted = 0;
+      ren_sink.compare = 0;
+    end
+    sweep_capture = capture;
+    sweep_write_cycle = -1;
+    sweep_offer_cycle = -1;
+    sweep_watch = 1;
+
+    // The source offers a beat at the falling edge after the limit moves,
+    // and the core samples it one clk period later.
+    ahb.set(0, 1'b1, ADDR_CTRL, ctrl_stop, 0);
+    @(negedge hclk);
+    // The offset is signed and $time is not, so the sum is taken in longint.
+    planned = longint'($time) + longint'(SWEEP_LEAD_HCLK * HCLK_PS + HCLK_PS / 2 + (offset - 1) * clk_ps);
+    fork
+      begin
+        #(planned - longint'($time));
+        @(posedge clk);
+        if (capture)
+          cap_source.limit = beats;
+        else
+          ren_source.limit = beats;
+      end
+      begin
+        repeat (SWEEP_LEAD_HCLK) @(negedge hclk);
+        ahb.run(1);
+      end
+    join
+    shadow_note(ADDR_CTRL, ctrl_stop);
+    if (ahb.list_resp[0] != RESP_OKAY)
+      fail($sformatf("%s: CTRL write ended with %0d", what, ahb.list_resp[0]));
+
+    // Stopped, with the instant taken whole or not at all
+    wait_status(capture ? 32'h0A : 32'h14, 32'h0, 20000, what);
+    wait_clk(20);
+    if (capture)
+      cap_in_forbid = 1;
+    else
+      ren_in_forbid = 1;
+    wait_clk(60);
+    sweep_watch = 0;
+    taken = capture ? cap_source.accepted : ren_source.accepted;
+    actual = sweep_offer_cycle - sweep_write_cycle;
+    if (taken != 0 && taken != beats)
+      fail($sformatf("%s (first beat %0d clk cycles after the write's address phase): %0d of %0d beats taken before the stop",
+                     what, actual, taken, beats));
+    ahb_expect(ADDR_STATUS, capture ? 32'h5 : 32'h3, 32'h1F, {what, ": stopped while the other path runs"});
+    expect_no_errors(32'hFF, {what, " at the stop"});
+
+    // Restart: instant 0 and the next ones from an empty history
+    @(posedge clk);
+    if (capture) begin
+      if (taken == beats) begin
+        cap_source.position = 0;
+        cap_source.accepted = 0;
+      end
+      cap_source.limit = beats * SWEEP_INSTANTS;
+      cap_sink.restart();
+      cap_sink.compare = 1;
+      cap_in_forbid = 0;
+    end else begin
+      if (taken == beats) begin
+        ren_source.position = 0;
+        ren_source.accepted = 0;
+      end
+      ren_source.limit = beats * SWEEP_INSTANTS;
+      ren_sink.restart();
+      ren_sink.compare = 1;
+      ren_in_forbid = 0;
+    end
+    write_reg(ADDR_CTRL, ctrl);
+    start = clk_cycle;
+    done = 0;
+    while (!done && clk_cycle - start < 12000) begin
+      @(posedge clk);
+      done = capture ? (cap_sink.position == beats * SWEEP_INSTANTS) : (ren_sink.position == beats * SWEEP_INSTANTS);
+    end
+    if (!done)
+      fail($sformatf("%s: %0d output beats after the restart, expected %0d", what,
+                     capture ? cap_sink.position : ren_sink.position, beats * SWEEP_INSTANTS));
+    wait_clk(600);
+    expect_no_errors(32'hFF, {what, " after the restart"});
+  endtask
+
+  task automatic test_stop_sweep();
+    logic [31:0] ctrl;
+    int taken;
+    int whole;
+    int none;
+    int torn;
+    longint actual;
+    longint low;
+    longint high;
+    string outcome;
+
+    step("stop sweep: a path stop against the first beat of an instant");
+    write_reg(ADDR_CTRL, 32'h0);
+    wait_status(32'h1E, 32'h0, 200000, "stop sweep: paths stop");
+    wait_drained(100);
+    streams_stop();
+    rewind_source(1);
+    rewind_source(0);
+    load_case("stop_sweep");
+    load_coefficients();
+    apply_registers();
+    shadow_from_case();
+    ctrl = case_ctrl;
+    @(posedge clk);
+    cap_source.gap_percent = 0;
+    ren_source.gap_percent = 0;
+    cap_source.zero_fill = 0;
+    ren_source.zero_fill = 0;
+    cap_sink.ready_percent = 100;
+    ren_sink.ready_percent = 100;
+    pace_on = 0;
+
+    for (int path = 1; path >= 0; path--) begin
+      sweep_setup(path[0], ctrl);
+      whole = 0;
+      none = 0;
+      torn = 0;
+      low = 0;
+      high = 0;
+      outcome = "";
+      for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+        sweep_trial(path[0], offset, ctrl, taken, actual);
+        if (offset == SWEEP_FIRST || actual < low)
+          low = actual;
+        if (offset == SWEEP_FIRST || actual > high)
+          high = actual;
+        if (taken == 0)
+          none++;
+        else if (taken == (path[0] ? 6 : 2))
+          whole++;
+        else
+          torn++;
+        outcome = {outcome, $sformatf(" %0d:%0d", actual, taken)};
+      end
+      $display("stop sweep %s: first beat at %0d to %0d clk cycles from the write, %0d taken whole, %0d not taken, %0d torn",
+               path[0] ? "capture" : "render", low, high, whole, none, torn);
+      $display("stop sweep %s, offset:beats taken%s", path[0] ? "capture" : "render", outcome);
+      if (whole == 0 || none == 0)
+        fail($sformatf("stop sweep %s: the sweep did not cross the stop (%0d whole, %0d not taken)",
+                       path[0] ? "capture" : "render", whole, none));
+    end
+  endtask
+
+  // Windows of one decimated sample
+  // Window w of the drift_window0 cases ends at capture instant 16w + 15,
+  // and its d is in use from the position of instant 16w + 47. A first run
+  // stops the capture path with two corrections waiting, a restart on the
+  // model's restarted case must drop them, and a core reset with two more
+  // waiting is followed by the whole case from the start. Every poll checks
+  // the window record and DRIFT_CORR against the capture output count,
+  // allowing for the instant in progress and the outputs still queued.
+  localparam int WINDOW0_STOP = 112;
+  localparam int WINDOW0_RESET = 144;
+  localparam int WINDOW0_MAX = 256;
+
+  logic [31:0] window0_initial [5];
+  logic [31:0] window0_start_d;
+  bit          window0_seen [WINDOW0_MAX];
+  int          window0_samples;
+  int          window0_misses;
+
+  function automatic int window_end(input int w);
+    return 16 * w + 15;
+  endfunction
+
+  // Latest window whose d is in use at the position of instant p, or -1
+  function automatic int window0_source(input int p);
+    int found;
+
+    found = -1;
+    for (int w = 0; w < drift_count && w < WINDOW0_MAX; w++) begin
+      if (window_end(w) + 32 <= p)
+        found = w;
+    end
+    return found;
+  endfunction
+
+  function automatic logic [31:0] window0_in_use(input int p);
+    int w;
+
+    w = window0_source(p);
+    return (w < 0) ? window0_start_d : drift_list[5 * w + 3];
+  endfunction
+
+  // Latest window that has ended by capture output count c, or -1
+  function automatic int window0_closed(input int c);
+    int found;
+
+    found = -1;
+    for (int w = 0; w < drift_count; w++) begin
+      if (window_end(w) < c)
+        found = w;
+    end
+    return found;
+  endfunction
+
+  function automatic bit window0_record_is(input int w, input logic [31:0] tuple [5]);
+    logic [31:0] status;
+    logic [31:0] target;
+
+    if (w < 0)
+      return tuple[0] == window0_initial[0] && tuple[1] == window0_initial[1] && tuple[2] == window0_initial[2]
+             && tuple[3] == window0_initial[3];
+    status = {drift_list[5 * w][31], 6'h0, drift_list[5 * w][0], 7'h0, drift_list[5 * w + 2][16:0]};
+    target = drift_list[5 * w + 1] & 32'h8001_FFFF;
+    return (tuple[0] & 32'h8101_FFFF) == status && (tuple[1] & 32'h8001_FFFF) == target
+           && tuple[2] == drift_list[5 * w + 4] && tuple[3] == peak_list[w];
+  endfunction
+
+  task automatic window0_read(output logic [31:0] tuple [5]);
+    ahb_read(ADDR_DRIFT_STATUS, tuple[0]);
+    ahb_read(ADDR_DRIFT_TARGET, tuple[1]);
+    ahb_read(ADDR_DRIFT_INTEG, tuple[2]);
+    ahb_read(ADDR_DRIFT_PEAK, tuple[3]);
+    ahb_read(ADDR_DRIFT_CORR, tuple[4]);
+  endtask
+
+  // One poll. A window can end between the reads, so two reads must agree.
+  task automatic window0_poll(input string what);
+    logic [31:0] first [5];
+    logic [31:0] second [5];
+    int count_start;
+    int count_end;
+    int low;
+    int high;
+    bit matched;
+
+    count_start = cap_sink.position / 6;
+    window0_read(first);
+    window0_read(second);
+    count_end = cap_sink.position / 6;
+    if (first != second)
+      return;
+    window0_samples++;
+
+    // Record: the window surely visible, up to the one in progress
+    low = window0_closed(count_start - 2);
+    high = window0_closed(count_end + 2);
+    matched = 0;
+    for (int w = low; w <= high; w++) begin
+      if (window0_record_is(w, first))
+        matched = 1;
+    end
+    if (!matched) begin
+      window0_misses++;
+      if (window0_misses <= 6)
+        fail($sformatf("%s: after %0d to %0d capture outputs DRIFT_STATUS 0x%08h TARGET 0x%08h INTEG 0x%08h PEAK 0x%08h match no record of windows %0d to %0d",
+                       what, count_start, count_end, first[0], first[1], first[2], first[3], low, high));
+    end
+
+    // d in use: the instant after the last output may have started, and
+    // one output may still wait in the queue.
+    matched = 0;
+    for (int p = count_start; p <= count_end + 2; p++) begin
+      if (first[4] == window0_in_use(p)) begin
+        matched = 1;
+        if (window0_source(p) >= 0)
+          window0_seen[window0_source(p)] = 1;
+      end
+    end
+    if (!matched) begin
+      window0_misses++;
+      if (window0_misses <= 6)
+        fail($sformatf("%s: after %0d to %0d capture outputs DRIFT_CORR is 0x%08h, expected 0x%08h to 0x%08h",
+                       what, count_start, count_end, first[4], window0_in_use(count_start), window0_in_use(count_end + 2)));
+    end
+  endtask
+
+  // Poll until `instants` capture outputs have come, then check the state
+  // of the idle path exactly.
+  task automatic window0_run(input string what, input int instants, input logic [31:0] start_d);
+    logic [31:0] tuple [5];
+    longint start;
+    int last;
+
+    window0_read(window0_initial);
+    window0_start_d = start_d;
+    if (window0_initial[4] != start_d)
+      fail($sformatf("%s: DRIFT_CORR 0x%08h at the start, expected 0x%08h", what, window0_initial[4], start_d));
+    for (int w = 0; w < WINDOW0_MAX; w++)
+      window0_seen[w] = 0;
+    window0_samples = 0;
+    window0_misses = 0;
+
+    start = clk_cycle;
+    while (cap_sink.position < 6 * instants && clk_cycle - start < case_timeout()) begin
+      window0_poll(what);
+      wait_clk(300);
+    end
+    if (cap_sink.position < 6 * instants)
+      fail($sformatf("%s: %0d of %0d capture output instants", what, cap_sink.position / 6, instants));
+    wait_clk(2000);
+
+    window0_read(tuple);
+    last = window0_closed(instants);
+    if (!window0_record_is(last, tuple))
+      fail($sformatf("%s: idle after %0d instants, DRIFT_STATUS 0x%08h INTEG 0x%08h, expected window %0d's record (lag 0x%05h, integ 0x%08h)",
+                     what, instants, tuple[0], tuple[2], last, drift_list[5 * last + 2], drift_list[5 * last + 4]));
+    if (tuple[4] != window0_in_use(instants))
+      fail($sformatf("%s: idle after %0d instants, DRIFT_CORR 0x%08h, expected 0x%08h", what, instants, tuple[4],
+                     window0_in_use(instants)));
+    else if (window0_source(instants) >= 0)
+      window0_seen[window0_source(instants)] = 1;
+    for (int w = 0; w <= window0_source(instants); w++) begin
+      if (!window0_seen[w])
+        fail($sformatf("%s: d 0x%08h of window %0d (due at instant %0d) never seen in DRIFT_CORR", what,
+                       drift_list[5 * w + 3], w, window_end(w) + 32));
+    end
+    if (window0_misses > 0)
+      fail($sformatf("%s: %0d misses in %0d polls", what, window0_misses, window0_samples));
+    $display("%s: %0d instants, %0d polls, %0d corrections in use", what, instants, window0_samples,
+             window0_source(instants) + 1);
+  endtask
+
+  // Core reset from any state, sources back at beat 0
+  task automatic window0_reset(input string what);
+    @(negedge clk);
+    core_reset_assert();
+    wait_clk(RESET_GRACE_CLK + 4);
+    streams_stop();
+    rewind_source(1);
+    rewind_source(0);
+    #(rst_n_ps());
+    rst_n = 1'b1;
+    wait_until_ready(what);
+    check_reset_values(12'hFFF, what);
+  endtask
+
+  task automatic window0_start(input string name);
+    load_case(name);
+    load_coefficients();
+    apply_registers();
+    shadow_from_case();
+    @(posedge clk);
+    cap_source.gap_percent = 0;
+    ren_source.gap_percent = 0;
+    cap_source.zero_fill = 0;
+    ren_source.zero_fill = 0;
+    cap_source.wrap = 0;
+    ren_source.wrap = 0;
+    cap_sink.ready_percent = 100;
+    ren_sink.ready_percent = 100;
+    cap_sink.compare = 1;
+    ren_sink.compare = 1;
+    streams_start(1, 1);
+    set_quiet(0);
+    write_reg(ADDR_CTRL, case_ctrl);
+  endtask
+
+  task automatic test_window0();
+    logic [31:0] in_use;
+
+    step("window0: W = 0, every window valid, until a capture stop");
+    window0_reset("window0: start");
+    window0_start("drift_window0");
+    @(posedge clk);
+    cap_source.limit = 6 * WINDOW0_STOP;
+    window0_run("window0 first run", WINDOW0_STOP, 32'h0);
+
+    // Capture stop with two corrections waiting
+    in_use = window0_in_use(WINDOW0_STOP);
+    write_reg(ADDR_CTRL, case_ctrl & ~32'h1);
+    wait_status(32'h0A, 32'h0, 20000, "window0: capture stops");
+    ahb_expect(ADDR_STATUS, 32'h5, 32'h3F, "window0: capture stopped, render running, estimator stopped");
+    ahb_expect(ADDR_DRIFT_CORR, in_use, 32'hFFFF_FFFF, "window0: DRIFT_CORR over the capture stop");
+    expect_no_errors(32'hFF, "window0 capture stop");
+
+    // Render runs dry at its pace limit and then waits at beat 0, so that
+    // the restarted estimator sees the reference from render instant 0.
+    step("window0: capture restart on the restarted case");
+    wait (ren_source.position == ren_source.limit && !ren_in_tvalid);
+    @(posedge clk);
+    pace_on = 0;
+    cap_source.limit = 0;
+    ren_source.limit = 0;
+    load_case("drift_window0_restart");
+    @(posedge clk);
+    cap_sink.compare = 1;
+    ren_sink.compare = 0;
+    write_reg(ADDR_CTRL, case_ctrl);
+    wait_status(32'h22, 32'h22, 20000, "window0: capture and estimator restart");
+    @(posedge clk);
+    pace_lead = render_lead;
+    pace_base = cap_sink.total_instants;
+    pace_on = 1;
+    wait (ren_source.position >= 2 * render_lead);
+    wait_clk(300);
+    @(posedge clk);
+    cap_source.limit = 6 * WINDOW0_RESET;
+    window0_run("window0 after the capture restart", WINDOW0_RESET, in_use);
+    expect_no_errors(32'hFF, "window0 capture restart");
+
+    // Core reset with two corrections waiting, then the case from the start
+    step("window0: core reset, then the whole case");
+    window0_reset("window0: core reset");
+    window0_start("drift_window0");
+    window0_run("window0 after the core reset", cap_out_count / 6, 32'h0);
+    expect_no_errors(32'hFF, "window0");
+    ahb_expect(ADDR_STATUS, 32'h27, 32'h3F, "window0: paths and estimator running at the end");
+  endtask
+
   // Main sequence
   initial begin
     #1;
@@ -2488,6 +2987,8 @@ module chasm_asrc_tb;
       "coef": test_coef();
       "tracker": test_tracker();
       "enable": test_enable();
+      "stop_sweep": test_stop_sweep();
+      "window0": test_window0();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(50);
