@@ -117,8 +117,13 @@ module asrc_sequencer #(
   logic         d_pending;
   logic [31:0]  d_pending_value;
   logic [15:0]  d_pending_index;
+  logic         d_queued;
+  logic [31:0]  d_queued_value;
+  logic [15:0]  d_queued_index;
   logic [15:0]  d_distance;
   logic         d_reached;
+  logic         d_apply;
+  logic         d_head_free;
 
   logic         cmd1_valid;
   logic [7:0]   cmd1_addr;
@@ -324,11 +329,15 @@ module asrc_sequencer #(
   assign occ   = occ_next[7:0];
 
   // drift correction in use
-  // A new d waits until the position it first applies to is computed. Only
-  // capture builds it. A port cannot be left out by a parameter, so the
-  // render sequencer's d_cur is a single bit that keeps its reset value.
-  assign d_distance = j_next - d_pending_index;
-  assign d_reached  = (signed'(d_distance) >= 16'sd0);
+  // A new d waits until the position it first applies to is computed. With a window of
+  // one decimated sample a window ends every 16 instants and its d is due 32 instants on,
+  // so two can wait at once: the head, due first, and one queued behind it. Only capture
+  // builds this. A port cannot be left out by a parameter, so the render sequencer's d_cur
+  // is a single bit that keeps its reset value.
+  assign d_distance  = j_next - d_pending_index;
+  assign d_reached   = (signed'(d_distance) >= 16'sd0);
+  assign d_apply     = update[0] && d_pending && d_reached;
+  assign d_head_free = d_apply || !d_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -336,16 +345,36 @@ module asrc_sequencer #(
       d_pending       <= 1'b0;
       d_pending_value <= '0;
       d_pending_index <= '0;
+      d_queued        <= 1'b0;
+      d_queued_value  <= '0;
+      d_queued_index  <= '0;
     end else if (!RENDER) begin
+      if (d_apply && !clearing) begin
+        d_cur <= d_pending_value[CORR_BITS-1:0];
+      end
+
+      // head
       if (clearing) begin
         d_pending <= 1'b0;
-      end else if (d_update) begin
+      end else if (d_head_free && d_queued) begin
         d_pending       <= 1'b1;
+        d_pending_value <= d_queued_value;
+        d_pending_index <= d_queued_index;
+      end else if (d_head_free) begin
+        d_pending       <= d_update;
         d_pending_value <= d_value;
         d_pending_index <= d_index;
-      end else if (update[0] && d_pending && d_reached) begin
-        d_cur     <= d_pending_value[CORR_BITS-1:0];
-        d_pending <= 1'b0;
+      end
+
+      // behind the head
+      // A third d would need a window shorter than half the apply delay, which no
+      // setting gives. It would replace the queued one.
+      if (clearing) begin
+        d_queued <= 1'b0;
+      end else if (d_head_free ? d_queued : d_update) begin
+        d_queued       <= d_update;
+        d_queued_value <= d_value;
+        d_queued_index <= d_index;
       end
     end
   end
