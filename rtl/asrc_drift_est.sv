@@ -533,6 +533,21 @@ module asrc_drift_est (
   );
 
   // d_reg, the single register between the filter and the sequencer
+  // A window whose capture run has ended before its result still updates the filter, but
+  // its d goes no further: the new run counts its instants from zero, so the index would
+  // name an unrelated instant.
+  logic x_current;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      x_current <= 1'b0;
+    end else if (cap_running && !cap_running_q) begin
+      x_current <= 1'b0;
+    end else if (accept) begin
+      x_current <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d_update  <= 1'b0;
@@ -540,7 +555,7 @@ module asrc_drift_est (
       d_index   <= '0;
       sync_lost <= 1'b0;
     end else begin
-      d_update  <= d_new;
+      d_update  <= d_new && x_current;
       sync_lost <= sync_loss;
       if (d_new) begin
         d_value <= d_filter;
