@@ -631,8 +631,8 @@ Where the units grew, and what the cells do:
   port as one tied bit, at the cost of a tie cell and a buffer.
 - A sequencer spends 549 cells on the 32-bit phase update (carry-save
   stage and prefix adder), and most of the rest on the drift correction in
-  use and the one pending (two 32-bit registers and their index), the
-  occupancy guard and the position registers.
+  use and the two waiting behind it (three 32-bit registers and two
+  indices), the occupancy guard and the position registers.
 - The interpolator holds the 128-bit window word for the register file's
   read-modify-write (898 cells), multiplies the 14-bit delta by the
   15-bit weight in radix-4 Booth and carry-save form (1,043 cells) and
@@ -1724,11 +1724,6 @@ Known weaknesses
 - The top's floorplan and scan check reads the placed database, whose
   chains the tree stage stitches again; the final chains are checked by
   ``make check-chains-final`` and the scan shift simulation.
-- The sequencers hold one pending drift correction. With windows of one
-  decimated sample (16 instants, shorter than the 32-instant apply
-  delay) each new d replaces the pending one before it is used, while the
-  model queues every update. The benches avoid one-sample windows where
-  they read ``DRIFT_CORR``; no directed case checks it against the model.
 - Up to release 1.0 no clock gates were inferred for register enables at
   the top, so every enable cost a multiplexer and its flops were clocked
   in every cycle. From release 1.1 the top's enables of eight or more

@@ -1,5 +1,7 @@
 # Equivalence of the RTL with release 1.0 at the top's ports, and its bad input.
-# The bad input uses refused from scripts/checks.mk.
+# The gold is release 1.0's RTL with the later repairs in repairs.patch, which
+# change the function at the ports, so that every other change since release
+# 1.0 is proved to keep it. The bad input uses refused from scripts/checks.mk.
 
 EQY ?= eqy
 EQUIV_JOBS ?= 4
@@ -14,11 +16,13 @@ equiv_lib := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_2
 
 .PHONY: equiv-1-0 equiv-1-0-gold bad-equiv-1-0
 
-# Release sources, taken from git afresh
+# Release sources, taken from git afresh, with the repairs. A patch that does
+# not apply exactly fails the target.
 equiv-1-0-gold:
 	rm -rf $(equiv_build)/gold
 	mkdir -p $(equiv_build)/gold
 	git archive $(EQUIV_GOLD) rtl | tar -x -C $(equiv_build)/gold
+	patch -d $(equiv_build)/gold -p1 -F0 -N -s --batch --no-backup-if-mismatch -i $(CURDIR)/tests/equiv_1_0/repairs.patch
 
 # $(call equiv_folder,NAME,GATE): run folder NAME whose gate is the rtl/ in GATE
 define equiv_folder
