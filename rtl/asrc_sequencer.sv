@@ -21,6 +21,7 @@ module asrc_sequencer #(
   // stream input
   input  logic               clear_last,
   input  logic               in_busy,
+  input  logic               in_ready,
   input  logic [15:0]        count,
   output logic [15:0]        n_floor,
 
@@ -139,7 +140,10 @@ module asrc_sequencer #(
   assign running   = (state == RUN) || (state == STOP);
   assign accepting = (state == RUN);
   assign finishing = (state == STOP);
-  assign stopped   = !active && !in_busy && out_empty;
+  // A beat taken at the pins shows in in_busy only from the next cycle, so the path does
+  // not stop in a cycle in which its tready is high. tready is a register, which keeps
+  // the input pins out of this decision.
+  assign stopped   = !active && !in_busy && !in_ready && out_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -260,8 +260,6 @@ module asrc_stream_in #(
   end
 
   assign count = written;
-  // A beat taken at the pins in this cycle shows as pin_take only in the next, so the
-  // handshake itself keeps a stopping path from ending under it.
-  assign busy  = (tvalid & ready) || begun_now || pin_take || (fill != 3'd0) || (beat != 3'd0) || discarding;
+  assign busy  = begun_now || pin_take || (fill != 3'd0) || (beat != 3'd0) || discarding;
 
 endmodule
