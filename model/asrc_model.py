@@ -12,6 +12,7 @@ WRAP = 1 << 32
 
 SAMPLE_MIN = -(1 << 23)
 SAMPLE_MAX = (1 << 23) - 1
+ACC_BITS = 48
 
 
 def signed(value, bits=32):
@@ -59,8 +60,14 @@ def finish(acc):
 def instant(padded, n, c):
     """One output instant of every channel. padded holds 127 zero rows ahead of x[0]."""
     window = padded[n:n + TAPS][::-1]
-    acc = c @ window
+    acc = wrap_signed(c @ window, ACC_BITS)
     return finish(acc)
+
+
+def wrap_signed(value, bits):
+    """Two's complement value modulo 2^bits, for scalars and arrays."""
+    half = 1 << (bits - 1)
+    return ((value + half) & ((1 << bits) - 1)) - half
 
 
 def instant_float(x, n, c):
@@ -297,13 +304,13 @@ class DriftEstimator:
     def capture(self, sample, index):
         """Feed capture output `index`. Returns (d, first instant) when the
         window that ends here gives a new d, else None."""
+        x = self.cap_decimator.push(sample)
+        if x is None:
+            return None
         if not self.counting:
             if len(self.queue) < QUEUE_LEAD:
                 return None
             self.counting = True
-        x = self.cap_decimator.push(sample)
-        if x is None:
-            return None
         if not self.queue:
             self.sync_lost = True
             self.restart()

@@ -21,6 +21,11 @@ def check_delta_range(h):
     coef, delta = prototype.entries(h)
     assert delta.min() >= -(1 << 13) and delta.max() < (1 << 13), (delta.min(), delta.max())
     assert coef.min() >= -(1 << 17) and coef.max() < (1 << 17), (coef.min(), coef.max())
+
+    # c_k lies between coef[j] and coef[j] + delta[j], and the lanes keep 18 bits of it
+    reach = coef + delta
+    assert reach.min() >= -(1 << 17) and reach.max() < (1 << 17), (reach.min(), reach.max())
+
     words = prototype.pack(coef, delta)
     back_coef, back_delta = prototype.unpack(words)
     assert np.array_equal(back_coef, coef) and np.array_equal(back_delta, delta), "pack and unpack differ"
@@ -94,6 +99,18 @@ def check_startup(h):
         assert np.all(row == expected), (n, row, expected)
 
 
+def check_accumulator():
+    """The sum is kept modulo 2^48. Only 128 products of -2^17 and -2^23
+    leave 48 bits, and they wrap to -2^47."""
+    c = np.full(model.TAPS, -(1 << 17), dtype=np.int64)
+    padded = model.pad(np.full((model.TAPS, 2), -(1 << 23), dtype=np.int64))
+    assert model.instant(padded, model.TAPS - 1, c)[0] == model.SAMPLE_MIN
+    padded[-1, 1] = 0
+    assert model.instant(padded, model.TAPS - 1, c)[1] == model.SAMPLE_MAX
+    assert model.wrap_signed(1 << 47, 48) == -(1 << 47)
+    assert model.wrap_signed((1 << 47) - 1, 48) == (1 << 47) - 1
+
+
 def check_framing():
     rows = [np.full(4, value) for value in range(10)]
     lasts = [0, 1, 1, 0, 0, 0, 0, 1, 0, 1]
@@ -147,6 +164,24 @@ def check_refine():
     acc[9], acc[10], acc[11] = -80, -100, 0
     assert model.refine(acc, 10) == 2560 - (128 * 80) // 120
     assert model.refine(acc, 0) == 0
+
+
+def check_decimation_start():
+    """The capture decimator runs from the estimator's start. Decimated samples
+    formed before the queue holds 3 are dropped, and the first one formed
+    after that is counted."""
+    estimator = model.DriftEstimator(window=15)
+    for index in range(24):
+        estimator.capture(index + 1, index)
+    assert not estimator.counting and not estimator.sync_lost
+    for index in range(16 * model.QUEUE_LEAD):
+        estimator.reference(1 << 10)
+    for index in range(24, 32):
+        estimator.capture(index + 1, index)
+    assert estimator.counting and estimator.in_window == 1, estimator.in_window
+    x = sum(range(17, 33)) >> 4
+    assert estimator.acc[0] == x * (1 << 10), estimator.acc[0]
+    assert len(estimator.queue) == model.QUEUE_LEAD - 1
 
 
 def run_loop(lag, target, kp=4, ki=2):
@@ -212,7 +247,9 @@ CHECKS = [
     ("phase update and index advance", check_advance, False),
     ("start from an empty history", check_startup, True),
     ("input framing", check_framing, False),
+    ("accumulator modulo 2^48", check_accumulator, False),
     ("ratio tracker", check_tracker, False),
+    ("capture decimation from the estimator start", check_decimation_start, False),
     ("occupancy guard and trim", check_guard_trim, False),
     ("lag refinement", check_refine, False),
     ("drift loop sign", check_drift_sign, False),
