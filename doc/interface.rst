@@ -151,11 +151,14 @@ starts. An output instant of one channel is
    y   = sat24( (acc + 2^16 - 1 + acc[17]) >>> 17 )   (eco)
 
 with ``x[m] = 0`` for ``m < 0`` (the bank is cleared when the path starts),
-``acc`` exact in 48 bits, ``>>>`` an arithmetic shift, and ``sat24`` a clamp
-to [-2^23, 2^23 - 1]. The base revision rounds half up and the eco revision
-half to even, and they differ only where ``acc[16:0]`` is 0x10000 and
-``acc[17]`` is 0. For example an ``acc`` of 0x30000 gives 2 in both, 0x10000
-gives 1 in base and 0 in eco, and -0x30000 gives -1 in base and -2 in eco.
+``acc`` the sum modulo 2^48 as a signed 48-bit number, ``>>>`` an arithmetic
+shift, and ``sat24`` a clamp to [-2^23, 2^23 - 1]. ``acc`` differs from the
+exact sum only where all 128 products are (-2^17)(-2^23), whose sum 2^47 is
+held as -2^47 and gives -2^23. The base revision rounds half up and the eco
+revision half to even, and they differ only where ``acc[16:0]`` is 0x10000
+and ``acc[17]`` is 0. For example an ``acc`` of 0x30000 gives 2 in both,
+0x10000 gives 1 in base and 0 in eco, and -0x30000 gives -1 in base and -2
+in eco.
 The coefficient of tap ``k`` is interpolated from the
 stored prototype entries ``coef[j]`` (18-bit signed) and ``delta[j]``
 (14-bit signed) with ``p = phase[31:26]`` and ``f = phase[25:12]``:
@@ -165,6 +168,11 @@ stored prototype entries ``coef[j]`` (18-bit signed) and ``delta[j]``
    k <  64:  j = 64k + p,               w = f
    k >= 64:  j = 64(127 - k) + 63 - p,  w = 2^14 - f
    c_k = coef[j] + ((delta[j] * w + 2^13) >>> 14)
+
+Because ``w`` lies in 0 to 2^14, ``c_k`` lies between ``coef[j]`` and
+``coef[j] + delta[j]``. The lanes multiply 18 bits of it, so every
+``coef[j] + delta[j]``, the centre ``coef[4095] + delta[4095]`` included,
+must lie within -2^17 to 2^17 - 1.
 
 After each output instant the position moves on:
 
@@ -193,9 +201,10 @@ present, the guard compares ``O`` with ``OCC_LIMIT``. If ``OCC_LIMIT.high``
 is not zero and ``O > high``, ``n`` increases by one (a sample is dropped).
 Otherwise, if ``OCC_LIMIT.low`` is not zero and ``O < low``, ``n``
 decreases by one (a sample is repeated). ``OCC_LIMIT.low`` must be at most
-128, because a repeat at a larger occupancy would reach a word that has
-been overwritten. Either slip sets the path's
-``ERROR`` flag and happens at most once per instant. Both limits are zero
+127. The write cap keeps ``O`` at or below 128 at the guard, so a limit of
+128 would make a full path repeat samples and take input only on phase
+carries. Either slip sets the path's ``ERROR`` flag and happens at most
+once per instant. Both limits are zero
 after reset, which turns the guard off.
 
 The render trim is ``corr = (O - REN_TRIM.setpoint) << REN_TRIM.shift`` as
@@ -375,7 +384,9 @@ Reset values are zero unless stated.
    * - 0x034
      - ``OCCUPANCY``
      - RO
-     - [7:0] capture ``O``, [23:16] render ``O`` (signed)
+     - [7:0] capture ``O``, [23:16] render ``O``, each modulo 256, so that
+       0x80 is 128 and every other value reads as signed. Reset 0x00FF00FF
+       (``O`` = -1 in both fields)
    * - 0x038
      - ``REN_TRIM``
      - RW
