@@ -189,9 +189,10 @@ input ``n`` has been written and the output queue has room for its beats.
 The occupancy of a path is ``O = W - 1 - n``, where ``W`` is the number of
 complete input instants written since the path started. An input instant is
 written to the history only while ``W <= n + 128``, with ``n`` the newest
-index of the instant in flight, so that no sample of a running instant is
-overwritten. Accepted beats wait in a buffer of four beats, and ``tready``
-falls when it is full.
+index of the instant in flight or, while none is in flight, of the last
+instant started, so that no sample of a running instant is overwritten.
+Accepted beats wait in a buffer of four beats, and ``tready`` falls when it
+is full.
 
 Occupancy guard and trim
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,7 +232,9 @@ codec period and the system sample period), ``K`` is ``TS_FILTER.shift``, and
 both results are saturated to signed 32 bits (a zero divisor gives
 0x7FFFFFFF). Until ``P`` exists both
 values are zero. A new pair is used from the next phase update after the
-sequential division ends, which takes at most 80 cycles. A timestamp that
+sequential division ends, which takes at most 80 cycles. Each of the two
+divisions reads ``SYS_PERIOD`` as it starts, ``CAP_INC``'s at the update of
+``P`` and ``REN_INC``'s about 35 cycles later. A timestamp that
 comes while a division runs updates ``P`` and restarts the division.
 Timestamps must be at least 3 cycles apart, and deltas below 65,536
 cycles, because ``P`` holds 16 integer bits. ``CAP_INC`` and ``REN_INC``
@@ -241,21 +244,29 @@ Drift estimator
 ---------------
 
 The estimator runs while ``CTRL.drift_enable`` is set and both paths are
-running. It restarts whenever it starts to run, which covers either path
-starting or restarting. A restart clears the delay line, the decimators,
-the reference queue, the window and, unless ``CTRL.target_manual`` is set,
-``DRIFT_TARGET.valid``. It keeps ``d`` and the integrator.
+running as ``STATUS`` shows them. A stopping path counts as running, so the
+estimator runs until the path has stopped. It restarts whenever it starts
+to run, which covers either path starting or restarting. A restart clears
+the delay line, the decimators, the reference queue, the window and, unless
+``CTRL.target_manual`` is set, ``DRIFT_TARGET.valid``. It keeps ``d`` and
+the integrator. A window that has ended is processed and applied even if
+the estimator stops or restarts before its result, and a restart's clear
+of ``DRIFT_TARGET.valid`` follows that result. A capture path start,
+however, drops every ``d`` that is not yet in use, including the ``d`` of a
+window whose result comes after the start.
 
 1. The reference is render input channel ``DRIFT_CTRL.ref_channel`` of every
-   complete render input instant. The capture signal is output channel
+   complete render input instant, taken as the instant is written to the
+   history. The capture signal is output channel
    ``DRIFT_CTRL.cap_channel`` of every capture output instant (channels 24
    to 31 read as 0).
 2. Each is decimated by 16: the sum of 16 consecutive samples, shifted
    right arithmetically by 4, gives a 24-bit decimated sample.
-3. Decimated reference samples enter a queue of 8. Capture samples are
-   counted, from the estimator's start, only once the queue holds 3 (one
-   frame lead); earlier capture samples are ignored. Once counting has
-   begun it stays on until the next restart. In one cycle a reference
+3. Decimated reference samples enter a queue of 8. The capture decimator
+   runs from the estimator's start, and the first decimated capture sample
+   formed once the queue holds 3 (one frame lead) is the first counted.
+   Earlier decimated capture samples are dropped. Once counting has begun
+   it stays on until the next restart. In one cycle a reference
    sample is taken before a capture sample, and a reference that finds the
    queue full overflows even if a capture sample leaves it in that cycle.
 4. When a decimated capture sample ``x`` is formed, the oldest queued
@@ -308,14 +319,22 @@ the reference queue, the window and, unless ``CTRL.target_manual`` is set,
 9. A new ``d`` is used from the phase update that gives the position of
    capture output instant ``m + 32`` (computed after instant ``m + 31``),
    where ``m`` is the index (since the capture path
-   started) of the last capture instant of the window.
+   started) of the last capture instant of the window. Two new values can
+   wait at once, so with ``W`` = 0 the ``d`` of every window is used from
+   instant ``m + 32`` until the next one takes over at ``m + 48``.
+
+Gains and ``DRIFT_THRESH`` written while the estimator runs are used by the
+windows that end after the write, and a window being processed may use
+either value. A new ``W`` applies at once, and a window that already holds
+2^W samples or more ends with its next sample.
 
 Registers
 ---------
 
 Accesses are 32-bit (``hsize`` = 2) to word-aligned addresses. A transfer
 with another size or an unaligned address gets the two-cycle ERROR
-response and does nothing. Addresses not listed read 0 and ignore writes.
+response and does nothing. Addresses not listed, and bits not listed in a
+register, read 0 and ignore writes.
 Reset values are zero unless stated.
 
 .. list-table::
@@ -390,7 +409,7 @@ Reset values are zero unless stated.
    * - 0x038
      - ``REN_TRIM``
      - RW
-     - [7:0] setpoint, [12:8] shift
+     - [7:0] setpoint, unsigned (0 to 255), [12:8] shift
    * - 0x03C
      - ``OCC_LIMIT``
      - RW
@@ -417,7 +436,9 @@ Reset values are zero unless stated.
    * - 0x050
      - ``DRIFT_CORR``
      - RO
-     - ``d`` in use, signed, units of 2^-32 (clamped in eco)
+     - the ``d`` in use by the capture phase updates, shown also while
+       ``drift_enable`` is clear and ``corr`` is 0. Signed, units of 2^-32,
+       clamped in eco
    * - 0x054
      - ``DRIFT_PEAK``
      - RO
@@ -455,6 +476,9 @@ Outcomes where requests meet
   ``DRIFT_STATUS.clamp`` set by an event):
   the bus write is applied after the hardware update, so it wins, except
   that a flag set and a write-1-to-clear in one cycle leave the flag set.
+- ``SYS_PERIOD`` write against a division: a write between the starts of
+  the two divisions reaches ``REN_INC`` one timestamp before ``CAP_INC``,
+  never the reverse.
 - Coefficient write against a path enable: the core performs register
   accesses one at a time in arrival order. A coefficient access that comes
   after the enable write is refused as above. One that comes before it
@@ -475,8 +499,13 @@ input ``tready``. The other path is not affected, and ``STATUS.core_ready``
 stays high. Clearing the enable stops the path between instants: an input
 instant already begun is completed (or discarded as malformed), the instant
 being computed finishes, its output queue drains, and then the path stops
-and its input ``tready`` stays low. Setting the enable again before the
-stop is complete takes effect once the stop is complete.
+and its input ``tready`` stays low. The path does not stop in a cycle in
+which its input ``tready`` is high, so an instant whose first beat meets
+the stop is taken whole, or not at all if that beat comes after ``tready``
+has fallen. Setting the enable again before the stop is complete takes
+effect once the stop is complete. An enable cleared during the 256-cycle
+clear lets the clear finish, and the path then starts if its enable is set
+again by then, and otherwise stops.
 
 Resets
 ------
@@ -485,9 +514,15 @@ Resets
 core is in reset and while it clears its banks afterwards, every input
 ``tready`` and output ``tvalid`` is low, ``STATUS.core_ready`` is low, and
 the bridge answers every access, including one already waiting, with ERROR.
-After the clear the core is ready, with both paths disabled, and an access
-in the first ``hclk`` cycle in which the bridge sees it ready is performed.
-The AHB side keeps running through a core reset.
+Every input ``tready`` and output ``tvalid`` is low from the fifth ``clk``
+edge after ``rst_n`` falls.
+Timestamps are taken from the end of the core's reset, within five ``clk``
+edges of the rise of ``rst_n``, also while the banks are cleared. Both
+counts assume that the synchronizer sees the change at the first edge, and
+it may take one edge more. After the clear the core is ready, with both
+paths disabled, and an access in the first ``hclk`` cycle in which the
+bridge sees it ready is performed. A core reset keeps the prototype
+memories. The AHB side keeps running through a core reset.
 
 ``hresetn`` resets the bridge alone, taken straight from the pin as a
 synchronous reset. During it ``ahb_hreadyout`` is high and
