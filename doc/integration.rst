@@ -114,6 +114,12 @@ asynchronous. Every crossing between them inside the block goes through a
 two-stage synchronizer or is qualified by one, so the chip needs no
 exception of its own for them.
 
+The ``clk`` period must be at most twice the ``hclk`` period, or a register
+access can wait longer than the bridge's bound of 32 ``hclk`` cycles (at
+2.6 times, for example). ``hclk`` may stop outside the resets. The core runs
+on, and a transfer in progress completes when ``hclk`` runs again
+(Chasm-ASRC interface, section Clocks).
+
 The block's clock insertion delay, from its clock pins to its registers,
 is given by the Liberty views (top-route-8):
 

@@ -85,6 +85,16 @@ are synchronous to ``hclk``. Every output is driven by a register.
      - clk or hclk
      - scan shift; ``scan_out`` is tied low until scan insertion
 
+Clocks
+------
+
+``clk`` and ``hclk`` are asynchronous to each other. The ``clk`` period must
+be at most twice the ``hclk`` period, so that every access ends within 32
+``hclk`` cycles, the bridge's own bound. With ``clk`` 2.6 times slower than
+``hclk`` an access can wait longer. ``hclk`` may stop outside the resets.
+The core runs on, and a transfer in progress completes when ``hclk`` runs
+again.
+
 Stream beats
 ------------
 
