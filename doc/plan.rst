@@ -215,12 +215,21 @@ which it reserves. The occupancy guard acts just before the start. The tap
 requests for taps 0 to 127 follow in 128 consecutive slots, and the phase
 update for the next instant is computed during the instant (one cycle, a
 carry-save stage and a 32-bit prefix adder). The next instant can start in
-the slot after tap 127.
+the slot after tap 127. A stopping sequencer becomes idle once no instant
+is in flight, its output queue is empty and its stream input is idle with
+``tready`` low. The stream input's idle flag shows a beat only from the
+cycle after its handshake, and ``tready`` is a register, so reading it
+keeps a beat that meets the stop from being cut off without putting the
+input pins into the stop decision.
 
 The capture sequencer keeps the drift correction in use, ``d_cur``. The
 drift estimator presents a new value with the instant index from which it
 applies. The phase update that gives the position of instant ``j`` uses it
-once ``j`` has reached that index.
+once ``j`` has reached that index. With a window of one decimated sample a
+window ends every 16 instants and its value is due 32 instants later, so
+two can wait at once: the sequencer holds the one due first and one behind
+it, and a path start drops both. The estimator passes on no value from a
+window of an earlier capture run.
 
 Drift estimator
 ---------------

@@ -1,0 +1,108 @@
+Repairs of release 1.2
+======================
+
+Release 1.1 lost data in two legal cases, in both revisions. We added a
+bench run for each that fails on release 1.1's RTL, repaired the RTL, and
+laid the design out again in one run of the whole flow.
+
+Torn instant at a path stop
+---------------------------
+
+A path stops once it has no instant in flight, its stream input is idle
+and its output queue is empty. The stream input's ``busy`` sees a beat
+taken at the pins only in the cycle after the handshake, so a beat that
+arrived in the first cycle of ``STOP`` let the sequencer stop under it.
+tready was high for one more cycle, two of the six beats were taken, and
+the other four became the first beats of the next run, which then flagged
+``cap_early_last`` and lost the instant.
+
+The bench run ``+test=stop_sweep`` (case ``stop_sweep``) stops a dry path
+while the other converts, with the first beat of an instant offered from
+12 clk cycles before the ``CTRL`` write's address phase to 30 after it,
+for the capture and then the render path. Each of the 86 trials checks
+that the instant is taken whole or not at all, that ``STATUS`` and
+``ERROR`` are clean at the stop, and that three instants after the restart
+match the model. On release 1.1's RTL (2456f37, bench of d38c123), two
+capture trials tear the instant::
+
+  BENCH FAIL stop sweep capture, offset 8 (first beat 8 clk cycles after the write's address phase): 2 of 6 beats taken before the stop
+  BENCH FAIL stop sweep capture, offset 8: 12 output beats after the restart, expected 18
+  BENCH FAIL stop sweep capture, offset 8 after the restart: ERROR flags: register 0x00c reads 0x00000001, expected 0x00000000 under mask 0x000000ff
+  stop sweep capture, offset:beats taken ... 6:6 7:6 8:2 9:2 10:0 11:0 ...
+  checks done: bench 6, ahb 0, cap_out 12, ren_out 0 failures
+
+A render instant is two beats, so the render trials take both or none
+even on the old RTL. The same module serves both paths, and the repair
+covers both.
+
+The first repair (896168f) added ``tvalid & tready`` to ``busy``. It
+passed the bench, but ``busy`` also feeds the sequencer's start decision
+and its clock gates, so the capture input pin, with its 470 ps input
+budget, now reached ``u_cap_sequencer``. A full flow preview of that RTL
+(top-route-18 below) missed setup at the top by 60.1 ps. The repair that
+stands (96d9c24) gives the sequencer its stream input's tready, which is a
+register, and the sequencer does not stop in a cycle in which it is high.
+``busy`` is as released, so the start decision of a stopping path is
+unchanged.
+
+Drift corrections replaced before use
+-------------------------------------
+
+A new ``d`` is used from the phase update of instant m + 32, and with a
+window of one decimated sample (W = 0) a window ends every 16 instants,
+so two corrections can wait at once. The capture sequencer held one, and
+each new ``d`` replaced the waiting one before it was due, so no
+correction was ever applied. The sequencer now holds a head and one
+queued behind it (71a2b4a). A third would need a window shorter than half
+the apply delay, which no setting gives.
+
+A second defect showed while the bench case was written: a window that
+ended in one capture run and was processed after the path had started
+again passed its ``d`` on with an index of the old run, which names an
+unrelated instant of the new one. The estimator now passes no ``d`` from
+a window of an earlier capture run (1db1809).
+
+The bench run ``+test=window0`` (cases ``drift_window0`` and
+``drift_window0_restart``) runs W = 0 with every window valid and ``d``
+moving at each window. It polls ``DRIFT_CORR`` and the window records
+against the capture output count and requires every ``d`` to be seen in
+use from its instant m + 32. It stops the capture path after 112 instants
+with two corrections waiting and starts it again on the model's restarted
+case, then resets the core with two more waiting and runs the whole case.
+On release 1.1's RTL it fails from instant 47 on, in all three parts::
+
+  BENCH FAIL window0 first run: after 47 to 48 capture outputs DRIFT_CORR is 0x00000000, expected 0xffff7800 to 0xffff7800
+  BENCH FAIL cap_out: beat 288 (instant 48, beat 0): got 00001a120000335b00000850000008a5 expected 00001a0a0000336400000850000008b0
+  BENCH FAIL window0 after the core reset: idle after 160 instants, DRIFT_CORR 0x00000000, expected 0xffff6ca0
+  BENCH FAIL 1783 checks failed in test window0
+  checks done: bench 49, ahb 0, cap_out 1734, ren_out 0 failures
+
+Bench results
+-------------
+
+Verilator builds of the sign-off bench (``+period_ns=0.943``), every run
+of ``design.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.1 RTL (2456f37), bench of d38c123
+     - repaired RTL (96d9c24), same bench
+     - simulated time
+   * - ``stop_sweep``
+     - FAIL (2 of 43 capture trials torn, offsets 8 and 9)
+     - PASS (capture: 21 whole, 22 not taken; render: 22 whole, 21 not
+       taken)
+     - 320 us
+   * - ``window0``
+     - FAIL (1,783 checks)
+     - PASS (5, 7 and 8 corrections seen in use in the three parts)
+     - 387 us
+   * - the twelve earlier runs
+     - PASS
+     - PASS
+     - 3.2 ms together
+
+Both new cases give the same vectors from the eco revision's model: no
+sum ends in exactly half an LSB, and no ``d`` reaches the clamp.
