@@ -39,7 +39,7 @@ chasm_asrc,power_mw,100.919
 chasm_asrc,setup_slack_ns,0.015944
 chasm_asrc,synth_cells,38917
 chasm_asrc,timed_endpoints,34216
-chasm_asrc,wire_length_um,415690
+chasm_asrc,wire_length_um,422658
 chasm_asrc.eco,bench_frame_cycles,24576
 chasm_asrc.eco,cell_area_um2,6187.9
 chasm_asrc.eco,core_area_um2,72332.7
@@ -54,4 +54,4 @@ chasm_asrc.eco,power_mw,100.98
 chasm_asrc.eco,setup_slack_ns,0.015944
 chasm_asrc.eco,synth_cells,39208
 chasm_asrc.eco,timed_endpoints,34224
-chasm_asrc.eco,wire_length_um,418455
+chasm_asrc.eco,wire_length_um,425078
