@@ -519,6 +519,16 @@ SRAMs' typical-only view, so all of them are estimates.
      - 0 router violations
      - 6,117.7 (top), 6,143.3 (eco top)
 
+   * - top-route-18
+     - both levels, both revisions
+     - 2f81982, the first repairs (make NUM_CORES=12 signoff in a fresh clone, a preview of the release run)
+     - GDS at both levels; lane and eco lane SIGNOFF PASS, top and eco top SIGNOFF FAIL (slack, record)
+     - -60.1 (top), -60.0 (eco top), from cap_in_tvalid into the capture sequencer
+     - -651.3 (flat)
+     - +10.0 (top)
+     - 0 router violations
+     - 6,214.9 (top), 6,240.2 (eco top)
+
 Records
 -------
 
@@ -535,5 +545,6 @@ Records
    eco_rtl
    eco_lane
    eco_top
+   repairs
    handoff
    signoff_script
