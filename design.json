@@ -75,9 +75,7 @@
    "+test=streams +seed=5",
    "+test=coef +case=fold_swap",
    "+test=tracker",
-   "+test=enable",
-   "+test=stop_sweep",
-   "+test=window0"
+   "+test=enable"
   ]
  },
  "spec": "doc/interface.rst",

@@ -16,7 +16,8 @@ tready was high for one more cycle, two of the six beats were taken, and
 the other four became the first beats of the next run, which then flagged
 ``cap_early_last`` and lost the instant.
 
-The bench run ``+test=stop_sweep`` (case ``stop_sweep``) stops a dry path
+The stop sweep (case ``stop_sweep``), which ends the bench run
+``+test=enable`` and runs alone as ``+test=stop_sweep``, stops a dry path
 while the other converts, with the first beat of an instant offered from
 12 clk cycles before the ``CTRL`` write's address phase to 30 after it,
 for the capture and then the render path. Each of the 86 trials checks
@@ -62,8 +63,9 @@ again passed its ``d`` on with an index of the old run, which names an
 unrelated instant of the new one. The estimator now passes no ``d`` from
 a window of an earlier capture run (1db1809).
 
-The bench run ``+test=window0`` (cases ``drift_window0`` and
-``drift_window0_restart``) runs W = 0 with every window valid and ``d``
+The one-sample window test (cases ``drift_window0`` and
+``drift_window0_restart``), which ends the bench run ``+test=core_reset``
+and runs alone as ``+test=window0``, runs W = 0 with every window valid and ``d``
 moving at each window. It polls ``DRIFT_CORR`` and the window records
 against the capture output count and requires every ``d`` to be seen in
 use from its instant m + 32. It stops the capture path after 112 instants

@@ -1271,6 +1271,7 @@ module chasm_asrc_tb;
     write_reg(ADDR_CTRL, case_ctrl);
     wait_outputs(case_timeout(), "core_reset restart");
     expect_no_errors(32'hFF, "core_reset restart");
+    test_window0();
   endtask
 
   // hresetn with a write in flight, then accesses in the first address
@@ -2401,6 +2402,7 @@ module chasm_asrc_tb;
     ahb_expect(ADDR_STATUS, 32'h27, 32'h3F, "enable: estimator still running");
 
     restart_at_window_end(case_ctrl | 32'hB);
+    test_stop_sweep();
   endtask
 
   // Estimator restart while a window is being finished
@@ -2577,6 +2579,14 @@ module chasm_asrc_tb;
     // and the core samples it one clk period later.
     ahb.set(0, 1'b1, ADDR_CTRL, ctrl_stop, 0);
     @(negedge hclk);
+
+    // The write reaches clk through a synchronizer whose delay depends on
+    // the phase of the two clocks, which repeats every clk_ps * HCLK_PS ps.
+    // Every trial starts at the same phase, so that the offsets step one clk
+    // cycle at a time against the stop.
+    while (longint'($time) % (longint'(clk_ps) * HCLK_PS) >= HCLK_PS)
+      @(negedge hclk);
+
     // The offset is signed and $time is not, so the sum is taken in longint.
     planned = longint'($time) + longint'(SWEEP_LEAD_HCLK * HCLK_PS + HCLK_PS / 2 + (offset - 1) * clk_ps);
     fork
