@@ -23,14 +23,22 @@ while the other converts, with the first beat of an instant offered from
 for the capture and then the render path. Each of the 86 trials checks
 that the instant is taken whole or not at all, that ``STATUS`` and
 ``ERROR`` are clean at the stop, and that three instants after the restart
-match the model. On release 1.1's RTL (2456f37, bench of d38c123), two
-capture trials tear the instant::
+match the model. Each trial starts at the same phase of ``clk`` against
+``hclk``, because the write reaches ``clk`` through a synchronizer whose
+delay follows that phase, so the offsets step one ``clk`` cycle at a time
+against the stop. On release 1.1's RTL (2456f37, bench of bf7e9c1) the
+trial at offset 9 tears the instant, in the enable run and alone::
 
-  BENCH FAIL stop sweep capture, offset 8 (first beat 8 clk cycles after the write's address phase): 2 of 6 beats taken before the stop
-  BENCH FAIL stop sweep capture, offset 8: 12 output beats after the restart, expected 18
-  BENCH FAIL stop sweep capture, offset 8 after the restart: ERROR flags: register 0x00c reads 0x00000001, expected 0x00000000 under mask 0x000000ff
-  stop sweep capture, offset:beats taken ... 6:6 7:6 8:2 9:2 10:0 11:0 ...
-  checks done: bench 6, ahb 0, cap_out 12, ren_out 0 failures
+  BENCH FAIL stop sweep capture, offset 9 (first beat 9 clk cycles after the write's address phase): 2 of 6 beats taken before the stop
+  BENCH FAIL cap_out: beat 6 (instant 1, beat 0): got ffffffd7000000090000003900000013 expected fffffffd00000014ffffffce0000002e
+  BENCH FAIL stop sweep capture, offset 9: 12 output beats after the restart, expected 18
+  BENCH FAIL stop sweep capture, offset 9 after the restart: ERROR flags: register 0x00c reads 0x00000001, expected 0x00000000 under mask 0x000000ff
+  stop sweep capture, offset:beats taken ... 7:6 8:6 9:2 10:0 11:0 ...
+  BENCH FAIL 9 checks failed in test enable
+
+An earlier form of the sweep, without the phase alignment, tore at
+offsets 8 and 9 when run alone and stepped over the tearing cycle inside
+the enable run (8:6, then 9:0).
 
 A render instant is two beats, so the render trials take both or none
 even on the old RTL. The same module serves both paths, and the repair
@@ -82,29 +90,38 @@ On release 1.1's RTL it fails from instant 47 on, in all three parts::
 Bench results
 -------------
 
-Verilator builds of the sign-off bench (``+period_ns=0.943``), every run
-of ``design.json``:
+Verilator builds of the sign-off bench (``+period_ns=0.943``). Sign-off
+allows a bench 12 runs, so the new tests end two of the existing runs;
+the other ten runs are unchanged and pass on both RTLs (release 1.1's
+sign-off, and the runs of 37e7294's tree).
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - release 1.1 RTL (2456f37), bench of d38c123
-     - repaired RTL (96d9c24), same bench
+     - release 1.1 RTL (2456f37), bench of bf7e9c1
+     - repaired RTL (bf7e9c1)
      - simulated time
-   * - ``stop_sweep``
-     - FAIL (2 of 43 capture trials torn, offsets 8 and 9)
-     - PASS (capture: 21 whole, 22 not taken; render: 22 whole, 21 not
-       taken)
-     - 320 us
-   * - ``window0``
-     - FAIL (1,783 checks)
+   * - ``enable`` (ends with the stop sweep)
+     - FAIL, 9 checks (capture offset 9 torn)
+     - PASS (capture: 22 whole, 21 not taken; render: 22 whole, 21 not
+       taken; none torn)
+     - 993 us
+   * - ``core_reset`` (ends with the one-sample window test)
+     - FAIL, 1,783 checks
      - PASS (5, 7 and 8 corrections seen in use in the three parts)
+     - 626 us
+   * - ``stop_sweep`` alone
+     - FAIL, 9 checks
+     - PASS
+     - 498 us
+   * - ``window0`` alone
+     - FAIL, 1,783 checks
+     - PASS
      - 387 us
-   * - the twelve earlier runs
-     - PASS
-     - PASS
-     - 3.2 ms together
 
 Both new cases give the same vectors from the eco revision's model: no
-sum ends in exactly half an LSB, and no ``d`` reaches the clamp.
+sum ends in exactly half an LSB, and no ``d`` reaches the clamp. On the
+eco revision's RTL and bench the four runs passed before the phase
+alignment was added to the sweep, and the eco levels' sign-off in the
+release run runs them with it.
