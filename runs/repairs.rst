@@ -48,7 +48,8 @@ The first repair (896168f) added ``tvalid & tready`` to ``busy``. It
 passed the bench, but ``busy`` also feeds the sequencer's start decision
 and its clock gates, so the capture input pin, with its 470 ps input
 budget, now reached ``u_cap_sequencer``. A full flow preview of that RTL
-(top-route-18 below) missed setup at the top by 60.1 ps. The repair that
+(top-route-18, in the top's route record) missed setup at the top by
+60.1 ps. The repair that
 stands (96d9c24) gives the sequencer its stream input's tready, which is a
 register, and the sequencer does not stop in a cycle in which it is high.
 ``busy`` is as released, so the start decision of a stopping path is
