@@ -44,7 +44,7 @@ A render instant is two beats, so the render trials take both or none
 even on the old RTL. The same module serves both paths, and the repair
 covers both.
 
-The first repair (896168f) added ``tvalid & tready`` to ``busy``. It
+The first repair (71a2b4a) added ``tvalid & tready`` to ``busy``. It
 passed the bench, but ``busy`` also feeds the sequencer's start decision
 and its clock gates, so the capture input pin, with its 470 ps input
 budget, now reached ``u_cap_sequencer``. A full flow preview of that RTL
