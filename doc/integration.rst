@@ -13,12 +13,13 @@ outline, pins, clock tree and power grid, so a chip floorplan made for one
 serves the other (see Revisions below).
 
 The views of both revisions were made from the databases of
-top-route-9, release 1.0 (35132ea): a ``make signoff`` from a clean
-checkout, in which the sign-off command gave SIGNOFF PASS at both levels
-of both revisions (Chasm-ASRC README, section Status). Its base databases
-are the same, byte for byte, as top-route-8's (3f1450f), so the figures
-below that name top-route-8 hold for it. Every timing figure rests on the
-SRAMs' typical-only view, so it is an estimate.
+top-route-19, the release run of release 1.2 (bf7e9c1): a ``make
+signoff`` from a clean checkout, whose sign-off steps had not all ended
+when the views were taken (Chasm-ASRC README, section Status). Release
+1.2 is not signed off until that run or a later one gives SIGNOFF PASS at
+both levels of both revisions. The figures below are from that run unless they name another.
+Every timing figure rests on the SRAMs' typical-only view, so it is an
+estimate.
 
 Views
 -----
@@ -85,10 +86,11 @@ they can be read on their own. They keep the driving cells and loads that
 the block assumes. The reference register is chosen again in that
 session, with the slow and fast corners loaded, and it can differ from
 the one that sign-off chose, which moves the hold slack of input paths by
-a few picoseconds. On top-route-8 the written function mode gives setup
-+13.1 ps at SS and hold +6.9 ps at FF, where sign-off reads +13.1 ps and
-+7.3 ps. The lane's gives +46.8 ps and +3.3 ps, where sign-off reads
-+46.8 ps and +5.3 ps.
+a few picoseconds. In the session that writes it, the top's function
+mode gives setup +16.4 ps at SS and hold +8.6 ps at FF, and the lane's
++46.8 ps and +3.3 ps. On release 1.1's layout the sign-off command read
+the lane at +46.8 ps and +5.3 ps; its reading of release 1.2's top is
+not yet made.
 
 Clocks
 ------
@@ -121,7 +123,8 @@ on, and a transfer in progress completes when ``hclk`` runs again
 (Chasm-ASRC interface, section Clocks).
 
 The block's clock insertion delay, from its clock pins to its registers,
-is given by the Liberty views (top-route-8):
+is given by the Liberty views' ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs:
 
 .. list-table::
    :header-rows: 1
@@ -130,20 +133,18 @@ is given by the Liberty views (top-route-8):
      - ``clk``, rising edge
      - ``hclk``, rising edge
    * - SS
-     - 388 to 543 ps
-     - 92 to 112 ps
+     - 337 to 516 ps
+     - 88 to 151 ps
    * - TT
-     - 296 to 426 ps
-     - 73 to 89 ps
+     - 262 to 415 ps
+     - 67 to 112 ps
    * - FF
-     - 243 to 357 ps
-     - 61 to 76 ps
+     - 219 to 356 ps
+     - 55 to 90 ps
 
-At SS sign-off reads the mean arrival of ``clk`` at the 429 port
-registers as 485.1 ps, the latest 523.5 ps (top-route-8). The flow's
-clock report, which reads the late arrival with the block's derates on
-its own extraction, gives 519.3 to 558.8 ps at 420 port registers,
-533.7 ps on average. The chip's tree should treat each clock pin as a
+The flow's clock report, which reads the late arrival with the block's
+derates on its own extraction, gives 447.5 to 487.5 ps at SS at the 422
+port registers, 469.0 ps on average (367.4 ps at TT, 308.1 ps at FF). The chip's tree should treat each clock pin as a
 sink with the insertion delay of the Liberty views, so that the chip's
 flops next to the block are clocked at about the block's mean arrival.
 
@@ -330,8 +331,10 @@ the 256x64. These figures are estimates.
      - 1.268%
      - 1.497%
 
-These are from top-route-8, with its lane. The block draws 112.6 mW at
-that workload (top-route-8, with its eight lanes).
+These are release 1.0's, from top-route-8 with its lane, where the
+block drew 112.6 mW at that workload with its eight lanes. The drop and
+power of release 1.2's layout come from its sign-off, which has not yet
+read them.
 
 SRAM views
 ----------
@@ -379,7 +382,8 @@ ICG cells' SE pin), so shift clocks every flop.
      - 84
      - non-inverting
 
-That is 12,665 flops in the release 1.1 layout of top-route-11. Release
+That is 12,665 flops in the release 1.1 layout of top-route-11; the
+chains of release 1.2's layout have not yet been shifted. Release
 1.0 stitched the top's chains by location, with 653 flops each (chain 18:
 651, all inverting) and 86 on chain 19, 12,675 in all, and every chain
 was shifted through without a mismatch on its final netlists. Each SDFH
@@ -444,9 +448,9 @@ The eco views are made by
 which reads the eco databases in the patched copy (``make eco-tree``) and
 writes ``build/handoff/eco/``. The ECO scripts that make those databases
 are in the flow (``make eco-lane``, ``make eco-top``). The eco views were
-made from eco-top-6, the eco top of top-route-9, whose database equals
-eco-top-5's (Chasm-ASRC runs, section Hand-off views); their LEF files
-equal the base ones.
+made from the eco databases of top-route-19, the release run of release
+1.2 (Chasm-ASRC runs, section Hand-off views); their LEF files equal the
+base ones.
 
 What the chip provides
 ----------------------

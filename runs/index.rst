@@ -529,6 +529,16 @@ SRAMs' typical-only view, so all of them are estimates.
      - 0 router violations
      - 6,214.9 (top), 6,240.2 (eco top)
 
+   * - top-route-19
+     - both levels, both revisions
+     - bf7e9c1, release 1.2's release run (make NUM_CORES=12 signoff in a fresh clone without locked limits)
+     - GDS at both levels of both revisions and hand-off views; sign-off not ended (lane and eco lane passing every finished check at 21:00)
+     - +16.0 (flow, after routing)
+     - not read
+     - not read
+     - not read
+     - not read
+
 Records
 -------
 

@@ -13,12 +13,11 @@ SRAM macros, and is delivered in two revisions: `base`, and `eco`, which adds
 the specification's two late changes (round half to even in every lane, and
 a drift correction clamp with a sticky flag) as ECOs on the routed databases.
 
-<img src="runs/chasm_asrc_1_1_route.png" width="440" alt="Routed top of top-route-16 (343e60b)">
+<img src="runs/chasm_asrc_1_2_route.png" width="440" alt="Routed top of top-route-19 (bf7e9c1)">
 
-Routed top of release 1.1, drawn from top-route-16 (343e60b), whose
-database the release run top-route-17 (eef6d09) reproduced byte for
-byte: the eight hardened lanes across the middle, with the top's logic
-and SRAMs above and below them.
+Routed top of release 1.2, drawn from its release run top-route-19
+(bf7e9c1): the eight hardened lanes across the middle, with the top's
+logic and SRAMs above and below them.
 
 The specification is in `doc/` (start with `doc/plan.rst` and
 `doc/interface.rst`), chip integration in `doc/integration.rst`, and the
@@ -26,12 +25,88 @@ review findings with their tests in `doc/design_review.rst`.
 
 ## Status
 
-**Release 1.1 (eef6d09, tag `release-1.1`) is the signed-off release:
-power and area recovery at the top, signed off at every level of both
-revisions with both of its goals met.** Release 1.0 (35132ea, tag
-`release-1.0`) stays where it was and its checkout builds as released.
+**Release 1.1 (eef6d09, tag `release-1.1`) is still the signed-off
+release. Release 1.2, the repairs of two data-loss bugs that both
+revisions had, is in the tree (bf7e9c1 for the design, bench and flow)
+but not signed off: its release run, top-route-19, had not ended when
+work stopped (see below).** Release 1.0 (35132ea, tag `release-1.0`)
+stays where it was, and both releases' checkouts build as released.
 
-The release run of release 1.1 is top-route-17: `make NUM_CORES=12
+The two bugs and their repairs, in the RTL of both revisions
+(`runs/repairs.rst`):
+
+- A capture or render stop that met the first beat of an offered instant
+  could stop the path after two of its beats, and the rest of the instant
+  became the start of the next run, which then lost it. A stopping
+  sequencer now stays in `STOP` while its stream input's `tready` (a
+  register) is high, so the instant is taken whole or not at all.
+- With one-sample drift windows (W = 0) each new `d` replaced the one
+  still waiting, so no correction was ever applied. The capture sequencer
+  now holds two waiting corrections, and the estimator passes on no `d`
+  from a window of an earlier capture run.
+
+The bench has a test for each, and both fail on release 1.1's RTL and
+pass on both repaired revisions: the stop sweep (86 stops against the
+first beat of an instant, at the end of the `enable` run) and the
+one-sample window test (every `d` checked in `DRIFT_CORR` and in the
+capture outputs from instant m + 32, across a capture restart and a core
+reset with corrections waiting, at the end of the `core_reset` run).
+
+The repairs went into the layout by a new run of the whole flow, not by
+an ECO on release 1.1's routed databases. They add flops and logic to the
+top's sequencers and drift estimator (374 more cells from synthesis),
+and a new run places, clocks and repairs them with the rest of the top
+under the flow's own stages. The lane's
+RTL is unchanged, and its databases came out the same, byte for byte, as
+in the preview run top-route-18. The eco revision's patches and scripts
+(round half to even on the routed lane, the drift clamp on the routed
+top) apply to the repaired RTL and run on the new layout inside `make
+signoff` as before; no ECO script or patch went out of use, so none is
+kept outside the build.
+
+The release run of release 1.2, top-route-19, is `make NUM_CORES=12
+signoff` in a fresh clone of bf7e9c1 without locked limits beside it,
+started at 17:54:40 with nothing done by hand (`runs/top_route.rst`).
+Its flow built both levels of both revisions by 20:12. The lane's
+databases are the same, byte for byte, as those of the preview
+top-route-18 (the lane's RTL is unchanged), the top's flow reading after
+routing is setup +16.0 ps at SS (`u_cap_out/tdata[4]`), and the hand-off
+views of both revisions were made from its databases (`runs/handoff.rst`;
+the written function modes give setup +16.4 ps and hold +8.6 ps in the
+base revision and +13.8 and +9.2 ps in the eco revision, in the sessions
+that write them). Its sign-off steps run one level after another and had
+not ended when work stopped: at 21:00 the lane's sign-off had passed
+all 24 checks it had finished (slack, electrical, clocks, DRC, LVS,
+coverage and bench among them, with gate-level runs and mutants still
+going), the eco lane's all 19 of its finished checks, and the top's
+and eco top's sign-off, the own scripts that read the final results, and
+flat timing had not started. **Release 1.2 is therefore not signed off,
+and the release run has to be made again from a clean checkout.** Its
+pictures are in `runs/chasm_asrc_1_2_place.png` (cells by unit),
+`runs/chasm_asrc_1_2_clock.png` (clock tree) and
+`runs/chasm_asrc_1_2_route.png`.
+
+The preview top-route-18 of the first form of the stop repair missed
+setup at the top by 60.1 ps, on paths from `cap_in_tvalid` into the
+capture sequencer through the stream input's new busy term; the repair
+that stands reads the registered `tready` instead. The record's wire
+length rows of both tops were renewed from that preview (ea1d991). Two
+starts of the release run before top-route-19 were stopped by hand before
+they judged anything: one on b4717e1, to renew those rows, and one on
+ea1d991, after CI showed that sign-off allows a bench 12 runs and the two
+new tests had been added as runs of their own.
+
+**Open for release 1.2:** one `make signoff` from a clean checkout with
+SIGNOFF PASS at every level of both revisions and every own script
+passing; the sign-off figures of the integration notes (the top's slack
+readings, mean arrival and port skew, drop split, power, chain lengths),
+which still name earlier runs where they are not yet renewed; the
+before and after table against release 1.1; the tag `release-1.2`.
+
+### Release 1.1
+
+Release 1.1 (eef6d09) recovered power and area at the top. Its release
+run is top-route-17: `make NUM_CORES=12
 signoff` in a fresh clone of eef6d09 without locked limits beside it,
 nothing done by hand (the lane at 8 threads, the top and the eco top at
 12, the eco lane at 4), 03:41:45 to 06:52:54 (3 h 11 min), ended with
@@ -282,7 +357,7 @@ project's sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make check-floorplan`, `make xprop` | the floorplan and scan check, and the four-state simulation |
 | `make -C tests/formal` | SBY proofs for the mutant survivors that cannot change an output |
 | `make images` | pictures of the placed levels (cells by unit), of the clock trees and of the routed levels |
-| `make equiv-1-0`, `make bad-equiv-1-0` | the RTL against release 1.0's (35132ea) at the top's ports by EQY, and the same with one register bit changed, which must fail |
+| `make equiv-1-0`, `make bad-equiv-1-0` | the RTL against release 1.0's (35132ea) with release 1.2's repairs patched in (`tests/equiv_1_0/repairs.patch`) at the top's ports by EQY, and the same with one register bit changed, which must fail |
 | `make check-chains-final`, `make bad-chains-unstitched` | the top's scan chains on its final database, which the tree stage stitches again, and the unstitched lane, which must fail |
 | `make eco-tree`, `make eco-ci` | the eco revision's patched copy in `build/eco/tree`, and the lock, design and bench checks of its sign-off configurations there |
 | `make eco-lane`, `make eco-lane-signoff` | the eco lane from the base lane's final database (database, GDS, DEF, netlist, SPEF, LEF and Liberty in `build/eco/tree/build/eco/asrc_lane`), and its whole sign-off run in the copy |
