@@ -374,16 +374,16 @@ ICG cells' SE pin), so shift clocks every flop.
    * - 8 to 18
      - clk
      - the top's clk flops, leaf by leaf in the clock tree's order
-     - 654, 660, 649, 653, 662, 648, 647, 644, 652, 660, 644
-     - inverting where the count is odd (chains 10, 11 and 14)
+     - 668, 649, 654, 671, 642, 670, 644, 663, 660, 658, 644
+     - inverting where the count is odd (chains 9, 11 and 15)
    * - 19
      - hclk
      - the AHB bridge
      - 84
      - non-inverting
 
-That is 12,665 flops in the release 1.1 layout of top-route-11; the
-chains of release 1.2's layout have not yet been shifted. Release
+That is 12,715 flops in release 1.2's layout, every chain shifted
+through without a mismatch on its final netlists (top-route-19). Release
 1.0 stitched the top's chains by location, with 653 flops each (chain 18:
 651, all inverting) and 86 on chain 19, 12,675 in all, and every chain
 was shifted through without a mismatch on its final netlists. Each SDFH

@@ -103,6 +103,11 @@ readings, mean arrival and port skew, drop split, power, chain lengths),
 which still name earlier runs where they are not yet renewed; the
 before and after table against release 1.1; the tag `release-1.2`.
 
+CI (`.ci/run` in a fresh clone with an empty HOME) passed 12 of 12 steps
+at 23d34ff, which holds release 1.2's design, bench and flow, in 2,440 s
+beside top-route-19's sign-off. At 37e7294 it had failed the design check
+of both tops (14 bench runs, at most 12), which bf7e9c1 fixed.
+
 ### Release 1.1
 
 Release 1.1 (eef6d09) recovered power and area at the top. Its release
