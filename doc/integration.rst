@@ -14,10 +14,7 @@ serves the other (see Revisions below).
 
 The views of both revisions were made from the databases of
 top-route-19, the release run of release 1.2 (bf7e9c1): a ``make
-signoff`` from a clean checkout, whose sign-off steps had not all ended
-when the views were taken (Chasm-ASRC README, section Status). Release
-1.2 is not signed off until that run or a later one gives SIGNOFF PASS at
-both levels of both revisions. The figures below are from that run unless they name another.
+signoff`` from a clean checkout (Chasm-ASRC README, section Status). The figures below are from that run unless they name another.
 Every timing figure rests on the SRAMs' typical-only view, so it is an
 estimate.
 
@@ -87,10 +84,9 @@ the block assumes. The reference register is chosen again in that
 session, with the slow and fast corners loaded, and it can differ from
 the one that sign-off chose, which moves the hold slack of input paths by
 a few picoseconds. In the session that writes it, the top's function
-mode gives setup +16.4 ps at SS and hold +8.6 ps at FF, and the lane's
-+46.8 ps and +3.3 ps. On release 1.1's layout the sign-off command read
-the lane at +46.8 ps and +5.3 ps; its reading of release 1.2's top is
-not yet made.
+mode gives setup +16.4 ps at SS and hold +8.6 ps at FF, where sign-off
+reads +15.8 ps and +9.2 ps. The lane's gives +46.8 ps and +3.3 ps, where
+sign-off reads +46.8 ps and +5.3 ps.
 
 Clocks
 ------
@@ -142,8 +138,10 @@ is given by the Liberty views' ``min_clock_tree_path`` and
      - 219 to 356 ps
      - 55 to 90 ps
 
-The flow's clock report, which reads the late arrival with the block's
-derates on its own extraction, gives 447.5 to 487.5 ps at SS at the 422
+At SS sign-off reads the mean arrival of ``clk`` at the block's clk flops
+as 428.4 ps, and the latest of the 429 port registers 27.3 ps after it
+(455.7 ps). The flow's clock report, which reads the late arrival with
+the block's derates on its own extraction, gives 447.5 to 487.5 ps at SS at the 422
 port registers, 469.0 ps on average (367.4 ps at TT, 308.1 ps at FF). The chip's tree should treat each clock pin as a
 sink with the insertion delay of the Liberty views, so that the chip's
 flops next to the block are clocked at about the block's mean arrival.
@@ -324,17 +322,14 @@ the 256x64. These figures are estimates.
      - sum (limit 3%)
    * - ``VDD``
      - 0.182%
-     - 1.291%
-     - 1.473%
+     - 1.366%
+     - 1.548%
    * - ``VSS``
      - 0.229%
-     - 1.268%
-     - 1.497%
+     - 1.188%
+     - 1.417%
 
-These are release 1.0's, from top-route-8 with its lane, where the
-block drew 112.6 mW at that workload with its eight lanes. The drop and
-power of release 1.2's layout come from its sign-off, which has not yet
-read them.
+The block draws 100.96 mW at that workload, with its eight lanes.
 
 SRAM views
 ----------

@@ -532,12 +532,12 @@ SRAMs' typical-only view, so all of them are estimates.
    * - top-route-19
      - both levels, both revisions
      - bf7e9c1, release 1.2's release run (make NUM_CORES=12 signoff in a fresh clone without locked limits)
-     - GDS at both levels of both revisions and hand-off views; sign-off not ended (lane and eco lane passing every finished check at 21:00)
-     - +16.0 (flow, after routing)
-     - not read
-     - not read
-     - not read
-     - not read
+     - SIGNOFF PASS at asrc_lane, chasm_asrc and asrc_lane.eco; hand-off views of both revisions; the eco top's sign-off had not ended at 21:55
+     - +15.8 (top)
+     - 0
+     - +9.2 (top)
+     - 0 router violations
+     - 6,165.7 (top)
 
 Records
 -------

@@ -27,10 +27,11 @@ review findings with their tests in `doc/design_review.rst`.
 
 **Release 1.1 (eef6d09, tag `release-1.1`) is still the signed-off
 release. Release 1.2, the repairs of two data-loss bugs that both
-revisions had, is in the tree (bf7e9c1 for the design, bench and flow)
-but not signed off: its release run, top-route-19, had not ended when
-work stopped (see below).** Release 1.0 (35132ea, tag `release-1.0`)
-stays where it was, and both releases' checkouts build as released.
+revisions had, is in the tree (bf7e9c1 for the design, bench and flow):
+its release run, top-route-19, gave SIGNOFF PASS at the lane, the top
+and the eco lane, and had not ended at the eco top when work stopped
+(see below).** Release 1.0 (35132ea, tag `release-1.0`) stays where it
+was, and both releases' checkouts build as released.
 
 The two bugs and their repairs, in the RTL of both revisions
 (`runs/repairs.rst`):
@@ -74,17 +75,42 @@ routing is setup +16.0 ps at SS (`u_cap_out/tdata[4]`), and the hand-off
 views of both revisions were made from its databases (`runs/handoff.rst`;
 the written function modes give setup +16.4 ps and hold +8.6 ps in the
 base revision and +13.8 and +9.2 ps in the eco revision, in the sessions
-that write them). Its sign-off steps run one level after another and had
-not ended when work stopped: at 21:00 the lane's sign-off had passed
-all 24 checks it had finished (slack, electrical, clocks, DRC, LVS,
-coverage and bench among them, with gate-level runs and mutants still
-going), the eco lane's all 19 of its finished checks, and the top's
-and eco top's sign-off, the own scripts that read the final results, and
-flat timing had not started. **Release 1.2 is therefore not signed off,
-and the release run has to be made again from a clean checkout.** Its
-pictures are in `runs/chasm_asrc_1_2_place.png` (cells by unit),
-`runs/chasm_asrc_1_2_clock.png` (clock tree) and
-`runs/chasm_asrc_1_2_route.png`.
+that write them). The `signoff` command, run as a release at each level
+(`signoff run --release`), gave:
+
+| configuration | verdict | setup (SS) | hold (FF) | cells added / moved |
+|---|---|---|---|---|
+| `asrc_lane` | SIGNOFF PASS, 28 passed | +46.8 ps | +5.3 ps | |
+| `chasm_asrc` | SIGNOFF PASS, 29 passed (goals 5 of 5, record 16 of 16) | +15.8 ps | +9.2 ps | |
+| `asrc_lane.eco` | SIGNOFF PASS, 29 passed | +47.0 ps | +6.3 ps | 20 / 0 a lane |
+| `chasm_asrc.eco` | not ended (started 21:46:39) | | | |
+
+The own scripts that read the base's final results passed: scan shift
+at both levels (12,715 flops in 20 chains), cells and SLVT, the
+comparison with release 1.0's RTL with the repairs by EQY (2,472
+partitions), the bad inputs, the floorplan and chains, the four-state
+simulation, the drop split (VDD 1.548%, VSS 1.417% of 3%) and flat timing
+of the base revision (func setup +15.7 ps at SS, func hold +4.0 ps at FF,
+shift hold +6.9 ps). Both goals are met at the top: 100.96 mW (at most
+106) and 6,165.7 um² of cell area (at most 6,800). The eco top's sign-off, its own scripts
+and flat timing of the eco revision were still running at 21:55, so the
+run had not ended with `every step passed`.
+
+| figure | release 1.1 (top-route-17, eef6d09) | release 1.2 (top-route-19, bf7e9c1) |
+|---|---|---|
+| power at the workload, TT | 100.89 mW | 100.96 mW |
+| standard-cell area | 6,117.7 um² | 6,165.7 um² |
+| cells from synthesis / placed | 38,917 / 40,710 | 39,215 / 41,310 |
+| wire length, top | 415,690 um | 414,743 um |
+| mean clock arrival at the clk flops, SS | 425.6 ps | 428.4 ps |
+| port skew, SS (at most 47.2 ps) | 27.1 ps | 27.3 ps |
+| clock pin slew, TT (at most 60 ps) | 55.3 ps | 55.6 ps |
+| setup, top, SS | +10.2 ps | +15.8 ps |
+| hold, top, FF | +10.1 ps | +9.2 ps |
+| worst data slew, SS (at most 320 ps) | 319.9 ps | 318.6 ps |
+| static drop, top, VDD / VSS | 1.363% / 1.189% | 1.366% / 1.188% |
+| flat timing, func setup / func hold / shift hold | +10.2 / +3.4 / +5.0 ps | +15.7 / +4.0 / +6.9 ps |
+| lane, setup / hold | +46.8 / +5.3 ps | the same lane, +46.8 / +5.3 ps |
 
 The preview top-route-18 of the first form of the stop repair missed
 setup at the top by 60.1 ps, on paths from `cap_in_tvalid` into the
@@ -96,12 +122,9 @@ they judged anything: one on b4717e1, to renew those rows, and one on
 ea1d991, after CI showed that sign-off allows a bench 12 runs and the two
 new tests had been added as runs of their own.
 
-**Open for release 1.2:** one `make signoff` from a clean checkout with
-SIGNOFF PASS at every level of both revisions and every own script
-passing; the sign-off figures of the integration notes (the top's slack
-readings, mean arrival and port skew, drop split, power, chain lengths),
-which still name earlier runs where they are not yet renewed; the
-before and after table against release 1.1; the tag `release-1.2`.
+**Open for release 1.2:** the end of the release run, with SIGNOFF PASS
+at the eco top and every own script of the eco revision passing, and
+then the tag `release-1.2`.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 12 of 12 steps
 at 23d34ff, which holds release 1.2's design, bench and flow, in 2,440 s
