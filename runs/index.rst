@@ -532,7 +532,7 @@ SRAMs' typical-only view, so all of them are estimates.
    * - top-route-19
      - both levels, both revisions
      - bf7e9c1, release 1.2's release run (make NUM_CORES=12 signoff in a fresh clone without locked limits)
-     - SIGNOFF PASS at asrc_lane, chasm_asrc and asrc_lane.eco; hand-off views of both revisions; the eco top's sign-off had not ended at 21:55
+     - SIGNOFF PASS at asrc_lane, chasm_asrc and asrc_lane.eco; hand-off views of both revisions; the eco top's sign-off had not ended at 21:53
      - +15.8 (top)
      - 0
      - +9.2 (top)
