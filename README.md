@@ -93,7 +93,8 @@ simulation, the drop split (VDD 1.548%, VSS 1.417% of 3%) and flat timing
 of the base revision (func setup +15.7 ps at SS, func hold +4.0 ps at FF,
 shift hold +6.9 ps). Both goals are met at the top: 100.96 mW (at most
 106) and 6,165.7 um² of cell area (at most 6,800). The eco top's sign-off, its own scripts
-and flat timing of the eco revision were still running at 21:53, so the
+and flat timing of the eco revision were still running at 22:21 (slack,
+electrical, bench and 16 other checks of the eco top had passed), so the
 run had not ended with `every step passed`.
 
 | figure | release 1.1 (top-route-17, eef6d09) | release 1.2 (top-route-19, bf7e9c1) |
