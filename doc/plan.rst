@@ -1424,7 +1424,10 @@ from the specification and selects a run with ``+test=NAME``, and with
      - ``hresetn`` with a write in flight, then a write and a read in the
        first address phase after release (R6)
    * - ``resets``
-     - random resets at their minimum lengths, alone and together (S5)
+     - random resets at their minimum lengths, alone and together (S5),
+       then the restart sweep: a capture start whose clear ends at each
+       clk cycle around the result of the last window of the run before,
+       the new run checked against the model
    * - ``streams``
      - early and missing ``tlast`` and their error flags (S3)
    * - ``coef``

@@ -465,14 +465,21 @@ def check_window0(case, first_d=0):
         raise ValueError(f"{case.name}: {len(case.cap_in) // 6} inputs give {len(case.cap_out) // 6} outputs")
 
 
-def drift_window0(words, coef, delta):
+def window0_signal_case(name, words, coef, delta, settings, instants):
+    """A closed-loop case on drift_window0's bursts, with no sum at exactly
+    half an LSB, so that it holds in both revisions."""
     def run():
-        return drift_case("drift_window0", words, coef, delta, WINDOW0_PULSES, lambda m: 20.0,
-                          CAP_INC_NOMINAL, WINDOW0_SETTINGS, WINDOW0_INSTANTS)
+        return drift_case(name, words, coef, delta, WINDOW0_PULSES, lambda m: 20.0,
+                          CAP_INC_NOMINAL, settings, instants)
 
     case, halves = exact_halves(run)
     if halves:
-        raise ValueError(f"drift_window0: {halves} sums at exactly half an LSB")
+        raise ValueError(f"{name}: {halves} sums at exactly half an LSB")
+    return case
+
+
+def drift_window0(words, coef, delta):
+    case = window0_signal_case("drift_window0", words, coef, delta, WINDOW0_SETTINGS, WINDOW0_INSTANTS)
     check_window0(case)
     case.note = "W = 0, Kp 8, Ki 4, manual target 128, every window valid, d moves at each window"
     return case
@@ -496,42 +503,101 @@ class RestartedEstimator(model.DriftEstimator):
         return update
 
 
-def drift_window0_restart(words, coef, delta):
-    # The first run stops after WINDOW0_STOP instants, with the d of two
-    # windows still waiting. The capture path then starts again on the same
-    # inputs and drops them, keeping the d in use and the integrator. The
-    # render path runs on, so the case gives no render outputs.
-    first = drift_window0(words, coef, delta)
-    closed = [record for record in first.drift if record["index"] < WINDOW0_STOP]
-    due = [record for record in closed if record["index"] + model.APPLY_DELAY <= WINDOW0_STOP]
-    waiting = len(closed) - len(due)
-    if waiting != 2:
-        raise ValueError(f"drift_window0_restart: {waiting} corrections wait at the stop")
-    in_use = due[-1]["d"]
-
-    settings = WINDOW0_SETTINGS
+def restarted_case(name, first, stop, settings, words, coef, delta, target):
+    """The capture path of case `first` stopped after `stop` instants and
+    started again on the same inputs: the d that wait are dropped, the d in
+    use, the loop's d and the integrator stay, and the target is kept if
+    manual, else cleared. The render path runs on, so the case gives no
+    render outputs. Returns the case, the closed records of the first run
+    and the d in use at the stop."""
+    closed = [record for record in first.drift if record["index"] < stop]
+    due = [record for record in closed if record["index"] + model.APPLY_DELAY <= stop]
+    in_use = due[-1]["d"] if due else 0
     cap_x = from_beats(first.cap_in, model.CAPTURE_BEATS)
     ref = from_beats(first.ren_in, model.RENDER_BEATS)[:, settings["ref_channel"]]
     loop = RestartedEstimator(
         closed[-1]["integ"], closed[-1]["d"], in_use,
         window=settings["window"], kp=settings["kp"], ki=settings["ki"], threshold=settings["threshold"],
-        target=settings["target"], target_valid=True, target_manual=True,
+        target=target or 0, target_valid=target is not None, target_manual=target is not None,
         cap_channel=settings["cap_channel"], ref_channel=settings["ref_channel"])
     (cap_y, _), halves = exact_halves(lambda: model.capture_with_drift(
         cap_x, CAP_INC_NOMINAL, coef, delta, ref, loop, first.lead))
     if halves or loop.sync_lost:
-        raise ValueError(f"drift_window0_restart: {halves} sums at half an LSB, sync lost {loop.sync_lost}")
+        raise ValueError(f"{name}: {halves} sums at half an LSB, sync lost {loop.sync_lost}")
 
-    case = Case("drift_window0_restart", words)
+    case = Case(name, words)
     case.regs = first.regs
     case.cap_in = first.cap_in
     case.ren_in = first.ren_in
     case.cap_out = model.to_beats(cap_y, model.CAPTURE_BEATS)
     case.lead = first.lead
     case.drift = loop.records
+    return case, closed, in_use
+
+
+def drift_window0_restart(words, coef, delta):
+    # The first run stops after WINDOW0_STOP instants, with the d of two
+    # windows still waiting, which the start drops.
+    first = drift_window0(words, coef, delta)
+    case, closed, in_use = restarted_case("drift_window0_restart", first, WINDOW0_STOP, WINDOW0_SETTINGS,
+                                          words, coef, delta, WINDOW0_SETTINGS["target"])
+    waiting = len(closed) - len([r for r in closed if r["index"] + model.APPLY_DELAY <= WINDOW0_STOP])
+    if waiting != 2:
+        raise ValueError(f"drift_window0_restart: {waiting} corrections wait at the stop")
     check_window0(case, in_use)
     case.note = (f"drift_window0 stopped after {WINDOW0_STOP} instants and started again, "
                  f"d in use {in_use}, integrator {closed[-1]['integ']}")
+    return case
+
+
+# capture starts against the result of the last window of the run before
+# The first run is drift_window0's signal with an automatic target: window
+# 15 sets the target and window 47, the last before the stop, moves d. The
+# bench stops the capture path after RESTART_STOP instants and starts it
+# again so that the end of the clear passes that window's result. The start
+# drops the d of window 47 and, once the result has been applied, clears
+# the target, so that window 15 of the new run sets it again and window 31
+# of the new run gives the first d, due at its instant 63.
+
+RESTART_SETTINGS = dict(DRIFT_SETTINGS, window=0, kp=6, ki=0, threshold=0)
+RESTART_INSTANTS = 96
+RESTART_STOP = 48
+
+
+def check_restart(case, first_d):
+    """Every window valid and ending at instant 16w + 15, the first setting
+    the target, and no d at the eco revision's clamp."""
+    for w, record in enumerate(case.drift):
+        if record["index"] != 16 * w + 15 or not record["valid"] or abs(record["d"]) > ECO_CLAMP:
+            raise ValueError(f"{case.name}: window {w} {record}")
+    if case.drift[0]["d"] != first_d:
+        raise ValueError(f"{case.name}: window 0 must set the target {case.drift[0]}")
+    if len(case.cap_in) != len(case.cap_out):
+        raise ValueError(f"{case.name}: {len(case.cap_in) // 6} inputs give {len(case.cap_out) // 6} outputs")
+
+
+def drift_restart(words, coef, delta):
+    case = window0_signal_case("drift_restart", words, coef, delta, RESTART_SETTINGS, RESTART_INSTANTS)
+    check_restart(case, 0)
+    case.note = "W = 0, Kp 6, Ki 0, automatic target, every window valid"
+    return case
+
+
+def drift_restart_restart(words, coef, delta):
+    # The first run stops after RESTART_STOP instants. The d of its last
+    # window is dropped, and the target is cleared after that window's
+    # result.
+    first = drift_restart(words, coef, delta)
+    case, closed, in_use = restarted_case("drift_restart_restart", first, RESTART_STOP, RESTART_SETTINGS,
+                                          words, coef, delta, None)
+    dropped = closed[-1]["d"]
+    if dropped == in_use:
+        raise ValueError(f"drift_restart_restart: the dropped d equals the d in use {in_use}")
+    check_restart(case, closed[-1]["d"])
+    if case.drift[1]["d"] in (in_use, dropped) or case.drift[2]["d"] == dropped:
+        raise ValueError(f"drift_restart_restart: the new run's d do not differ from {in_use} and {dropped}")
+    case.note = (f"drift_restart stopped after {RESTART_STOP} instants and started again, "
+                 f"d in use {in_use}, d dropped {dropped}, integrator {closed[-1]['integ']}")
     return case
 
 
@@ -551,7 +617,7 @@ def stop_sweep(words, coef, delta):
     return case
 
 
-SEQUENCE_BUILDERS = ["drift_window0", "drift_window0_restart", "stop_sweep"]
+SEQUENCE_BUILDERS = ["drift_window0", "drift_window0_restart", "stop_sweep", "drift_restart", "drift_restart_restart"]
 
 
 def drift_step(words, coef, delta):
@@ -578,6 +644,10 @@ def build(names):
             made.append(drift_window0_restart(words, coef, delta))
         elif name == "stop_sweep":
             made.append(stop_sweep(words, coef, delta))
+        elif name == "drift_restart":
+            made.append(drift_restart(words, coef, delta))
+        elif name == "drift_restart_restart":
+            made.append(drift_restart_restart(words, coef, delta))
         elif name == "fold":
             made.append(fold("fold", words, coef, delta, 31 << 26, (31 << 26) - 1, 13))
         elif name == "fold_swap":

@@ -483,12 +483,13 @@ module asrc_drift_est (
   assign last_valid = result_ok;
 
   // A restart while a window is still being finished clears the target only
-  // once that window has been applied.
+  // once that window has been applied. A restart in the cycle of the result
+  // clears it at once, since the filter applies that result first.
   logic window_pending;
   logic clear_deferred;
   logic invalidate;
 
-  assign invalidate = restart && !target_manual && !window_pending;
+  assign invalidate = restart && !target_manual && (!window_pending || result_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -500,7 +501,7 @@ module asrc_drift_est (
       end else if (result_valid) begin
         window_pending <= 1'b0;
       end
-      if (restart && !target_manual && window_pending) begin
+      if (restart && !target_manual && window_pending && !result_valid) begin
         clear_deferred <= 1'b1;
       end else if (result_valid) begin
         clear_deferred <= 1'b0;
@@ -535,13 +536,15 @@ module asrc_drift_est (
   // d_reg, the single register between the filter and the sequencer
   // A window whose capture run has ended before its result still updates the filter, but
   // its d goes no further: the new run counts its instants from zero, so the index would
-  // name an unrelated instant.
+  // name an unrelated instant. x_current is low from the stop until the new run's first
+  // decimated sample, so a result in the last cycles of the clear or the first of the run
+  // is dropped too.
   logic x_current;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       x_current <= 1'b0;
-    end else if (cap_running && !cap_running_q) begin
+    end else if (!cap_running) begin
       x_current <= 1'b0;
     end else if (accept) begin
       x_current <= 1'b1;

@@ -126,3 +126,93 @@ sum ends in exactly half an LSB, and no ``d`` reaches the clamp. On the
 eco revision's RTL and bench the four runs passed before the phase
 alignment was added to the sweep, and the eco levels' sign-off in the
 release run runs them with it.
+
+Drift corrections at a restart that meets a window's result
+-----------------------------------------------------------
+
+Two more defects of both revisions at bf7e9c1 show when a capture path
+start or an estimator restart falls on the cycles in which a window's
+result leaves the peak search and its ``d`` leaves the loop filter.
+
+- The estimator marked a window as one of the current capture run
+  (``x_current``) until the cycle after ``cap_running`` rose, and the
+  sequencer drops ``d_update`` only while it clears. A ``d`` that left the
+  filter in the last cycle of the clear or the first cycle of the run
+  reached the sequencer with an index of the old run and became the first
+  waiting correction, ahead of the new run's own. ``x_current`` is now
+  low whenever ``cap_running`` is, so such a ``d`` is dropped.
+- A restart in the very cycle of a window's result neither cleared the
+  target at once (``window_pending`` was still set) nor deferred the
+  clear (``clear_deferred`` was set a cycle later, after the result), so
+  the target stayed valid until the next window's result, and the new
+  run's first valid window was taken as an update against the old target.
+  A restart in the cycle of a result now clears the target in that cycle,
+  after the filter has applied the result, and the clear is deferred only
+  while the result is still to come.
+
+The restart sweep (cases ``drift_restart`` and ``drift_restart_restart``),
+which ends the bench run ``+test=resets +seed=3`` and runs alone as
+``+test=restart_sweep``, runs W = 0 with an automatic target for 48
+capture instants, stops the capture path after the last output beat of
+window 47 and starts it again with a ``CTRL`` write 330 to 345 ``clk``
+cycles after that beat, one cycle a trial. Each of the 16 trials starts
+from a core reset released at a fixed phase of ``clk`` against ``hclk``,
+starts the first run at a fixed phase, and moves the write by making one
+low phase of ``hclk`` longer by whole ``clk`` periods; the bench fails
+unless the measured write times step by one. In a probe of the RTL with
+hierarchical references (not part of the bench) the restart came from 5
+cycles before window 47's result to 10 cycles after it: at 335 the
+restart meets the result, at 342 and 343 the ``d`` leaves the filter in
+the first cycle of the run and in the last cycle of the clear. An
+earlier form with 24 trials, to 353, failed and passed at the same
+trials; it was cut to 16 because sign-off repeats the bench runs at gate
+level and for every mutant. After the
+start each trial checks that window 47's lag and integrator stand, the
+target is clear and ``DRIFT_CORR`` is unchanged, then runs 64 instants of
+the new run against the model's restarted case, polling ``DRIFT_STATUS``,
+``DRIFT_TARGET``, ``DRIFT_INTEG``, ``DRIFT_PEAK`` and ``DRIFT_CORR`` and
+comparing every capture output.
+
+Verilator builds of the bench of the commit that adds the repairs, with
+its cases, on ``-O0`` (``+period_ns=0.943``). On bf7e9c1's RTL the trials
+at 335, 342 and 343 fail and the other 13 pass::
+
+  restart sweep: offset 5, enable written 335 clk cycles after the last output beat, FAILED
+  restart sweep: offset 12, enable written 342 clk cycles after the last output beat, FAILED
+  restart sweep: offset 13, enable written 343 clk cycles after the last output beat, FAILED
+  BENCH FAIL restart sweep, offset 5: target cleared after window 47's result: register 0x048 reads 0x80000000, expected 0x00000000 under mask 0x80000000
+  BENCH FAIL cap_out: beat 348 (instant 58, beat 0): got ffffa88affff52e2ffffe3baffffdd16 expected ffffa884ffff52e2ffffe3bdffffdd1a
+  BENCH FAIL restart sweep, offset 5, new run: 32 misses in 67 polls
+  BENCH FAIL restart sweep, offset 12, new run: after 63 to 63 capture outputs DRIFT_CORR is 0x00000000, expected 0x00000165 to 0x00000165
+  BENCH FAIL restart sweep, offset 13, new run: d 0x00000165 of window 1 (due at instant 63) never seen in DRIFT_CORR
+  BENCH FAIL 28 checks failed in test restart_sweep
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bf7e9c1's RTL, new bench
+     - repaired RTL, base
+     - repaired RTL, eco
+     - simulated time
+   * - ``restart_sweep`` alone
+     - FAIL, 28 checks (trials at 335, 342, 343)
+     - PASS, 16 trials
+     - PASS, 16 trials
+     - about 1.0 ms
+   * - ``resets`` (ends with the restart sweep)
+     - FAIL, 28 checks (trials at 336, 343, 344)
+     - PASS
+     - PASS
+     - about 1.2 ms (0.24 ms before the sweep)
+
+In the ``resets`` run the clocks stand at another phase when the sweep
+begins, and the failing trials are those written at 336, 343 and 344: the
+bench measures the write at the ``clk`` count of the ``hclk`` edge that
+samples its address phase, and where in that cycle the edge falls decides
+whether the synchronizer takes it a cycle earlier. The trials still step
+by one and span the same cycles around the result. The other eleven runs
+pass on the repaired RTL in both revisions (builds of the 24-trial form). Both new cases give the same vectors from the eco revision's
+model (no sum at exactly half an LSB, no ``d`` at the clamp). EQY of the
+repaired RTL against release 1.0 with the repairs in its gold: 2,472
+partitions proved.

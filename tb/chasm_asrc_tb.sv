@@ -248,13 +248,19 @@ module chasm_asrc_tb;
     end
   end
 
+  // One low phase of hclk can be made longer (restart sweep); it is zero
+  // everywhere else.
+  int hclk_stretch_ps;
+  initial hclk_stretch_ps = 0;
+
   initial begin
     #1;
     #(hclk_offset_ps);
     forever begin
       hclk = 1'b1;
       #(HCLK_PS / 2) hclk = 1'b0;
-      #(HCLK_PS - HCLK_PS / 2);
+      #(HCLK_PS - HCLK_PS / 2 + hclk_stretch_ps);
+      hclk_stretch_ps = 0;
     end
   end
 
@@ -1394,7 +1400,7 @@ module chasm_asrc_tb;
     expect_no_errors(32'hFF, "ahb_reset");
   endtask
 
-  // Random resets at their minimum lengths
+  // Random resets at their minimum lengths, then the restart sweep
   task automatic test_resets();
     string name;
     int kind;
@@ -1518,6 +1524,7 @@ module chasm_asrc_tb;
     write_reg(ADDR_CTRL, case_ctrl);
     wait_outputs(case_timeout(), "resets final");
     expect_no_errors(32'hFF, "resets final");
+    test_restart_sweep();
   endtask
 
   // Flags that the malformed-input rules give for one input
@@ -2736,20 +2743,27 @@ module chasm_asrc_tb;
 
   logic [31:0] window0_initial [5];
   logic [31:0] window0_start_d;
+  int          window0_skip;
   bit          window0_seen [WINDOW0_MAX];
   int          window0_samples;
   int          window0_misses;
+
+  bit          window0_align_release;
+
+  initial window0_skip = 0;
+  initial window0_align_release = 0;
 
   function automatic int window_end(input int w);
     return 16 * w + 15;
   endfunction
 
-  // Latest window whose d is in use at the position of instant p, or -1
+  // Latest window whose d is in use at the position of instant p, or -1.
+  // The first window0_skip windows set the target and give no d.
   function automatic int window0_source(input int p);
     int found;
 
     found = -1;
-    for (int w = 0; w < drift_count && w < WINDOW0_MAX; w++) begin
+    for (int w = window0_skip; w < drift_count && w < WINDOW0_MAX; w++) begin
       if (window_end(w) + 32 <= p)
         found = w;
     end
@@ -2882,7 +2896,7 @@ module chasm_asrc_tb;
                      window0_in_use(instants)));
     else if (window0_source(instants) >= 0)
       window0_seen[window0_source(instants)] = 1;
-    for (int w = 0; w <= window0_source(instants); w++) begin
+    for (int w = window0_skip; w <= window0_source(instants); w++) begin
       if (!window0_seen[w])
         fail($sformatf("%s: d 0x%08h of window %0d (due at instant %0d) never seen in DRIFT_CORR", what,
                        drift_list[5 * w + 3], w, window_end(w) + 32));
@@ -2902,14 +2916,25 @@ module chasm_asrc_tb;
     rewind_source(1);
     rewind_source(0);
     #(rst_n_ps());
+    // The restart sweep releases the reset at a fixed phase of the two
+    // clocks, so that the core's 4-cycle slot count, and with it every
+    // instant of the trial, has the same phase against hclk in each trial.
+    if (window0_align_release) begin
+      @(negedge hclk);
+      while (longint'($time) % (longint'(clk_ps) * HCLK_PS) >= HCLK_PS)
+        @(negedge hclk);
+    end
     rst_n = 1'b1;
     wait_until_ready(what);
     check_reset_values(12'hFFF, what);
   endtask
 
-  task automatic window0_start(input string name);
+  // Case loaded and streams started, before the CTRL write. A core reset
+  // keeps the prototype, so the coefficients may be left as written.
+  task automatic window0_prepare(input string name, input bit coefficients);
     load_case(name);
-    load_coefficients();
+    if (coefficients)
+      load_coefficients();
     apply_registers();
     shadow_from_case();
     @(posedge clk);
@@ -2924,6 +2949,10 @@ module chasm_asrc_tb;
     cap_sink.compare = 1;
     ren_sink.compare = 1;
     streams_start(1, 1);
+  endtask
+
+  task automatic window0_start(input string name);
+    window0_prepare(name, 1);
     set_quiet(0);
     write_reg(ADDR_CTRL, case_ctrl);
   endtask
@@ -2980,6 +3009,188 @@ module chasm_asrc_tb;
     ahb_expect(ADDR_STATUS, 32'h27, 32'h3F, "window0: paths and estimator running at the end");
   endtask
 
+  // Capture start against the result of the last window of the run before
+  // drift_restart runs the capture path for RESTART_STOP instants, the last
+  // of window 47, with the render input frozen at RESTART_REN instants, so
+  // that the render path is idle at the restart and its input can start
+  // again from instant 0. After the last output beat the capture enable is
+  // cleared, and a CTRL write sets it again. Each trial starts the first run
+  // at the same phase of clk against hclk, after a core reset released at
+  // that phase too, so the capture path's instants, and the result of
+  // window 47, come at the same clk cycle after that start, and the write
+  // comes a fixed number of hclk cycles after it with one hclk low phase
+  // made `offset` clk periods longer, which moves the write's arrival in
+  // the clk domain by exactly `offset` cycles. The 16
+  // trials write the enable 330 to 345 clk cycles after the last output
+  // beat, and the bench fails unless they step by one. In a probe of the
+  // RTL (hierarchical, not part of the bench) the restart then came from 5
+  // cycles before the cycle in which window 47's result leaves the peak
+  // search to 10 cycles after it: with the write at 335 the restart meets
+  // that result, at 342 and 343 its d leaves the loop filter in the first
+  // cycle of the run and in the last cycle of the clear, and at 345 two
+  // cycles before the clear ends. Every
+  // trial starts from a core reset, and its new run on
+  // drift_restart_restart is checked against the model: capture outputs,
+  // DRIFT_STATUS, DRIFT_TARGET, DRIFT_INTEG, DRIFT_PEAK and DRIFT_CORR.
+  localparam int RESTART_STOP = 48;
+  localparam int RESTART_RUN = 64;
+  localparam int RESTART_REN = 64;
+  localparam int RESTART_TRIALS = 16;
+  localparam int RESTART_FIRST_AFTER = 326;
+
+  bit     restart_watch;
+  longint restart_last_beat;
+  longint restart_last_time;
+
+  initial restart_watch = 0;
+
+  always @(posedge clk) begin
+    if (restart_watch && restart_last_beat < 0 && cap_sink.position >= 6 * RESTART_STOP) begin
+      restart_last_beat = clk_cycle;
+      restart_last_time = longint'($time);
+    end
+  end
+
+  task automatic restart_trial(input int offset, input bit first, output longint enable_after);
+    string what;
+    longint aligned;
+    longint enable_time;
+    longint edges;
+    longint started;
+    logic [31:0] old_integ;
+    logic [31:0] old_lag;
+
+    what = $sformatf("restart sweep, offset %0d", offset);
+    window0_align_release = 1;
+    window0_reset({what, ": core reset"});
+    window0_align_release = 0;
+    window0_skip = 1;
+
+    // drift_restart from the start, the coefficients written once
+    window0_prepare("drift_restart", first);
+    @(posedge clk);
+    pace_on = 0;
+    ren_source.limit = 2 * RESTART_REN;
+    cap_source.limit = 6 * RESTART_STOP;
+    set_quiet(0);
+    restart_last_beat = -1;
+    restart_watch = 1;
+
+    // First run, started at a fixed phase
+    ahb.set(0, 1'b1, ADDR_CTRL, case_ctrl, 0);
+    @(negedge hclk);
+    while (longint'($time) % (longint'(clk_ps) * HCLK_PS) >= HCLK_PS)
+      @(negedge hclk);
+    aligned = longint'($time);
+    ahb.run(1);
+    shadow_note(ADDR_CTRL, case_ctrl);
+    window0_read(window0_initial);
+    window0_start_d = 32'h0;
+    for (int w = 0; w < WINDOW0_MAX; w++)
+      window0_seen[w] = 0;
+    window0_samples = 0;
+    window0_misses = 0;
+    started = clk_cycle;
+    while (cap_sink.position < 6 * (RESTART_STOP - 1) && clk_cycle - started < case_timeout()) begin
+      window0_poll({what, ", first run"});
+      wait_clk(300);
+    end
+    if (window0_misses > 0)
+      fail($sformatf("%s, first run: %0d misses in %0d polls", what, window0_misses, window0_samples));
+    while (restart_last_beat < 0 && clk_cycle - started < case_timeout())
+      @(posedge clk);
+    if (restart_last_beat < 0) begin
+      fail($sformatf("%s, first run: %0d of %0d capture output instants", what, cap_sink.position / 6, RESTART_STOP));
+      return;
+    end
+    old_lag = drift_list[5 * 2 + 2];
+    old_integ = drift_list[5 * 2 + 4];
+    if (ren_source.position != ren_source.limit || ren_in_tvalid)
+      fail($sformatf("%s: render input at beat %0d of %0d when the capture path stops", what,
+                     ren_source.position, ren_source.limit));
+
+    // Stop after the last output beat
+    write_reg(ADDR_CTRL, case_ctrl & ~32'h1);
+    wait_status(32'h0A, 32'h0, 2000, {what, ": capture stops after window 47"});
+    pace_on = 0;
+    cap_source.limit = 0;
+    ren_source.limit = 0;
+    load_case("drift_restart_restart");
+    @(posedge clk);
+    cap_sink.compare = 1;
+    ren_sink.compare = 0;
+
+    // The enable write at the hclk falling edge that puts offset 0 at
+    // RESTART_FIRST_AFTER or up to one hclk period later, then moved by
+    // the stretch
+    edges = (restart_last_time - aligned + longint'(RESTART_FIRST_AFTER) * clk_ps + HCLK_PS - 1) / HCLK_PS;
+    enable_time = aligned + edges * HCLK_PS + longint'(offset) * clk_ps;
+    @(posedge hclk);
+    #1;
+    if (longint'($time) + 2 * HCLK_PS > enable_time)
+      fail({what, ": the capture path stopped too late for the enable write"});
+    hclk_stretch_ps = offset * clk_ps;
+    #(enable_time - longint'($time) - 1);
+    @(negedge hclk);
+    sweep_write_cycle = -1;
+    sweep_watch = 1;
+    ahb.set(0, 1'b1, ADDR_CTRL, case_ctrl, 0);
+    ahb.run(1);
+    sweep_watch = 0;
+    restart_watch = 0;
+    shadow_note(ADDR_CTRL, case_ctrl);
+    enable_after = sweep_write_cycle - restart_last_beat;
+
+    // A second stretch makes the two a whole number of hclk periods, so
+    // that hclk keeps its phase against the start of the super-period of
+    // the two clocks for the next trial's alignment.
+    @(posedge hclk);
+    #1;
+    hclk_stretch_ps = (HCLK_PS - (offset * clk_ps) % HCLK_PS) % HCLK_PS;
+    wait_status(32'h22, 32'h22, 20000, {what, ": capture and estimator restart"});
+
+    // Render from instant 0 at the case's lead
+    @(posedge clk);
+    pace_lead = render_lead;
+    pace_base = cap_sink.total_instants;
+    pace_on = 1;
+    wait (ren_source.position >= 2 * render_lead);
+    wait_clk(300);
+
+    // Window 47's result applied, its d dropped, the target cleared
+    ahb_expect(ADDR_DRIFT_STATUS, old_lag, 32'h0001_FFFF, {what, ": lag of window 47 after the start"});
+    ahb_expect(ADDR_DRIFT_INTEG, old_integ, 32'hFFFF_FFFF, {what, ": integrator of window 47 after the start"});
+    ahb_expect(ADDR_DRIFT_TARGET, 32'h0, 32'h8000_0000, {what, ": target cleared after window 47's result"});
+    ahb_expect(ADDR_DRIFT_CORR, 32'h0, 32'hFFFF_FFFF, {what, ": d in use over the start"});
+
+    @(posedge clk);
+    cap_source.limit = 6 * RESTART_RUN;
+    window0_run({what, ", new run"}, RESTART_RUN, 32'h0);
+    window0_skip = 0;
+    expect_no_errors(32'hFF, what);
+  endtask
+
+  task automatic test_restart_sweep();
+    longint enable_after [RESTART_TRIALS];
+    int failures_before;
+
+    step($sformatf("restart sweep: capture start against window 47's result, %0d trials", RESTART_TRIALS));
+    for (int offset = 0; offset < RESTART_TRIALS; offset++) begin
+      failures_before = failures;
+      restart_trial(offset, offset == 0, enable_after[offset]);
+      $display("restart sweep: offset %0d, enable written %0d clk cycles after the last output beat, %s",
+               offset, enable_after[offset], (failures == failures_before) ? "passed" : "FAILED");
+    end
+    if (enable_after[0] < RESTART_FIRST_AFTER || enable_after[0] > RESTART_FIRST_AFTER + 5)
+      fail($sformatf("restart sweep: offset 0 wrote the enable %0d clk cycles after the last beat, expected %0d to %0d",
+                     enable_after[0], RESTART_FIRST_AFTER, RESTART_FIRST_AFTER + 5));
+    for (int k = 1; k < RESTART_TRIALS; k++) begin
+      if (enable_after[k] != enable_after[k - 1] + 1)
+        fail($sformatf("restart sweep: enable %0d then %0d clk cycles after the last beat, expected steps of one",
+                       enable_after[k - 1], enable_after[k]));
+    end
+  endtask
+
   // Main sequence
   initial begin
     #1;
@@ -2999,6 +3210,7 @@ module chasm_asrc_tb;
       "enable": test_enable();
       "stop_sweep": test_stop_sweep();
       "window0": test_window0();
+      "restart_sweep": test_restart_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(50);
