@@ -531,8 +531,8 @@ SRAMs' typical-only view, so all of them are estimates.
 
    * - top-route-19
      - both levels, both revisions
-     - bf7e9c1, release 1.2's release run (make NUM_CORES=12 signoff in a fresh clone without locked limits)
-     - SIGNOFF PASS at asrc_lane, chasm_asrc and asrc_lane.eco; hand-off views of both revisions; the eco top's sign-off had not ended at 21:53
+     - bf7e9c1, release run of the first two repairs of release 1.2 (make NUM_CORES=12 signoff in a fresh clone without locked limits)
+     - SIGNOFF PASS at all four levels, every own script passed (every step passed at 22:40:36); hand-off views of both revisions; lacks the restart repairs of 7a758b9, so not the release
      - +15.8 (top)
      - 0
      - +9.2 (top)

@@ -26,14 +26,14 @@ review findings with their tests in `doc/design_review.rst`.
 ## Status
 
 **Release 1.1 (eef6d09, tag `release-1.1`) is still the signed-off
-release. Release 1.2, the repairs of two data-loss bugs that both
-revisions had, is in the tree (bf7e9c1 for the design, bench and flow):
-its release run, top-route-19, gave SIGNOFF PASS at the lane, the top
-and the eco lane, and had not ended at the eco top when work stopped
-(see below).** Release 1.0 (35132ea, tag `release-1.0`) stays where it
-was, and both releases' checkouts build as released.
+release. Release 1.2, the repairs of four defects that lost data or gave
+wrong drift corrections in both revisions, is in the tree (7a758b9 for
+the design, bench and flow), and its release run, top-route-20, started
+at 05:44:41 and had not ended when this was written (see below).**
+Release 1.0 (35132ea, tag `release-1.0`) stays where it was, and both
+releases' checkouts build as released.
 
-The two bugs and their repairs, in the RTL of both revisions
+The defects and their repairs, in the RTL of both revisions
 (`runs/repairs.rst`):
 
 - A capture or render stop that met the first beat of an offered instant
@@ -45,13 +45,25 @@ The two bugs and their repairs, in the RTL of both revisions
   still waiting, so no correction was ever applied. The capture sequencer
   now holds two waiting corrections, and the estimator passes on no `d`
   from a window of an earlier capture run.
+- A `d` that left the loop filter in the last cycle of a capture start's
+  clear or the first cycle of the run still reached the sequencer with an
+  index of the old run, ahead of the new run's corrections. The estimator
+  now marks no window as the current run's while the capture path is not
+  running.
+- A restart in the very cycle of a window's result kept the old target
+  for one more window, so the new run's first valid window moved `d`
+  against it. Such a restart now clears the target in that cycle, after
+  the result has been applied.
 
-The bench has a test for each, and both fail on release 1.1's RTL and
-pass on both repaired revisions: the stop sweep (86 stops against the
-first beat of an instant, at the end of the `enable` run) and the
+The bench has a test for each, which fails on the RTL before the repair
+and passes on both repaired revisions: the stop sweep (86 stops against
+the first beat of an instant, at the end of the `enable` run), the
 one-sample window test (every `d` checked in `DRIFT_CORR` and in the
 capture outputs from instant m + 32, across a capture restart and a core
-reset with corrections waiting, at the end of the `core_reset` run).
+reset with corrections waiting, at the end of the `core_reset` run), and
+the restart sweep (16 capture starts whose clear ends one cycle apart
+around the result of the last window of the run before, each new run
+checked against the model, at the end of the `resets` run).
 
 The repairs went into the layout by a new run of the whole flow, not by
 an ECO on release 1.1's routed databases. They add flops and logic to the
@@ -65,9 +77,17 @@ top) apply to the repaired RTL and run on the new layout inside `make
 signoff` as before; no ECO script or patch went out of use, so none is
 kept outside the build.
 
-The release run of release 1.2, top-route-19, is `make NUM_CORES=12
+The release run of release 1.2 is top-route-20: `make NUM_CORES=12
+signoff` in a fresh clone of 7a758b9 without locked limits beside it,
+started at 05:44:41 with nothing done by hand. Its results are not in
+yet; the figures below are those of top-route-19, the release run of the
+first two repairs.
+
+top-route-19 is `make NUM_CORES=12
 signoff` in a fresh clone of bf7e9c1 without locked limits beside it,
-started at 17:54:40 with nothing done by hand (`runs/top_route.rst`).
+started at 17:54:40 with nothing done by hand (`runs/top_route.rst`), and
+it ended at 22:40:36 with `every step passed`. It lacks the repairs of
+the last two defects, so it is not the release.
 Its flow built both levels of both revisions by 20:12. The lane's
 databases are the same, byte for byte, as those of the preview
 top-route-18 (the lane's RTL is unchanged), the top's flow reading after
@@ -83,7 +103,7 @@ that write them). The `signoff` command, run as a release at each level
 | `asrc_lane` | SIGNOFF PASS, 28 passed | +46.8 ps | +5.3 ps | |
 | `chasm_asrc` | SIGNOFF PASS, 29 passed (goals 5 of 5, record 16 of 16) | +15.8 ps | +9.2 ps | |
 | `asrc_lane.eco` | SIGNOFF PASS, 29 passed | +47.0 ps | +6.3 ps | 20 / 0 a lane |
-| `chasm_asrc.eco` | not ended (started 21:46:39) | | | |
+| `chasm_asrc.eco` | SIGNOFF PASS, 30 passed (goals 6 of 6, record 17 of 17) | +15.5 ps | +10.0 ps | 200 / 0 (2 removed) |
 
 The own scripts that read the base's final results passed: scan shift
 at both levels (12,715 flops in 20 chains), cells and SLVT, the
@@ -92,10 +112,9 @@ partitions), the bad inputs, the floorplan and chains, the four-state
 simulation, the drop split (VDD 1.548%, VSS 1.417% of 3%) and flat timing
 of the base revision (func setup +15.7 ps at SS, func hold +4.0 ps at FF,
 shift hold +6.9 ps). Both goals are met at the top: 100.96 mW (at most
-106) and 6,165.7 um² of cell area (at most 6,800). The eco top's sign-off, its own scripts
-and flat timing of the eco revision were still running at 22:21 (slack,
-electrical, bench and 16 other checks of the eco top had passed), so the
-run had not ended with `every step passed`.
+106) and 6,165.7 um² of cell area (at most 6,800). The eco revision's own scripts
+passed too, with flat timing of the eco revision at func setup +15.0 ps
+(SS), func hold +4.9 ps (FF) and shift hold +7.4 ps.
 
 | figure | release 1.1 (top-route-17, eef6d09) | release 1.2 (top-route-19, bf7e9c1) |
 |---|---|---|
@@ -123,9 +142,9 @@ they judged anything: one on b4717e1, to renew those rows, and one on
 ea1d991, after CI showed that sign-off allows a bench 12 runs and the two
 new tests had been added as runs of their own.
 
-**Open for release 1.2:** the end of the release run, with SIGNOFF PASS
-at the eco top and every own script of the eco revision passing, and
-then the tag `release-1.2`.
+**Open for release 1.2:** the end of top-route-20, with SIGNOFF PASS at
+every level of both revisions and every own script passing, the hand-off
+views and figures made from it, and then the tag `release-1.2`.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 12 of 12 steps
 at 23d34ff, which holds release 1.2's design, bench and flow, in 2,440 s
