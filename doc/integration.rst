@@ -12,9 +12,13 @@ Two revisions are delivered, ``base`` and ``eco``. They have the same
 outline, pins, clock tree and power grid, so a chip floorplan made for one
 serves the other (see Revisions below).
 
-The views of both revisions were made from the databases of
-top-route-19, the release run of release 1.2 (bf7e9c1): a ``make
-signoff`` from a clean checkout (Chasm-ASRC README, section Status). The figures below are from that run unless they name another.
+The views of both revisions and the figures below (unless they name
+another run) are from top-route-19 (bf7e9c1), a ``make signoff`` from a
+clean checkout that gave SIGNOFF PASS at every level of both revisions.
+That layout holds the first two of release 1.2's four repairs only, so
+it is not a signed-off release: the signed-off release is release 1.1
+(eef6d09, top-route-17), which has all four defects (Chasm-ASRC README,
+section Status).
 Every timing figure rests on the SRAMs' typical-only view, so it is an
 estimate.
 
@@ -377,8 +381,8 @@ ICG cells' SE pin), so shift clocks every flop.
      - 84
      - non-inverting
 
-That is 12,715 flops in release 1.2's layout, every chain shifted
-through without a mismatch on its final netlists (top-route-19). Release
+That is 12,715 flops in top-route-19's layout, every chain shifted
+through without a mismatch on its final netlists. Release
 1.0 stitched the top's chains by location, with 653 flops each (chain 18:
 651, all inverting) and 86 on chain 19, 12,675 in all, and every chain
 was shifted through without a mismatch on its final netlists. Each SDFH
@@ -443,9 +447,9 @@ The eco views are made by
 which reads the eco databases in the patched copy (``make eco-tree``) and
 writes ``build/handoff/eco/``. The ECO scripts that make those databases
 are in the flow (``make eco-lane``, ``make eco-top``). The eco views were
-made from the eco databases of top-route-19, the release run of release
-1.2 (Chasm-ASRC runs, section Hand-off views); their LEF files equal the
-base ones.
+made from the eco databases of top-route-19 (bf7e9c1), like the base
+views (Chasm-ASRC runs, section Hand-off views); their LEF files equal
+the base ones.
 
 What the chip provides
 ----------------------

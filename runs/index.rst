@@ -531,13 +531,33 @@ SRAMs' typical-only view, so all of them are estimates.
 
    * - top-route-19
      - both levels, both revisions
-     - bf7e9c1, release run of the first two repairs of release 1.2 (make NUM_CORES=12 signoff in a fresh clone without locked limits)
-     - SIGNOFF PASS at all four levels, every own script passed (every step passed at 22:40:36); hand-off views of both revisions; lacks the restart repairs of 7a758b9, so not the release
+     - bf7e9c1, the first two of release 1.2's repairs (make NUM_CORES=12 signoff in a fresh clone without locked limits)
+     - SIGNOFF PASS at all four levels, every own script passed (every step passed at 22:40:36); hand-off views of both revisions; lacks the restart repairs of 7a758b9, so not a release
      - +15.8 (top)
      - 0
      - +9.2 (top)
      - 0 router violations
      - 6,165.7 (top)
+
+   * - top-route-20
+     - both levels, both revisions
+     - 7a758b9, all four repairs (make NUM_CORES=12 signoff in a fresh clone without locked limits)
+     - both levels built; cut off during the sign-off steps by the end of the machine's session, no verdict
+     - +19.7 (top, flow's reading after routing)
+     - not run
+     - +8.2 (top, flow's reading at global route)
+     - not read
+     - not read
+
+   * - top-route-21
+     - both levels, both revisions
+     - 8b9eb02, all four repairs (make NUM_CORES=12 signoff in a fresh clone without locked limits), started 15:30:38 on 31 December
+     - running
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
 
 Records
 -------

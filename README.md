@@ -15,9 +15,9 @@ a drift correction clamp with a sticky flag) as ECOs on the routed databases.
 
 <img src="runs/chasm_asrc_1_2_route.png" width="440" alt="Routed top of top-route-19 (bf7e9c1)">
 
-Routed top of release 1.2, drawn from its release run top-route-19
-(bf7e9c1): the eight hardened lanes across the middle, with the top's
-logic and SRAMs above and below them.
+Routed top of top-route-19 (bf7e9c1), which holds the first two of
+release 1.2's four repairs: the eight hardened lanes across the middle,
+with the top's logic and SRAMs above and below them.
 
 The specification is in `doc/` (start with `doc/plan.rst` and
 `doc/interface.rst`), chip integration in `doc/integration.rst`, and the
@@ -26,10 +26,13 @@ review findings with their tests in `doc/design_review.rst`.
 ## Status
 
 **Release 1.1 (eef6d09, tag `release-1.1`) is still the signed-off
-release. Release 1.2, the repairs of four defects that lost data or gave
-wrong drift corrections in both revisions, is in the tree (7a758b9 for
-the design, bench and flow), and its release run, top-route-20, started
-at 05:44:41 and had not ended when this was written (see below).**
+release, and it has the four defects below. Release 1.2, their repairs
+in both revisions, is in the tree (7a758b9 for the design, bench and
+flow; 8b9eb02 adds records only). The last layout that finished is
+top-route-19 (bf7e9c1), which holds the first two repairs only. Release
+1.2's release run, top-route-21 (`make NUM_CORES=12 signoff` in a fresh
+clone of 8b9eb02), started at 15:30:38 on 31 December and had not ended
+when this was written.**
 Release 1.0 (35132ea, tag `release-1.0`) stays where it was, and both
 releases' checkouts build as released.
 
@@ -77,17 +80,16 @@ top) apply to the repaired RTL and run on the new layout inside `make
 signoff` as before; no ECO script or patch went out of use, so none is
 kept outside the build.
 
-The release run of release 1.2 is top-route-20: `make NUM_CORES=12
-signoff` in a fresh clone of 7a758b9 without locked limits beside it,
-started at 05:44:41 with nothing done by hand. Its results are not in
-yet; the figures below are those of top-route-19, the release run of the
-first two repairs.
+top-route-20, the same command on 7a758b9, built both levels and was cut
+off during its sign-off steps by the end of the machine's session, with
+no verdict (`runs/top_route.rst`). The figures below are those of
+top-route-19, which lacks the last two repairs.
 
 top-route-19 is `make NUM_CORES=12
 signoff` in a fresh clone of bf7e9c1 without locked limits beside it,
 started at 17:54:40 with nothing done by hand (`runs/top_route.rst`), and
 it ended at 22:40:36 with `every step passed`. It lacks the repairs of
-the last two defects, so it is not the release.
+the last two defects, so it is not a release.
 Its flow built both levels of both revisions by 20:12. The lane's
 databases are the same, byte for byte, as those of the preview
 top-route-18 (the lane's RTL is unchanged), the top's flow reading after
@@ -142,12 +144,12 @@ they judged anything: one on b4717e1, to renew those rows, and one on
 ea1d991, after CI showed that sign-off allows a bench 12 runs and the two
 new tests had been added as runs of their own.
 
-**Open for release 1.2:** the end of top-route-20, with SIGNOFF PASS at
+**Open for release 1.2:** the end of top-route-21, with SIGNOFF PASS at
 every level of both revisions and every own script passing, the hand-off
 views and figures made from it, and then the tag `release-1.2`.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 12 of 12 steps
-at 23d34ff, which holds release 1.2's design, bench and flow, in 2,440 s
+at 7a758b9 in 4,079 s beside top-route-20, and at 23d34ff, which holds release 1.2's design, bench and flow, in 2,440 s
 beside top-route-19's sign-off. At 37e7294 it had failed the design check
 of both tops (14 bench runs, at most 12), which bf7e9c1 fixed.
 
