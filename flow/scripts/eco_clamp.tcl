@@ -635,6 +635,50 @@ proc join_tree {register prefix} {
 join_tree [$block findInst "${filter}clamped\$_SDFF_PN0_"] $filter
 join_tree [$block findInst "${regs}clamp_flag\$_SDFF_PN0_"] $regs
 
+# Hold at the new registers
+# The placement estimate reads a new register's clock leaf earlier than
+# routing does: in the eco top of top-route-21, u_regs/clamp_flag had
+# +14.3 ps of hold at FF with placement parasitics and -13.5 ps routed
+# (its leaf at 331 against 351 ps, the reset register that starts the
+# path at 262 against 252 ps), the eco top's only hold miss. A new
+# register whose D pin reads under 45 ps of hold here therefore gets
+# delay cells (HB1xp67, one at a time, at most four) in front of D, while
+# its setup keeps 100 ps. Hold is the least over the loaded corners, which
+# is FF's.
+set hold_margin 45.0
+set hold_cells {}
+foreach {prefix name} [list $filter "${filter}clamped\$_SDFF_PN0_" $regs "${regs}clamp_flag\$_SDFF_PN0_"] {
+    set register [$block findInst $name]
+    set d [$register findITerm D]
+    for {set count 0} {1} {incr count} {
+        estimate_parasitics -placement
+        set pin [get_pins "$name/D"]
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold >= $hold_margin || $count == 4 || $setup < 100.0} {
+            break
+        }
+        set cell_name "${prefix}clamp_eco_hold_[llength $hold_cells]"
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R] $cell_name]
+        set inner [odb::dbNet_create $block "${cell_name}_net"]
+        set net [$d getNet]
+        $d disconnect
+        $d connect $inner
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $inner
+        $cell setLocation {*}[$register getLocation]
+        $cell setPlacementStatus PLACED
+        legalize_new [list $cell]
+        lappend hold_cells $cell
+        lappend added $cell
+    }
+    puts [format "%s: %d delay cells, hold %.1f ps, setup %.1f ps with placement parasitics" \
+        $name $count $hold $setup]
+    if {$hold < $hold_margin} {
+        puts "eco: hold at $name stays under $hold_margin ps"
+    }
+}
+
 estimate_parasitics -placement
 report_state "clamp placed, placement parasitics"
 report_checks -path_delay max -through [get_pins ${filter}clamp_eco_*/*] -format end -group_path_count 5
