@@ -527,6 +527,29 @@ dict for {inst point} $position {
 }
 puts [format "legalization moved the new cells by at most %.1f um" $worst]
 
+# A new buffer or delay cell (A to Y) between a pin and its net, on a net
+# of its own beside the pin: behind a driver's output, or ahead of a load's
+# input. It stands at the pin's cell, to be legalized.
+proc splice {iterm master name} {
+    set block [ord::get_db_block]
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set inner [odb::dbNet_create $block "${name}_net"]
+    $iterm disconnect
+    $iterm connect $inner
+    if {[$iterm isOutputSignal]} {
+        [$cell findITerm A] connect $inner
+        [$cell findITerm Y] connect $net
+    } else {
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $inner
+    }
+    $cell setLocation {*}[$inst getLocation]
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
 # Long nets from new cells
 # A new cell starts at the mean of its connections, so it can stand far
 # from a load that is anchored at its register: in the eco top of the
@@ -552,15 +575,7 @@ foreach inst $added {
         if {$span <= 60.0} continue
         regexp {^(.*/)?[^/]*$} [$inst getName] all prefix
         set name "${prefix}clamp_eco_drive_[llength $drive_buffers]"
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
-        set inner [odb::dbNet_create $block "${name}_net"]
-        $iterm disconnect
-        $iterm connect $inner
-        [$buffer findITerm A] connect $inner
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation {*}[$inst getLocation]
-        $buffer setPlacementStatus PLACED
-        lappend drive_buffers $buffer
+        lappend drive_buffers [splice $iterm BUFx4f_ASAP7_75t_L $name]
         puts [format "%s drives %s from %s over %.1f um" $name [$net getName] [$inst getName] $span]
     }
 }
@@ -659,15 +674,7 @@ foreach {prefix name} [list $filter "${filter}clamped\$_SDFF_PN0_" $regs "${regs
             break
         }
         set cell_name "${prefix}clamp_eco_hold_[llength $hold_cells]"
-        set cell [odb::dbInst_create $block [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R] $cell_name]
-        set inner [odb::dbNet_create $block "${cell_name}_net"]
-        set net [$d getNet]
-        $d disconnect
-        $d connect $inner
-        [$cell findITerm A] connect $net
-        [$cell findITerm Y] connect $inner
-        $cell setLocation {*}[$register getLocation]
-        $cell setPlacementStatus PLACED
+        set cell [splice $d HB1xp67_ASAP7_75t_R $cell_name]
         legalize_new [list $cell]
         lappend hold_cells $cell
         lappend added $cell
