@@ -1719,10 +1719,12 @@ Known weaknesses
   524c5f4 buffers every new net over 60 um (eco-top-9 by hand, then the
   release run top-route-17: electrical passes). The placement of new
   cells at the mean of their connections is unchanged.
-- The lanes set the top's clock latency: their pins must lead the
-  registers' mean by 210 ps, and their branch along the row takes six
-  stages of about 40 ps at SS, so the registers are padded to a mean of
-  423 ps at SS in sign-off's reading (the aim was 400).
+- The mean clock arrival at the top's clk flops misses its aim of 400 ps
+  at SS: sign-off reads 425.6 ps in the released layout (release 1.1,
+  top-route-17). The lanes set the top's clock latency: their pins must
+  lead the registers' mean by 210 ps, and their branch along the row
+  takes six stages of about 40 ps at SS, so the registers are padded to
+  that mean.
 - The flow's stages load the slow and the fast corner in one session. In
   top-route-11 the final hold stage read -28.7 ps of hold where FF alone
   read +0.8 ps, and the swap stage printed -566.6 ps of setup after its

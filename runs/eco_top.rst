@@ -533,3 +533,22 @@ done by hand:
             hold_slack_ns=0.008104 eco_cells=203
    frozen: 203 cells added, 2 removed, none moved
    SIGNOFF PASS chasm_asrc.eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+eco-top-11 (2543c8b's clamp script on top-route-21's base)
+-----------------------------------------------------------
+
+eco-top-11 is the clamp script of 08d1067 (2543c8b writes the same edits
+once, with one splicing procedure) run by hand at 12 threads on
+top-route-21's routed base top, in a scratch checkout whose base build
+folders are top-route-21's, from 20:30. Before routing it read:
+
+.. code-block:: text
+
+   u_drift_est/u_filter/clamped   0 delay cells, hold +62.7 ps, setup +296.5 ps (placement parasitics)
+   u_regs/clamp_flag              3 delay cells (HB1xp67), hold +52.3 ps, setup +248.2 ps
+   whole top                      worst setup +1.4 ps, worst hold +9.3 ps (placement parasitics,
+                                  slow and fast corners in one session)
+
+Its routing had not ended when this was written. It is a trial of the
+script, not a release: the release runs the script inside ``make
+signoff``.

@@ -551,13 +551,13 @@ SRAMs' typical-only view, so all of them are estimates.
 
    * - top-route-21
      - both levels, both revisions
-     - 8b9eb02, all four repairs (make NUM_CORES=12 signoff in a fresh clone without locked limits), started 15:30:38 on 31 December
-     - running
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - 8b9eb02, all four repairs (make NUM_CORES=12 signoff in a fresh clone without locked limits), 15:30:38 to 21:04 on 31 December
+     - both levels and the eco revision built; the eco top misses hold at FF at u_regs/clamp_flag; stopped by hand during the lane's sign-off, no verdict
+     - +19.7 (top, written function-mode SDC session)
+     - not run
+     - -13.5 (eco top, FF alone, u_regs/clamp_flag); +7.7 (top, written SDC session)
+     - 0 router violations (flow)
+     - not read
 
 Records
 -------

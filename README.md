@@ -25,14 +25,11 @@ review findings with their tests in `doc/design_review.rst`.
 
 ## Status
 
-**Release 1.1 (eef6d09, tag `release-1.1`) is still the signed-off
-release, and it has the four defects below. Release 1.2, their repairs
-in both revisions, is in the tree (7a758b9 for the design, bench and
-flow; 8b9eb02 adds records only). The last layout that finished is
-top-route-19 (bf7e9c1), which holds the first two repairs only. Release
-1.2's release run, top-route-21 (`make NUM_CORES=12 signoff` in a fresh
-clone of 8b9eb02), started at 15:30:38 on 31 December and had not ended
-when this was written.**
+**Release 1.1 (eef6d09, tag `release-1.1`) is the signed-off release,
+and it has the four defects below. Release 1.2, their repairs in both
+revisions, is not signed off: no `make signoff` of a commit that holds
+all four repairs has ended. The last layout that finished is top-route-19
+(bf7e9c1), which holds the first two repairs only.**
 Release 1.0 (35132ea, tag `release-1.0`) stays where it was, and both
 releases' checkouts build as released.
 
@@ -68,37 +65,35 @@ the restart sweep (16 capture starts whose clear ends one cycle apart
 around the result of the last window of the run before, each new run
 checked against the model, at the end of the `resets` run).
 
-The repairs went into the layout by a new run of the whole flow, not by
-an ECO on release 1.1's routed databases. They add flops and logic to the
+The repairs go into the layout by a new run of the whole flow, not by an
+ECO on release 1.1's routed databases: they add flops and logic to the
 top's sequencers and drift estimator (374 more cells from synthesis),
-and a new run places, clocks and repairs them with the rest of the top
-under the flow's own stages. The lane's
-RTL is unchanged, and its databases came out the same, byte for byte, as
-in the preview run top-route-18. The eco revision's patches and scripts
-(round half to even on the routed lane, the drift clamp on the routed
-top) apply to the repaired RTL and run on the new layout inside `make
-signoff` as before; no ECO script or patch went out of use, so none is
-kept outside the build.
+which the flow's own stages place, clock and repair with the rest of the
+top. The lane's RTL is unchanged, and its final database comes out the
+same, byte for byte (MD5 8fe459c1...), in every run from top-route-18
+on. The eco revision's patches and scripts apply to the repaired RTL and
+run on the new layout inside `make signoff`; none went out of use.
 
-top-route-20, the same command on 7a758b9, built both levels and was cut
-off during its sign-off steps by the end of the machine's session, with
-no verdict (`runs/top_route.rst`). The figures below are those of
-top-route-19, which lacks the last two repairs.
+**Where release 1.2 stands** (`runs/top_route.rst`):
 
-top-route-19 is `make NUM_CORES=12
-signoff` in a fresh clone of bf7e9c1 without locked limits beside it,
-started at 17:54:40 with nothing done by hand (`runs/top_route.rst`), and
-it ended at 22:40:36 with `every step passed`. It lacks the repairs of
-the last two defects, so it is not a release.
-Its flow built both levels of both revisions by 20:12. The lane's
-databases are the same, byte for byte, as those of the preview
-top-route-18 (the lane's RTL is unchanged), the top's flow reading after
-routing is setup +16.0 ps at SS (`u_cap_out/tdata[4]`), and the hand-off
-views of both revisions were made from its databases (`runs/handoff.rst`;
-the written function modes give setup +16.4 ps and hold +8.6 ps in the
-base revision and +13.8 and +9.2 ps in the eco revision, in the sessions
-that write them). The `signoff` command, run as a release at each level
-(`signoff run --release`), gave:
+- top-route-21, `make NUM_CORES=12 signoff` in a fresh clone of 8b9eb02
+  (all four repairs), built both levels of both revisions
+  (15:30 to 19:55). Its eco top misses hold at FF on one new path of the
+  drift clamp, into `u_regs/clamp_flag` (-13.5 ps in a session of FF
+  alone; the flow's clock leaf there routed 20 ps later than placement
+  estimated it). It cannot be the release, and it was stopped before its
+  sign-off steps ended.
+- The clamp script now puts delay cells in front of a new register's D
+  pin until it reads 45 ps of hold with placement parasitics (2543c8b).
+  On top-route-21's base databases it put three HB1xp67 in front of
+  `u_regs/clamp_flag` (+52.3 ps placed); the routed result of that trial
+  is in `runs/eco_top.rst`.
+- Release 1.2's release run is therefore a clean `make signoff` of
+  2543c8b or a later commit with the same design, bench and flow; it has
+  not been run. top-route-20 (7a758b9) was cut off by the end of a
+  machine session before any verdict.
+- top-route-19 (bf7e9c1, the first two repairs) ended with every step
+  passed, and its figures are those below.
 
 | configuration | verdict | setup (SS) | hold (FF) | cells added / moved |
 |---|---|---|---|---|
@@ -107,24 +102,23 @@ that write them). The `signoff` command, run as a release at each level
 | `asrc_lane.eco` | SIGNOFF PASS, 29 passed | +47.0 ps | +6.3 ps | 20 / 0 a lane |
 | `chasm_asrc.eco` | SIGNOFF PASS, 30 passed (goals 6 of 6, record 17 of 17) | +15.5 ps | +10.0 ps | 200 / 0 (2 removed) |
 
-The own scripts that read the base's final results passed: scan shift
-at both levels (12,715 flops in 20 chains), cells and SLVT, the
-comparison with release 1.0's RTL with the repairs by EQY (2,472
-partitions), the bad inputs, the floorplan and chains, the four-state
-simulation, the drop split (VDD 1.548%, VSS 1.417% of 3%) and flat timing
-of the base revision (func setup +15.7 ps at SS, func hold +4.0 ps at FF,
-shift hold +6.9 ps). Both goals are met at the top: 100.96 mW (at most
-106) and 6,165.7 um² of cell area (at most 6,800). The eco revision's own scripts
-passed too, with flat timing of the eco revision at func setup +15.0 ps
-(SS), func hold +4.9 ps (FF) and shift hold +7.4 ps.
+In top-route-19 the own scripts that read the base's final results
+passed: scan shift at both levels (12,715 flops in 20 chains), cells and
+SLVT, the comparison with release 1.0's RTL with the repairs by EQY
+(2,472 partitions), the bad inputs, the floorplan and chains, the
+four-state simulation, the drop split (VDD 1.548%, VSS 1.417% of 3%) and
+flat timing (func setup +15.7 ps at SS, func hold +4.0 ps at FF, shift
+hold +6.9 ps); the eco revision's too, with flat timing at +15.0, +4.9
+and +7.4 ps. Both goals were met at the top: 100.96 mW (at most 106) and
+6,165.7 um² of cell area (at most 6,800).
 
-| figure | release 1.1 (top-route-17, eef6d09) | release 1.2 (top-route-19, bf7e9c1) |
+| figure | release 1.1 (top-route-17, eef6d09) | top-route-19 (bf7e9c1, not a release) |
 |---|---|---|
 | power at the workload, TT | 100.89 mW | 100.96 mW |
 | standard-cell area | 6,117.7 um² | 6,165.7 um² |
 | cells from synthesis / placed | 38,917 / 40,710 | 39,215 / 41,310 |
 | wire length, top | 415,690 um | 414,743 um |
-| mean clock arrival at the clk flops, SS | 425.6 ps | 428.4 ps |
+| mean clock arrival at the clk flops, SS (aim 400 ps) | 425.6 ps | 428.4 ps |
 | port skew, SS (at most 47.2 ps) | 27.1 ps | 27.3 ps |
 | clock pin slew, TT (at most 60 ps) | 55.3 ps | 55.6 ps |
 | setup, top, SS | +10.2 ps | +15.8 ps |
@@ -134,24 +128,18 @@ passed too, with flat timing of the eco revision at func setup +15.0 ps
 | flat timing, func setup / func hold / shift hold | +10.2 / +3.4 / +5.0 ps | +15.7 / +4.0 / +6.9 ps |
 | lane, setup / hold | +46.8 / +5.3 ps | the same lane, +46.8 / +5.3 ps |
 
-The preview top-route-18 of the first form of the stop repair missed
-setup at the top by 60.1 ps, on paths from `cap_in_tvalid` into the
-capture sequencer through the stream input's new busy term; the repair
-that stands reads the registered `tready` instead. The record's wire
-length rows of both tops were renewed from that preview (ea1d991). Two
-starts of the release run before top-route-19 were stopped by hand before
-they judged anything: one on b4717e1, to renew those rows, and one on
-ea1d991, after CI showed that sign-off allows a bench 12 runs and the two
-new tests had been added as runs of their own.
+The mean clock arrival misses its aim of 400 ps (plan, Known
+weaknesses).
 
-**Open for release 1.2:** the end of top-route-21, with SIGNOFF PASS at
-every level of both revisions and every own script passing, the hand-off
-views and figures made from it, and then the tag `release-1.2`.
+**Open for release 1.2:** a clean `make signoff` of 2543c8b (or a later
+commit with the same design, bench and flow) with SIGNOFF PASS at every
+level of both revisions and every own script passing, CI passing at that
+commit, the hand-off views of both revisions and the figures made from
+it, and then the tag `release-1.2`.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 12 of 12 steps
-at 7a758b9 in 4,079 s beside top-route-20, and at 23d34ff, which holds release 1.2's design, bench and flow, in 2,440 s
-beside top-route-19's sign-off. At 37e7294 it had failed the design check
-of both tops (14 bench runs, at most 12), which bf7e9c1 fixed.
+at 8b9eb02 in 6,497 s beside top-route-21, and at 7a758b9 in 4,079 s
+beside top-route-20; at 2543c8b it had not ended when this was written.
 
 ### Release 1.1
 
@@ -269,7 +257,7 @@ gate enable path, `u_cap_in/fill[0]` to `clkgate_433/ENA`), the worst data
 slew 1.3 ps nearer its limit (319.9 against 318.6 ps), and the clock pin
 slew at TT 9.0 ps higher (55.3 against 46.3 ps); port skew, hold at every
 level and flat func hold are wider than release 1.0's. **Open:** the
-mean arrival at SS (425.6 ps) misses the aim of 400 ps; the port branch's
+mean arrival at SS (plan, Known weaknesses); the port branch's
 10 ps offset below the flops' mean rests on one run's reading; and the
 limits of what was measured that release 1.0 listed (the SRAMs'
 typical-only view, the DRC deck on part of the top's windows, no LVS deck
