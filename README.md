@@ -93,7 +93,9 @@ run on the new layout inside `make signoff`; none went out of use.
   not been run. top-route-20 (7a758b9) was cut off by the end of a
   machine session before any verdict.
 - top-route-19 (bf7e9c1, the first two repairs) ended with every step
-  passed, and its figures are those below.
+  passed, and its figures are those below. The hand-off views of both
+  revisions (`runs/handoff.rst`) and the figures of the integration notes
+  are from it.
 
 | configuration | verdict | setup (SS) | hold (FF) | cells added / moved |
 |---|---|---|---|---|
