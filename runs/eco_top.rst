@@ -549,6 +549,19 @@ folders are top-route-21's, from 20:30. Before routing it read:
    whole top                      worst setup +1.4 ps, worst hold +9.3 ps (placement parasitics,
                                   slow and fast corners in one session)
 
-Its routing had not ended when this was written. It is a trial of the
-script, not a release: the release runs the script inside ``make
-signoff``.
+It ended at 21:24 with 0 router violations, 203 cells added (198 of the
+clamp, 2 drive buffers, 3 delay cells) and 2 base cells removed. The
+script's own reading after extraction, slow and fast corners in one
+session, is setup +16.5 ps and hold -0.9 ps. A session of FF alone on
+the routed result (its SPEF, the function-mode constraints) reads:
+
+.. code-block:: text
+
+   u_regs/clamp_flag/D             hold +26.7 ps (-13.5 ps without the delay cells), setup +576.8 ps
+   u_drift_est/u_filter/clamped/D  hold +59.8 ps
+   worst hold of the top           +8.6 ps (u_ren_in/wr_addr[5], a base path, as in the base top)
+
+The placed estimate at ``u_regs/clamp_flag`` (+52.3 ps) was 25.6 ps
+above the routed reading, against 27.8 ps without the delay cells. It is
+a trial of the script, not a release: the release runs the script inside
+``make signoff``.

@@ -85,9 +85,9 @@ run on the new layout inside `make signoff`; none went out of use.
   sign-off steps ended.
 - The clamp script now puts delay cells in front of a new register's D
   pin until it reads 45 ps of hold with placement parasitics (2543c8b).
-  On top-route-21's base databases it put three HB1xp67 in front of
-  `u_regs/clamp_flag` (+52.3 ps placed); the routed result of that trial
-  is in `runs/eco_top.rst`.
+  On top-route-21's base databases (eco-top-11, `runs/eco_top.rst`) it
+  put three HB1xp67 in front of `u_regs/clamp_flag`, which then reads
+  +26.7 ps of hold at FF alone, routed, with 203 cells added in all.
 - Release 1.2's release run is therefore a clean `make signoff` of
   2543c8b or a later commit with the same design, bench and flow; it has
   not been run. top-route-20 (7a758b9) was cut off by the end of a
