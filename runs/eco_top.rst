@@ -561,6 +561,34 @@ the routed result (its SPEF, the function-mode constraints) reads:
    u_drift_est/u_filter/clamped/D  hold +59.8 ps
    worst hold of the top           +8.6 ps (u_ren_in/wr_addr[5], a base path, as in the base top)
 
+The ``signoff`` command's slack and electrical checks on it (``signoff
+run signoff/chasm_asrc.eco.toml --only slack,electrical -j 4``, in a
+scratch copy of the patched tree):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   figures: period_ns=0.943 setup_slack_ns=0.016521 hold_slack_ns=0.008608
+   SIGNOFF PARTIAL chasm_asrc.eco (not signed off): 2 passed
+
+and its placement, frozen, corners and clocks checks (``--only
+frozen,clocks,corners,placement,goals -j 4``):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed      cell area 6,247.3 um2, 41,873 placed cells
+   PASS  frozen       8 of 8 items passed      203 cells added, 2 removed, 0 moved, 409 nets routed again
+   PASS  corners      11 of 11 items passed
+   PASS  clocks       16 of 16 items passed    mean clk arrival 428.9 ps at SS, clock pin slew 59.8 ps
+   ERROR goals        4 of 6 items passed      no bench_frame_cycles or power_mw figure in a run
+                                               without the bench and power checks
+   SIGNOFF FAIL chasm_asrc.eco (not signed off): 4 passed; failed: goals
+
+The goals check fails there only because the partial run measured
+neither figure; it judges them in a whole run. The mean clk arrival of
+this layout (428.9 ps at SS) is over release 1.1's 425.6 ps.
+
 The placed estimate at ``u_regs/clamp_flag`` (+52.3 ps) was 25.6 ps
 above the routed reading, against 27.8 ps without the delay cells. It is
 a trial of the script, not a release: the release runs the script inside
