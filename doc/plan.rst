@@ -1712,6 +1712,13 @@ Known weaknesses
   ``clkgate_433/ENA``), and its worst data slew is 319.9 ps against the
   320 ps limit (``u_cap_in/_2407_/Y``, release 1.0: 318.6 ps). Both pass,
   but with less margin than release 1.0 kept; neither was worked on.
+- The eco clamp script judges hold at its new registers with placement
+  parasitics, and keeps 45 ps there because the one reading of how much
+  routing takes off (u_regs/clamp_flag in top-route-21's eco top: +14.3
+  ps placed, -13.5 ps routed at FF) was 27.8 ps. It does not check hold
+  again after routing, so a larger gap would pass the script and show
+  only at sign-off. With the delay cells that path read +26.7 ps routed
+  (eco-top-11, a trial, not a release).
 - The eco clamp places each new cell at the mean of its connections, so
   a new net can run long between a cell so placed and one anchored at a
   base register: in top-route-16's eco top an AND4x1 drove an AO21 over
