@@ -140,8 +140,9 @@ commit, the hand-off views of both revisions and the figures made from
 it, and then the tag `release-1.2`.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 12 of 12 steps
-at 8b9eb02 in 6,497 s beside top-route-21, and at 7a758b9 in 4,079 s
-beside top-route-20; at 2543c8b it had not ended when this was written.
+at 2543c8b in 7,676 s beside the eco-top-11 trial, at 8b9eb02 in
+6,497 s beside top-route-21, and at 7a758b9 in 4,079 s beside
+top-route-20.
 
 ### Release 1.1
 
