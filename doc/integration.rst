@@ -13,12 +13,9 @@ outline, pins, clock tree and power grid, so a chip floorplan made for one
 serves the other (see Revisions below).
 
 The views of both revisions and the figures below (unless they name
-another run) are from top-route-19 (bf7e9c1), a ``make signoff`` from a
-clean checkout that gave SIGNOFF PASS at every level of both revisions.
-That layout holds the first two of release 1.2's four repairs only, so
-it is not a signed-off release: the signed-off release is release 1.1
-(eef6d09, top-route-17), which has all four defects (Chasm-ASRC README,
-section Status).
+another run) are from top-route-22 (3460fd5), release 1.2's release run:
+a ``make signoff`` from a clean checkout that gave SIGNOFF PASS at every
+level of both revisions (Chasm-ASRC README, section Status).
 Every timing figure rests on the SRAMs' typical-only view, so it is an
 estimate.
 
@@ -88,8 +85,8 @@ the block assumes. The reference register is chosen again in that
 session, with the slow and fast corners loaded, and it can differ from
 the one that sign-off chose, which moves the hold slack of input paths by
 a few picoseconds. In the session that writes it, the top's function
-mode gives setup +16.4 ps at SS and hold +8.6 ps at FF, where sign-off
-reads +15.8 ps and +9.2 ps. The lane's gives +46.8 ps and +3.3 ps, where
+mode gives setup +19.7 ps at SS and hold +7.7 ps at FF, where sign-off
+reads +19.7 ps and +10.3 ps. The lane's gives +46.8 ps and +3.3 ps, where
 sign-off reads +46.8 ps and +5.3 ps.
 
 Clocks
@@ -133,22 +130,24 @@ is given by the Liberty views' ``min_clock_tree_path`` and
      - ``clk``, rising edge
      - ``hclk``, rising edge
    * - SS
-     - 337 to 516 ps
-     - 88 to 151 ps
+     - 335 to 480 ps
+     - 87 to 151 ps
    * - TT
-     - 262 to 415 ps
-     - 67 to 112 ps
+     - 261 to 382 ps
+     - 66 to 112 ps
    * - FF
-     - 219 to 356 ps
+     - 218 to 325 ps
      - 55 to 90 ps
 
-At SS sign-off reads the mean arrival of ``clk`` at the block's clk flops
-as 428.4 ps, and the latest of the 429 port registers 27.3 ps after it
-(455.7 ps). The flow's clock report, which reads the late arrival with
-the block's derates on its own extraction, gives 447.5 to 487.5 ps at SS at the 422
-port registers, 469.0 ps on average (367.4 ps at TT, 308.1 ps at FF). The chip's tree should treat each clock pin as a
-sink with the insertion delay of the Liberty views, so that the chip's
-flops next to the block are clocked at about the block's mean arrival.
+At SS sign-off reads the mean arrival of ``clk`` at the block's clk
+flops as 430.8 ps, and each of the 429 port registers within 24.8 ps of
+it (the farthest, ``u_ren_in/pin_data[88]``, at 406.0 ps). The flow's
+clock report, which reads the late arrival with the block's derates on
+its own extraction, gives 434.3 to 483.7 ps at SS at the 423 port
+registers, 457.2 ps on average (355.1 ps at TT, 295.4 ps at FF). The
+chip's tree should treat each clock pin as a sink with the insertion
+delay of the Liberty views, so that the chip's flops next to the block
+are clocked at about the block's mean arrival.
 
 Resets
 ------
@@ -327,13 +326,13 @@ the 256x64. These figures are estimates.
    * - ``VDD``
      - 0.182%
      - 1.366%
-     - 1.548%
+     - 1.549%
    * - ``VSS``
      - 0.229%
-     - 1.188%
-     - 1.417%
+     - 1.254%
+     - 1.482%
 
-The block draws 100.96 mW at that workload, with its eight lanes.
+The block draws 101.04 mW at that workload, with its eight lanes.
 
 SRAM views
 ----------
@@ -373,15 +372,15 @@ ICG cells' SE pin), so shift clocks every flop.
    * - 8 to 18
      - clk
      - the top's clk flops, leaf by leaf in the clock tree's order
-     - 668, 649, 654, 671, 642, 670, 644, 663, 660, 658, 644
-     - inverting where the count is odd (chains 9, 11 and 15)
+     - 661, 653, 657, 666, 658, 646, 656, 665, 659, 658, 644
+     - inverting where the count is odd (chains 8, 9, 10, 15 and 16)
    * - 19
      - hclk
      - the AHB bridge
      - 84
      - non-inverting
 
-That is 12,715 flops in top-route-19's layout, every chain shifted
+That is 12,715 flops in top-route-22's layout, every chain shifted
 through without a mismatch on its final netlists. Release
 1.0 stitched the top's chains by location, with 653 flops each (chain 18:
 651, all inverting) and 86 on chain 19, 12,675 in all, and every chain
@@ -447,7 +446,7 @@ The eco views are made by
 which reads the eco databases in the patched copy (``make eco-tree``) and
 writes ``build/handoff/eco/``. The ECO scripts that make those databases
 are in the flow (``make eco-lane``, ``make eco-top``). The eco views were
-made from the eco databases of top-route-19 (bf7e9c1), like the base
+made from the eco databases of top-route-22 (3460fd5), like the base
 views (Chasm-ASRC runs, section Hand-off views); their LEF files equal
 the base ones.
 

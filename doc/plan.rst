@@ -1707,18 +1707,17 @@ Known weaknesses
   reading of how much later the routed branch reads than the tree
   stage's estimate; in top-route-16 port skew is 27.1 ps at SS, 29.3 ps
   at TT and 31.2 ps at FF.
-- In top-route-16 the top's setup is +10.2 ps, 2.9 ps under release
-  1.0's +13.1 ps, on a gate enable path (``u_cap_in/fill[0]`` to
-  ``clkgate_433/ENA``), and its worst data slew is 319.9 ps against the
-  320 ps limit (``u_cap_in/_2407_/Y``, release 1.0: 318.6 ps). Both pass,
-  but with less margin than release 1.0 kept; neither was worked on.
+- The top's worst data slew in the released layout is 319.7 ps against
+  the 320 ps limit at SS (``u_drift_est/_4299_/A``; release 1.2,
+  top-route-22; release 1.0: 318.6 ps). It passes, but with less margin
+  than release 1.0 kept, and it was not worked on.
 - The eco clamp script judges hold at its new registers with placement
   parasitics, and keeps 45 ps there because the one reading of how much
   routing takes off (u_regs/clamp_flag in top-route-21's eco top: +14.3
   ps placed, -13.5 ps routed at FF) was 27.8 ps. It does not check hold
   again after routing, so a larger gap would pass the script and show
-  only at sign-off. With the delay cells that path read +26.7 ps routed
-  (eco-top-11, a trial, not a release).
+  only at sign-off. With the delay cells that path reads +26.7 ps routed,
+  at FF alone, in the released eco top (release 1.2, top-route-22).
 - The eco clamp places each new cell at the mean of its connections, so
   a new net can run long between a cell so placed and one anchored at a
   base register: in top-route-16's eco top an AND4x1 drove an AO21 over
@@ -1727,11 +1726,11 @@ Known weaknesses
   release run top-route-17: electrical passes). The placement of new
   cells at the mean of their connections is unchanged.
 - The mean clock arrival at the top's clk flops misses its aim of 400 ps
-  at SS: sign-off reads 425.6 ps in the released layout (release 1.1,
-  top-route-17). The lanes set the top's clock latency: their pins must
-  lead the registers' mean by 210 ps, and their branch along the row
-  takes six stages of about 40 ps at SS, so the registers are padded to
-  that mean.
+  at SS: sign-off reads 430.8 ps in the released layout and 428.9 ps in
+  its eco revision (release 1.2, top-route-22). The lanes set the top's
+  clock latency: their pins must lead the registers' mean by 210 ps, and
+  their branch along the row takes six stages of about 40 ps at SS, so
+  the registers are padded to that mean.
 - The flow's stages load the slow and the fast corner in one session. In
   top-route-11 the final hold stage read -28.7 ps of hold where FF alone
   read +0.8 ps, and the swap stage printed -566.6 ps of setup after its

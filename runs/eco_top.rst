@@ -593,3 +593,28 @@ The placed estimate at ``u_regs/clamp_flag`` (+52.3 ps) was 25.6 ps
 above the routed reading, against 27.8 ps without the delay cells. It is
 a trial of the script, not a release: the release runs the script inside
 ``make signoff``.
+
+The eco top of top-route-22 (release 1.2)
+-----------------------------------------
+
+In top-route-22 (3460fd5, release 1.2's release run) the clamp script
+ran inside ``make signoff`` on that run's routed base top, whose flow
+readings equal top-route-21's, and its readings equal eco-top-11's:
+
+.. code-block:: text
+
+   u_drift_est/u_filter/clamped   0 delay cells, hold +62.7 ps, setup +296.5 ps (placement parasitics)
+   u_regs/clamp_flag              3 delay cells, hold +52.3 ps, setup +248.2 ps
+   after routing                  0 router violations; setup +16.5 ps, hold -0.9 ps
+                                  (slow and fast corners in one session)
+   FF alone, routed               u_regs/clamp_flag/D +26.7 ps, u_drift_est/u_filter/clamped/D +59.8 ps
+
+Its sign-off, as a release (12:02:22):
+
+.. code-block:: text
+
+   figures: cell_area_um2=6247.3 power_mw=101.1 setup_slack_ns=0.016521
+            hold_slack_ns=0.008608 eco_cells=203
+   frozen: 203 cells added, 2 removed, none moved, 409 nets routed again
+   clocks: mean clk arrival 428.9 ps at SS, port skew 22.9 ps, clock pin slew 59.8 ps at TT
+   SIGNOFF PASS chasm_asrc.eco: 30 passed; not applicable: lock, antenna, rebuilt, faults

@@ -559,6 +559,16 @@ SRAMs' typical-only view, so all of them are estimates.
      - 0 router violations (flow)
      - not read
 
+   * - top-route-22
+     - both levels, both revisions
+     - 3460fd5, all four repairs (make NUM_CORES=12 signoff in a fresh clone without locked limits, nothing by hand), 06:28:39 to 12:06:47 on 1 January 2027; tagged release-1.2
+     - SIGNOFF PASS at all four levels, every own script passed; hand-off views of both revisions; release 1.2's release run
+     - +19.7 (top), +16.5 (eco top)
+     - 0
+     - +10.3 (top), +8.6 (eco top)
+     - 0 router violations
+     - 6,221.9 (top), 6,247.3 (eco top)
+
 Records
 -------
 

@@ -13,11 +13,13 @@ SRAM macros, and is delivered in two revisions: `base`, and `eco`, which adds
 the specification's two late changes (round half to even in every lane, and
 a drift correction clamp with a sticky flag) as ECOs on the routed databases.
 
-<img src="runs/chasm_asrc_1_2_route.png" width="440" alt="Routed top of top-route-19 (bf7e9c1)">
+<img src="runs/chasm_asrc_1_2_route.png" width="440" alt="Routed top of release 1.2 (top-route-22, 3460fd5)">
 
-Routed top of top-route-19 (bf7e9c1), which holds the first two of
-release 1.2's four repairs: the eight hardened lanes across the middle,
-with the top's logic and SRAMs above and below them.
+Routed top of release 1.2 (top-route-22, 3460fd5): the eight hardened
+lanes across the middle, with the top's logic and SRAMs above and below
+them. The placed cells by unit and the top's clock tree of the same run
+are in `runs/chasm_asrc_1_2_place.png` and `runs/chasm_asrc_1_2_clock.png`
+(`make images`).
 
 The specification is in `doc/` (start with `doc/plan.rst` and
 `doc/interface.rst`), chip integration in `doc/integration.rst`, and the
@@ -25,16 +27,17 @@ review findings with their tests in `doc/design_review.rst`.
 
 ## Status
 
-**Release 1.1 (eef6d09, tag `release-1.1`) is the signed-off release,
-and it has the four defects below. Release 1.2, their repairs in both
-revisions, is not signed off: no `make signoff` of a commit that holds
-all four repairs has ended. The last layout that finished is top-route-19
-(bf7e9c1), which holds the first two repairs only.**
-Release 1.0 (35132ea, tag `release-1.0`) stays where it was, and both
-releases' checkouts build as released.
+**Release 1.2 (3460fd5, tag `release-1.2`) is the signed-off release.**
+It repairs, in the RTL of both revisions, four defects of release 1.1
+that lose capture data or give wrong drift corrections. Its release run
+is top-route-22: `make NUM_CORES=12 signoff` in a fresh clone of 3460fd5
+without locked limits beside it, nothing done by hand, 06:28:39 to
+12:06:47 on 1 January 2027 (5 h 38 min), ended with `every step passed`
+(`runs/top_route.rst`). Release 1.1 (eef6d09, tag `release-1.1`) and
+release 1.0 (35132ea, tag `release-1.0`) stay where they were, and each
+release's checkout builds as released.
 
-The defects and their repairs, in the RTL of both revisions
-(`runs/repairs.rst`):
+The defects and their repairs (`runs/repairs.rst`):
 
 - A capture or render stop that met the first beat of an offered instant
   could stop the path after two of its beats, and the rest of the instant
@@ -65,84 +68,79 @@ the restart sweep (16 capture starts whose clear ends one cycle apart
 around the result of the last window of the run before, each new run
 checked against the model, at the end of the `resets` run).
 
-The repairs go into the layout by a new run of the whole flow, not by an
-ECO on release 1.1's routed databases: they add flops and logic to the
-top's sequencers and drift estimator (374 more cells from synthesis),
-which the flow's own stages place, clock and repair with the rest of the
-top. The lane's RTL is unchanged, and its final database comes out the
-same, byte for byte (MD5 8fe459c1...), in every run from top-route-18
-on. The eco revision's patches and scripts apply to the repaired RTL and
-run on the new layout inside `make signoff`; none went out of use.
+The repairs went into the layout by a new run of the whole flow, not by
+an ECO on release 1.1's routed databases: they add flops and logic to
+the top's sequencers and drift estimator (374 more cells from
+synthesis), which the flow's own stages place, clock and repair with the
+rest of the top. The lane's RTL is unchanged, and its final database
+comes out the same, byte for byte (MD5 8fe459c1...), in every run from
+top-route-18 on.
+The eco revision's patches and scripts apply to the repaired RTL and run
+on the new layout inside `make signoff`; none went out of use. The eco
+clamp script now also puts delay cells in front of each new register's
+D pin until it reads 45 ps of hold with placement parasitics (2543c8b):
+in top-route-22's eco top it put three HB1xp67 in front of
+`u_regs/clamp_flag`, which then reads +26.7 ps of hold at FF alone
+after routing.
 
-**Where release 1.2 stands** (`runs/top_route.rst`):
-
-- top-route-21, `make NUM_CORES=12 signoff` in a fresh clone of 8b9eb02
-  (all four repairs), built both levels of both revisions
-  (15:30 to 19:55). Its eco top misses hold at FF on one new path of the
-  drift clamp, into `u_regs/clamp_flag` (-13.5 ps in a session of FF
-  alone; the flow's clock leaf there routed 20 ps later than placement
-  estimated it). It cannot be the release, and it was stopped before its
-  sign-off steps ended.
-- The clamp script now puts delay cells in front of a new register's D
-  pin until it reads 45 ps of hold with placement parasitics (2543c8b).
-  On top-route-21's base databases (eco-top-11, `runs/eco_top.rst`) it
-  put three HB1xp67 in front of `u_regs/clamp_flag`, which then reads
-  +26.7 ps of hold at FF alone, routed, with 203 cells added in all.
-- Release 1.2's release run is therefore a clean `make signoff` of
-  2543c8b or a later commit with the same design, bench and flow; it has
-  not been run. top-route-20 (7a758b9) was cut off by the end of a
-  machine session before any verdict.
-- top-route-19 (bf7e9c1, the first two repairs) ended with every step
-  passed, and its figures are those below. The hand-off views of both
-  revisions (`runs/handoff.rst`) and the figures of the integration notes
-  are from it.
+The `signoff` command, run as a release at every level
+(`signoff run --release`), gave in top-route-22:
 
 | configuration | verdict | setup (SS) | hold (FF) | cells added / moved |
 |---|---|---|---|---|
 | `asrc_lane` | SIGNOFF PASS, 28 passed | +46.8 ps | +5.3 ps | |
-| `chasm_asrc` | SIGNOFF PASS, 29 passed (goals 5 of 5, record 16 of 16) | +15.8 ps | +9.2 ps | |
+| `chasm_asrc` | SIGNOFF PASS, 29 passed (goals 5 of 5, record 16 of 16) | +19.7 ps | +10.3 ps | |
 | `asrc_lane.eco` | SIGNOFF PASS, 29 passed | +47.0 ps | +6.3 ps | 20 / 0 a lane |
-| `chasm_asrc.eco` | SIGNOFF PASS, 30 passed (goals 6 of 6, record 17 of 17) | +15.5 ps | +10.0 ps | 200 / 0 (2 removed) |
+| `chasm_asrc.eco` | SIGNOFF PASS, 30 passed (goals 6 of 6, record 17 of 17) | +16.5 ps | +8.6 ps | 203 / 0 (2 removed) |
 
-In top-route-19 the own scripts that read the base's final results
-passed: scan shift at both levels (12,715 flops in 20 chains), cells and
-SLVT, the comparison with release 1.0's RTL with the repairs by EQY
-(2,472 partitions), the bad inputs, the floorplan and chains, the
-four-state simulation, the drop split (VDD 1.548%, VSS 1.417% of 3%) and
-flat timing (func setup +15.7 ps at SS, func hold +4.0 ps at FF, shift
-hold +6.9 ps); the eco revision's too, with flat timing at +15.0, +4.9
-and +7.4 ps. Both goals were met at the top: 100.96 mW (at most 106) and
-6,165.7 um² of cell area (at most 6,800).
+Each eco level's log first shows the lock-only run, which in a checkout
+without locked limits beside it judges nothing and is read as N/A; the
+whole run follows it. Every own script passed inside the same run: scan
+shift at both levels (12,715 flops in 20 chains) and on the eco
+netlists, cells and SLVT, the comparison with release 1.0's RTL with the
+repairs by EQY (2,472 partitions), the bad inputs, the floorplan and
+chains, the four-state simulation, the drop split (VDD 1.549%, VSS
+1.482% of 3%), the eco levels' supply wires against the base's, and flat
+timing on both revisions (base: func setup +19.7 ps at SS, func hold
++7.8 ps at FF, shift hold +5.1 ps; eco: func setup +16.5 ps at SS, func
+hold +6.8 ps at FF, shift hold +3.9 ps). Both goals are met at the top:
+101.04 mW (at most 106) and 6,221.9 um² of cell area (at most 6,800).
+The hand-off views of both revisions were made from this run
+(`runs/handoff.rst`).
 
-| figure | release 1.1 (top-route-17, eef6d09) | top-route-19 (bf7e9c1, not a release) |
+| figure | release 1.1 (top-route-17, eef6d09) | release 1.2 (top-route-22, 3460fd5) |
 |---|---|---|
-| power at the workload, TT | 100.89 mW | 100.96 mW |
-| standard-cell area | 6,117.7 um² | 6,165.7 um² |
-| cells from synthesis / placed | 38,917 / 40,710 | 39,215 / 41,310 |
-| wire length, top | 415,690 um | 414,743 um |
-| mean clock arrival at the clk flops, SS (aim 400 ps) | 425.6 ps | 428.4 ps |
-| port skew, SS (at most 47.2 ps) | 27.1 ps | 27.3 ps |
-| clock pin slew, TT (at most 60 ps) | 55.3 ps | 55.6 ps |
-| setup, top, SS | +10.2 ps | +15.8 ps |
-| hold, top, FF | +10.1 ps | +9.2 ps |
-| worst data slew, SS (at most 320 ps) | 319.9 ps | 318.6 ps |
-| static drop, top, VDD / VSS | 1.363% / 1.189% | 1.366% / 1.188% |
-| flat timing, func setup / func hold / shift hold | +10.2 / +3.4 / +5.0 ps | +15.7 / +4.0 / +6.9 ps |
-| lane, setup / hold | +46.8 / +5.3 ps | the same lane, +46.8 / +5.3 ps |
+| power at the workload, TT (at most 106 mW) | 100.89 mW | 101.04 mW |
+| standard-cell area (at most 6,800 um²) | 6,117.7 um² | 6,221.9 um² |
+| cells from synthesis / placed | 38,917 / 40,710 | 39,142 / 41,672 |
+| wire length, top | 415,690 um | 414,377 um |
+| mean clock arrival at the clk flops, SS (aim 400 ps) | 425.6 ps | 430.8 ps (eco top 428.9 ps) |
+| port skew, SS (at most 47.2 ps) | 27.1 ps | 24.8 ps |
+| clock pin slew, TT (at most 60 ps) | 55.3 ps | 59.8 ps |
+| setup, top, SS | +10.2 ps | +19.7 ps |
+| hold, top, FF | +10.1 ps | +10.3 ps |
+| worst data slew, SS (at most 320 ps) | 319.9 ps | 319.7 ps |
+| static drop, top, VDD / VSS | 1.363% / 1.189% | 1.366% / 1.254% |
+| flat timing, func setup / func hold / shift hold | +10.2 / +3.4 / +5.0 ps | +19.7 / +7.8 / +5.1 ps |
+| lane, setup / hold | +46.8 / +5.3 ps | +46.8 / +5.3 ps (lane RTL and flow unchanged) |
+| eco top, setup / hold | +10.3 / +8.1 ps | +16.5 / +8.6 ps |
+| eco top, cells added | 203 (none moved, 2 removed) | 203 (none moved, 2 removed) |
+| eco top, cell area / power | 6,143.3 um² / 100.96 mW | 6,247.3 um² / 101.10 mW |
+| eco flat timing, func setup / func hold / shift hold | +10.3 / +3.7 / +4.2 ps | +16.5 / +6.8 / +3.9 ps |
 
-The mean clock arrival misses its aim of 400 ps (plan, Known
-weaknesses).
-
-**Open for release 1.2:** a clean `make signoff` of 2543c8b (or a later
-commit with the same design, bench and flow) with SIGNOFF PASS at every
-level of both revisions and every own script passing, CI passing at that
-commit, the hand-off views of both revisions and the figures made from
-it, and then the tag `release-1.2`.
+**Open:** the mean clock arrival at the clk flops misses its aim of
+400 ps (430.8 ps at SS, 428.9 ps in the eco top; plan, Known
+weaknesses); the eco clamp
+script's 45 ps hold margin rests on one reading of the gap between
+placement and routing; the top's worst data slew lies close to its
+320 ps limit; and the limits of what was measured that release 1.0
+listed (the SRAMs' typical-only view, the DRC deck on part of the top's
+windows, no LVS deck or antenna rules in ASAP7) still hold.
+`signoff/pending` is empty.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed 12 of 12 steps
-at 2543c8b in 7,676 s beside the eco-top-11 trial, at 8b9eb02 in
-6,497 s beside top-route-21, and at 7a758b9 in 4,079 s beside
-top-route-20.
+at 2543c8b in 7,676 s, whose design, bench and flow 3460fd5 holds
+unchanged (the commits between them change records only).
 
 ### Release 1.1
 
@@ -321,7 +319,7 @@ at c2fa16f in 1,215 s, at 9a054ae in 1,001 s, at e6f5b54 in 1,515 s, at f5b6509 
 
 ## Targets and results
 
-This table is release 1.0's; release 1.1's figures, the same targets met, are in the before and after table above. Every figure is from top-route-9 (35132ea), the release run: the sign-off
+This table is release 1.0's; release 1.1's and release 1.2's figures, the same targets met, are in the before and after tables above. Every figure is from top-route-9 (35132ea), the release run: the sign-off
 command's own at each of the four configurations, and the own scripts'
 inside the same `make signoff`, unless the row names another source. The
 few figures that neither prints (the lane's clock latency and skew, the
